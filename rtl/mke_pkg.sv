@@ -35,6 +35,22 @@ package mke_pkg;
   localparam int HDR_BATCH_END = 3 * COLUMNS + 3;
   localparam int HDR_PASS_NUMBER = 3 * COLUMNS + 1;
 
+  // Slice load buffer slots, sized for the credit round trip at one beat a cycle
+  localparam int LOAD_SLOTS = 6;
+
+  // Copies of the aligned key register, one per group of comparator columns
+  localparam int KEY_COPIES = 4;
+
+  // Flags that travel with a word through the slice pipeline
+  localparam int FLAG_ROW_END = 0;
+  localparam int FLAG_NULL_MAP = 1;
+  localparam int FLAG_EMPTY_MAP = 2;
+  localparam int FLAG_VALUE_NULL = 3;
+  localparam int FLAG_PASS_END = 4;
+  localparam int FLAG_BATCH_END = 5;
+  localparam int FLAG_COPY = 6;
+  localparam int FLAG_BITS = 7;
+
   // Scan chains
   localparam int SLICE_CHAINS = 4;
   localparam int TOP_CHAINS = 3;
