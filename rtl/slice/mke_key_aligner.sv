@@ -60,18 +60,21 @@ module mke_key_aligner
   logic [511:0] s3_window;
 
   logic [6:0] word_index;
+  logic [1:0] heap_enable;
+  logic [6:0] s2_word_index;
+  logic [1:0] s2_heap_enable;
   logic [31:0] byte_mask;
   logic [5:0] length_code;
   logic [255:0] lower_word;
   logic [255:0] upper_word;
   logic [255:0] aligned;
 
-  // Address words w and w + 1 in the two banks
-  assign word_index = entry_offset[11:5];
+  // Address words w and w + 1 in the two banks, holding the stage 2 word under a stall
+  assign word_index = stall_control ? s2_word_index : entry_offset[11:5];
+  assign heap_enable = stall_control ? s2_heap_enable : {2{entry_valid & ~entry_keyless}} & {entry_half, ~entry_half};
   assign heap_odd_address = word_index[6:1];
   assign heap_even_address = word_index[6:1] + 6'(word_index[0]);
-  assign heap_read_enable[0] = entry_valid & ~entry_keyless & ~entry_half;
-  assign heap_read_enable[1] = entry_valid & ~entry_keyless & entry_half;
+  assign heap_read_enable = heap_enable;
 
   // Build the byte mask and length code
   always_comb begin
@@ -87,6 +90,7 @@ module mke_key_aligner
       s2_valid <= 1'b0;
       s2_half <= 1'b0;
       s2_address <= '0;
+      s2_heap_enable <= '0;
       s2_lower_select <= '0;
       s2_upper_select <= '0;
       s2_flags <= '0;
@@ -94,6 +98,7 @@ module mke_key_aligner
       s2_valid <= entry_valid;
       s2_half <= entry_half;
       s2_address <= entry_address;
+      s2_heap_enable <= heap_enable;
       s2_lower_select[0] <= ~entry_half & ~word_index[0];
       s2_lower_select[1] <= ~entry_half & word_index[0];
       s2_lower_select[2] <= entry_half & ~word_index[0];
@@ -108,6 +113,7 @@ module mke_key_aligner
 
   always_ff @(posedge clk) begin
     if (!stall_control) begin
+      s2_word_index <= word_index;
       s2_rotate <= entry_offset[4:0];
       s2_mask <= byte_mask;
       s2_length <= length_code;
@@ -152,10 +158,10 @@ module mke_key_aligner
     end
   end
 
-  // Read the value alongside, so that it meets the hit register
-  assign value_read_enable = s3_valid;
-  assign value_read_half = s3_half;
-  assign value_read_address = s3_address;
+  // Read the value alongside, so that it meets the hit register, holding the stage 4 word under a stall
+  assign value_read_enable = stall_control ? key_valid : s3_valid;
+  assign value_read_half = stall_control ? key_half : s3_half;
+  assign value_read_address = stall_control ? key_address : s3_address;
 
   // Rotate by the byte offset and clear bytes at and above the length
   always_comb begin
