@@ -1,0 +1,737 @@
+MKE specification
+=================
+
+MKE is built as a top level (``mke_top``) that holds four copies of one hardened
+slice (``mke_slice``). The top receives batches and query programs on the ingress,
+hands each batch to one slice, serves the query keys to the slices, merges their
+results into the egress in batch order, and carries the column decoder's credit
+link through. Each slice buffers two batches, walks one of them an entry a cycle,
+compares every key with a set of comparator columns, and writes one record per
+row and pass. What you see at the ports and registers is given in MKE interface,
+and the ports between the top and a slice in Slice boundary. This document gives
+the design behind them, with its floorplan and clocking.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - slice
+     - ``mke_slice``
+     - 4, hardened once and placed four times
+     - 61,000
+     - 10
+   * - top
+     - ``mke_top``
+     - 1
+     - 25,000 of its own
+     - 6
+
+The cell counts are estimates until the first synthesis reports them. The
+number of comparator columns in a slice is the RTL constant ``mke_pkg::COLUMNS``
+(``C`` below). It is set once, from the first synthesis, to the value between 6
+and 20 whose slice cell count comes nearest to 61,000.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - SDC period
+     - Domain
+   * - ``clk_core``
+     - 1.4 GHz
+     - 714 ps
+     - every unit but the APB block, the slices included
+   * - ``clk_apb``
+     - 250 MHz, asynchronous to ``clk_core``
+     - 4000 ps
+     - APB registers and ``irq``
+
+The block has two modes. In ``func`` the core and APB clocks run at their own
+rates and ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both clocks run at
+100 MHz and both scan inputs are 1. Constraints are written for each mode.
+
+Data flow
+---------
+
+A run starts with a query program of up to 64 keys, each with its length, an
+inclusive range and a signed flag. Batches that name the program's half follow.
+The top numbers the batches from reset and sends batch ``n`` to slice ``n mod 4``,
+so beats of four batches can be interleaved on the ingress and all four slices
+load at once. A slice evaluates a batch in ``ceil(K / C)`` passes for a program
+of ``K`` keys, and a pass walks every entry-table word of the batch once. The
+merger takes the slices' records in batch order, completes their headers, and
+packs them four words to an egress beat. The formats of batches, programs,
+records and headers are given in MKE interface (Batch format, Program format,
+Egress) and in Slice boundary (Result words).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Memories
+   * - batch loader
+     - top
+     -
+   * - program store and column fetch
+     - top
+     - query keys 2 x ``fakeram7_64x256``, bounds 2 x ``fakeram7_128x64``
+   * - merger
+     - top
+     - egress reorder 2 x ``fakeram_256x128``
+   * - link
+     - top
+     -
+   * - APB registers and interrupt
+     - top (``clk_apb``)
+     -
+   * - slice loader
+     - slice
+     - entry table 2 x ``fakeram7_256x32``, key heap 4 x ``fakeram7_64x256``,
+       values 2 x ``fakeram_256x64``
+   * - entry sequencer
+     - slice
+     -
+   * - key aligner
+     - slice
+     -
+   * - comparator array
+     - slice
+     -
+   * - value predicates
+     - slice
+     -
+   * - result assembler and result FIFO
+     - slice
+     - results 2 x ``fakeregfile_128x64`` (two-port)
+
+Every macro sits behind a wrapper module of its own (``mke_sram_*``), which
+also selects the behavioral model in simulation. The macros' Liberty is
+typical only, so sign-off derates it by 10% and every SRAM timing figure in this
+document is an estimate. The read is 218 ps typical (240 ps derated) and the
+setup 50 ps.
+
+Batch loader
+------------
+
+The batch loader reads every ingress beat and routes it by ``ingress_tdest``.
+Beats with a destination of 0 to 3 belong to the next batch for that slice. The
+loader keeps a batch counter for each slice, so the ``k``-th batch for slice
+``s`` is batch ``4k + s`` (MKE interface, Batch numbers). The counters restart
+only with a core reset, never with a new run or program, so short runs keep the
+four slices in turn.
+
+At a batch's header beat the loader checks the header and the named program
+half. A rejected batch still goes to its slice as a header beat with the
+rejected bit set (Slice boundary, ``load_data``), and the loader drops its other
+beats up to its ``tlast``. The slice answers with a single token word, which ends
+the batch's turn at the merger, and the batch number is reported in
+ERROR_BATCH. An accepted batch's beats follow its header in the pattern entry,
+value, value, heap, heap, heap, heap, with a kind skipped once its beats are all
+sent. The loader counts the beats of each kind from the header, tags each beat
+with its ``load_kind``, and checks ``tlast`` against that count for the FRAMING
+error.
+
+Each slice has a buffer of beat slots behind its input register. The loader
+holds a credit counter for every slice and sends a beat only when that slice's
+counter is above zero. The slice returns one credit for every slot that it
+frees and, after reset, one for each of its slots, so the counters start at
+zero and need no knowledge of the slice's depth. The ingress is held (
+``ingress_tready`` low) while the beat at the ingress cannot be sent. Because the
+ingress carries one stream, a slice without credit holds every beat behind it,
+which is why the source must keep the send window described under Source
+obligations.
+
+The pattern is chosen so that a slice writes its three memories at the same
+time. A slice drains an entry beat at one 32-bit word a cycle (16 cycles) and a
+value beat at one 64-bit word a cycle (8 cycles), and writes a heap beat at once.
+One group of seven beats therefore takes a slice 16 cycles, and four slices
+together take up to 1.75 beats a cycle, above the ingress rate of one beat a
+cycle.
+
+Program store and column fetch
+------------------------------
+
+Program beats (``tdest`` 4 and 5) load the half that the destination names. A
+program beat is held until every batch that names that half has left the egress,
+because the slices and the merger read the half until then. The key count is
+kept in a register for each half, key ``k`` is written at address ``k`` of the
+half's query key macro, and its bounds at address ``64h + k`` of the lower and
+upper bound macros. The key length and the signed flag are kept in registers.
+At the program's header the loader clears the half's loaded flag, and when the
+last key beat is written it sets the flag and pulses ``prog_invalidate`` for the
+half to every slice.
+
+A slice asks for the columns of one pass with ``prog_request``. The fetch unit
+serves one request at a time, taking the slices in turn, and reads one key and
+its two bounds a cycle. It sends the ``C`` columns of the pass in rising order to
+the slice that asked, and a column whose key number is at or above ``K`` is sent
+with length 63 so that it never hits. Keys are zero at ``length`` and above, as
+loaded, so the slice compares whole 256-bit words.
+
+Slice loader
+------------
+
+The slice writes each batch into the idle half of its ping-pong buffers. Heap
+beat ``i`` holds heap words ``2i`` and ``2i + 1`` and is written as it arrives,
+one word to the even bank and one to the odd bank at address ``i``. Entry and
+value beats are moved into a 512-bit staging register each and drain into the
+entry and value tables a word a cycle. A half goes from empty to loading at its
+header, to ready when its three memories are written, to evaluation when the
+sequencer starts it, and back to empty when the last word of its last pass has
+left the memories and reached the compare stage. The slice holds at most two
+batches, one in each half. It has six beat slots, and a header waits in its slot
+until the next half in turn is empty.
+
+Entry sequencer and passes
+--------------------------
+
+The sequencer starts the batches of a slice in load order. It reads one
+entry-table word a cycle, from word 0 to word ``W - 1``, and repeats the walk for
+every pass. A row ends at a word with ``row_end`` set or at the batch's last
+word. Null-map and empty-map markers pass through the pipeline like entries but
+never hit.
+
+The columns of a pass (key, length, bounds and signed flag for each of the ``C``
+columns) are held in the active column registers. A second set, the shadow
+column registers, receives the next pass's columns over the ``prog_`` bus while
+the current pass runs. At a pass boundary the shadow set is copied into the
+active set, so the next pass starts in the following cycle without a gap. The
+sequencer asks for pass ``p + 1`` of the current batch while pass ``p`` runs, and
+for pass 0 of the next batch during the last pass. When the active set already
+holds the columns that are needed next, no request is made, so a program that
+fits in one pass is fetched once for any number of batches. A
+``prog_invalidate`` pulse for a half marks the active and shadow sets taken from
+it as invalid, and a fetch from that half that is in progress is discarded. A batch then
+waits for a fresh fetch, and never uses columns of a program that has since
+been replaced.
+
+Key aligner
+-----------
+
+Each key is cut from a 64-byte window made of two consecutive 32-byte heap
+words. The heap of a half is split into two banks of 64 words, with even words
+in one and odd words in the other, so the two words of any window are read in
+the same cycle. For a key at byte offset ``a``, the window starts at word
+``w = a div 32``. The even bank is read at ``(w + 1) div 2`` and the odd bank at
+``w div 2``, both modulo 64, which also covers the window that wraps from word
+127 to word 0. The aligner rotates the window right by ``a mod 32`` bytes, keeps
+the low 32 bytes, and zeroes every byte at the key's length and above. The
+key's length goes on as a 6-bit code. A key longer than 32 bytes and a row marker
+get the code 33, which no column holds, so they never hit.
+
+Comparator array
+----------------
+
+The comparator array holds ``C`` columns and compares the aligned key with all
+of them in the same cycle. Because both the aligned key and the column key are
+zero at their length and above, a hit is a plain 256-bit equality together with
+equal length codes, and the column needs no byte mask. A column key over 32
+bytes, and an inactive column, is stored with the length 63, which no entry's
+code equals.
+
+Each column has a found flag, a 64-bit value register and a null flag. The
+first hit in a row sets the found flag and captures the entry's value and null
+flag. The capture enable is ``hit & ~found``, built as a separate gate in each
+column (the module ``mke_capture_enable``, which synthesis must keep as a
+separate cell), because the metal-only respin rewires it (see Respin). At a row's end the column registers are handed
+to the value predicates and cleared for the next row.
+
+Value predicates
+----------------
+
+At the end of each row the column registers are copied into the row register,
+and every column is tested against its range there while the next row is
+compared. A column passes when it is found, its value is not null, the row has
+no null-map marker, and the value lies between the lower and upper bounds
+inclusive. The compare is unsigned, or two's complement when the key's signed
+flag is set. The found, pass and null masks and the values are then registered
+for the result assembler.
+
+The bounds are copied from the shadow set into the active set at the end of the
+first row of a pass, when that row enters the row register, while the keys are
+copied when the pass's first word enters the compare stage. The shadow set is
+free for the next fetch only after both copies.
+
+Slice pipeline
+--------------
+
+A registered SRAM read counts as one cycle, with the address into the macro at
+one edge and the data into a flop at the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - entry read
+     - entry table read, entry register
+   * - 2
+     - heap address
+     - word address and bank select to the four heap macros
+   * - 3
+     - heap read
+     - both banks read, 512-bit window register
+   * - 4
+     - align
+     - rotate by the key offset, mask by the length, 256-bit key register
+   * - 5
+     - compare
+     - key against every column, length-masked compare, hit register
+
+Entry read to column hit takes five cycles, which is the limit in the
+requirements. The value table is read alongside, so the entry's value reaches
+the columns in cycle 6, where the capture takes place. Stage 5 is the critical
+stage. The aligned key fans out 256 bits to every column, so the columns are
+placed as a compact array next to the aligner, and the key register is built as
+four copies (``mke_pkg::KEY_COPIES``), each driving one group of columns.
+
+Stall rule
+----------
+
+The pipeline from the entry table's address register to the hit register
+holds as one, and it holds in one case only. A row's last word would reach the
+capture stage while the row register of the value predicates is still taken.
+The row register is freed when the result assembler starts writing the row
+before it, and the assembler writes only while the result FIFO has room for two
+words. The stall is decided a cycle ahead, from the word that will enter the
+hit register and the assembler's next state, and it is a register. To limit its
+fanout it is built as eleven copies: one for the sequencer, one for the pipeline
+control, one for the window register, and one for each key copy and each column
+group.
+
+Under a stall every macro is read again at the held address, so its output
+still belongs to the held word when the stall ends. While the FIFO has room,
+rows of at most one found column never stall, because the assembler writes the
+header and the first value in the same cycle.
+
+The sequencer also leaves gaps, without a stall, when the columns of the next
+pass or batch have not yet arrived in the shadow set.
+
+Result assembler and result FIFO
+--------------------------------
+
+The result assembler takes each row from the value predicates and writes the
+row's header and the values of its found columns, in column order, into the
+result FIFO. The first cycle writes the header and the first value, and each
+further cycle two values, so a row of ``f`` found columns takes
+``ceil((f + 1) / 2)`` cycles. The FIFO holds 256 words in two banks of 128 words,
+two-port register files with even words in one and odd words in the other, so
+it writes two words and reads two words in the same cycle. The assembler writes
+only while at least two words are free.
+
+The FIFO's output sends a pair of words when two are written, or a single word
+when no more are on the way, against a credit counter that ``res_credit`` fills.
+Its output is a register, as are every other slice output and every slice
+input, so each boundary path has a flop at both ends. The slice's header word differs from the egress header (Slice
+boundary, Result words). It carries a null-map flag instead of the expanded null
+mask, and marks the last row of the pass and of the batch. For a rejected batch
+the slice writes only a token word.
+
+Merger
+------
+
+The merger takes the slices' words in batch order. It reads the slice of the
+batch that is next, and the words of a slice whose batch is not yet next are
+written into the egress reorder buffer, so the slices keep working while they
+wait. Every header passes once through a single header stage, which holds the
+active-column mask of the pass, derived from the program's key count and the
+pass number. In that stage the null-map flag becomes a null mask over the active
+columns, an empty map keeps its empty flag with zero masks, the pass number is
+added, and the boundary-only bits are cleared. The merger packs the words four
+to an egress beat and ends each pass with ``egress_tlast``. A token word ends the
+rejected batch's turn and produces no output.
+
+The reorder buffer is two ``fakeram_256x128`` macros placed side by side as one
+256-entry buffer of 256-bit lines. The two macros are addressed separately, so
+one can be written while the other is read, and buffering a word costs no read
+cycle of the egress. The merger's schedule was chosen with its cycle model
+(``model/merger_schedule.py``) before its RTL was written.
+
+**Sustained rate: to be filled from the merger's cycle model.**
+
+Link
+----
+
+The link is a pipeline of two flop stages each way on ``clk_core``, placed at the
+north end of the spine. ``link_in_valid`` and ``link_in_data`` pass west to east
+through two stages, and ``link_out_credit`` passes east to west through two
+stages to ``link_in_credit``. The stages have no reset and no enable, so they run
+through a core reset alone and never stall, drop or reorder a transfer. After a
+reset of both neighbours their idle outputs flush the stages in two cycles.
+``link_in_credit`` is the only ready or credit output that is not gated by the
+core reset (see Resets).
+
+APB registers and interrupt
+---------------------------
+
+The APB block runs on ``clk_apb`` and holds the registers of MKE interface, APB.
+It has no wait states. ``irq`` is a flop in the APB domain, set while an ERROR
+bit and its IRQ_ENABLE bit are both 1. ERROR bits and ERROR_BATCH are set from
+error events of the core domain, and STATUS is copied from the core domain's
+slice and program flags. Both come through the crossings described below.
+
+Clock-domain crossings
+----------------------
+
+Only signals from the core domain to the APB domain cross. They use two-flop
+synchronizers (``mke_sync``), and each crossing is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Crossing
+     - Note
+   * - STATUS bits
+     - one two-flop synchronizer a bit
+     - each bit is a level that changes slowly, and is read on its own
+   * - error events and the rejected batch number
+     - four-phase request and acknowledge
+     - the error bits and batch number are held stable from request to
+       acknowledge, so they are sampled as one word
+   * - ``rst_core_n``, ``rst_apb_n``
+     - reset synchronizer of their own domain
+     - asserted asynchronously, released synchronously
+
+The respin's control bit (Respin B) is the one APB signal that the core reads.
+It is quasi-static, because software changes it only while the block is idle,
+and it needs no synchronizer.
+
+Resets
+------
+
+Each domain has its own reset. ``rst_core_n`` and ``rst_apb_n`` are asserted
+asynchronously and released through a two-stage synchronizer in their own
+domain (``mke_reset_sync``). ASAP7 has no scan flop with a reset, so every other
+flop takes a synchronous reset from its domain's synchronizer. Under
+``scan_mode`` the synchronizers' asynchronous flops are bypassed and their
+outputs follow the reset input directly.
+
+The top registers the synchronized core reset once and sends it to the slices.
+Each slice registers it again at its port before it reaches any other flop.
+
+Every ready or credit output of the block is gated by the asynchronously
+asserted reset of its domain, so no port accepts a transfer while the logic
+behind it is in reset. ``ingress_tready`` and ``egress_tvalid`` are gated by the
+core synchronizer's output, and ``apb_pready`` and ``irq`` by the APB
+synchronizer's output. ``link_in_credit`` is exempt. It is a stage of the link,
+and gating it would destroy credits that the west neighbour is owed while the
+east neighbour keeps returning them during a core reset alone.
+
+A core reset alone
+~~~~~~~~~~~~~~~~~~
+
+A core reset clears every flop of the core domain except the link stages. The
+memories keep their contents but nothing refers to them afterwards, because the
+program halves are marked empty, the batch counters restart at 0, the slices'
+halves are empty, and the merger waits for batch 0. Each slice re-announces its
+load slots with credits and the merger re-announces its result slots, so the
+credit counters on both sides restart together. The core side of the error
+crossing returns to idle, and an error event that had not yet been acknowledged
+is lost. The APB domain keeps ERROR, IRQ_ENABLE and ERROR_BATCH, and STATUS
+falls to 0 once the cleared flags have crossed.
+
+An APB reset alone
+~~~~~~~~~~~~~~~~~~
+
+An APB reset clears the APB registers and ``irq`` and holds ``apb_pready`` low.
+It does not touch the core domain, so batches, programs and the link carry on.
+An error event whose request is still being synchronized when the reset
+arrives is lost.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each minimum length is counted in cycles of the reset's own clock and must cover
+every register stage between the reset input and the last flop that it clears,
+and every pipeline that clears by flushing rather than by reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core reset step
+     - Cycles of ``clk_core``
+   * - input asserted at any point in a cycle, synchronizer output low, and the
+       top's flops reset at the next edge
+     - 1
+   * - registered reset to the slices (top)
+     - 1
+   * - slice reset register at the slice port
+     - 1
+   * - slice flops reset at the next edge
+     - 1
+   * - link flush after a reset of both neighbours
+     - 2
+   * - total
+     - 6
+
+The core minimum given in MKE interface, Clocks and resets is more than twice
+this total. The margin covers the release of the synchronizer, which takes two
+edges, and an edge lost to metastability when the input falls near an edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - APB reset step
+     - Cycles of ``clk_apb``
+   * - input asserted at any point in a cycle, synchronizer output low, and the
+       APB flops reset at the next edge
+     - 1
+   * - acknowledge of the error crossing back to 0
+     - 2
+   * - total
+     - 3
+
+The APB minimum given in MKE interface, Clocks and resets covers this total with
+the same margin.
+
+Source obligations
+------------------
+
+The block relies on two rules that the source keeps (MKE interface, Batch
+numbers and Program format). Both follow from one ingress stream that a beat
+without a destination blocks.
+
+The send window keeps ingress from stalling for good. A slice holds two
+batches, so batch ``n + 8`` can load only after batch ``n`` has left its slice,
+and batch ``n`` leaves only after every earlier batch has been evaluated and
+merged. If a beat of batch ``n + 8`` were sent before every batch up to ``n`` was
+complete, it would wait at the ingress in front of the beats that the earlier
+batch needs. With the window, every batch that blocks a beat has been sent in
+full, so it completes and frees the slot.
+
+A program waits until every batch that names its half has left the egress. A
+batch that is not yet fully sent would wait behind the program, so the program
+must follow every earlier batch. The destinations 4 and 5 name the half, so the
+source always knows which half a batch must name.
+
+Floorplan
+---------
+
+The top is a vertical spine between two columns of slices.
+
+.. code-block:: text
+
+    north edge: clocks, resets, APB, irq, scan
+    +----------------------------------------------------+
+    |  north margin: link crossing on M4 and M6, 22 um    |
+    | +-----------+  +-------+  +-----------+             |
+    | | slice 0   |  | spine |  | slice 1   |             |
+    | | R0        |  |       |  | MY        |             |
+    | +-----------+  |       |  +-----------+             |
+    W  west channel    hub      east channel              E
+    | +-----------+  |       |  +-----------+             |
+    | | slice 2   |  |       |  | slice 3   |             |
+    | | MX        |  |       |  | R180      |             |
+    | +-----------+  +-------+  +-----------+             |
+    |  south margin: ingress side band, 4 um              |
+    +----------------------------------------------------+
+
+The slice's pins sit on its spine-facing edge, near the corner that faces the
+hub. Slice 0 is placed R0, slice 1 MY, slice 2 MX and slice 3 R180, so the four
+sets of ``load_``, ``prog_`` and ``res_`` pins all meet at the middle of the spine,
+where the hub is.
+
+Along the spine, from north to south, you find the clock and reset entry, the
+APB block, the link stages, the query key macros, the bound macros, the hub
+(batch loader, column fetch and merger) and the reorder macros.
+
+Inside a slice (drawn for slice 0), the four heap macros stand along the outer
+north edge in two facing pairs with their pins toward each other. The entry and
+value tables stand along the outer west edge and the result FIFO next to the
+hub corner. The aligner sits under the heap pairs with the comparator array
+beside it. The fakeram pins are on the macro's left edge in M4, so macros are
+only mirrored, never turned by 90 degrees.
+
+Channels and margins
+~~~~~~~~~~~~~~~~~~~~
+
+The top routes over the slices on M7 alone, which runs north to south, so every
+east-west bus crosses a column of slices in a channel or a margin. The track
+counts set their widths. The horizontal layers give 25.9 tracks per um on M2
+(seven tracks a 0.27 um row), 20.8 on M4 (48 nm pitch) and 15.6 on M6 (64 nm
+pitch). The router's layer adjustment of 0.25 leaves three quarters of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Nets
+     - Layers
+     - Tracks per um after adjustment
+     - Width
+   * - north margin (link)
+     - 546 each side of the spine
+     - M4, M6
+     - 27.3
+     - 20.0 um of tracks, 22 um with a 10% allowance for the pin windows
+   * - west channel (ingress data)
+     - 512
+     - M2, M4, M6
+     - 46.8
+     - 12 um, about 560 tracks
+   * - south margin (ingress side band)
+     - 70 (``tkeep``, ``tlast``, ``tdest``, ``tvalid``, ``tready``)
+     - M2, M4, M6
+     - 46.8
+     - 1.5 um of tracks, 4 um with room for the port buffer pocket
+   * - east channel (egress)
+     - 291
+     - M2, M4, M6
+     - 46.8
+     - 12 um, kept equal to the west channel so both columns have the same height
+
+The link runs on M4 and M6 only. On M2 a link bit from the north end of the
+spine to the east pins (about 185 um) misses its port budget by about 40 ps,
+while on M4 and M6 it arrives in about 265 ps of the 314 ps left after the
+380 ps input delay and the setup uncertainty. The 512 ingress data nets fill
+most of the west channel's 560 tracks, so the rest of the ingress crosses in the
+south margin with its pins at the south-west corner.
+
+Channels and margins hold no standard cells. They carry a hard placement
+blockage, except for small pockets for the port buffers at the pin windows, and
+they are left out of the utilization measure.
+
+Spine and slice sizes
+~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is standard-cell area, spares included, over the core area less the
+macros with their halos, the slices, and the channels and margins. It is
+measured by the project's own floorplan check.
+
+The slice outline comes from 58% utilization. The slice's cells come to about
+9,600 um2 (estimate), which needs 16,550 um2 of placeable area. Its ten macros
+take 8,893 um2, or 10,850 um2 with 1.5 um halos. The sum, about 27,400 um2, gives
+an outline of about 160 x 170 um (estimate).
+
+The spine width comes from 62% utilization. The top's own cells come to about
+3,600 um2 (estimate), which needs 5,810 um2. Its six macros take 6,644 um2, or
+8,010 um2 with 1.5 um halos. Spread over the height of a column of slices (two
+slices and a channel, about 352 um), the 13,820 um2 give a spine about 40 um
+wide. That is above the query key macro's 33.25 um plus its halos (36.25 um).
+
+The die is then about 370 x 380 um (estimate), with the height made of two
+slices, the channel and both margins. The sizes in this section are replaced by
+the figures that synthesis and the floorplan report once they are run.
+
+Pins
+~~~~
+
+Pins are placed on M2, M4 and M6 at each window, in the order of the bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Window
+     - Pins
+   * - west
+     - north margin
+     - ``link_in_valid``, ``link_in_data``, ``link_in_credit`` (546)
+   * - west
+     - west channel
+     - ``ingress_tdata`` (512)
+   * - west
+     - south-west corner
+     - ``ingress_tkeep``, ``ingress_tlast``, ``ingress_tdest``, ``ingress_tvalid``,
+       ``ingress_tready`` (70)
+   * - east
+     - north margin
+     - ``link_out_valid``, ``link_out_data``, ``link_out_credit`` (546)
+   * - east
+     - east channel
+     - every ``egress_`` port (291)
+   * - north
+     - above the spine
+     - clocks, resets, APB, ``irq``, ``scan_en``, ``scan_mode``, ``scan_in``,
+       ``scan_out`` (133)
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signal routing starts at M2 at both levels. M1 is used only inside cells and
+for pin access, so the respin can leave it unchanged. The slice routes signals
+on M2 to M6 and has its supply pins on M6. The top routes signals on M2 to M7,
+and M8 and M9 carry power only.
+
+Power grid
+----------
+
+The slice's grid runs from the cell rails to straps on M6, where its supply
+pins are. The top's grid joins the slices' M6 pins from M7 straps and climbs to
+M8 and M9, which are fed from a bump array that sign-off receives as
+``power.sources``.
+
+The static drop limit of 3% per rail is shared out as 1.0% inside the slice and
+2.0% at the top, because the drops of the two levels add. Macro power for the
+analysis is 2 mW for each ``fakeram7_64x256`` and ``fakeram_256x128`` and 1 mW for
+every other macro. The top's analysis must count each slice's full power,
+macros and cells at the sustained workload's activity, as current drawn at
+that slice's M6 supply pins. A placeholder of 1 mW per slice would leave out
+nearly all of the current that flows through the top's grid.
+
+Clock plan
+----------
+
+``clk_core`` enters at the north edge above the spine. Each slice has its own
+tree, built when the slice is hardened, and its insertion delay is taken from
+the slice's timing views. The top's tree balances every top register, port
+registers included, to the slices' insertion delay, so a path between a top
+flop and a slice flop sees little skew. Port budgets count from the mean clock
+arrival at the registers, and every port register stays within 30 ps of that
+mean. ``clk_apb`` has a small tree of its own in the APB block at the north end
+of the spine.
+
+SLVT cells are held to 28% of the cells at each level.
+
+Spare cells
+-----------
+
+Every level has groups of spare cells that add up to at least 2% of its cell
+area, with no two neighbouring groups more than 25 um apart. The groups hold
+gates of the common functions, and the top also places spare scan flops next to
+the APB registers. They are placed after global placement, with their inputs
+tied on M2, so a metal-only change can use them without touching M1.
+
+Scan
+----
+
+Every flop is replaced by a scan flop after the floorplan, and the chains are
+stitched by location after a first global placement, one clock domain to a
+chain. Each slice has four chains on ``clk_core``. The top has three of its own,
+two on ``clk_core`` and one on ``clk_apb``, and brings every slice chain and its
+own to ``scan_in`` and ``scan_out`` (MKE interface, Scan). The link stages are in
+the top's core chains. Scan shift runs at 100 MHz, and a simulation shifts a
+pattern through every chain.
+
+Respin
+------
+
+The next stepping changes two behaviours with metal only. Every layer through
+M1 stays frozen, which an empty layout XOR against the base shows. No cell is
+added, moved or resized, and at most 30 spare gates and one spare flop are used.
+Each change is a script on the routed database, proved equivalent to the
+patched RTL and signed off again at both levels.
+
+A, in the slice, makes duplicate keys in a map last-wins. Each column's capture
+enable becomes ``hit`` instead of ``hit & ~found``, a rewire at the separate
+capture gate of every column.
+
+B, at the top, adds an APB control bit that makes the merger report an empty map
+as null. In the merger's header stage it ORs the empty flag into the null-map
+flag and clears the empty flag, so the existing expansion turns it into a null
+mask over the active columns. With the bit's write and read-back this takes
+fewer than ten spare gates. The bit is one spare flop that joins an existing APB
+clock leaf and scan chain. It has no reset, so software writes it before the
+first batch.
