@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed twice before its RTL was written, each time against the
+requirements by reviewers who had no part in it. Every row is a fault that was
+shown with a concrete case, and the plan in MKE specification already carries
+its fix. Bench runs are named by their ``test=`` argument, and layout runs by
+what they check.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - Four batches interleaved beat by beat loaded 448 beats in 768 cycles (58%
+       of ingress), because a slice took 16 cycles to write an entry beat and
+       held every beat behind it.
+     - high
+     - Entry, value and heap beats interleave 1:2:4 within a batch, each slice
+       stages one entry and one value beat in 512-bit registers, and the loader
+       sends against per-slice credits.
+     - ``test=interleave`` (ingress beats per cycle), not yet run
+   * - O2
+     - With one-entry rows and a 40-key program, a cycle model of the merger
+       reached 2.98 words a cycle, because each buffered word cost a write and a
+       read of one single-ported reorder buffer.
+     - high
+     - The two reorder macros are addressed separately, and the merger's
+       schedule comes from its cycle model, whose sustained rate is stated in
+       the specification.
+     - ``test=egress_rate`` (egress words per cycle), not yet run
+   * - O3
+     - Port flops balanced to the slices' insertion delay were thought to miss
+       the link's output budget.
+     - none
+     - Not a fault. Port budgets count from the mean clock arrival at the
+       registers, so the latency cancels. The rule that port registers stay
+       within 30 ps of that mean was added.
+     - top sign-off clock and slack checks on the link and egress ports, not
+       yet run
+   * - O4
+     - Sixteen keys fetched from one shared macro took 12 cycles or more at every
+       pass, and a batch of 128 long keys ran at 68% in its pass.
+     - medium
+     - Shadow column registers load during the previous pass, a one-pass
+       program is fetched once, and their flops are counted before ``COLUMNS``
+       is set.
+     - ``test=workload`` (``entries_per_cycle`` against its goal), not yet run
+   * - O5
+     - Five-batch runs that restarted the slice rotation put two of every five
+       batches on slice 0 (62.5% throughput).
+     - medium
+     - Batch numbers count from reset across runs, and each batch names its
+       program half.
+     - ``test=short_runs`` (runs of one to five batches), not yet run
+   * - L1
+     - A core reset alone cleared the link stages while the column decoder kept
+       sending. Every transfer and credit in flight was lost, and a long reset
+       stopped the link for good.
+     - high
+     - The link stages have no reset and run through a core reset alone. The
+       minimum reset length covers their flush after a reset of both
+       neighbours.
+     - ``test=link`` and ``test=core_reset`` (transfers and credits counted
+       across the reset), not yet run
+   * - L2
+     - ASAP7's only flop with a reset has no scan input, and with a synchronous
+       reset a ready still high at the next edge accepted a beat that reset
+       then cleared.
+     - medium
+     - Synchronous reset on every scan flop, asynchronous flops only in the
+       synchronizers and bypassed under ``scan_mode``, every ready and credit
+       output gated by the asynchronously asserted reset, and minimum reset
+       lengths in each clock's cycles.
+     - ``test=core_reset``, ``test=apb_reset`` and ``test=reset_length`` (each
+       reset alone in mid-traffic, an access in the first cycle after it), scan
+       shift simulation of every chain, none yet run
+   * - L3
+     - Respin B needed about 68 gates (41 with one edit point) for an empty row
+       in a partial last pass, such as ``COLUMNS`` = 16 with 40 keys and 8
+       active columns.
+     - high
+     - Every header passes once through one merger stage that holds the pass's
+       active-column mask and expands the null-map flag into the null mask. The
+       respin only ORs the empty flag into that flag, in under ten gates.
+     - ``test=corners`` (null and empty maps in a partial last pass), not yet
+       run; spare gate count of the respin B run, not yet run
+   * - L4
+     - A cut in an M1 strap between neighbouring cells, or a spare input tied on
+       M1, made the respin's XOR non-empty.
+     - medium
+     - Signal routing starts at M2 at both levels, in the base and the ECO.
+     - floorplan and route check in CI (no signal wire on M1), not yet run
+   * - L5
+     - A batch of 256 entries in 200 rows plus 56 empty rows needed 312 words,
+       and the last 56 overwrote the first.
+     - medium
+     - The limit is 256 entry-table words with row markers counted, and a
+       batch over it is rejected with an error and the interrupt.
+     - ``test=errors`` (oversize batch), not yet run
+   * - B1
+     - An 18 um north margin held 492 of the 546 link nets on M4 and M6, and a
+       link bit on M2 over 185 um came to 358 ps against 314 ps.
+     - high
+     - The north margin is about 22 um and the link runs on M4 and M6 alone
+       (about 265 ps).
+     - top global route layer use and link port slack, not yet run
+   * - B2
+     - The top's utilization came to about 21%, because the margins counted as
+       placeable area.
+     - medium
+     - Margins and channels carry a hard placement blockage with pockets for
+       port buffers and are left out of the measure. The spine width is derived
+       from 62% with its halos.
+     - floorplan check of utilization in CI, not yet run
+   * - B3
+     - A 12 um west channel offered about 560 tracks for 582 ingress nets, and
+       its window held 250 pins on M4.
+     - medium
+     - ``tkeep``, ``tlast``, ``tdest`` and the handshake cross in a south margin of
+       about 4 um with pins at the south-west corner, and pins use M2, M4 and
+       M6.
+     - top global route without overflow in the channels, not yet run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - a
+     - During a core reset alone the east neighbour keeps returning credits.
+       Gating ``link_in_credit`` with the reset would destroy the credits owed
+       to the west neighbour.
+     - high
+     - ``link_in_credit`` is exempt from reset gating.
+     - ``test=core_reset`` (core reset alone with a credit returned every
+       cycle), not yet run
+   * - b
+     - A one-pass program is fetched once, so a slice could evaluate a batch
+       against the columns of a program that had since been replaced in that
+       half.
+     - high
+     - Loading a program into a half invalidates every column set held from
+       it, and a fetch in progress from that half is discarded.
+     - ``test=short_runs`` (runs of one to three batches with programs
+       replaced), not yet run
+   * - c
+     - Interleaving that the interface permitted could put a beat of a later
+       batch, waiting for a slice slot, in front of the beats of an earlier
+       batch that the in-order merger needed, and ingress deadlocked.
+     - high
+     - The source keeps a send window, in which batch ``n + 8`` starts only
+       after every batch up to ``n`` is completely sent, and a program follows
+       every earlier batch.
+     - ``test=interleave`` (random interleaving within the window), not yet run
+   * - d
+     - A rejected batch produced no record, and the merger waited for it for
+       good.
+     - high
+     - The rejected batch keeps its number, its slice sends a token that ends
+       its turn, and ERROR_BATCH reports the number.
+     - ``test=errors``, not yet run
+   * - e
+     - The source could not tell which half a new program went to, so it could
+       not name the right half in the batches that followed.
+     - high
+     - ``tdest`` 4 and 5 name the half.
+     - ``test=short_runs`` (alternating and repeated halves), not yet run
+   * - f
+     - The top's IR-drop analysis would leave out the slices' current, which
+       flows through the top's grid to their supply pins.
+     - medium
+     - The top's analysis counts each slice's full power at its M6 supply pins.
+     - top static drop run, not yet run
