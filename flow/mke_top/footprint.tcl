@@ -1,0 +1,4 @@
+# Slices and pins
+
+source [file join [file dirname [info script]] slices.tcl]
+source [file join [file dirname [info script]] pins.tcl]
