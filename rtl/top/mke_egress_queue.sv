@@ -1,0 +1,148 @@
+// Egress word queue and beat register
+module mke_egress_queue #(
+  parameter int DEPTH = 32
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic in_valid,
+  input  logic [2:0] in_count,
+  input  logic [63:0] in_words [4],
+  input  logic in_end,
+  input  logic in_done,
+  input  logic in_half,
+  output logic [$clog2(DEPTH):0] count,
+
+  output logic egress_tvalid,
+  input  logic egress_tready,
+  output logic [255:0] egress_tdata,
+  output logic [31:0] egress_tkeep,
+  output logic egress_tlast,
+
+  output logic batch_done,
+  output logic batch_done_half
+);
+
+  localparam int POSITION_BITS = $clog2(DEPTH);
+  localparam int ENTRIES = DEPTH / 4;
+
+  // Each word carries its packet end, and the batch end with the batch's half
+  typedef struct packed {
+    logic [63:0] data;
+    logic last;
+    logic done;
+    logic half;
+  } slot_t;
+
+  slot_t bank [4][ENTRIES];
+  slot_t incoming [4];
+  slot_t bank_out [4];
+  slot_t head_word [4];
+
+  logic [POSITION_BITS-1:0] tail;
+  logic [POSITION_BITS-1:0] head;
+  logic [2:0] take;
+  logic [2:0] first_end;
+  logic end_seen;
+  logic load;
+  logic beat_done;
+  logic beat_half;
+
+  // Tag the arriving words
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      incoming[i].data = in_words[i];
+      incoming[i].last = in_end && (3'(i + 1) == in_count);
+      incoming[i].done = in_done && (3'(i + 1) == in_count);
+      incoming[i].half = in_half;
+    end
+  end
+
+  // Write lane i into bank (tail + i) mod 4
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] lane;
+      logic [POSITION_BITS-3:0] entry;
+      lane = 2'(b) - tail[1:0];
+      entry = tail[POSITION_BITS-1:2] + (POSITION_BITS-2)'(2'(b) < tail[1:0]);
+      if (in_valid && (3'(lane) < in_count)) begin
+        bank[b][entry] <= incoming[lane];
+      end
+    end
+  end
+
+  // Read the four words at the head
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [POSITION_BITS-3:0] entry;
+      entry = head[POSITION_BITS-1:2] + (POSITION_BITS-2)'(2'(b) < head[1:0]);
+      bank_out[b] = bank[b][entry];
+    end
+    for (int k = 0; k < 4; k++) begin
+      head_word[k] = bank_out[2'(head[1:0] + 2'(k))];
+    end
+  end
+
+  // Take four words, or fewer up to a packet end
+  always_comb begin
+    end_seen = 1'b0;
+    first_end = 3'd4;
+    for (int k = 3; k >= 0; k--) begin
+      if ((32'(k) < 32'(count)) && head_word[k].last) begin
+        end_seen = 1'b1;
+        first_end = 3'(k);
+      end
+    end
+    if (end_seen) begin
+      take = first_end + 3'd1;
+    end else if (count >= 4) begin
+      take = 3'd4;
+    end else begin
+      take = '0;
+    end
+  end
+
+  assign load = (take != '0) && (!egress_tvalid || egress_tready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= '0;
+      head <= '0;
+      count <= '0;
+      egress_tvalid <= 1'b0;
+      beat_done <= 1'b0;
+    end else begin
+      if (in_valid) begin
+        tail <= tail + POSITION_BITS'(in_count);
+      end
+      if (load) begin
+        head <= head + POSITION_BITS'(take);
+      end
+      count <= count + ($clog2(DEPTH) + 1)'(in_valid ? in_count : 3'd0) - ($clog2(DEPTH) + 1)'(load ? take : 3'd0);
+      if (load) begin
+        egress_tvalid <= 1'b1;
+        beat_done <= head_word[2'(take - 3'd1)].done;
+      end else if (egress_tready) begin
+        egress_tvalid <= 1'b0;
+        beat_done <= 1'b0;
+      end
+    end
+  end
+
+  // Fill the beat register
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int k = 0; k < 4; k++) begin
+        egress_tdata[64*k +: 64] <= (3'(k) < take) ? head_word[k].data : '0;
+        egress_tkeep[8*k +: 8] <= (3'(k) < take) ? 8'hFF : 8'h00;
+      end
+      egress_tlast <= end_seen;
+      beat_half <= head_word[2'(take - 3'd1)].half;
+    end
+  end
+
+  // Report a batch when its last beat leaves
+  assign batch_done = egress_tvalid && egress_tready && beat_done;
+  assign batch_done_half = beat_half;
+
+endmodule
