@@ -1,0 +1,101 @@
+# Spare cell groups
+# Placed after global placement on a grid over the core, skipping macros,
+# with every input tied low and dont_touch on cells and tie nets, so that a
+# metal-only change can take them.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set pitch [expr {round($::env(MKE_SPARE_PITCH) * $dbu)}]
+set share $::env(MKE_SPARE_SHARE)
+
+# Measure the cells that are placed now
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match *TAP* [$master getName]]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+
+# Find the grid points clear of macros and their halos
+set halo [expr {round($::env(MKE_MACRO_HALO) * $dbu)}]
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set core [$block getCoreArea]
+set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+set step_x [expr {[$core dx] / $columns}]
+set step_y [expr {[$core dy] / $rows}]
+set points {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {[$core xMin] + $step_x / 2 + $column * $step_x}]
+    set y [expr {[$core yMin] + $step_y / 2 + $row * $step_y}]
+    set clear 1
+    foreach box $keep_out {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend points [list $column $row $x $y]
+    }
+  }
+}
+
+# Size the groups to reach the share
+set masters [lmap name $::env(MKE_SPARE_CELLS) {$db findMaster $name}]
+set set_area 0
+foreach master $masters {
+  set set_area [expr {$set_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set target [expr {$cell_area * $share}]
+set copies [expr {int(ceil($target / ([llength $points] * $set_area)))}]
+set tie_master [$db findMaster $::env(MKE_SPARE_TIE)]
+
+# Place each group with its tie cell
+set spare_count 0
+set spare_area 0
+foreach point $points {
+  lassign $point column row x y
+  set prefix "spare_${column}_${row}"
+  set tie [odb::dbInst_create $block $tie_master "${prefix}_tie"]
+  set tie_net [odb::dbNet_create $block "${prefix}_low"]
+  [$tie findITerm L] connect $tie_net
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  $tie setDoNotTouch 1
+  set offset 0
+  for {set copy 0} {$copy < $copies} {incr copy} {
+    foreach master $masters {
+      set name "${prefix}_[incr spare_count]"
+      set inst [odb::dbInst_create $block $master $name]
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          [$inst findITerm [$mterm getName]] connect $tie_net
+        }
+      }
+      set offset [expr {$offset + [$master getWidth]}]
+      $inst setLocation [expr {$x + $offset}] $y
+      $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  $tie_net setDoNotTouch 1
+}
+
+puts [format "spares: %d groups of %d cells, %.1f um2, %.2f%% of %.1f um2 of cells" \
+  [llength $points] [expr {$copies * [llength $masters]}] \
+  [expr {$spare_area / $dbu / $dbu}] [expr {100 * $spare_area / $cell_area}] \
+  [expr {$cell_area / $dbu / $dbu}]]
+puts [format "spares: grid %d x %d, %.1f x %.1f um apart" $columns $rows \
+  [expr {double($step_x) / $dbu}] [expr {double($step_y) / $dbu}]]
