@@ -53,7 +53,7 @@ module mke_key_aligner
   logic s3_valid;
   logic s3_half;
   logic [7:0] s3_address;
-  logic [4:0] s3_rotate;
+  logic [4:0] s3_rotate [4];
   logic [31:0] s3_mask;
   logic [5:0] s3_length;
   logic [FLAG_BITS-1:0] s3_flags;
@@ -146,7 +146,7 @@ module mke_key_aligner
 
   always_ff @(posedge clk) begin
     if (!stall_control) begin
-      s3_rotate <= s2_rotate;
+      s3_rotate <= '{4{s2_rotate}};
       s3_mask <= s2_mask;
       s3_length <= s2_length;
     end
@@ -163,10 +163,10 @@ module mke_key_aligner
   assign value_read_half = stall_control ? key_half : s3_half;
   assign value_read_address = stall_control ? key_address : s3_address;
 
-  // Rotate by the byte offset and clear bytes at and above the length
+  // Rotate by the byte offset and clear bytes at and above the length, with a rotate copy per 8 bytes
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      aligned[8 * k +: 8] = s3_window[8 * (int'(s3_rotate) + k) +: 8] & {8{s3_mask[k]}};
+      aligned[8 * k +: 8] = s3_window[8 * (int'(s3_rotate[k / 8]) + k) +: 8] & {8{s3_mask[k]}};
     end
   end
 

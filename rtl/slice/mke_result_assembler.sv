@@ -5,12 +5,11 @@ module mke_result_assembler
   input  logic clk,
   input  logic rst_n,
 
-  input  logic row_move,
-  input  logic [COLUMNS-1:0] row_found_held,
-  input  logic row_valid_next,
-  input  logic result_valid_next,
+  input  logic row_load,
+  input  logic [COLUMNS-1:0] row_found,
 
   input  logic result_valid,
+  input  logic result_valid_next,
   input  logic [COLUMNS-1:0] result_found,
   input  logic [COLUMNS-1:0] result_pass,
   input  logic [COLUMNS-1:0] result_null,
@@ -43,12 +42,17 @@ module mke_result_assembler
   logic [63:0] second_value;
   logic [63:0] header;
   logic last;
-
-  logic [COLUMNS-1:0] pending_next;
-  logic header_due_next;
-  logic [COLUMNS-1:0] pending_rest_next;
-  logic [COLUMNS-1:0] pending_left_next;
   logic last_next;
+
+  // Tell whether a mask has at most one or at most two bits set
+  function automatic logic at_most(input logic [COLUMNS-1:0] mask, input int limit);
+    int count;
+    count = 0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      count = count + int'(mask[c]);
+    end
+    return count <= limit;
+  endfunction
 
   // Pick the two lowest pending columns
   assign first_select = pending & (~pending + 1'b1);
@@ -87,23 +91,32 @@ module mke_result_assembler
   assign write_second = header_due ? first_value : second_value;
   assign result_done = write_valid & last;
 
-  assign pending_next = row_move ? row_found_held : (write_valid ? left : pending);
-  assign header_due_next = row_move | (header_due & ~write_valid);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
       header_due <= 1'b0;
-    end else begin
-      pending <= pending_next;
-      header_due <= header_due_next;
+    end else if (row_load) begin
+      pending <= row_found;
+      header_due <= 1'b1;
+    end else if (write_valid) begin
+      pending <= left;
+      header_due <= 1'b0;
     end
   end
 
-  // Predict whether a row end can enter the row register next cycle
-  assign pending_rest_next = pending_next & (pending_next - 1'b1);
-  assign pending_left_next = pending_rest_next & (pending_rest_next - 1'b1);
-  assign last_next = header_due_next ? (pending_rest_next == '0) : (pending_left_next == '0);
-  assign accept_next = ~row_valid_next | ~result_valid_next | (last_next & space_next);
+  // Predict whether the row register can take a row end next cycle
+  always_comb begin
+    if (row_load) begin
+      last_next = at_most(row_found, 1);
+    end else if (write_valid) begin
+      last_next = at_most(left, 2);
+    end else if (header_due) begin
+      last_next = at_most(pending, 1);
+    end else begin
+      last_next = at_most(pending, 2);
+    end
+  end
+
+  assign accept_next = ~result_valid_next | (last_next & space_next);
 
 endmodule

@@ -24,42 +24,50 @@ module mke_result_fifo (
   output logic empty
 );
 
-  // Room for one more pair of words in the 256-word FIFO
+  // Room for a pair now, and for a pair next cycle whatever is written now
   localparam logic [8:0] PAIR_LIMIT = 9'd254;
+  localparam logic [8:0] PAIR_LIMIT_NEXT = 9'd252;
 
-  logic [8:0] reserve_pointer;
-  logic [8:0] write_pointer;
-  logic [8:0] read_pointer;
-  logic [8:0] reserve_next;
-  logic [8:0] read_next;
+  logic [7:0] reserve_pointer;
+  logic [7:0] read_pointer;
   logic [8:0] used;
-  logic [8:0] used_next;
   logic [8:0] available;
   logic [7:0] credits;
+  logic [1:0] reserved;
+  logic [1:0] written;
+  logic [1:0] read;
 
   logic send;
   logic send_pair;
   logic read_valid;
   logic read_pair;
-  logic read_swap;
 
-  // Count words reserved by the assembler against words read
-  assign used = reserve_pointer - read_pointer;
+  // Count words reserved by the assembler and words written, against words read
   assign space = (used <= PAIR_LIMIT);
-  assign reserve_next = reserve_pointer + (write_valid ? (write_pair ? 9'd2 : 9'd1) : 9'd0);
-  assign read_next = read_pointer + (send ? (send_pair ? 9'd2 : 9'd1) : 9'd0);
-  assign used_next = reserve_next - read_next;
-  assign space_next = (used_next <= PAIR_LIMIT);
+  assign space_next = (used <= PAIR_LIMIT_NEXT);
+  assign reserved = write_valid ? (write_pair ? 2'd2 : 2'd1) : 2'd0;
+  assign written = 2'(bank_write_enable[0]) + 2'(bank_write_enable[1]);
+  assign read = send ? (send_pair ? 2'd2 : 2'd1) : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_pointer <= '0;
+      read_pointer <= '0;
+      used <= '0;
+      available <= '0;
+    end else begin
+      reserve_pointer <= reserve_pointer + 8'(reserved);
+      read_pointer <= read_pointer + 8'(read);
+      used <= used + 9'(reserved) - 9'(read);
+      available <= available + 9'(written) - 9'(read);
+    end
+  end
 
   // Register the writes with word i in bank i mod 2
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserve_pointer <= '0;
-      write_pointer <= '0;
       bank_write_enable <= '0;
     end else begin
-      reserve_pointer <= reserve_next;
-      write_pointer <= reserve_pointer;
       bank_write_enable[0] <= write_valid & (write_pair | ~reserve_pointer[0]);
       bank_write_enable[1] <= write_valid & (write_pair | reserve_pointer[0]);
     end
@@ -73,9 +81,8 @@ module mke_result_fifo (
   end
 
   // Send a pair when two words are written, or a lone word when no more are on the way
-  assign available = write_pointer - read_pointer;
-  assign send = (credits != '0) & ((available >= 9'd2) | ((available == 9'd1) & (reserve_pointer == write_pointer)));
   assign send_pair = (available >= 9'd2);
+  assign send = (credits != '0) & (send_pair | ((available == 9'd1) & (bank_write_enable == '0)));
 
   assign bank_read_enable[0] = send & (send_pair | ~read_pointer[0]);
   assign bank_read_enable[1] = send & (send_pair | read_pointer[0]);
@@ -84,33 +91,38 @@ module mke_result_fifo (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= '0;
       credits <= '0;
       read_valid <= 1'b0;
       read_pair <= 1'b0;
-      read_swap <= 1'b0;
       out_valid <= 1'b0;
       out_pair <= 1'b0;
     end else begin
-      read_pointer <= read_next;
       credits <= credits + 8'(credit) - 8'(send);
       read_valid <= send;
       read_pair <= send_pair;
-      read_swap <= read_pointer[0];
       out_valid <= read_valid;
       out_pair <= read_valid & read_pair;
     end
   end
 
-  // Put the earlier word low and clear the unused half
+  // Put the earlier word low and clear the unused half, with a select copy per 32 bits
+  logic [3:0] swap_copy;
+  logic [1:0] pair_copy;
+
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      out_data[63:0] <= read_swap ? bank_read_data[1] : bank_read_data[0];
-      out_data[127:64] <= (read_swap ? bank_read_data[0] : bank_read_data[1]) & {64{read_pair}};
+    swap_copy <= {4{read_pointer[0]}};
+    pair_copy <= {2{send_pair}};
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_out
+    always_ff @(posedge clk) begin
+      out_data[32 * i +: 32] <= swap_copy[i] ? bank_read_data[1][32 * i +: 32] : bank_read_data[0][32 * i +: 32];
+      out_data[64 + 32 * i +: 32] <= (swap_copy[2 + i] ? bank_read_data[0][32 * i +: 32] : bank_read_data[1][32 * i +: 32])
+                                   & {32{pair_copy[i]}};
     end
   end
 
-  assign empty = (reserve_pointer == read_pointer);
+  assign empty = (used == '0);
 
   // Check the credit count
   assert property (@(posedge clk) disable iff (!rst_n) credit |-> (credits != 8'hff) || send);

@@ -140,10 +140,6 @@ module mke_slice
 
   // Predicates and assembler
   logic result_done;
-  logic row_valid;
-  logic row_move;
-  logic [COLUMNS-1:0] row_found_held;
-  logic row_valid_next;
   logic result_valid_next;
   logic result_valid;
   logic [COLUMNS-1:0] result_found;
@@ -375,12 +371,8 @@ module mke_slice
     .active_upper(active_upper),
     .active_signed(active_signed),
     .result_done(result_done),
-    .row_valid(row_valid),
-    .row_move(row_move),
-    .row_found_held(row_found_held),
-    .row_valid_next(row_valid_next),
-    .result_valid_next(result_valid_next),
     .result_valid(result_valid),
+    .result_valid_next(result_valid_next),
     .result_found(result_found),
     .result_pass(result_pass),
     .result_null(result_null),
@@ -395,11 +387,10 @@ module mke_slice
   mke_result_assembler u_assembler (
     .clk(clk_core),
     .rst_n(rst_n),
-    .row_move(row_move),
-    .row_found_held(row_found_held),
-    .row_valid_next(row_valid_next),
-    .result_valid_next(result_valid_next),
+    .row_load(row_load),
+    .row_found(row_found),
     .result_valid(result_valid),
+    .result_valid_next(result_valid_next),
     .result_found(result_found),
     .result_pass(result_pass),
     .result_null(result_null),
@@ -552,7 +543,7 @@ module mke_slice
     if (!rst_n) begin
       stat_busy <= 1'b0;
     end else begin
-      stat_busy <= (half_occupied != '0) | row_valid | result_valid | ~fifo_empty;
+      stat_busy <= (half_occupied != '0) | result_valid | ~fifo_empty;
     end
   end
 
@@ -567,6 +558,6 @@ module mke_slice
     |-> key_valid && key_address == $past(entry_read_address, 5));
 
   // Check that a row end never meets a taken row register
-  assert property (@(posedge clk_core) disable iff (!rst_n) row_load |-> !row_valid || row_move);
+  assert property (@(posedge clk_core) disable iff (!rst_n) row_load |-> !result_valid || result_done);
 
 endmodule

@@ -19,13 +19,8 @@ module mke_value_predicates
   input  logic [COLUMNS-1:0] active_signed,
 
   input  logic result_done,
-  output logic row_valid,
-  output logic row_move,
-  output logic [COLUMNS-1:0] row_found_held,
-  output logic row_valid_next,
-  output logic result_valid_next,
-
   output logic result_valid,
+  output logic result_valid_next,
   output logic [COLUMNS-1:0] result_found,
   output logic [COLUMNS-1:0] result_pass,
   output logic [COLUMNS-1:0] result_null,
@@ -36,40 +31,28 @@ module mke_value_predicates
   output logic [63:0] result_value [COLUMNS]
 );
 
-  // Row register
-  logic [63:0] held_value [COLUMNS];
-  logic [COLUMNS-1:0] held_value_null;
-  logic held_empty;
-  logic held_null_map;
-  logic held_pass_end;
-  logic held_batch_end;
-
+  logic [COLUMNS-1:0] result_value_null;
   logic [COLUMNS-1:0] in_range;
 
-  // Hold the row's columns as the next row starts
+  // Hold the row's columns while the assembler writes them and the next row is captured
   always_ff @(posedge clk) begin
     if (row_load) begin
-      row_found_held <= row_found;
-      held_value <= row_value;
-      held_value_null <= row_value_null;
-      held_empty <= row_empty;
-      held_null_map <= row_null_map;
-      held_pass_end <= row_pass_end;
-      held_batch_end <= row_batch_end;
+      result_found <= row_found;
+      result_value <= row_value;
+      result_value_null <= row_value_null;
+      result_empty <= row_empty;
+      result_null_map <= row_null_map;
+      result_pass_end <= row_pass_end;
+      result_batch_end <= row_batch_end;
     end
   end
 
-  // Move the row on when the assembler takes the previous one
-  assign row_move = row_valid & (~result_valid | result_done);
-  assign row_valid_next = row_load | (row_valid & ~row_move);
-  assign result_valid_next = row_move | (result_valid & ~result_done);
+  assign result_valid_next = row_load | (result_valid & ~result_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      row_valid <= row_valid_next;
       result_valid <= result_valid_next;
     end
   end
@@ -80,24 +63,14 @@ module mke_value_predicates
     logic [63:0] lower_key;
     logic [63:0] upper_key;
 
-    assign value_key = {held_value[c][63] ^ active_signed[c], held_value[c][62:0]};
+    assign value_key = {result_value[c][63] ^ active_signed[c], result_value[c][62:0]};
     assign lower_key = {active_lower[c][63] ^ active_signed[c], active_lower[c][62:0]};
     assign upper_key = {active_upper[c][63] ^ active_signed[c], active_upper[c][62:0]};
     assign in_range[c] = (lower_key <= value_key) & (value_key <= upper_key);
   end
 
-  // Register the masks and values for the assembler
-  always_ff @(posedge clk) begin
-    if (row_move) begin
-      result_found <= row_found_held;
-      result_pass <= row_found_held & ~held_value_null & in_range & {COLUMNS{~held_null_map}};
-      result_null <= row_found_held & held_value_null;
-      result_empty <= held_empty;
-      result_null_map <= held_null_map;
-      result_pass_end <= held_pass_end;
-      result_batch_end <= held_batch_end;
-      result_value <= held_value;
-    end
-  end
+  // Form the masks
+  assign result_pass = result_found & ~result_value_null & in_range & {COLUMNS{~result_null_map}};
+  assign result_null = result_found & result_value_null;
 
 endmodule
