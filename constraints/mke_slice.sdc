@@ -38,11 +38,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the SRAM macros
-# The macros have a typical view only, so they take 10% on delays and checks.
+# The macros have a typical view only, so they take 10% on their delays
+# and on their setup checks.
 set sram_cells [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # Drivers and loads at the ports
