@@ -81,3 +81,9 @@ foreach {name value} [list \
   puts "report: $name $value"
 }
 close $summary
+
+# Hold SLVT under its share of cells
+set slvt_limit 0.28
+if {$flavor(SL) >= $slvt_limit * $cells} {
+  error "report: SLVT cells are [format %.1f [expr {100.0 * $flavor(SL) / $cells}]]% of all, over the limit"
+}

@@ -23,7 +23,7 @@ SLICE_FLOORPLAN_FILES = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) tools/flow
   flow/mke_slice/outline.tcl flow/mke_slice/macro_place.tcl flow/mke_slice/pins.tcl \
   flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/route_layers.tcl
 SLICE_PLACE_FILES = $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_CONFIG) \
-  flow/scan_stitch.tcl flow/spares.tcl
+  flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
 SLICE_CTS_FILES = $(SLICE_RESULTS)/3_place.odb $(SLICE_CONFIG) flow/cts_pre.tcl flow/cts_post.tcl
 SLICE_ROUTE_FILES = $(SLICE_RESULTS)/4_cts.odb $(SLICE_CONFIG)
 
@@ -69,10 +69,10 @@ slice-views: slice-place
 	@$(RUN_STAGE) $(SLICE_STAMPS)/views.hash $(SLICE_BUILD)/views/mke_slice_ff.lib \
 	  '$(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS_SDC) $(SLICE_SDC) flow/write_views.tcl' '' \
 	  sh -c "for corner in WC:ss TC:tt BC:ff; do \
-	    $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/write_views.tcl) CORNER=$${corner%%:*} CORNERS= \
-	      MKE_VIEW_NAME=$${corner##*:} MKE_VIEWS_SDC=$(abspath $(SLICE_VIEWS_SDC)) \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/write_views.tcl) CORNER=\$${corner%%:*} CORNERS= \
+	      MKE_VIEW_NAME=\$${corner##*:} MKE_VIEWS_SDC=$(abspath $(SLICE_VIEWS_SDC)) \
 	      MKE_VIEWS_DIR=$(abspath $(SLICE_BUILD))/views MKE_STAGE_DB=3_place.odb \
-	      RUN_LOG_NAME_STEM=views_$${corner##*:} || exit 1; done"
+	      RUN_LOG_NAME_STEM=views_\$${corner##*:} || exit 1; done"
 
 slice-picture: slice-place
 	@$(RUN_STAGE) $(SLICE_STAMPS)/picture.hash $(SLICE_BUILD)/placed.png \

@@ -13,7 +13,7 @@ export VERILOG_FILES = $(MKE_ROOT)/build/synth/mke_slice/mke_slice.v
 # Libraries and corners
 # The slow corner drives setup and the fast one hold. The SRAMs have a
 # typical view only, which both corners take.
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export MKE_SRAMS = fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeregfile_128x64
@@ -75,6 +75,7 @@ export MKE_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 # Placement
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(MKE_FLOW)/spares.tcl
+export POST_RESIZE_TCL = $(MKE_FLOW)/place_repair.tcl
 export MKE_SPARE_PITCH = 20.0
 export MKE_SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R \
                          AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AND2x2_ASAP7_75t_R \
