@@ -1,0 +1,900 @@
+// MKE testbench runs
+
+  // ---------------------------------------------------------------------------
+  // Helpers for hand-made batches
+
+  function automatic mke_batch empty_batch(bit half, int heap_beats);
+    mke_batch batch;
+    batch = new();
+    batch.words = 0;
+    batch.heap_beats = heap_beats;
+    batch.half = half;
+    batch.header_fill = random.beat();
+    batch.pad_word = random.word32();
+    for (int i = 0; i < 64 * heap_beats; i++)
+      batch.heap.push_back(8'(random.range(0, 255)));
+    return batch;
+  endfunction
+
+  function automatic void put_key(mke_batch batch, int offset, logic [255:0] key, int length);
+    for (int j = 0; j < length; j++)
+      batch.heap[(offset + j) % (64 * batch.heap_beats)] = key[8*j +: 8];
+  endfunction
+
+  function automatic void add_entry(mke_batch batch, int offset, int length, int kind, bit row_end,
+                                    bit value_null, logic [63:0] value);
+    batch.entry.push_back(make_entry(random, offset, length, kind, row_end, value_null));
+    batch.value.push_back(value);
+    batch.words = batch.entry.size();
+  endfunction
+
+  // Same keys in another column order with new ranges
+  function automatic mke_program shuffle_program(mke_program previous);
+    mke_program prog;
+    int order[$];
+    prog = new();
+    prog.count = previous.count;
+    prog.header_fill = random.beat();
+    for (int q = 0; q < previous.count; q++)
+      order.push_back(q);
+    for (int q = previous.count - 1; q > 0; q--) begin
+      int other;
+      int swap;
+      other = random.range(0, q);
+      swap = order[q];
+      order[q] = order[other];
+      order[other] = swap;
+    end
+    for (int q = 0; q < previous.count; q++) begin
+      query_key_t key;
+      key = make_key(random, int'(previous.keys[order[q]].length));
+      key.key = previous.keys[order[q]].key;
+      prog.keys.push_back(key);
+      prog.key_fill.push_back(random.beat());
+    end
+    return prog;
+  endfunction
+
+  function automatic void random_knobs();
+    interleave_limit = random.range(1, 4);
+    interleave_mode = random.range(0, 2);
+    gap_percent = random.chance(50) ? 0 : random.range(5, 40);
+    egress_ready_percent = random.chance(40) ? 100 : random.range(30, 95);
+    link_valid_percent = random.range(0, 100);
+    link_credit_percent = random.range(0, 100);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload: three passes over 128-entry batches on every slice
+
+  task automatic test_workload();
+    mke_program prog;
+    row_shape_t shape;
+    real figure;
+    int heap;
+
+    prog = make_program(random, 40, 1, 24);
+    push_program(prog, 0);
+    wait_sent();
+    measure_start();
+
+    shape = default_shape();
+    shape.row_min = 2;
+    shape.row_max = 6;
+    shape.hit_percent = 40;
+    heap = heap_for(prog) + 6;
+    note($sformatf("40 batches of 128 entries, %0d keys in %0d passes, %0d heap beats", prog.count,
+                   passes_for(prog.count), heap));
+    for (int b = 0; b < 40; b++)
+      void'(push_batch(make_batch(random, prog, 0, 128, heap, shape)));
+    wait_sent();
+    note($sformatf("all batches sent, %0d checked", batches_checked));
+    drain("workload");
+
+    figure = real'(entry_passes) / (4.0 * real'(egress_last - ingress_first + 1));
+    $display("FIGURE entries_per_cycle %0.3f", figure);
+    note($sformatf("%0d entry passes from cycle %0d to %0d, %0d egress words", entry_passes, ingress_first,
+                   egress_last, egress_words));
+    if (figure < 0.9)
+      fail($sformatf("entries_per_cycle %0.3f is under 0.9", figure));
+    check_status_idle("workload");
+    check_errors("workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Four full batches interleaved beat by beat, twice
+
+  task automatic test_interleave();
+    mke_program prog;
+    real figure;
+
+    prog = make_program(random, 8);
+    push_program(prog, 0);
+    wait_sent();
+    measure_start();
+    interleave_mode = 1;
+    interleave_limit = 4;
+    for (int b = 0; b < 8; b++)
+      void'(push_batch(simple_batch(prog, 0, 256, 64)));
+    wait_sent();
+    figure = real'(ingress_beats) / real'(ingress_last - ingress_first + 1);
+    $display("FIGURE ingress_beats_per_cycle %0.3f", figure);
+    note($sformatf("%0d beats from cycle %0d to %0d", ingress_beats, ingress_first, ingress_last));
+    drain("interleave");
+    check_status_idle("interleave");
+    check_errors("interleave");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One-entry rows with three passes: the egress binds
+
+  task automatic test_egress_rate();
+    mke_program prog;
+    row_shape_t shape;
+    real figure;
+
+    prog = make_program(random, 40, 1, 12);
+    push_program(prog, 1);
+    wait_sent();
+    measure_start();
+    shape = default_shape();
+    shape.row_min = 1;
+    shape.row_max = 1;
+    shape.hit_percent = 90;
+    shape.null_map_percent = 2;
+    shape.empty_percent = 2;
+    for (int b = 0; b < 16; b++)
+      void'(push_batch(make_batch(random, prog, 1, 128, heap_for(prog) + 2, shape)));
+    drain("egress_rate");
+    figure = real'(egress_words) / real'(egress_last - egress_first + 1);
+    $display("FIGURE egress_words_per_cycle %0.3f", figure);
+    note($sformatf("%0d words in %0d beats from cycle %0d to %0d", egress_words, egress_beats, egress_first,
+                   egress_last));
+    check_status_idle("egress_rate");
+    check_errors("egress_rate");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Short runs with programs replaced between them
+
+  task automatic test_short_runs();
+    int pattern[16] = '{0, 1, 0, 0, 1, 1, 0, 1, 0, 0, 0, 1, 1, 1, 0, 1};
+    mke_program previous[2];
+    real figure;
+    int runs;
+
+    measure_start();
+    runs = 0;
+    previous[0] = null;
+    previous[1] = null;
+    foreach (pattern[r]) begin
+      mke_program prog;
+      int half;
+      int batches;
+      half = pattern[r];
+      if (previous[half] != null && random.chance(50))
+        prog = shuffle_program(previous[half]);
+      else
+        prog = make_program(random, random.range(1, (COLUMNS < 6) ? COLUMNS : 6));
+      push_program(prog, half);
+      batches = random.chance(70) ? random.range(1, 3) : random.range(4, 5);
+      for (int b = 0; b < batches; b++)
+        void'(push_batch(simple_batch(prog, half, random.range(1, 48), heap_for(prog))));
+      previous[half] = prog;
+      runs++;
+    end
+    note($sformatf("%0d runs queued, %0d batches", runs, next_number));
+    drain("short_runs");
+    figure = real'(entry_passes) / (4.0 * real'(egress_last - ingress_first + 1));
+    $display("FIGURE short_runs_entries_per_cycle %0.3f", figure);
+    check_status_idle("short_runs");
+    check_errors("short_runs");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset alone with ingress, egress and link busy
+
+  task automatic test_core_reset();
+    mke_program prog[2];
+    mke_batch batch;
+    int number;
+    longint transfers_before;
+    longint credits_before;
+
+    link_valid_percent = 90;
+    link_credit_percent = 100;
+    apb_write(REG_IRQ_ENABLE, 32'h11);
+    prog[0] = make_program(random, 40);
+    prog[1] = make_program(random, 20);
+    push_program(prog[0], 0);
+    push_program(prog[1], 1);
+
+    // Record an error that the core reset must keep
+    batch = simple_batch(prog[0], 0, 8, 1);
+    batch.words = 0;
+    number = push_batch(batch).number;
+    for (int b = 0; b < 16; b++)
+      void'(push_batch(simple_batch(prog[b % 2], b % 2, 128, 24)));
+    wait_taken(number);
+    check_errors("before the core reset", 5'h11);
+
+    // Cut in while a batch is half sent and records are leaving
+    while (egress_beats < 40 || !presenting || presented.next == 0)
+      @(posedge clk_core);
+    transfers_before = link_transfers;
+    credits_before = link_credits;
+    note($sformatf("core reset with %0d items unsent, %0d records out", send_list.size(), egress_beats));
+    assert_core_reset();
+    measure_start();
+
+    // Offer the first transfer while the reset is still on
+    prog[0] = make_program(random, 24);
+    push_program(prog[0], 0);
+    repeat (23)
+      @(negedge clk_core);
+    release_core_reset();
+    while (ingress_first < 0)
+      @(posedge clk_core);
+    note($sformatf("ingress_tready rose %0d cycles after the reset; first beat taken in cycle %0d",
+                   core_ready_cycle - core_release_cycle + 1, ingress_first));
+    if (ingress_first != core_ready_cycle)
+      fail($sformatf("first beat taken in cycle %0d, ingress_tready first high in cycle %0d", ingress_first,
+                     core_ready_cycle));
+    wait_sent();
+
+    // Registers are kept, half 1 lost its program and numbering restarts at 0
+    check_errors("after the core reset", 5'h11);
+    check_status_idle("after the core reset");
+    clear_errors();
+    void'(push_batch(simple_batch(prog[0], 0, 64, 20)));
+    void'(push_batch(simple_batch(prog[0], 1, 64, 20)));
+    for (int b = 0; b < 6; b++)
+      void'(push_batch(simple_batch(prog[0], 0, 100, 20)));
+    drain("after the core reset");
+    check_errors("no program in half 1 after the core reset", 5'h11);
+
+    prog[1] = make_program(random, 33);
+    push_program(prog[1], 1);
+    for (int b = 0; b < 6; b++)
+      void'(push_batch(simple_batch(prog[b % 2], b % 2, 90, 24)));
+    drain("after reloading half 1");
+    note($sformatf("link: %0d transfers and %0d credits before the reset, %0d and %0d in all",
+                   transfers_before, credits_before, link_transfers, link_credits));
+    check_status_idle("core_reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB reset alone while the core runs
+
+  bit apb_polling;
+
+  task automatic poll_status();
+    logic [31:0] data;
+    bit error;
+    while (apb_polling)
+      apb_access(1'b0, REG_STATUS, '0, 4'h0, data, error);
+  endtask
+
+  task automatic test_apb_reset();
+    mke_program prog[2];
+    mke_batch batch;
+    apb_request first;
+    logic [31:0] data;
+    int number;
+
+    egress_ready_percent = 80;
+    apb_write(REG_IRQ_ENABLE, 32'h1F);
+    prog[0] = make_program(random, 20);
+    prog[1] = make_program(random, 10);
+    push_program(prog[0], 0);
+    push_program(prog[1], 1);
+    batch = simple_batch(prog[0], 0, 8, 1);
+    batch.heap_beats = 70;
+    number = push_batch(batch).number;
+    for (int b = 0; b < 16; b++)
+      void'(push_batch(simple_batch(prog[b % 2], b % 2, 128, 16)));
+    wait_taken(number);
+    check_errors("before the APB reset", 5'h1F);
+
+    // Reset the APB side in the middle of a polling read
+    apb_polling = 1'b1;
+    fork
+      poll_status();
+    join_none
+    while (egress_beats < 40)
+      @(posedge clk_core);
+    @(posedge clk_apb);
+    note("APB reset");
+    assert_apb_reset();
+    apb_polling = 1'b0;
+    repeat (9)
+      @(negedge clk_apb);
+
+    // Queue an access for the first cycle after the reset
+    first = new();
+    first.write = 1'b0;
+    first.address = REG_ERROR;
+    first.first = 1'b1;
+    apb_queue.push_back(first);
+    release_apb_reset();
+    while (!first.done)
+      @(posedge clk_apb);
+    if (first.aborted || first.read_data !== 32'h0)
+      fail($sformatf("first read after the APB reset: ERROR %h, aborted %b", first.read_data, first.aborted));
+    note($sformatf("first access after the APB reset completed in APB cycle %0d", apb_cycle));
+    check_errors("after the APB reset", 5'h00);
+    apb_read(REG_ERROR_BATCH, data);
+    if (data !== 32'h0)
+      fail($sformatf("ERROR_BATCH %h after the APB reset", data));
+
+    // The core carried on with its programs and numbering
+    batch = simple_batch(prog[1], 1, 8, 1);
+    batch.words = 300;
+    void'(push_batch(batch));
+    for (int b = 0; b < 8; b++)
+      void'(push_batch(simple_batch(prog[b % 2], b % 2, 100, 16)));
+    drain("apb_reset");
+    check_errors("after an oversize batch", 5'h00);
+    check_status_idle("apb_reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Minimum reset lengths from random states and across clock crossings
+
+  // Random traffic, cut off by the caller
+  task automatic random_traffic(input int batches);
+    mke_program prog[2];
+    prog[0] = make_program(random, random.range(1, 64));
+    prog[1] = make_program(random, random.range(1, 64));
+    push_program(prog[0], 0);
+    push_program(prog[1], 1);
+    random_knobs();
+    for (int b = 0; b < batches; b++) begin
+      int half;
+      half = random.range(0, 1);
+      void'(push_batch(simple_batch(prog[half], half, random.range(1, 256), random.range(8, 40))));
+    end
+  endtask
+
+  // A short run after a reset, with the records checked
+  task automatic short_check(input string where);
+    mke_program prog;
+    default_knobs();
+    prog = make_program(random, random.range(1, 40));
+    push_program(prog, 0);
+    for (int b = 0; b < 5; b++)
+      void'(push_batch(simple_batch(prog, 0, random.range(1, 64), heap_for(prog))));
+    drain(where, 8000);
+  endtask
+
+  task automatic read_error_outcome(input string where, input int number, output logic [31:0] error);
+    logic [31:0] data;
+    apb_settle();
+    apb_read(REG_ERROR, error);
+    if (error !== 32'h0 && error !== 32'h1)
+      fail($sformatf("%s: ERROR %h, expected 0 or 1", where, error));
+    if (error === 32'h1) begin
+      apb_read(REG_ERROR_BATCH, data);
+      if (data !== 32'(number))
+        fail($sformatf("%s: ERROR_BATCH %0d, expected %0d", where, data, number));
+    end
+    apb_write(REG_ERROR, 32'h1F);
+    error_expected = '0;
+  endtask
+
+  task automatic test_reset_length();
+    logic [31:0] outcome;
+    mke_program prog;
+    mke_batch batch;
+    int number;
+    string where;
+
+    // Both resets together at their minimum lengths
+    for (int i = 0; i < 2; i++) begin
+      random_traffic(12);
+      wait_core(random.range(100, 900));
+      note("both resets at their minimum lengths");
+      fork
+        core_reset(16);
+        apb_reset(8);
+      join
+      default_knobs();
+      wait_core(4);
+      check_errors("after both resets");
+      check_register(REG_ERROR_BATCH, 32'h0, "ERROR_BATCH after both resets");
+      check_status_idle("after both resets");
+      short_check("after both resets");
+    end
+
+    // Core reset alone
+    random_traffic(10);
+    wait_core(random.range(100, 900));
+    note("core reset alone at its minimum length");
+    core_reset(16);
+    default_knobs();
+    check_status_idle("after the core reset");
+    short_check("after the core reset");
+
+    // APB reset alone
+    random_traffic(10);
+    wait_core(random.range(100, 500));
+    note("APB reset alone at its minimum length");
+    apb_reset(8);
+    check_errors("after the APB reset");
+    drain("records across the APB reset");
+
+    // Core reset in each cycle of an error report crossing to APB
+    for (int k = 0; k < 10; k++) begin
+      default_knobs();
+      prog = make_program(random, 2);
+      push_program(prog, 0);
+      void'(push_batch(simple_batch(prog, 0, 4, 1)));
+      void'(push_batch(simple_batch(prog, 0, 4, 1)));
+      batch = simple_batch(prog, 0, 4, 1);
+      batch.words = 0;
+      number = push_batch(batch).number;
+      wait_taken(number);
+      repeat (k)
+        @(posedge clk_core);
+      core_reset(16);
+      where = $sformatf("core reset %0d cycles after an error", k);
+      read_error_outcome(where, number, outcome);
+      note($sformatf("%s: ERROR %h", where, outcome));
+      short_check(where);
+    end
+
+    // APB reset in each cycle of an error report crossing to APB
+    for (int k = 0; k < 6; k++) begin
+      batch = simple_batch(null, 0, 4, 1);
+      batch.heap_beats = 65;
+      number = push_batch(batch).number;
+      wait_taken(number);
+      repeat (k)
+        @(posedge clk_apb);
+      apb_reset(8);
+      where = $sformatf("APB reset %0d cycles after an error", k);
+      read_error_outcome(where, number, outcome);
+      note($sformatf("%s: ERROR %h", where, outcome));
+      short_check(where);
+    end
+
+    // APB reset in each cycle of a register write
+    for (int k = 0; k < 4; k++) begin
+      apb_request request;
+      request = new();
+      request.write = 1'b1;
+      request.address = REG_IRQ_ENABLE;
+      request.data = 32'h1F;
+      request.strobe = 4'hF;
+      apb_queue.push_back(request);
+      repeat (k)
+        @(negedge clk_apb);
+      apb_reset(8);
+      while (!request.done)
+        @(posedge clk_apb);
+      check_register(REG_IRQ_ENABLE, 32'h0, $sformatf("IRQ_ENABLE after an APB reset %0d cycles into its write", k));
+      apb_write(REG_IRQ_ENABLE, 32'h0A);
+      check_register(REG_IRQ_ENABLE, 32'h0A, "IRQ_ENABLE written after the APB reset");
+      apb_write(REG_IRQ_ENABLE, 32'h00);
+    end
+
+    // Core reset while software clears ERROR
+    batch = simple_batch(null, 0, 4, 1);
+    batch.words = 0;
+    void'(push_batch(batch));
+    wait_sent();
+    apb_settle();
+    fork
+      apb_write(REG_ERROR, 32'h1F);
+      core_reset(16);
+    join
+    check_errors("ERROR cleared during a core reset");
+    short_check("after clearing ERROR during a core reset");
+    check_status_idle("reset_length");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Errors, rejected batches and registers
+
+  task automatic test_errors();
+    logic [31:0] data;
+    logic [11:0] unmapped[6] = '{12'h018, 12'h01C, 12'h020, 12'h100, 12'h7FC, 12'hFFC};
+    mke_program prog;
+    mke_program other;
+    mke_batch batch;
+    bit error;
+    int number;
+    int slice;
+
+    // Identity, configuration and reset values
+    check_register(REG_ID, ID_VALUE, "ID");
+    check_register(REG_CONFIG, config_value(), "CONFIG");
+    check_register(12'h007, config_value(), "CONFIG at 0x007");
+    check_register(REG_STATUS, 32'h0, "STATUS after reset");
+    check_register(REG_ERROR_BATCH, 32'h0, "ERROR_BATCH after reset");
+    check_errors("after reset");
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], '0, 4'h0, data, error);
+      if (!error || data !== 32'h0)
+        fail($sformatf("read of unmapped %h: pslverr %b, data %h", unmapped[i], error, data));
+      apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, 4'hF, data, error);
+      if (!error)
+        fail($sformatf("write to unmapped %h without pslverr", unmapped[i]));
+    end
+
+    // Read-only registers ignore writes
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_CONFIG, 32'h0);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_ERROR_BATCH, 32'hFFFF_FFFF);
+    check_register(REG_ID, ID_VALUE, "ID after a write");
+    check_register(REG_CONFIG, config_value(), "CONFIG after a write");
+    check_register(REG_STATUS, 32'h0, "STATUS after a write");
+    check_register(REG_ERROR_BATCH, 32'h0, "ERROR_BATCH after a write");
+
+    // Byte strobes on IRQ_ENABLE
+    apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'hE);
+    check_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write without byte 0");
+    apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'h1);
+    check_register(REG_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE after a write of byte 0");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+
+    // NO_PROGRAM before any program
+    note("NO_PROGRAM");
+    void'(push_batch(simple_batch(null, 0, 10, 2)));
+    wait_sent();
+    check_errors("batch 0 without a program");
+    apb_write(REG_IRQ_ENABLE, 32'h10);
+    check_errors("irq from NO_PROGRAM", 5'h10);
+    apb_write(REG_ERROR, 32'h0F);
+    check_errors("ERROR after clearing other bits", 5'h10);
+    apb_write(REG_ERROR, 32'h10, 4'h0);
+    check_errors("ERROR after a write without strobes", 5'h10);
+    apb_write(REG_ERROR, 32'h10);
+    check_errors("ERROR after clearing NO_PROGRAM", 5'h10);
+    apb_write(REG_IRQ_ENABLE, 32'h1F);
+
+    // Rejected batches among accepted ones
+    note("OVERSIZE");
+    prog = make_program(random, 20);
+    push_program(prog, 0);
+    for (int b = 1; b <= 9; b++) begin
+      batch = simple_batch(prog, (b == 7) ? 1 : 0, random.range(20, 120), heap_for(prog));
+      if (b == 2)
+        batch.words = 0;
+      if (b == 4)
+        batch.words = 257;
+      if (b == 6)
+        batch.heap_beats = 65;
+      void'(push_batch(batch));
+    end
+    drain("rejected batches");
+    check_errors("OVERSIZE and NO_PROGRAM", 5'h1F);
+
+    // ERROR_BATCH holds while NO_PROGRAM is still set
+    apb_write(REG_ERROR, 32'h01);
+    batch = simple_batch(prog, 0, 8, 1);
+    batch.words = 300;
+    void'(push_batch(batch));
+    void'(push_batch(simple_batch(prog, 0, 30, heap_for(prog))));
+    drain("oversize with NO_PROGRAM set");
+    check_errors("ERROR_BATCH kept", 5'h1F);
+    clear_errors();
+    batch = simple_batch(prog, 0, 8, 1);
+    batch.heap_beats = 65;
+    number = push_batch(batch).number;
+    void'(push_batch(simple_batch(prog, 0, 30, heap_for(prog))));
+    drain("oversize after clearing");
+    check_errors("ERROR_BATCH after clearing", 5'h1F);
+    clear_errors();
+
+    // BAD_PROGRAM keeps the half's old program
+    note("BAD_PROGRAM");
+    other = make_program(random, 0);
+    push_program(other, 1);
+    wait_sent();
+    check_errors("program of 0 keys", 5'h1F);
+    check_status_idle("after a program of 0 keys");
+    other = make_program(random, 65);
+    push_program(other, 0);
+    other = make_program(random, 3);
+    other.count = 127;
+    push_program(other, 0);
+    for (int b = 0; b < 4; b++)
+      void'(push_batch(simple_batch(prog, 0, random.range(1, 100), heap_for(prog))));
+    void'(push_batch(simple_batch(prog, 1, 10, 2)));
+    drain("after rejected programs");
+    check_errors("programs of 65 and 127 keys", 5'h1F);
+    clear_errors();
+
+    // BAD_DEST
+    note("BAD_DEST");
+    push_stray(6, 3);
+    push_stray(7, 1);
+    for (int b = 0; b < 4; b++)
+      void'(push_batch(simple_batch(prog, 0, random.range(1, 100), heap_for(prog))));
+    drain("after stray beats");
+    check_errors("BAD_DEST", 5'h1F);
+    clear_errors();
+
+    // FRAMING on batches and programs
+    note("FRAMING");
+    void'(push_batch(simple_batch(prog, 0, 40, heap_for(prog)), 1));
+    void'(push_batch(simple_batch(prog, 0, 40, heap_for(prog))));
+    void'(push_batch(simple_batch(prog, 0, 70, heap_for(prog)), 2));
+    for (int b = 0; b < 3; b++)
+      void'(push_batch(simple_batch(prog, 0, random.range(1, 100), heap_for(prog))));
+    drain("after framing errors on batches");
+    check_errors("FRAMING on batches", 5'h1F);
+    clear_errors();
+    other = make_program(random, 18);
+    push_program(other, 1, 1);
+    for (int b = 0; b < 3; b++)
+      void'(push_batch(simple_batch(other, 1, random.range(1, 100), heap_for(other))));
+    prog = make_program(random, 5);
+    push_program(prog, 0, 2);
+    for (int b = 0; b < 3; b++)
+      void'(push_batch(simple_batch(prog, 0, random.range(1, 100), heap_for(prog))));
+    drain("after framing errors on programs");
+    check_errors("FRAMING on programs", 5'h1F);
+
+    // irq follows each enable bit
+    for (int b = 0; b < 5; b++) begin
+      apb_write(REG_IRQ_ENABLE, 32'(1 << b));
+      check_errors($sformatf("irq with enable bit %0d", b), 5'(1 << b));
+    end
+    clear_errors();
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    check_errors("all cleared");
+
+    // STATUS shows a slice that holds a batch
+    egress_ready_percent = 0;
+    number = push_batch(simple_batch(prog, 0, 50, heap_for(prog))).number;
+    slice = number % SLICES;
+    wait_sent();
+    wait_core(300);
+    apb_settle();
+    apb_read(REG_STATUS, data);
+    if (data !== (32'h30 | (32'h1 << slice)))
+      fail($sformatf("STATUS with batch %0d held in slice %0d: expected %h, read %h", number, slice,
+                     32'h30 | (32'h1 << slice), data));
+    egress_ready_percent = 100;
+    drain("after holding the egress");
+    check_status_idle("errors");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Corner cases of keys, rows, ranges and heap addresses
+
+  task automatic test_corners();
+    mke_program prog;
+    mke_batch batch;
+    int lengths[6] = '{0, 1, 31, 32, 33, 63};
+    int offset[$];
+    int cursor;
+    query_key_t key;
+
+    // Keys of edge lengths, repeated keys, edge ranges and a partial last pass
+    prog = make_program(random, 40, 2, 20);
+    foreach (lengths[i])
+      prog.keys[i].length = 6'(lengths[i]);
+    prog.keys[6].key = prog.keys[7].key;
+    prog.keys[6].length = prog.keys[7].length;
+    prog.keys[8].is_signed = 1'b1;
+    prog.keys[8].lower = -64'sd5;
+    prog.keys[8].upper = 64'sd5;
+    prog.keys[9].is_signed = 1'b0;
+    prog.keys[9].lower = 64'h0;
+    prog.keys[9].upper = 64'h0;
+    prog.keys[10].is_signed = 1'b0;
+    prog.keys[10].lower = '1;
+    prog.keys[10].upper = '1;
+    prog.keys[11].is_signed = 1'b1;
+    prog.keys[11].lower = 64'h8000_0000_0000_0000;
+    prog.keys[11].upper = 64'h7FFF_FFFF_FFFF_FFFF;
+    prog.keys[12].is_signed = 1'b1;
+    prog.keys[12].lower = 64'h8000_0000_0000_0000;
+    prog.keys[12].upper = 64'h8000_0000_0000_0000;
+    prog.keys[13].is_signed = 1'b1;
+    prog.keys[13].lower = 64'h7FFF_FFFF_FFFF_FFFF;
+    prog.keys[13].upper = 64'h7FFF_FFFF_FFFF_FFFF;
+    prog.keys[14].is_signed = 1'b0;
+    prog.keys[14].lower = 64'h10;
+    prog.keys[14].upper = 64'h0F;
+    prog.keys[15].is_signed = 1'b0;
+    prog.keys[15].lower = 64'h7FFF_FFFF_FFFF_FFFF;
+    prog.keys[15].upper = 64'h8000_0000_0000_0000;
+    push_program(prog, 0);
+
+    // Full batch with keys on heap word edges and at the last heap byte
+    batch = empty_batch(0, 64);
+    cursor = 100;
+    for (int q = 0; q < prog.count; q++) begin
+      int length;
+      length = int'(prog.keys[q].length) > 32 ? 32 : int'(prog.keys[q].length);
+      case (q)
+        1: offset.push_back(4095);
+        2: offset.push_back(40);
+        3: offset.push_back(4063);
+        default: begin
+          offset.push_back(cursor);
+          cursor += length + random.range(1, 40);
+        end
+      endcase
+      put_key(batch, offset[q], prog.keys[q].key, length);
+    end
+
+    // Every key hit once in a row, values at the bounds
+    for (int q = 0; q < prog.count; q++) begin
+      key = prog.keys[q];
+      add_entry(batch, offset[q], int'(key.length), KIND_ENTRY, q == prog.count - 1, 1'b0,
+                (q % 2) ? key.upper : key.lower);
+    end
+
+    // Marker rows
+    add_entry(batch, 0, 0, KIND_NULL_MAP, 1'b1, 1'b0, random.next());
+    add_entry(batch, 0, 0, KIND_EMPTY_MAP, 1'b1, 1'b1, random.next());
+
+    // First match wins, also between two columns with one key
+    add_entry(batch, offset[7], int'(prog.keys[7].length), KIND_ENTRY, 1'b0, 1'b1, 64'h1111);
+    add_entry(batch, offset[7], int'(prog.keys[7].length), KIND_ENTRY, 1'b0, 1'b0, 64'h2222);
+    add_entry(batch, offset[20], int'(prog.keys[20].length), KIND_ENTRY, 1'b0, 1'b0, prog.keys[20].lower);
+    add_entry(batch, offset[20], int'(prog.keys[20].length), KIND_ENTRY, 1'b1, 1'b1, prog.keys[20].upper);
+
+    // Over-long entries and a length of 4096 never match
+    add_entry(batch, offset[4], 33, KIND_ENTRY, 1'b0, 1'b0, random.next());
+    add_entry(batch, offset[5], 63, KIND_ENTRY, 1'b0, 1'b0, random.next());
+    add_entry(batch, 0, 4096, KIND_ENTRY, 1'b0, 1'b0, random.next());
+    add_entry(batch, offset[3], 31, KIND_ENTRY, 1'b1, 1'b0, random.next());
+
+    // Signed and unsigned edges, one value each
+    foreach (lengths[i]) begin
+      logic [63:0] values[4] = '{64'h0, '1, 64'h8000_0000_0000_0000, 64'h7FFF_FFFF_FFFF_FFFF};
+      foreach (values[v])
+        for (int q = 8; q <= 15; q++)
+          if (batch.words < 200)
+            add_entry(batch, offset[q], int'(prog.keys[q].length), KIND_ENTRY, q == 15, 1'b0,
+                      values[(v + i) % 4] + 64'(i) - 64'd2);
+    end
+
+    // Partial last pass, with markers
+    for (int q = 32; q < prog.count; q++)
+      add_entry(batch, offset[q], int'(prog.keys[q].length), KIND_ENTRY, 1'b0, q == 35,
+                make_value(random, prog.keys[q]));
+    add_entry(batch, 0, 0, KIND_ENTRY, 1'b1, 1'b0, random.next());
+    add_entry(batch, 0, 0, KIND_NULL_MAP, 1'b1, 1'b0, random.next());
+    add_entry(batch, 0, 0, KIND_EMPTY_MAP, 1'b1, 1'b0, random.next());
+
+    // Near misses: one byte changed
+    for (int q = 1; q < 8; q++) begin
+      int length;
+      logic [255:0] bytes;
+      length = int'(prog.keys[q].length);
+      if (length == 0 || length > 32)
+        continue;
+      bytes = prog.keys[q].key;
+      bytes[8 * (length - 1) +: 8] ^= 8'h01;
+      put_key(batch, 3000 + 40 * q, bytes, length);
+      add_entry(batch, 3000 + 40 * q, length, KIND_ENTRY, 1'b1, 1'b0, random.next());
+    end
+
+    // Fill to 256 words; the last row has no row end
+    while (batch.words < 256) begin
+      int q;
+      q = random.range(0, prog.count - 1);
+      add_entry(batch, offset[q], int'(prog.keys[q].length) > 32 ? 40 : int'(prog.keys[q].length),
+                random.chance(90) ? KIND_ENTRY : 3, random.chance(20) && batch.words < 255, random.chance(10),
+                make_value(random, prog.keys[q]));
+    end
+    void'(push_batch(batch));
+
+    // One word and no heap
+    batch = empty_batch(0, 0);
+    add_entry(batch, 0, 0, KIND_ENTRY, 1'b1, 1'b0, prog.keys[0].upper);
+    void'(push_batch(batch));
+
+    // Seventeen words in one heap beat, keys at its end
+    batch = empty_batch(0, 1);
+    put_key(batch, 63, prog.keys[1].key, 1);
+    put_key(batch, 40, prog.keys[7].key, int'(prog.keys[7].length));
+    for (int i = 0; i < 17; i++)
+      add_entry(batch, (i % 2) ? 63 : 40, (i % 2) ? 1 : int'(prog.keys[7].length), KIND_ENTRY, i % 3 == 2,
+                i % 5 == 0, random.next());
+    void'(push_batch(batch));
+
+    // Markers only
+    batch = empty_batch(0, 0);
+    add_entry(batch, 0, 0, KIND_NULL_MAP, 1'b1, 1'b0, random.next());
+    add_entry(batch, 0, 0, KIND_EMPTY_MAP, 1'b1, 1'b0, random.next());
+    add_entry(batch, 0, 0, KIND_NULL_MAP, 1'b0, 1'b0, random.next());
+    void'(push_batch(batch));
+    drain("corner batches");
+
+    // Full program of 64 keys, one exact pass and one spare column
+    prog = make_program(random, 64);
+    push_program(prog, 1);
+    void'(push_batch(simple_batch(prog, 1, 200, heap_for(prog))));
+    prog = make_program(random, COLUMNS);
+    push_program(prog, 0);
+    void'(push_batch(simple_batch(prog, 0, 100, heap_for(prog))));
+    prog = make_program(random, COLUMNS + 1);
+    push_program(prog, 1);
+    void'(push_batch(simple_batch(prog, 1, 100, heap_for(prog))));
+    prog = make_program(random, 1);
+    push_program(prog, 0);
+    void'(push_batch(simple_batch(prog, 0, 100, heap_for(prog))));
+    drain("corner programs");
+    check_status_idle("corners");
+    check_errors("corners");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random programs, batches, interleaving and backpressure
+
+  task automatic test_random();
+    mke_program prog[2];
+    prog[0] = null;
+    prog[1] = null;
+    for (int phase = 0; phase < 8; phase++) begin
+      int batches;
+      random_knobs();
+      for (int h = 0; h < 2; h++)
+        if (prog[h] == null || random.chance(30)) begin
+          prog[h] = make_program(random, random.range(1, 64));
+          push_program(prog[h], h);
+        end
+      batches = random.range(2, 8);
+      note($sformatf("phase %0d: %0d batches, interleave %0d mode %0d, gaps %0d%%, egress ready %0d%%", phase,
+                     batches, interleave_limit, interleave_mode, gap_percent, egress_ready_percent));
+      for (int b = 0; b < batches; b++) begin
+        int half;
+        int heap;
+        mke_batch batch;
+        half = random.range(0, 1);
+        heap = random.chance(70) ? heap_for(prog[half]) : random.range(0, 64);
+        batch = simple_batch(prog[half], half, random.range(1, 256), heap);
+        if (random.chance(4))
+          batch.words = 257 + random.range(0, 100);
+        void'(push_batch(batch));
+      end
+      if (random.chance(50))
+        drain($sformatf("phase %0d", phase));
+    end
+    drain("random");
+    default_knobs();
+    check_status_idle("random");
+    check_errors("random");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Link through traffic and resets
+
+  task automatic test_link();
+    mke_program prog;
+    link_valid_percent = 50;
+    link_credit_percent = 50;
+    prog = make_program(random, 10);
+    push_program(prog, 0);
+    for (int b = 0; b < 4; b++)
+      void'(push_batch(simple_batch(prog, 0, 64, heap_for(prog))));
+    wait_core(400);
+    link_valid_percent = 100;
+    link_credit_percent = 100;
+    fork
+      core_reset(16);
+      apb_reset(8);
+    join
+    wait_core(200);
+    link_valid_percent = 0;
+    link_credit_percent = 0;
+    wait_core(100);
+    link_valid_percent = 70;
+    link_credit_percent = 30;
+    core_reset(40);
+    wait_core(300);
+    $display("FIGURE link_transfers %0d", link_transfers);
+    $display("FIGURE link_credits %0d", link_credits);
+    short_check("link");
+  endtask
