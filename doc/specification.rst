@@ -113,21 +113,24 @@ Egress) and in Slice boundary (Result words).
      - slice
      - results 2 x ``fakeregfile_128x64`` (two-port)
 
-Every macro sits behind a wrapper module of its own (``mke_sram_*``), which
-also selects the behavioral model in simulation. The macros' Liberty is
-typical only, so sign-off derates it by 10% and every SRAM timing figure in this
-document is an estimate. The read is 218 ps typical (240 ps derated) and the
-setup 50 ps.
+Every macro sits behind a wrapper module of its own (``mke_sram_*`` and
+``mke_regfile_128x64``). The kit ships empty stubs for some of the macros, so
+the project has its own behavioral models of all six for simulation. The macros'
+Liberty is typical only, so sign-off derates it by 10% and every SRAM timing
+figure in this document is an estimate. The read is 218 ps typical (240 ps
+derated) and the setup 50 ps.
 
 Batch loader
 ------------
 
-The batch loader reads every ingress beat and routes it by ``ingress_tdest``.
-Beats with a destination of 0 to 3 belong to the next batch for that slice. The
-loader keeps a batch counter for each slice, so the ``k``-th batch for slice
-``s`` is batch ``4k + s`` (MKE interface, Batch numbers). The counters restart
-only with a core reset, never with a new run or program, so short runs keep the
-four slices in turn.
+The batch loader takes ingress beats into a buffer of two beats, behind a
+registered ``ingress_tready``, and routes the beat at its head by
+``ingress_tdest``. Beats with a destination of 0 to 3 belong to the next batch
+for that slice, and beats with 6 or 7 are dropped one by one. The loader keeps a
+batch counter for each slice, so the ``k``-th batch for slice ``s`` is batch
+``4k + s`` (MKE interface, Batch numbers). The counters restart only with a core
+reset, never with a new run or program, so short runs keep the four slices in
+turn.
 
 At a batch's header beat the loader checks the header and the named program
 half. A rejected batch still goes to its slice as a header beat with the
@@ -140,12 +143,15 @@ sent. The loader counts the beats of each kind from the header, tags each beat
 with its ``load_kind``, and checks ``tlast`` against that count for the FRAMING
 error.
 
-Each slice has a buffer of beat slots behind its input register. The loader
-holds a credit counter for every slice and sends a beat only when that slice's
-counter is above zero. The slice returns one credit for every slot that it
-frees and, after reset, one for each of its slots, so the counters start at
-zero and need no knowledge of the slice's depth. The ingress is held (
-``ingress_tready`` low) while the beat at the ingress cannot be sent. Because the
+The load bus (``load_kind`` and ``load_data``) is shared by the four slices,
+with a ``load_valid`` for each. Each slice has six beat slots behind its input
+register. The loader holds a credit counter for every slice and sends a beat
+only when that slice's counter is above zero. The slice returns one credit for
+every slot that it frees and, after reset, one for each of its slots, so the
+counters start at zero and need no knowledge of the slice's depth. For every
+batch header that it sends, the loader also queues the batch's program half for
+the merger, at most four batches deep for each slice. The head beat waits, and
+the ingress buffer fills, while the beat cannot be sent. Because the
 ingress carries one stream, a slice without credit holds every beat behind it,
 which is why the source must keep the send window described under Source
 obligations.
@@ -165,17 +171,19 @@ program beat is held until every batch that names that half has left the egress,
 because the slices and the merger read the half until then. The key count is
 kept in a register for each half, key ``k`` is written at address ``k`` of the
 half's query key macro, and its bounds at address ``64h + k`` of the lower and
-upper bound macros. The key length and the signed flag are kept in registers.
-At the program's header the loader clears the half's loaded flag, and when the
-last key beat is written it sets the flag and pulses ``prog_invalidate`` for the
-half to every slice.
+upper bound macros. The loader clears the key bytes at the key's length and
+above before they are written. The key length and the signed flag are kept in
+registers. At the program's header the loader clears the half's loaded flag, and
+when the last key beat is written it sets the flag and pulses
+``prog_invalidate`` for the half to every slice.
 
 A slice asks for the columns of one pass with ``prog_request``. The fetch unit
 serves one request at a time, taking the slices in turn, and reads one key and
-its two bounds a cycle. It sends the ``C`` columns of the pass in rising order to
-the slice that asked, and a column whose key number is at or above ``K`` is sent
-with length 63 so that it never hits. Keys are zero at ``length`` and above, as
-loaded, so the slice compares whole 256-bit words.
+its two bounds a cycle. It pauses while a program key is written, because the
+write uses the same macros. It sends the ``C`` columns of the pass in rising
+order to the slice that asked, and a column whose key number is at or above
+``K`` is sent with length 63 so that it never hits. Keys are zero at ``length``
+and above, as loaded, so the slice compares whole 256-bit words.
 
 Slice loader
 ------------
@@ -205,14 +213,14 @@ columns) are held in the active column registers. A second set, the shadow
 column registers, receives the next pass's columns over the ``prog_`` bus while
 the current pass runs. At a pass boundary the shadow set is copied into the
 active set, so the next pass starts in the following cycle without a gap. The
-sequencer asks for pass ``p + 1`` of the current batch while pass ``p`` runs, and
-for pass 0 of the next batch during the last pass. When the active set already
-holds the columns that are needed next, no request is made, so a program that
-fits in one pass is fetched once for any number of batches. A
+sequencer asks for pass ``p + 1`` of the current batch while pass ``p`` runs,
+and for pass 0 of the next batch during the last pass. When the active set
+already holds the columns that are needed next, no request is made, so a program
+that fits in one pass is fetched once for any number of batches. A
 ``prog_invalidate`` pulse for a half marks the active and shadow sets taken from
-it as invalid, and a fetch from that half that is in progress is discarded. A batch then
-waits for a fresh fetch, and never uses columns of a program that has since
-been replaced.
+it as invalid, and a fetch from that half that is in progress is discarded. A
+batch then waits for a fresh fetch, and never uses columns of a program that has
+since been replaced.
 
 Key aligner
 -----------
@@ -238,12 +246,13 @@ equal length codes, and the column needs no byte mask. A column key over 32
 bytes, and an inactive column, is stored with the length 63, which no entry's
 code equals.
 
-Each column has a found flag, a 64-bit value register and a null flag. The
-first hit in a row sets the found flag and captures the entry's value and null
-flag. The capture enable is ``hit & ~found``, built as a separate gate in each
-column (the module ``mke_capture_enable``, which synthesis must keep as a
-separate cell), because the metal-only respin rewires it (see Respin). At a row's end the column registers are handed
-to the value predicates and cleared for the next row.
+Each column has a found flag, a 64-bit value register and a null flag. The first
+hit in a row sets the found flag and captures the entry's value and null flag.
+The capture enable is ``hit & ~found``, built as a separate gate in each column
+(the module ``mke_capture_enable``, which synthesis must keep as a separate
+cell), because the metal-only respin rewires it (see Respin). At a row's end the
+column registers are handed to the value predicates and cleared for the next
+row.
 
 Value predicates
 ----------------
@@ -299,16 +308,16 @@ four copies (``mke_pkg::KEY_COPIES``), each driving one group of columns.
 Stall rule
 ----------
 
-The pipeline from the entry table's address register to the hit register
+The pipeline from the entry table's address register to the capture registers
 holds as one, and it holds in one case only. A row's last word would reach the
-capture stage while the row register of the value predicates is still taken.
-The row register is freed when the result assembler starts writing the row
-before it, and the assembler writes only while the result FIFO has room for two
-words. The stall is decided a cycle ahead, from the word that will enter the
-hit register and the assembler's next state, and it is a register. To limit its
-fanout it is built as eleven copies: one for the sequencer, one for the pipeline
-control, one for the window register, and one for each key copy and each column
-group.
+capture stage while the row register of the value predicates is still taken. The
+row register is freed in the cycle in which the result assembler writes the last
+words of the row before it, and the assembler writes only while the result FIFO
+has room for two words. The stall is decided a cycle ahead, from the word that
+will enter the hit register and the assembler's next state, and it is a
+register. To limit its fanout it is built as eleven copies: one for the
+sequencer, one for the pipeline control, one for the window register, and one
+for each key copy and each column group.
 
 Under a stall every macro is read again at the held address, so its output
 still belongs to the held word when the stall ends. While the FIFO has room,
@@ -332,33 +341,98 @@ only while at least two words are free.
 
 The FIFO's output sends a pair of words when two are written, or a single word
 when no more are on the way, against a credit counter that ``res_credit`` fills.
-Its output is a register, as are every other slice output and every slice
-input, so each boundary path has a flop at both ends. The slice's header word differs from the egress header (Slice
-boundary, Result words). It carries a null-map flag instead of the expanded null
-mask, and marks the last row of the pass and of the batch. For a rejected batch
-the slice writes only a token word.
+Its output is a register, as is every other slice output and every slice input,
+so each boundary path has a flop at both ends. The slice's header word differs
+from the egress header (Slice boundary, Result words). It carries a null-map
+flag instead of the expanded null mask, and marks the last row of the pass and
+of the batch. For a rejected batch the slice writes only a token word.
 
 Merger
 ------
 
-The merger takes the slices' words in batch order. It reads the slice of the
-batch that is next, and the words of a slice whose batch is not yet next are
-written into the egress reorder buffer, so the slices keep working while they
-wait. Every header passes once through a single header stage, which holds the
-active-column mask of the pass, derived from the program's key count and the
-pass number. In that stage the null-map flag becomes a null mask over the active
-columns, an empty map keeps its empty flag with zero masks, the pass number is
-added, and the boundary-only bits are cleared. The merger packs the words four
-to an egress beat and ends each pass with ``egress_tlast``. A token word ends the
-rejected batch's turn and produces no output.
+The merger takes the slices' words in batch order. Each slice's ``res_`` port is
+captured in a register and fed into a receive buffer of six lines of two words.
+The receive buffer returns a credit for every line that leaves it and for every
+single-word transfer that only half fills a line. The
+batch whose turn it is is read straight from its slice's receive buffer at up to
+two words a cycle. Meanwhile the rows of the next batch, and only of the next
+batch, are moved a line a cycle into the egress reorder buffer, so that slice
+keeps working while it waits. When the turn passes, the new current batch is
+read from the reorder buffer first, at up to four words a cycle, and then from
+its receive buffer. The slices of later batches wait, holding their records in
+their result FIFOs.
 
-The reorder buffer is two ``fakeram_256x128`` macros placed side by side as one
-256-entry buffer of 256-bit lines. The two macros are addressed separately, so
-one can be written while the other is read, and buffering a word costs no read
-cycle of the egress. The merger's schedule was chosen with its cycle model
-(``model/merger_schedule.py``) before its RTL was written.
+The reorder buffer is a ring of 512 lines (1,024 words) in the two
+``fakeram_256x128`` macros. Line ``r`` is at address ``r div 2`` of macro
+``r mod 2``. The two macros are addressed separately, so one macro can be
+written while the other is read, and a read of two lines takes both. The ends
+of the packets in the ring are kept in a list of eight entries beside it.
 
-**Sustained rate: to be filled from the merger's cycle model.**
+The words then pass through four register stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - A
+     - reorder macro access, or the direct words of the receive buffer
+   * - X
+     - macro output register
+   * - P
+     - align the words to lane 0, count the found columns of each word, build
+       the active-column mask of the pass from the key count and pass number
+   * - H
+     - header stage
+   * - queue
+     - 32-word egress queue, packed four words to the egress beat register
+
+Every header is rewritten in the header stage and nowhere else. The stage works
+on four lanes, and it tells headers from values by counting the found columns
+of the previous header. In a header lane the null-map flag becomes a null mask
+over the active columns and clears the pass mask, an empty map keeps its empty
+flag with zero masks, the pass number is added, and the boundary-only bits are
+cleared. A token word, which travels alone in lane 0, is dropped there, so a
+rejected batch ends its turn and produces no output.
+
+The egress queue takes four words, or fewer up to the end of a packet, so a beat
+never holds words of two packets and only a packet's last beat can be partly
+filled. The merger issues words only while the queue has room for every word in
+the four stages. When a batch's last beat leaves the egress, the merger reports
+it to the batch loader, which counts it against the batch's program half.
+
+The merger's schedule was chosen with its cycle model
+(``model/merger_schedule.py``) before its RTL was written. The model compares
+four ways to use the reorder buffer. The RTL uses the one in which only the
+next batch is buffered, with six receive lines a slice and a ring of 1,024
+words. For one-entry rows and a 40-key program at ``C`` = 16 (three passes), it
+gives the following sustained egress rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows a batch
+     - Rows with a found key
+     - Words a cycle
+   * - 256
+     - every row in every pass
+     - 2.65
+   * - 256
+     - rows that find distinct keys
+     - 2.23
+   * - 64
+     - every row in every pass
+     - 2.66
+   * - 64
+     - rows that find distinct keys
+     - 2.45
+
+These rates are below the egress's four words a cycle. The bound is structural,
+because the current batch gives at most two words a cycle directly and every
+buffered word takes a write and a read of the two single-port macros, which
+caps any schedule of this structure at three words a cycle. Output-heavy traffic
+such as one-entry rows is therefore limited by the merger, not by the egress.
+``test=egress_rate`` measures the rate on the RTL.
 
 Link
 ----
@@ -376,50 +450,79 @@ APB registers and interrupt
 ---------------------------
 
 The APB block runs on ``clk_apb`` and holds the registers of MKE interface, APB.
-It has no wait states. ``irq`` is a flop in the APB domain, set while an ERROR
-bit and its IRQ_ENABLE bit are both 1. ERROR bits and ERROR_BATCH are set from
-error events of the core domain, and STATUS is copied from the core domain's
-slice and program flags. Both come through the crossings described below.
+It has no wait states, and it registers the read data in the setup phase, so the
+access phase drives ``apb_prdata`` from flops. ``irq`` is a flop in the APB
+domain, set while an ERROR bit and its IRQ_ENABLE bit are both 1. ERROR bits and
+ERROR_BATCH are set from error events of the core domain, and STATUS is copied
+from the core domain's slice and program flags. Both come through the crossings
+described below.
 
 Clock-domain crossings
 ----------------------
 
-Only signals from the core domain to the APB domain cross. They use two-flop
-synchronizers (``mke_sync``), and each crossing is listed below.
+Every crossing uses two-flop synchronizers (``mke_sync``) and is listed below.
+The constraints bound every crossing to one core period rather than cutting
+it.
 
 .. list-table::
    :header-rows: 1
 
    * - Signals
+     - From, to
      - Crossing
-     - Note
-   * - STATUS bits
-     - one two-flop synchronizer a bit
-     - each bit is a level that changes slowly, and is read on its own
-   * - error events and the rejected batch number
-     - four-phase request and acknowledge
-     - the error bits and batch number are held stable from request to
-       acknowledge, so they are sampled as one word
+   * - STATUS (program halves loaded, slices busy)
+     - core, APB
+     - one synchronizer a bit, from registered core flags. Each bit is a slow
+       level and is read on its own.
+   * - error request
+     - core, APB
+     - level request of a four-phase handshake. The error bits and the batch
+       number are held in core flops from the request's rise to the
+       acknowledge, so the APB side samples them as one word.
+   * - error acknowledge
+     - APB, core
+     - level acknowledge of the same handshake
+   * - synchronized APB reset
+     - APB, core
+     - tells the core side that the APB domain is in reset, so it drops its
+       request and its collected errors
    * - ``rst_core_n``, ``rst_apb_n``
-     - reset synchronizer of their own domain
-     - asserted asynchronously, released synchronously
+     - pin, own domain
+     - reset synchronizer (``mke_reset_sync``), asserted asynchronously and
+       released after two edges
 
-The respin's control bit (Respin B) is the one APB signal that the core reads.
-It is quasi-static, because software changes it only while the block is idle,
-and it needs no synchronizer.
+The core side collects error events while a handshake is in progress and sends
+them together in the next one, keeping the batch number of the first rejected
+batch. An error that arrives while the crossing is idle reaches ERROR within
+three ``clk_apb`` cycles plus three ``clk_core`` cycles. One that arrives just
+after a request has risen waits for that handshake to finish, and reaches ERROR
+within nine ``clk_apb`` cycles plus eight ``clk_core`` cycles.
+
+After a reset of either side the handshake restarts from a known state. The
+core side does not raise a request until it sees the acknowledge low, and the
+APB side does not acknowledge until it has seen the request low, so a request
+delivered before a reset is not taken twice. The APB side must see the request
+low before the core side raises a new one. Otherwise both sides wait for each
+other and no error is reported again.
+
+The respin's control bit (Respin B) is an APB flop that the core reads. It is
+quasi-static, because software changes it only while the block is idle, so it
+has no synchronizer and its path carries a written exception.
 
 Resets
 ------
 
 Each domain has its own reset. ``rst_core_n`` and ``rst_apb_n`` are asserted
 asynchronously and released through a two-stage synchronizer in their own
-domain (``mke_reset_sync``). ASAP7 has no scan flop with a reset, so every other
-flop takes a synchronous reset from its domain's synchronizer. Under
-``scan_mode`` the synchronizers' asynchronous flops are bypassed and their
-outputs follow the reset input directly.
+domain. ASAP7 has no scan flop with a reset, so every other flop takes a
+synchronous reset from its domain's synchronizer. Under ``scan_mode`` the
+synchronizer is bypassed and its output follows the reset pin.
 
-The top registers the synchronized core reset once and sends it to the slices.
-Each slice registers it again at its port before it reaches any other flop.
+The top registers the synchronized core reset once (a flop without reset) and
+sends it to the slices, and each slice registers it again at its port before it
+reaches any other flop. The slices therefore enter and leave reset two cycles
+after the top's own flops. The loader's credit counters start at zero and wait
+for the slices' credits, so nothing is sent to a slice before it can take it.
 
 Every ready or credit output of the block is gated by the asynchronously
 asserted reset of its domain, so no port accepts a transfer while the logic
@@ -432,69 +535,71 @@ east neighbour keeps returning them during a core reset alone.
 A core reset alone
 ~~~~~~~~~~~~~~~~~~
 
-A core reset clears every flop of the core domain except the link stages. The
-memories keep their contents but nothing refers to them afterwards, because the
-program halves are marked empty, the batch counters restart at 0, the slices'
-halves are empty, and the merger waits for batch 0. Each slice re-announces its
-load slots with credits and the merger re-announces its result slots, so the
-credit counters on both sides restart together. The core side of the error
-crossing returns to idle, and an error event that had not yet been acknowledged
-is lost. The APB domain keeps ERROR, IRQ_ENABLE and ERROR_BATCH, and STATUS
-falls to 0 once the cleared flags have crossed.
+A core reset clears every flop of the core domain except the link stages and
+the datapath flops that a cleared valid guards. The memories keep their
+contents but nothing refers to them afterwards, because the program halves are
+marked empty, the key counts are cleared, the batch counters restart at 0, the
+slices' halves are empty, and the merger waits for batch 0. Each slice
+re-announces its load slots with credits, and the merger re-announces its
+receive lines, one credit for each. The core side of the error crossing drops
+its request and its collected errors, and it waits for the acknowledge to fall
+before it sends again. The APB domain keeps ERROR, IRQ_ENABLE and ERROR_BATCH,
+and STATUS falls to 0 once the cleared flags have crossed.
 
 An APB reset alone
 ~~~~~~~~~~~~~~~~~~
 
 An APB reset clears the APB registers and ``irq`` and holds ``apb_pready`` low.
-It does not touch the core domain, so batches, programs and the link carry on.
-An error event whose request is still being synchronized when the reset
-arrives is lost.
+The core side sees the synchronized APB reset and drops its request and its
+collected errors, so errors that arise during the reset, or are still on their
+way, are lost. Batches, programs and the link carry on.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each minimum length is counted in cycles of the reset's own clock and must cover
-every register stage between the reset input and the last flop that it clears,
-and every pipeline that clears by flushing rather than by reset.
+Each minimum is counted in cycles of the reset's own clock, with the clock
+running. It must cover every register stage between the reset pin and the last
+flop that the reset clears, and every pipeline that clears by flushing rather
+than by reset. The count starts at the pin, not at the synchronizer's output,
+because ``scan_mode`` bypasses the synchronizer and the output is only
+stretched by the synchronizer's two release edges in ``func``.
 
 .. list-table::
    :header-rows: 1
 
    * - Core reset step
      - Cycles of ``clk_core``
-   * - input asserted at any point in a cycle, synchronizer output low, and the
-       top's flops reset at the next edge
+   * - top's flops reset, and the top's slice reset register goes low
      - 1
-   * - registered reset to the slices (top)
+   * - slice reset register goes low
      - 1
-   * - slice reset register at the slice port
+   * - slice flops reset
      - 1
-   * - slice flops reset at the next edge
-     - 1
-   * - link flush after a reset of both neighbours
+   * - link stages flushed by the idle inputs of neighbours reset at the same
+       time
      - 2
    * - total
-     - 6
+     - 5
 
-The core minimum given in MKE interface, Clocks and resets is more than twice
-this total. The margin covers the release of the synchronizer, which takes two
-edges, and an edge lost to metastability when the input falls near an edge.
+The core minimum given in MKE interface, Clocks and resets is more than three
+times this total. The margin leaves the neighbours time to bring their own
+link outputs to idle within the same reset.
 
 .. list-table::
    :header-rows: 1
 
    * - APB reset step
      - Cycles of ``clk_apb``
-   * - input asserted at any point in a cycle, synchronizer output low, and the
-       APB flops reset at the next edge
+   * - APB flops reset, synchronized APB reset low
      - 1
-   * - acknowledge of the error crossing back to 0
-     - 2
+   * - core side sees the APB reset through two flops and drops its request
+       (three ``clk_core`` cycles, under one ``clk_apb`` cycle)
+     - 1
    * - total
-     - 3
+     - 2
 
-The APB minimum given in MKE interface, Clocks and resets covers this total with
-the same margin.
+The APB minimum given in MKE interface, Clocks and resets is four times this
+total.
 
 Source obligations
 ------------------
@@ -540,19 +645,25 @@ The top is a vertical spine between two columns of slices.
 
 The slice's pins sit on its spine-facing edge, near the corner that faces the
 hub. Slice 0 is placed R0, slice 1 MY, slice 2 MX and slice 3 R180, so the four
-sets of ``load_``, ``prog_`` and ``res_`` pins all meet at the middle of the spine,
-where the hub is.
+sets of ``load_``, ``prog_`` and ``res_`` pins all meet at the middle of the
+spine, where the hub is.
 
-Along the spine, from north to south, you find the clock and reset entry, the
-APB block, the link stages, the query key macros, the bound macros, the hub
-(batch loader, column fetch and merger) and the reorder macros.
+Along the spine, from north to south, you find a section of about 45 um for
+the clock and reset entry, the APB block and the link stages, then the query
+key macros stacked against the spine's east side with their pins facing west,
+the two bound macros back to back, the hub (batch loader, column fetch and
+merger) and the two reorder macros back to back at the south end. Macros that
+face east are mirrored (MY).
 
 Inside a slice (drawn for slice 0), the four heap macros stand along the outer
-north edge in two facing pairs with their pins toward each other. The entry and
-value tables stand along the outer west edge and the result FIFO next to the
-hub corner. The aligner sits under the heap pairs with the comparator array
-beside it. The fakeram pins are on the macro's left edge in M4, so macros are
-only mirrored, never turned by 90 degrees.
+north edge in two facing pairs, each pair one buffer half with its even and odd
+bank, and their pins toward each other. The value tables stand against the outer
+west edge below the heap row, with the entry tables beside them, and the two
+result FIFO banks face each other at the south-east corner, which faces the hub.
+Every signal pin of the slice is on its east edge, in windows that start at that
+corner, with the ``res_`` pins nearest the FIFO. The aligner sits under the heap
+pairs with the comparator array beside it. The fakeram pins are on the macro's
+left edge in M4, so macros are only mirrored, never turned by 90 degrees.
 
 Channels and margins
 ~~~~~~~~~~~~~~~~~~~~
@@ -575,7 +686,8 @@ pitch). The router's layer adjustment of 0.25 leaves three quarters of them.
      - 546 each side of the spine
      - M4, M6
      - 27.3
-     - 20.0 um of tracks, 22 um with a 10% allowance for the pin windows
+     - 20.0 um of tracks, 22.14 um (82 rows) with a 10% allowance for the pin
+       windows
    * - west channel (ingress data)
      - 512
      - M2, M4, M6
@@ -585,7 +697,8 @@ pitch). The router's layer adjustment of 0.25 leaves three quarters of them.
      - 70 (``tkeep``, ``tlast``, ``tdest``, ``tvalid``, ``tready``)
      - M2, M4, M6
      - 46.8
-     - 1.5 um of tracks, 4 um with room for the port buffer pocket
+     - 1.5 um of tracks, 4 um with room for the port buffers, and 5.13 um (19
+       rows) with the slices' alignment slack
    * - east channel (egress)
      - 291
      - M2, M4, M6
@@ -599,9 +712,14 @@ while on M4 and M6 it arrives in about 265 ps of the 314 ps left after the
 most of the west channel's 560 tracks, so the rest of the ingress crosses in the
 south margin with its pins at the south-west corner.
 
+The slices may move by up to 1.08 um from their nominal places so that their
+pins land on the top's routing tracks. The south margin takes up that slack,
+and the west and east channels never grow past 12 um.
+
 Channels and margins hold no standard cells. They carry a hard placement
-blockage, except for small pockets for the port buffers at the pin windows, and
-they are left out of the utilization measure.
+blockage and have no rows, except for a pocket 15 um wide at the die edge of
+each pin window, which holds the port buffers. They are left out of the
+utilization measure.
 
 Spine and slice sizes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -621,14 +739,18 @@ The spine width comes from 62% utilization. The top's own cells come to about
 slices and a channel, about 352 um), the 13,820 um2 give a spine about 40 um
 wide. That is above the query key macro's 33.25 um plus its halos (36.25 um).
 
-The die is then about 370 x 380 um (estimate), with the height made of two
-slices, the channel and both margins. The sizes in this section are replaced by
-the figures that synthesis and the floorplan report once they are run.
+The slices stand flush with the west and east die edges, so the die is two
+slices with their halos and the spine wide, and two slices, the channel and both
+margins high. That gives about 370 x 380 um (estimate). The sizes in this
+section are replaced by the figures that synthesis and the floorplan report once
+they are run.
 
 Pins
 ~~~~
 
-Pins are placed on M2, M4 and M6 at each window, in the order of the bus.
+Pins on the west and east edges are placed in the order of the bus on M2, M4
+and M6, with the link on M4 and M6 only. The north pins are on M5, on every
+second track above the spine.
 
 .. list-table::
    :header-rows: 1
@@ -668,9 +790,15 @@ and M8 and M9 carry power only.
 Power grid
 ----------
 
-The slice's grid runs from the cell rails to straps on M6, where its supply
-pins are. The top's grid joins the slices' M6 pins from M7 straps and climbs to
-M8 and M9, which are fed from a bump array that sign-off receives as
+The slice's grid has rails on M1 and M2 under the cell rows and straps on M5
+and M6 at a 6.48 um pitch, and its supply pins are the M6 straps. The macros'
+M4 supply bars are joined by M5 straps over each macro.
+
+The top's grid has the same rails, with M5 and M6 straps at a 5.4 um pitch in
+the spine only, so they leave the channels and margins to the buses. M7 straps
+(0.544 um wide, 10.8 um pitch) run north to south over the whole die and join
+the slices' M6 pins. M8 and M9 (1.6 um wide, 21.6 um pitch) carry power only and
+are fed from a bump array at a 43.2 um pitch, which sign-off receives as
 ``power.sources``.
 
 The static drop limit of 3% per rail is shared out as 1.0% inside the slice and
@@ -729,9 +857,11 @@ enable becomes ``hit`` instead of ``hit & ~found``, a rewire at the separate
 capture gate of every column.
 
 B, at the top, adds an APB control bit that makes the merger report an empty map
-as null. In the merger's header stage it ORs the empty flag into the null-map
-flag and clears the empty flag, so the existing expansion turns it into a null
-mask over the active columns. With the bit's write and read-back this takes
-fewer than ten spare gates. The bit is one spare flop that joins an existing APB
-clock leaf and scan chain. It has no reset, so software writes it before the
+as null. In each of the header stage's four lanes it ORs the empty flag into the
+null-map flag and clears the empty flag, so the existing expansion turns it into
+a null mask over the active columns. That takes two gates a lane and a shared
+inverter, and with the bit's address decode, write and read-back the change
+comes to an estimated 15 to 20 spare gates. The bit is one of the two spare
+flops next to the APB registers, and it joins an existing APB clock leaf and
+scan chain. It has no reset, so software writes it before the
 first batch.
