@@ -90,7 +90,9 @@ First review
      - high
      - Every header passes once through one merger stage that holds the pass's
        active-column mask and expands the null-map flag into the null mask. The
-       respin only ORs the empty flag into that flag, in under ten gates.
+       respin only ORs the empty flag into that flag in each of the stage's four
+       lanes, an estimated 15 to 20 gates with the bit's decode and read-back,
+       within the 30 allowed.
      - ``test=corners`` (null and empty maps in a partial last pass), not yet
        run; spare gate count of the respin B run, not yet run
    * - L4
