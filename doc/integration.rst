@@ -121,7 +121,8 @@ Pin sides
      - ``clk_core``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n``, every ``apb_`` port,
        ``irq``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 
-Pins are on M2, M4 and M6. The south edge has no pins. The exact pin positions
+Pins on the west and east edges are on M2, M4 and M6, with the link on M4 and
+M6 only, and the north pins are on M5. The south edge has no pins. The exact pin positions
 are in the delivered LEF.
 
 .. list-table::
