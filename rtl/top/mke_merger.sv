@@ -118,6 +118,18 @@ module mke_merger
   logic a_half;
   logic [63:0] a_direct [2];
 
+  logic m_valid;
+  logic [2:0] m_count;
+  logic m_start;
+  logic m_ring;
+  logic m_swap;
+  logic m_end;
+  logic m_last;
+  logic [PASS_BITS-1:0] m_pass;
+  logic [6:0] m_keys;
+  logic m_half;
+  logic [63:0] m_direct [2];
+
   logic x_valid;
   logic [2:0] x_count;
   logic x_start;
@@ -228,7 +240,7 @@ module mke_merger
   end
 
   // Keep room in the queue for every word in flight
-  assign room = (32'(queue_count) + 32'(a_count) + 32'(x_count) + 32'(p_count) + 32'(h_count) + 4) <= QUEUE_DEPTH;
+  assign room = (32'(queue_count) + 32'(a_count) + 32'(m_count) + 32'(x_count) + 32'(p_count) + 32'(h_count) + 4) <= QUEUE_DEPTH;
   assign issue = source_valid && room;
   assign switch_turn = issue && group_end && end_last;
   assign rows_done = 2'((3'(stop_lane) + 3'd1) >> 1);
@@ -380,7 +392,7 @@ module mke_merger
     );
   end
 
-  // Stage A: macro access, or direct words
+  // Stage A: macro inputs, or direct words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
@@ -406,36 +418,61 @@ module mke_merger
     end
   end
 
+  // Stage M: the macros read, carry the rest along
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_valid <= 1'b0;
+      m_count <= '0;
+    end else begin
+      m_valid <= a_valid;
+      m_count <= a_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid) begin
+      m_start <= a_start;
+      m_ring <= a_ring;
+      m_swap <= a_swap;
+      m_end <= a_end;
+      m_last <= a_last;
+      m_pass <= a_pass;
+      m_keys <= a_keys;
+      m_half <= a_half;
+      m_direct <= a_direct;
+    end
+  end
+
   // Stage X: register the macro outputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
       x_count <= '0;
     end else begin
-      x_valid <= a_valid;
-      x_count <= a_count;
+      x_valid <= m_valid;
+      x_count <= m_count;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (a_valid) begin
-      if (a_ring) begin
-        x_words[0] <= a_swap ? memory_read_data[1][63:0] : memory_read_data[0][63:0];
-        x_words[1] <= a_swap ? memory_read_data[1][127:64] : memory_read_data[0][127:64];
-        x_words[2] <= a_swap ? memory_read_data[0][63:0] : memory_read_data[1][63:0];
-        x_words[3] <= a_swap ? memory_read_data[0][127:64] : memory_read_data[1][127:64];
+    if (m_valid) begin
+      if (m_ring) begin
+        x_words[0] <= m_swap ? memory_read_data[1][63:0] : memory_read_data[0][63:0];
+        x_words[1] <= m_swap ? memory_read_data[1][127:64] : memory_read_data[0][127:64];
+        x_words[2] <= m_swap ? memory_read_data[0][63:0] : memory_read_data[1][63:0];
+        x_words[3] <= m_swap ? memory_read_data[0][127:64] : memory_read_data[1][127:64];
       end else begin
-        x_words[0] <= a_direct[0];
-        x_words[1] <= a_direct[1];
-        x_words[2] <= a_direct[1];
-        x_words[3] <= a_direct[1];
+        x_words[0] <= m_direct[0];
+        x_words[1] <= m_direct[1];
+        x_words[2] <= m_direct[1];
+        x_words[3] <= m_direct[1];
       end
-      x_start <= a_start;
-      x_end <= a_end;
-      x_last <= a_last;
-      x_pass <= a_pass;
-      x_keys <= a_keys;
-      x_half <= a_half;
+      x_start <= m_start;
+      x_end <= m_end;
+      x_last <= m_last;
+      x_pass <= m_pass;
+      x_keys <= m_keys;
+      x_half <= m_half;
     end
   end
 

@@ -2,7 +2,7 @@
 module mke_merger_receive
   import mke_pkg::*;
 #(
-  parameter int ROWS = 6
+  parameter int ROWS = 8
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -178,14 +178,19 @@ module mke_merger_receive
   assign head_end = row_end[read_pointer];
   assign head_last = row_last[read_pointer];
 
-  // Return a credit for each row that leaves and for each transfer that made no row
+  // Return a credit for each row that leaves and for each transfer that made no row,
+  // one a cycle, the first of them in the cycle after it is freed
+  logic [COUNT_BITS-1:0] freed;
+
+  assign freed = owed + COUNT_BITS'(pop) + COUNT_BITS'(half_only);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed <= COUNT_BITS'(ROWS);
       credit <= 1'b0;
     end else begin
-      owed <= owed - COUNT_BITS'(owed != '0) + COUNT_BITS'(pop) + COUNT_BITS'(half_only);
-      credit <= owed != '0;
+      owed <= freed - COUNT_BITS'(freed != '0);
+      credit <= freed != '0;
     end
   end
 
