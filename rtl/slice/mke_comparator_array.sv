@@ -27,6 +27,7 @@ module mke_comparator_array
   output logic hit_row_end_next,
 
   output logic row_load,
+  output logic [COLUMNS-1:0] row_load_column,
   output logic [COLUMNS-1:0] row_found,
   output logic [63:0] row_value [COLUMNS],
   output logic [COLUMNS-1:0] row_value_null,
@@ -92,6 +93,22 @@ module mke_comparator_array
 
   assign capture = hit_valid & ~stall_control;
 
+  // Copy the row end strobe per column group, since it loads the whole row register
+  logic [KEY_COPIES-1:0] group_valid;
+  logic [KEY_COPIES-1:0] group_row_end;
+
+  for (genvar g = 0; g < KEY_COPIES; g++) begin : g_group
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_valid[g] <= 1'b0;
+        group_row_end[g] <= 1'b0;
+      end else if (!stall_group[g]) begin
+        group_valid[g] <= key_valid;
+        group_row_end[g] <= key_flags[FLAG_ROW_END];
+      end
+    end
+  end
+
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     localparam int GROUP = c * KEY_COPIES / COLUMNS;
 
@@ -125,10 +142,11 @@ module mke_comparator_array
       end
     end
 
+    // Store the active bounds with the sign bit flipped for a signed column, so that an unsigned compare serves
     always_ff @(posedge clk) begin
       if (bounds_copied) begin
-        active_lower[c] <= shadow_lower;
-        active_upper[c] <= shadow_upper;
+        active_lower[c] <= {shadow_lower[63] ^ shadow_signed, shadow_lower[62:0]};
+        active_upper[c] <= {shadow_upper[63] ^ shadow_signed, shadow_upper[62:0]};
         active_signed[c] <= shadow_signed;
       end
     end
@@ -152,6 +170,7 @@ module mke_comparator_array
     );
 
     assign capture_enable[c] = enable;
+    assign row_load_column[c] = group_valid[GROUP] & group_row_end[GROUP] & ~stall_group[GROUP];
     assign row_found[c] = found[c] | hit_seen;
     assign row_value[c] = enable ? hit_value : captured_value[c];
     assign row_value_null[c] = enable ? hit_flags[FLAG_VALUE_NULL] : captured_null[c];

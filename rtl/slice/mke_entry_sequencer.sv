@@ -5,6 +5,7 @@ module mke_entry_sequencer
   input  logic clk,
   input  logic rst_n,
   input  logic stall,
+  input  logic stall_entry,
 
   input  logic [1:0] half_ready,
   input  logic [1:0] half_present,
@@ -53,10 +54,10 @@ module mke_entry_sequencer
   logic batch_token;
   logic [6:0] batch_keys;
   logic [7:0] words_last;
+  logic [7:0] words_left;
   logic [7:0] word;
   logic [PASS_BITS-1:0] pass;
   logic pass_copy;
-  logic eval_half;
 
   // Column sets held
   logic active_valid;
@@ -92,20 +93,26 @@ module mke_entry_sequencer
   logic last_word;
   logic last_pass;
   logic [7:0] pass_span;
+  logic next_last_pass;
   logic [PASS_BITS-1:0] next_pass;
   logic next_pass_ready;
   logic advance;
   logic pass_done;
   logic batch_done;
   logic idle;
+  // Half of the next batch in load order
   logic candidate_half;
   logic candidate_ready;
   logic candidate_program;
   logic candidate_rejected;
   logic candidate_invalid;
+  logic [1:0] active_first;
+  logic [1:0] shadow_first;
   logic active_match;
   logic shadow_match;
   logic start;
+  logic [7:0] candidate_words_last;
+  logic [6:0] candidate_keys;
   logic start_copy;
   logic continue_pass;
 
@@ -117,9 +124,8 @@ module mke_entry_sequencer
   logic fetch_last;
 
   // Find the end of the pass and of the batch
-  assign last_word = (word == words_last);
-  assign pass_span = 8'((int'(pass) + 1) * COLUMNS);
-  assign last_pass = batch_token | (pass_span >= {1'b0, batch_keys});
+  assign pass_span = 8'((int'(pass) + 2) * COLUMNS);
+  assign next_last_pass = (pass_span >= {1'b0, batch_keys});
   assign next_pass = pass + 1'b1;
   assign next_pass_ready = (shadow_state == SHADOW_FULL) & (shadow_half == batch_program) & (shadow_pass == next_pass);
 
@@ -132,15 +138,22 @@ module mke_entry_sequencer
   assign continue_pass = batch_active & ~last_pass & next_pass_ready & (pass_done | ~issuing);
 
   // Start the next batch in load order
-  assign candidate_half = batch_active ? ~batch_half : eval_half;
   assign candidate_ready = half_ready[candidate_half];
   assign candidate_program = half_program[candidate_half];
   assign candidate_rejected = half_rejected[candidate_half];
   assign candidate_invalid = fetch_invalidate[candidate_program];
-  assign active_match = active_valid & (active_half == candidate_program) & (active_pass == '0);
-  assign shadow_match = (shadow_state == SHADOW_FULL) & (shadow_half == candidate_program) & (shadow_pass == '0);
+  for (genvar h = 0; h < 2; h++) begin : g_first_pass
+    assign active_first[h] = active_valid & (active_half == half_program[h]) & (active_pass == '0);
+    assign shadow_first[h] = (shadow_state == SHADOW_FULL) & (shadow_half == half_program[h]) & (shadow_pass == '0);
+  end
+
+  assign active_match = active_first[candidate_half];
+  assign shadow_match = shadow_first[candidate_half];
   assign start = idle & candidate_ready & (candidate_rejected | ((active_match | shadow_match) & ~candidate_invalid));
   assign start_copy = start & ~candidate_rejected & ~active_match;
+
+  assign candidate_words_last = candidate_rejected ? 8'd0 : half_words_last[candidate_half];
+  assign candidate_keys = active_match ? active_keys : shadow_keys;
 
   assign start_valid = start;
   assign start_half = candidate_half;
@@ -159,38 +172,52 @@ module mke_entry_sequencer
       batch_token <= 1'b0;
       batch_keys <= '0;
       words_last <= '0;
+      words_left <= '0;
+      last_word <= 1'b0;
+      last_pass <= 1'b0;
       word <= '0;
       pass <= '0;
       pass_copy <= 1'b0;
-      eval_half <= 1'b0;
+      candidate_half <= 1'b0;
     end else begin
       if (advance) begin
         word <= word + 1'b1;
+        words_left <= words_left - 1'b1;
+        last_word <= (words_left == 8'd1);
       end
       if (pass_done) begin
         issuing <= 1'b0;
       end
       if (batch_done) begin
         batch_active <= 1'b0;
-        eval_half <= ~batch_half;
       end
       if (continue_pass) begin
         issuing <= 1'b1;
         word <= '0;
+        words_left <= words_last;
+        last_word <= (words_last == 8'd0);
+        last_pass <= next_last_pass;
         pass <= next_pass;
         pass_copy <= 1'b1;
+      end
+      // Load the next batch's figures whenever idle, so that only the flags below wait for the start
+      if (idle) begin
+        batch_half <= candidate_half;
+        batch_program <= candidate_program;
+        batch_token <= candidate_rejected;
+        batch_keys <= candidate_keys;
+        words_last <= candidate_words_last;
+        words_left <= candidate_words_last;
+        last_word <= (candidate_words_last == 8'd0);
+        last_pass <= candidate_rejected | (candidate_keys <= 7'(COLUMNS));
+        word <= '0;
+        pass <= '0;
+        pass_copy <= ~candidate_rejected & ~active_match;
       end
       if (start) begin
         batch_active <= 1'b1;
         issuing <= 1'b1;
-        batch_half <= candidate_half;
-        batch_program <= candidate_program;
-        batch_token <= candidate_rejected;
-        batch_keys <= active_match ? active_keys : shadow_keys;
-        words_last <= candidate_rejected ? 8'd0 : half_words_last[candidate_half];
-        word <= '0;
-        pass <= '0;
-        pass_copy <= start_copy;
+        candidate_half <= ~candidate_half;
       end
     end
   end
@@ -206,7 +233,7 @@ module mke_entry_sequencer
       s0_batch_end <= 1'b0;
       s0_copy <= 1'b0;
       s0_token <= 1'b0;
-    end else if (!stall) begin
+    end else if (!stall_entry) begin
       s0_valid <= issuing;
       s0_half <= batch_half;
       s0_address <= word;
@@ -229,7 +256,7 @@ module mke_entry_sequencer
       s1_batch_end <= 1'b0;
       s1_copy <= 1'b0;
       s1_token <= 1'b0;
-    end else if (!stall) begin
+    end else if (!stall_entry) begin
       s1_valid <= s0_valid;
       s1_half <= s0_half;
       s1_address <= s0_address;
@@ -242,7 +269,7 @@ module mke_entry_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!stall_entry) begin
       s1_word <= read_data[s0_half][28:0];
     end
   end

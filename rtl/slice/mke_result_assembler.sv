@@ -24,8 +24,10 @@ module mke_result_assembler
   input  logic space_next,
   output logic write_valid,
   output logic write_pair,
-  output logic [63:0] write_first,
-  output logic [63:0] write_second,
+  output logic write_header,
+  output logic [63:0] header,
+  output logic [63:0] first_value,
+  output logic [63:0] second_value,
 
   output logic accept_next
 );
@@ -38,9 +40,6 @@ module mke_result_assembler
   logic [COLUMNS-1:0] second_select;
   logic [COLUMNS-1:0] taken;
   logic [COLUMNS-1:0] left;
-  logic [63:0] first_value;
-  logic [63:0] second_value;
-  logic [63:0] header;
   logic last;
   logic last_next;
 
@@ -87,8 +86,7 @@ module mke_result_assembler
 
   assign write_valid = result_valid & space;
   assign write_pair = header_due ? (pending != '0) : (rest != '0);
-  assign write_first = header_due ? header : first_value;
-  assign write_second = header_due ? first_value : second_value;
+  assign write_header = header_due;
   assign result_done = write_valid & last;
 
   always_ff @(posedge clk) begin

@@ -5,8 +5,10 @@ module mke_result_fifo (
 
   input  logic write_valid,
   input  logic write_pair,
-  input  logic [63:0] write_first,
-  input  logic [63:0] write_second,
+  input  logic write_header,
+  input  logic [63:0] header,
+  input  logic [63:0] first_value,
+  input  logic [63:0] second_value,
   output logic space,
   output logic space_next,
 
@@ -37,6 +39,13 @@ module mke_result_fifo (
   logic [1:0] written;
   logic [1:0] read;
 
+  logic [63:0] header_q;
+  logic [63:0] first_value_q;
+  logic [63:0] second_value_q;
+  logic [3:0] header_select;
+  logic [63:0] write_first_q;
+  logic [63:0] write_second_q;
+  logic [3:0] write_swap;
   logic send;
   logic send_pair;
   logic read_valid;
@@ -76,8 +85,19 @@ module mke_result_fifo (
   always_ff @(posedge clk) begin
     bank_write_address[0] <= reserve_pointer[7:1] + 7'(reserve_pointer[0]);
     bank_write_address[1] <= reserve_pointer[7:1];
-    bank_write_data[0] <= reserve_pointer[0] ? write_second : write_first;
-    bank_write_data[1] <= reserve_pointer[0] ? write_first : write_second;
+    header_q <= header;
+    first_value_q <= first_value;
+    second_value_q <= second_value;
+    header_select <= {4{write_header}};
+    write_swap <= {4{reserve_pointer[0]}};
+  end
+
+  // Order and swap the words behind the register, to keep the muxes off the range compare path
+  for (genvar i = 0; i < 2; i++) begin : g_write
+    assign write_first_q[32 * i +: 32] = header_select[i] ? header_q[32 * i +: 32] : first_value_q[32 * i +: 32];
+    assign write_second_q[32 * i +: 32] = header_select[2 + i] ? first_value_q[32 * i +: 32] : second_value_q[32 * i +: 32];
+    assign bank_write_data[0][32 * i +: 32] = write_swap[i] ? write_second_q[32 * i +: 32] : write_first_q[32 * i +: 32];
+    assign bank_write_data[1][32 * i +: 32] = write_swap[2 + i] ? write_first_q[32 * i +: 32] : write_second_q[32 * i +: 32];
   end
 
   // Send a pair when two words are written, or a lone word when no more are on the way

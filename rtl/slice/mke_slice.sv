@@ -33,11 +33,12 @@ module mke_slice
   output logic [SLICE_CHAINS-1:0] scan_out
 );
 
-  // Stall copies: sequencer, pipeline control, window, key groups, column groups
+  // Stall copies: sequencer, entry register, pipeline control, window, key groups, column groups
   localparam int STALL_SEQUENCER = 0;
-  localparam int STALL_CONTROL = 1;
-  localparam int STALL_WINDOW = 2;
-  localparam int STALL_KEY = 3;
+  localparam int STALL_ENTRY = 1;
+  localparam int STALL_CONTROL = 2;
+  localparam int STALL_WINDOW = 3;
+  localparam int STALL_KEY = 4;
   localparam int STALL_GROUP = STALL_KEY + KEY_COPIES;
   localparam int STALL_COPIES = STALL_GROUP + KEY_COPIES;
 
@@ -127,6 +128,7 @@ module mke_slice
   logic hit_valid_next;
   logic hit_row_end_next;
   logic row_load;
+  logic [COLUMNS-1:0] row_load_column;
   logic [COLUMNS-1:0] row_found;
   logic [63:0] row_value [COLUMNS];
   logic [COLUMNS-1:0] row_value_null;
@@ -154,8 +156,10 @@ module mke_slice
   logic space_next;
   logic write_valid;
   logic write_pair;
-  logic [63:0] write_first;
-  logic [63:0] write_second;
+  logic write_header;
+  logic [63:0] header;
+  logic [63:0] first_value;
+  logic [63:0] second_value;
   logic accept_next;
 
   // Result FIFO
@@ -253,6 +257,7 @@ module mke_slice
     .clk(clk_core),
     .rst_n(rst_n),
     .stall(stall[STALL_SEQUENCER]),
+    .stall_entry(stall[STALL_ENTRY]),
     .half_ready(half_ready),
     .half_present(half_present),
     .half_words_last(half_words_last),
@@ -340,6 +345,7 @@ module mke_slice
     .hit_valid_next(hit_valid_next),
     .hit_row_end_next(hit_row_end_next),
     .row_load(row_load),
+    .row_load_column(row_load_column),
     .row_found(row_found),
     .row_value(row_value),
     .row_value_null(row_value_null),
@@ -360,6 +366,7 @@ module mke_slice
     .clk(clk_core),
     .rst_n(rst_n),
     .row_load(row_load),
+    .row_load_column(row_load_column),
     .row_found(row_found),
     .row_value(row_value),
     .row_value_null(row_value_null),
@@ -404,8 +411,10 @@ module mke_slice
     .space_next(space_next),
     .write_valid(write_valid),
     .write_pair(write_pair),
-    .write_first(write_first),
-    .write_second(write_second),
+    .write_header(write_header),
+    .header(header),
+    .first_value(first_value),
+    .second_value(second_value),
     .accept_next(accept_next)
   );
 
@@ -415,8 +424,10 @@ module mke_slice
     .rst_n(rst_n),
     .write_valid(write_valid),
     .write_pair(write_pair),
-    .write_first(write_first),
-    .write_second(write_second),
+    .write_header(write_header),
+    .header(header),
+    .first_value(first_value),
+    .second_value(second_value),
     .space(space),
     .space_next(space_next),
     .bank_write_enable(bank_write_enable),

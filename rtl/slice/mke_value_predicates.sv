@@ -6,6 +6,7 @@ module mke_value_predicates
   input  logic rst_n,
 
   input  logic row_load,
+  input  logic [COLUMNS-1:0] row_load_column,
   input  logic [COLUMNS-1:0] row_found,
   input  logic [63:0] row_value [COLUMNS],
   input  logic [COLUMNS-1:0] row_value_null,
@@ -35,11 +36,18 @@ module mke_value_predicates
   logic [COLUMNS-1:0] in_range;
 
   // Hold the row's columns while the assembler writes them and the next row is captured
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (row_load_column[c]) begin
+        result_found[c] <= row_found[c];
+        result_value[c] <= row_value[c];
+        result_value_null[c] <= row_value_null[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (row_load) begin
-      result_found <= row_found;
-      result_value <= row_value;
-      result_value_null <= row_value_null;
       result_empty <= row_empty;
       result_null_map <= row_null_map;
       result_pass_end <= row_pass_end;
@@ -57,16 +65,27 @@ module mke_value_predicates
     end
   end
 
-  // Compare each value with its bounds, signed or unsigned
+  // Tell whether a is at most b, as a tree of less and equal pairs so that the compare stays six levels deep
+  function automatic logic at_most(input logic [63:0] a, input logic [63:0] b);
+    logic [63:0] less;
+    logic [63:0] equal;
+    less = ~a & b;
+    equal = ~(a ^ b);
+    for (int width = 1; width < 64; width = width * 2) begin
+      for (int i = 0; i < 64; i = i + 2 * width) begin
+        less[i] = less[i + width] | (equal[i + width] & less[i]);
+        equal[i] = equal[i + width] & equal[i];
+      end
+    end
+    return less[0] | equal[0];
+  endfunction
+
+  // Compare each value with its bounds, whose sign bits are already flipped for a signed column
   for (genvar c = 0; c < COLUMNS; c++) begin : g_range
     logic [63:0] value_key;
-    logic [63:0] lower_key;
-    logic [63:0] upper_key;
 
     assign value_key = {result_value[c][63] ^ active_signed[c], result_value[c][62:0]};
-    assign lower_key = {active_lower[c][63] ^ active_signed[c], active_lower[c][62:0]};
-    assign upper_key = {active_upper[c][63] ^ active_signed[c], active_upper[c][62:0]};
-    assign in_range[c] = (lower_key <= value_key) & (value_key <= upper_key);
+    assign in_range[c] = at_most(active_lower[c], value_key) & at_most(value_key, active_upper[c]);
   end
 
   // Form the masks
