@@ -3,5 +3,14 @@ foreach lef $::env(MKE_PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(MKE_PICTURE_DEF)
-save_image -width 1200 $::env(MKE_PICTURE)
+
+# Drop the supply wires from the drawing, so that cells and pins show
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+save_image -width 640 $::env(MKE_PICTURE)
 puts "picture: wrote $::env(MKE_PICTURE)"

@@ -13,11 +13,29 @@ estimate_parasitics -placement
 
 set name $::env(MKE_VIEW_NAME)
 file mkdir $::env(MKE_VIEWS_DIR)
-write_timing_model -library_name mke_slice_$name $::env(MKE_VIEWS_DIR)/mke_slice_$name.lib
-puts "views: wrote mke_slice_$name.lib"
+set note "Estimate: placed slice with ideal clocks, placement parasitics and typical-only SRAM views"
+
+# Mark a written view as an estimate
+proc mark_estimate {path comment} {
+  set file [open $path r]
+  set text [read $file]
+  close $file
+  set file [open $path w]
+  puts $file $comment
+  puts -nonewline $file $text
+  close $file
+}
+
+# Write the timing view
+set lib $::env(MKE_VIEWS_DIR)/mke_slice_$name.lib
+write_timing_model -library_name mke_slice_$name $lib
+mark_estimate $lib "/* $note */"
+puts "views: wrote $lib"
 
 # Write the abstract once, from the slow session
 if {$name eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $::env(MKE_VIEWS_DIR)/mke_slice.lef
-  puts "views: wrote mke_slice.lef"
+  set lef $::env(MKE_VIEWS_DIR)/mke_slice.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  mark_estimate $lef "# $note"
+  puts "views: wrote $lef"
 }
