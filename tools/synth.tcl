@@ -33,6 +33,12 @@ foreach macro [setting SYNTH_MACROS] {
   read_liberty $lib_dir/$macro.lib
 }
 
+# Read the hardened blocks' timing views
+# A block stays an instance of its Liberty cell when its RTL is left out.
+foreach view [setting SYNTH_BLOCK_LIBS] {
+  read_liberty $view
+}
+
 # Read the layout views
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor $threshold_list {
@@ -41,6 +47,9 @@ foreach flavor $threshold_list {
 }
 foreach macro [setting SYNTH_MACROS] {
   read_lef -library $platform/lef/$macro.lef
+}
+foreach abstract [setting SYNTH_BLOCK_LEFS] {
+  read_lef -library $abstract
 }
 
 # Bar cells
