@@ -114,12 +114,12 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[18]}]
 
 # Resets
 # Both resets assert asynchronously and release through a two-stage
-# synchronizer, and they gate the ready outputs directly. Bound them to one
-# core period from the pin and drop their hold checks.
-foreach reset {rst_core_n rst_apb_n} {
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports $reset]
-    set_false_path -hold -from [get_ports $reset]
-}
+# synchronizer, and each gates its domain's ready outputs directly. Bound each
+# to one period of its own clock from the pin and drop their hold checks.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay $apb_period -ignore_clock_latency -from [get_ports rst_apb_n]
+set_false_path -hold -from [get_ports rst_apb_n]
 
 # Clock domain crossings
 # clk_core and clk_apb are asynchronous, and every crossing lands in a

@@ -7,26 +7,34 @@ TOP_FLOW := $(dir $(lastword $(MAKEFILE_LIST)))
 TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
 
 # Netlist, constraints and the slice views
-# The slice's abstract and timing views come from the slice flow, and make sets
-# their paths. Without them the top cannot be floorplanned.
+# The slice's abstract and its timing views at each corner come from the slice
+# flow. make sets TOP_SYNTH_NETLIST and TOP_SLICE_VIEWS.
 export SYNTH_NETLIST_FILES = $(TOP_SYNTH_NETLIST)
 export SDC_FILE = $(TOP_ROOT)/constraints/mke_top.sdc
+export MKE_SDC = $(SDC_FILE)
+export SLICE_LEF = $(TOP_SLICE_VIEWS)/mke_slice.lef
+export TOP_SRAMS = fakeram7_64x256 fakeram7_128x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(SLICE_LEF) $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Libraries and corners
+# The slow corner drives setup and the fast one hold. The SRAMs have a typical
+# view only, which both corners take.
+export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(SLICE_LEF) \
-    $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
-    $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
-    $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(SLICE_LIB) \
-    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-    $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
-    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS = slow fast
+export TOP_SRAM_LIBS = $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LIBS = $(TOP_SLICE_VIEWS)/mke_slice_ss.lib $(TOP_SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mke_slice_ss.lib $(TOP_SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mke_slice_ff.lib $(TOP_SRAM_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 # The spine width follows from the top's cell area at 62% utilization beside
-# its six SRAMs and their halos (see the floorplan section of the plan). The
-# north section above the query keys holds the clock and reset entry, the APB
-# block and the link stages.
-export SPINE_WIDTH ?= 40
+# its six SRAMs with their 1.5 um halos (8,011 um2), over the die height. The
+# first synthesis gave 6,720 um2 of cells, 6,870 with spares, so the spine
+# needs (6,870 / 0.62 + 8,011) / 380 = 50 um. The north section above the query
+# keys holds the clock and reset entry, the APB block and the link stages.
+export SPINE_WIDTH ?= 50
 export TOP_NORTH_SECTION ?= 45
 export DIE_AREA = $(shell SPINE_WIDTH=$(SPINE_WIDTH) tclsh $(TOP_FLOW)/outline.tcl $(SLICE_LEF) die)
 export CORE_AREA = $(DIE_AREA)
@@ -43,3 +51,34 @@ export POST_PDN_TCL = $(TOP_FLOW)/grid_finish.tcl
 export PLACE_DENSITY ?= 0.70
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_ROOT)/flow/route_layers.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Scan
+# Flops are swapped after the floorplan. The top's own chains are stitched by
+# location after global placement: two on the core clock and one on the APB
+# clock. The slices' chains are wired in the RTL.
+export MKE_SCAN_ENABLE = scan_en
+export MKE_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export MKE_SCAN_CHAINS = clk_core scan_in[16] scan_out[16] \
+                         clk_core scan_in[17] scan_out[17] \
+                         clk_apb scan_in[18] scan_out[18]
+export MKE_SCAN_AVOID_END = *first*
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/after_global_place.tcl
+
+# Spares
+# Gate groups cover the spine at most 25 um apart, and spare scan flops stand
+# beside the APB registers for a later control bit.
+export MKE_MACRO_HALO = 1.512
+export MKE_SPARE_SHARE = 0.022
+export MKE_SPARE_PITCH = 20.0
+export MKE_SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R \
+                         AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AND2x2_ASAP7_75t_R \
+                         OR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO21x1_ASAP7_75t_R \
+                         NAND3x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export MKE_SPARE_TIE = TIELOx1_ASAP7_75t_R
+export MKE_SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export MKE_SPARE_FLOPS = 2
+export MKE_APB_REGISTERS ?= *apb*
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pockets.tcl

@@ -105,13 +105,17 @@ proc plan_window {block ports edge low high layers {step 1} {inset 0.5}} {
     puts "pins.tcl: $count ports on the $edge edge from $low to $high um on $layers"
 }
 
-# Ingress data crosses the west channel
+# Ingress data and handshake cross the west channel
+# The handshake stays with the data: tvalid ends in the loader's write enable
+# of 1,024 flops, and tready is gated by the reset from the north edge, so
+# neither can take the way round through the south margin.
 lassign [dict get $regions west_channel] x0 y0 x1 y1
-plan_window $block [plan_ports $block {ingress_tdata*}] west $y0 $y1 {M2 M4 M6}
+set ingress [plan_ports $block {ingress_tvalid ingress_tready ingress_tdata*}]
+plan_window $block $ingress west $y0 $y1 {M2 M4 M6}
 
 # Ingress sideband at the south-west corner
 lassign [dict get $regions south_west] x0 y0 x1 y1
-set sideband [plan_ports $block {ingress_tvalid ingress_tready ingress_tlast ingress_tdest* ingress_tkeep*}]
+set sideband [plan_ports $block {ingress_tlast ingress_tdest* ingress_tkeep*}]
 plan_window $block $sideband west $y0 $y1 {M2 M4 M6} 1 0.2
 
 # Link in along the north-west margin, on M4 and M6 only

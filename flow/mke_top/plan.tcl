@@ -103,6 +103,23 @@ proc plan_plain {block} {
     return $plain
 }
 
+# Port buffer pockets at the pin windows
+proc plan_pockets {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+    set regions [plan_regions $block]
+    set pockets {}
+    foreach name {west_channel north_west south_west} {
+        lassign [dict get $regions $name] x0 y0 x1 y1
+        lappend pockets [list $name 0 $y0 $::plan(pocket) $y1]
+    }
+    foreach name {east_channel north_east} {
+        lassign [dict get $regions $name] x0 y0 x1 y1
+        lappend pockets [list $name [expr {$die_width - $::plan(pocket)}] $y0 $die_width $y1]
+    }
+    return $pockets
+}
+
 # Upper grid: M7 over the whole die, M8 and M9 for power only
 # Each M9 strap pair repeats every 21.6 um, VDD first, VSS half a pitch on.
 set ::plan(m7_width) 0.544

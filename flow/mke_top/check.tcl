@@ -1,0 +1,160 @@
+# Top floorplan check
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(MKE_STAGE_DB)
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage [file rootname $::env(MKE_STAGE_DB)]
+set regions [plan_regions $block]
+set plain [plan_plain $block]
+set failures {}
+
+proc box_area {x0 y0 x1 y1} {
+    expr {max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}
+}
+
+# Measure utilization as the plan defines it
+# Standard cells, spares included, over the core less the macros with their
+# halos, the slices, and the plain channels and margins.
+set halo $::plan(halo)
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set box [$inst getBBox]
+        set grow [expr {[$master getName] eq "mke_slice" ? 0.0 : $halo}]
+        set macro_area [expr {$macro_area + [box_area \
+            [expr {max(double([$box xMin]) / $dbu - $grow, 0)}] \
+            [expr {max(double([$box yMin]) / $dbu - $grow, 0)}] \
+            [expr {min(double([$box xMax]) / $dbu + $grow, double([$core xMax]) / $dbu)}] \
+            [expr {min(double([$box yMax]) / $dbu + $grow, double([$core yMax]) / $dbu)}]]}]
+        continue
+    }
+    if {[$master getType] ne "CORE"} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set plain_area 0.0
+foreach area $plain {
+    lassign $area name x0 y0 x1 y1
+    set plain_area [expr {$plain_area + [box_area $x0 $y0 $x1 $y1]}]
+}
+set placeable [expr {$core_area - $macro_area - $plain_area}]
+set utilization [expr {100 * $cell_area / $placeable}]
+
+# Check that no cell stands in a plain area
+set stray 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    foreach area $plain {
+        lassign $area name x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            incr stray
+            break
+        }
+    }
+}
+if {$stray} {
+    lappend failures "$stray cells in channels or margins"
+}
+
+# Check the slice orientations and the pin edges
+foreach inst [plan_instances $block mke_slice] expected {R0 MY MX R180} {
+    if {[$inst getOrient] ne $expected} {
+        lappend failures "[$inst getName] is [$inst getOrient], not $expected"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]] && [$inst getOrient] ni {R0 MY}} {
+        lappend failures "[$inst getName] is turned ([$inst getOrient])"
+    }
+}
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box xMin] == [$die xMin]} {
+            set edge west
+        } elseif {[$box xMax] == [$die xMax]} {
+            set edge east
+        } elseif {[$box yMax] == [$die yMax]} {
+            set edge north
+        } else {
+            set edge south
+        }
+        if {[string match ingress_* $name] || [string match link_in_* $name]} {
+            set expected west
+        } elseif {[string match egress_* $name] || [string match link_out_* $name]} {
+            set expected east
+        } else {
+            set expected north
+        }
+        if {$edge ne $expected} {
+            lappend failures "$name is on the $edge edge, not $expected"
+        }
+    }
+}
+
+# Route globally and count overflow in the channels and margins
+# Only the first stage of routing is run: its congestion shows whether the
+# buses fit the plain areas.
+source $::env(FASTROUTE_TCL)
+set congestion $::env(REPORTS_DIR)/${stage}_congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion
+set overflow {}
+foreach area $plain {
+    dict set overflow [lindex $area 0] 0
+}
+dict set overflow spine 0
+set report [open $congestion]
+set text [read $report]
+close $report
+foreach {match x0 y0 x1 y1} [regexp -all -inline \
+    {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set where spine
+    foreach area $plain {
+        lassign $area name ax0 ay0 ax1 ay1
+        if {$x > $ax0 && $x < $ax1 && $y > $ay0 && $y < $ay1} {
+            set where $name
+            break
+        }
+    }
+    dict incr overflow $where
+}
+
+# Write the figures
+set summary [open $::env(REPORTS_DIR)/${stage}_check.txt w]
+foreach {name value} [list \
+    plan_utilization_pct [format %.1f $utilization] \
+    cell_area_um2 [format %.1f $cell_area] \
+    placeable_um2 [format %.1f $placeable] \
+    plain_area_um2 [format %.1f $plain_area] \
+    cells_in_plain_areas $stray] {
+    puts $summary "$name $value"
+    puts "check: $name $value"
+}
+dict for {name count} $overflow {
+    puts $summary "congested_gcells_$name $count"
+    puts "check: congested_gcells_$name $count"
+}
+foreach failure $failures {
+    puts $summary "failure $failure"
+    puts "check: FAIL $failure"
+}
+close $summary
+if {[llength $failures]} {
+    error "check: [llength $failures] floorplan rules broken"
+}

@@ -1,0 +1,76 @@
+# MKE top: synthesis, floorplan and placement
+
+TOP_CONFIG = flow/mke_top/config.mk
+TOP_BUILD = build/mke_top
+TOP_SYNTH = $(TOP_BUILD)/synth
+TOP_NETLIST = $(TOP_SYNTH)/mke_top.v
+TOP_SDC = constraints/mke_top.sdc
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/mke_top/base
+TOP_REPORTS = $(TOP_BUILD)/reports/asap7/mke_top/base
+TOP_STAMPS = $(TOP_BUILD)/stamps
+
+# Slice views
+# The top is placed with the placed slice's abstract and timing views. Another
+# set of views (an estimate, say) can be named on the command line.
+TOP_SLICE_VIEWS ?= $(SLICE_BUILD)/views
+TOP_SLICE_FILES = $(TOP_SLICE_VIEWS)/mke_slice.lef $(TOP_SLICE_VIEWS)/mke_slice_ss.lib \
+  $(TOP_SLICE_VIEWS)/mke_slice_tt.lib $(TOP_SLICE_VIEWS)/mke_slice_ff.lib
+ifeq ($(TOP_SLICE_VIEWS),$(SLICE_BUILD)/views)
+TOP_SLICE_TARGET = slice-views
+endif
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
+  TOP_SYNTH_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
+
+# Synthesis settings
+# The slices are instances of their timing view, so their RTL stays out.
+TOP_RTL = rtl/mke_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_VT = RVT LVT
+TOP_SRAMS = fakeram7_64x256 fakeram7_128x64 fakeram_256x128
+
+# Stage inputs
+TOP_FLOW_FILES = $(TOP_CONFIG) tools/flow.mk $(wildcard flow/mke_top/*.tcl)
+TOP_FLOORPLAN_FILES = $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(TOP_SLICE_FILES) \
+  flow/scan_swap.tcl flow/route_layers.tcl
+TOP_PLACE_FILES = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) flow/scan_stitch.tcl \
+  flow/report_stage.tcl
+
+.PHONY: top top-synth top-floorplan top-place top-picture top-early
+
+top: top-place top-picture
+
+top-synth: $(TOP_SLICE_TARGET)
+	@$(RUN_STAGE) $(TOP_STAMPS)/synth.hash $(TOP_NETLIST) \
+	  '$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT_FILES) $(TOP_SLICE_FILES)' \
+	  '$(TOP_VT) $(TOP_SRAMS)' \
+	  sh -c "export SYNTH_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/mke_slice_ss.lib \
+	    SYNTH_BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mke_slice.lef; \
+	    $(call synthesize,mke_top,$(TOP_NETLIST),$(TOP_RTL),$(TOP_SDC),$(TOP_VT),$(TOP_SRAMS),)"
+
+top-floorplan: top-synth
+	@$(RUN_STAGE) $(TOP_STAMPS)/floorplan.hash $(TOP_RESULTS)/2_floorplan.odb \
+	  '$(TOP_FLOORPLAN_FILES)' '' \
+	  sh -c "mkdir -p $(TOP_RESULTS) && \
+	    cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
+	    cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && \
+	    $(TOP_ORFS) do-1_synth do-floorplan"
+
+top-place: top-floorplan
+	@$(RUN_STAGE) $(TOP_STAMPS)/place.hash $(TOP_BUILD)/placed.def \
+	  '$(TOP_PLACE_FILES)' '' \
+	  sh -c "$(TOP_ORFS) do-place do-3_6_place_repair_timing && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
+	      MKE_STAGE_DB=3_6_place_repair_timing.odb MKE_STAGE_DEF=$(abspath $(TOP_BUILD))/placed.def \
+	      RUN_LOG_NAME_STEM=3_report && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/mke_top/check.tcl) \
+	      MKE_STAGE_DB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=3_check"
+
+top-picture: top-place
+	@$(RUN_STAGE) $(TOP_STAMPS)/picture.hash $(TOP_BUILD)/placed.png \
+	  '$(TOP_BUILD)/placed.def flow/picture.tcl' '' \
+	  env QT_QPA_PLATFORM=offscreen MKE_PICTURE_DEF=$(TOP_BUILD)/placed.def \
+	    MKE_PICTURE=$(TOP_BUILD)/placed.png \
+	    MKE_PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_SLICE_VIEWS)/mke_slice.lef' \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl
+
+top-early: top-place
+	signoff run signoff/mke_top.toml --early $(TOP_BUILD)/placed.def
