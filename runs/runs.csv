@@ -1,0 +1,6 @@
+date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+2026-12-22,mke_slice,place_01,ccf5f21+edits,place,-105.2,-3392.5,2.7,,,15226.0,99954,first placed run; RVT and LVT; no repair after placement
+2026-12-22,mke_slice,place_02,a5630a3+edits,place,-90.0,-4461.6,2.8,,,15256.1,99057,same flow on newer RTL
+2026-12-22,mke_slice,place_03,a5630a3+edits,place,-84.5,-1472.3,3.5,,,15299.3,99527,setup repair after placement
+2026-12-22,mke_slice,place_04,a5630a3+edits,place,26.5,0.0,2.3,,,15116.2,98162,SLVT allowed in layout (7.5% of cells); every reachable end repaired
+2026-12-22,mke_slice,place_05,0399e92,place,30.0,0.0,2.6,,,15578.9,100848,clean rebuild from committed RTL; SLVT 4.6%; utilization 61.5%
