@@ -12,5 +12,5 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 640 $::env(MKE_PICTURE)
+save_image -width 900 $::env(MKE_PICTURE)
 puts "picture: wrote $::env(MKE_PICTURE)"
