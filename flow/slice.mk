@@ -20,6 +20,7 @@ SLICE_DONT_TOUCH = *.u_capture_enable
 
 # Stage inputs
 SLICE_FLOORPLAN_FILES = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) tools/flow.mk \
+  flow/mke_slice/floorplan_start.tcl flow/keep_cells.tcl \
   flow/mke_slice/outline.tcl flow/mke_slice/macro_place.tcl flow/mke_slice/pins.tcl \
   flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/route_layers.tcl
 SLICE_PLACE_FILES = $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_CONFIG) \

@@ -26,13 +26,16 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # The outline follows from the netlist in the floorplan hook: 58% cell
 # utilization, spares included, over the core less the macros and halos.
-export PRE_FLOORPLAN_TCL = $(MKE_FLOW)/mke_slice/outline.tcl
+export PRE_FLOORPLAN_TCL = $(MKE_FLOW)/mke_slice/floorplan_start.tcl
 export MKE_UTILIZATION = 0.58
 export MKE_SPARE_SHARE = 0.022
 export MKE_CORE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(MKE_FLOW)/scan_swap.tcl
 export IO_CONSTRAINTS = $(MKE_FLOW)/mke_slice/pins.tcl
 export REMOVE_ABC_BUFFERS = 0
+
+# Column capture enables, kept as one gate each for the respin
+export MKE_KEEP_NETS = *u_capture_enable.enable
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(MKE_FLOW)/mke_slice/macro_place.tcl
