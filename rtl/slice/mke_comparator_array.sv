@@ -21,6 +21,7 @@ module mke_comparator_array
   input  logic [FLAG_BITS-1:0] key_flags,
   input  logic [255:0] key [KEY_COPIES],
   input  logic [5:0] key_length [KEY_COPIES],
+  input  logic [KEY_COPIES-1:0] key_keyed,
   input  logic [63:0] value_read_data [2],
 
   output logic hit_valid_next,
@@ -151,8 +152,8 @@ module mke_comparator_array
       end
     end
 
-    // Compare length and key bytes
-    assign match = (key_length[GROUP] == active_length) & (key[GROUP] == active_key);
+    // Compare length and key bytes, never for a marker or token, since the active set is unknown before the first program
+    assign match = key_keyed[GROUP] & (key_length[GROUP] == active_length) & (key[GROUP] == active_key);
 
     always_ff @(posedge clk) begin
       if (!stall_group[GROUP]) begin

@@ -32,7 +32,8 @@ module mke_key_aligner
   output logic [7:0] key_address,
   output logic [FLAG_BITS-1:0] key_flags,
   output logic [255:0] key [KEY_COPIES],
-  output logic [5:0] key_length [KEY_COPIES]
+  output logic [5:0] key_length [KEY_COPIES],
+  output logic [KEY_COPIES-1:0] key_keyed
 );
 
   // Lengths over 32 bytes and keyless words get a code that no column holds
@@ -47,6 +48,7 @@ module mke_key_aligner
   logic [4:0] s2_rotate;
   logic [31:0] s2_mask;
   logic [5:0] s2_length;
+  logic s2_keyed;
   logic [FLAG_BITS-1:0] s2_flags;
 
   // Stage 3 window register
@@ -56,6 +58,7 @@ module mke_key_aligner
   logic [4:0] s3_rotate [4];
   logic [31:0] s3_mask;
   logic [5:0] s3_length;
+  logic s3_keyed;
   logic [FLAG_BITS-1:0] s3_flags;
   logic [511:0] s3_window;
 
@@ -91,6 +94,7 @@ module mke_key_aligner
       s2_half <= 1'b0;
       s2_address <= '0;
       s2_heap_enable <= '0;
+      s2_keyed <= 1'b0;
       s2_lower_select <= '0;
       s2_upper_select <= '0;
       s2_flags <= '0;
@@ -99,6 +103,7 @@ module mke_key_aligner
       s2_half <= entry_half;
       s2_address <= entry_address;
       s2_heap_enable <= heap_enable;
+      s2_keyed <= entry_valid & ~entry_keyless;
       s2_lower_select[0] <= ~entry_half & ~word_index[0];
       s2_lower_select[1] <= ~entry_half & word_index[0];
       s2_lower_select[2] <= entry_half & ~word_index[0];
@@ -136,11 +141,13 @@ module mke_key_aligner
       s3_half <= 1'b0;
       s3_address <= '0;
       s3_flags <= '0;
+      s3_keyed <= 1'b0;
     end else if (!stall_control) begin
       s3_valid <= s2_valid;
       s3_half <= s2_half;
       s3_address <= s2_address;
       s3_flags <= s2_flags;
+      s3_keyed <= s2_keyed;
     end
   end
 
@@ -189,6 +196,14 @@ module mke_key_aligner
 
   // Duplicate the key register for each column group
   for (genvar g = 0; g < KEY_COPIES; g++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        key_keyed[g] <= 1'b0;
+      end else if (!stall_key[g]) begin
+        key_keyed[g] <= s3_keyed;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!stall_key[g]) begin
         key[g] <= aligned;

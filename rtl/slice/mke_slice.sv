@@ -123,6 +123,7 @@ module mke_slice
   logic [FLAG_BITS-1:0] key_flags;
   logic [255:0] key [KEY_COPIES];
   logic [5:0] key_length [KEY_COPIES];
+  logic [KEY_COPIES-1:0] key_keyed;
 
   // Comparator array
   logic hit_valid_next;
@@ -319,7 +320,8 @@ module mke_slice
     .key_address(key_address),
     .key_flags(key_flags),
     .key(key),
-    .key_length(key_length)
+    .key_length(key_length),
+    .key_keyed(key_keyed)
   );
 
   // Comparator array
@@ -341,6 +343,7 @@ module mke_slice
     .key_flags(key_flags),
     .key(key),
     .key_length(key_length),
+    .key_keyed(key_keyed),
     .value_read_data(value_read_data),
     .hit_valid_next(hit_valid_next),
     .hit_row_end_next(hit_row_end_next),
