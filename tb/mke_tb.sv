@@ -100,6 +100,7 @@ module mke_tb;
   real core_period;
   mke_random random;
   mke_random link_random;
+  mke_random bus_random;
 
   // Bench state
   longint cycle;
@@ -188,6 +189,7 @@ module mke_tb;
   logic [15:0] error_batch_expected;
 
   mke_expect expected[int];
+  longint batch_done[int];
 
   function automatic int oldest_open_batch();
     foreach (send_list[i])
@@ -239,7 +241,7 @@ module mke_tb;
               return candidates[i];
         return candidates[0];
       end
-      2: return candidates[random.range(0, candidates.size() - 1)];
+      2: return candidates[bus_random.range(0, candidates.size() - 1)];
       default: return candidates[0];
     endcase
   endfunction
@@ -252,7 +254,7 @@ module mke_tb;
     if (presenting && presented.generation != reset_generation)
       presenting = 1'b0;
 
-    if (!presenting && send_list.size() > 0 && !random.chance(gap_percent)) begin
+    if (!presenting && send_list.size() > 0 && !bus_random.chance(gap_percent)) begin
       presented = choose_item();
       if (presented != null)
         presenting = 1'b1;
@@ -266,11 +268,11 @@ module mke_tb;
       last_dest = presented.tdest;
     end else begin
       ingress_tvalid = 1'b0;
-      ingress_tdata = random.beat();
-      ingress_tlast = random.chance(50);
-      ingress_tdest = 3'(random.range(0, 7));
+      ingress_tdata = bus_random.beat();
+      ingress_tlast = bus_random.chance(50);
+      ingress_tdest = 3'(bus_random.range(0, 7));
     end
-    ingress_tkeep = random.next();
+    ingress_tkeep = bus_random.next();
   end
 
   // Record errors that a transfer raises
@@ -482,6 +484,7 @@ module mke_tb;
       egress_word = 0;
       if (egress_pass >= batch.packets.size()) begin
         expected.delete(egress_batch);
+        batch_done[egress_batch] = cycle;
         egress_batch++;
         egress_pass = 0;
         batches_checked++;
@@ -505,7 +508,7 @@ module mke_tb;
   end
 
   always @(negedge clk_core)
-    egress_tready = (egress_ready_percent >= 100) || random.chance(egress_ready_percent);
+    egress_tready = (egress_ready_percent >= 100) || bus_random.chance(egress_ready_percent);
 
   // All records due have left
   function automatic bit egress_idle();
@@ -653,17 +656,17 @@ module mke_tb;
 
     apb_psel = apb_state != 0;
     apb_penable = apb_state == 2;
-    apb_pprot = 3'(random.range(0, 7));
+    apb_pprot = 3'(bus_random.range(0, 7));
     if (apb_state != 0) begin
       apb_pwrite = apb_current.write;
       apb_paddr = apb_current.address;
       apb_pwdata = apb_current.data;
       apb_pstrb = apb_current.write ? apb_current.strobe : 4'h0;
     end else begin
-      apb_pwrite = random.chance(50);
-      apb_paddr = 12'(random.range(0, 4095));
-      apb_pwdata = random.word32();
-      apb_pstrb = 4'(random.range(0, 15));
+      apb_pwrite = bus_random.chance(50);
+      apb_paddr = 12'(bus_random.range(0, 4095));
+      apb_pwdata = bus_random.word32();
+      apb_pstrb = 4'(bus_random.range(0, 15));
     end
   end
 
@@ -880,9 +883,11 @@ module mke_tb;
     error_batch_expected = '0;
   endtask
 
+  // Return once the master has seen the release, so that later accesses are not dropped
   task automatic release_apb_reset();
     @(negedge clk_apb);
     rst_apb_n <= 1'b1;
+    @(posedge clk_apb);
   endtask
 
   task automatic apb_reset(input int cycles);
@@ -928,6 +933,7 @@ module mke_tb;
       seed = 1;
     random = new(seed);
     link_random = new(seed + 1000);
+    bus_random = new(seed + 2000);
 
     cycle = 0;
     apb_cycle = 0;
@@ -1016,6 +1022,7 @@ module mke_tb;
     endcase
 
     $display("FIGURE cycles %0d", cycle);
+    $display("%s: %0d core and %0d APB cycles in %0.3f ns", test_name, cycle, apb_cycle, $realtime);
     $display("%s: %0d batches checked, %0d link transfers and %0d credits passed", test_name,
              batches_checked, link_transfers, link_credits);
     if (failures == 0)

@@ -71,7 +71,9 @@
     mke_program prog;
     row_shape_t shape;
     real figure;
+    real steady;
     int heap;
+    int first;
 
     prog = make_program(random, 40, 1, 24);
     push_program(prog, 0);
@@ -83,9 +85,10 @@
     shape.row_max = 6;
     shape.hit_percent = 40;
     heap = heap_for(prog) + 6;
-    note($sformatf("40 batches of 128 entries, %0d keys in %0d passes, %0d heap beats", prog.count,
+    note($sformatf("64 batches of 128 entries, %0d keys in %0d passes, %0d heap beats", prog.count,
                    passes_for(prog.count), heap));
-    for (int b = 0; b < 40; b++)
+    first = next_number;
+    for (int b = 0; b < 64; b++)
       void'(push_batch(make_batch(random, prog, 0, 128, heap, shape)));
     wait_sent();
     note($sformatf("all batches sent, %0d checked", batches_checked));
@@ -97,6 +100,11 @@
                    egress_last, egress_words));
     if (figure < 0.9)
       fail($sformatf("entries_per_cycle %0.3f is under 0.9", figure));
+
+    // Rate between the first and the last round of four batches, without fill and drain
+    steady = real'(60 * 128 * passes_for(prog.count))
+             / (4.0 * real'(batch_done[first + 63] - batch_done[first + 3]));
+    $display("FIGURE entries_per_cycle_steady %0.3f", steady);
     check_status_idle("workload");
     check_errors("workload");
   endtask
@@ -140,11 +148,12 @@
     shape = default_shape();
     shape.row_min = 1;
     shape.row_max = 1;
-    shape.hit_percent = 90;
-    shape.null_map_percent = 2;
-    shape.empty_percent = 2;
-    for (int b = 0; b < 16; b++)
-      void'(push_batch(make_batch(random, prog, 1, 128, heap_for(prog) + 2, shape)));
+    shape.hit_percent = 100;
+    shape.null_map_percent = 0;
+    shape.empty_percent = 0;
+    shape.value_null_percent = 0;
+    for (int b = 0; b < 12; b++)
+      void'(push_batch(make_batch(random, prog, 1, 256, heap_for(prog), shape)));
     drain("egress_rate");
     figure = real'(egress_words) / real'(egress_last - egress_first + 1);
     $display("FIGURE egress_words_per_cycle %0.3f", figure);
@@ -502,6 +511,7 @@
     mke_program prog;
     mke_program other;
     mke_batch batch;
+    row_shape_t shape;
     bit error;
     int number;
     int slice;
@@ -649,17 +659,26 @@
     apb_write(REG_IRQ_ENABLE, 32'h0);
     check_errors("all cleared");
 
-    // STATUS shows a slice that holds a batch
+    // STATUS shows the slices that hold batches. With the egress held, three batches of
+    // one-entry rows give more records than the first and third slices can pass on. The
+    // second batch may move on into the merger's buffer, so its slice's bit is not judged.
     egress_ready_percent = 0;
-    number = push_batch(simple_batch(prog, 0, 50, heap_for(prog))).number;
+    shape = default_shape();
+    shape.row_min = 1;
+    shape.row_max = 1;
+    number = push_batch(make_batch(random, other, 1, 256, heap_for(other), shape)).number;
+    void'(push_batch(make_batch(random, other, 1, 256, heap_for(other), shape)));
+    void'(push_batch(make_batch(random, other, 1, 256, heap_for(other), shape)));
     slice = number % SLICES;
     wait_sent();
-    wait_core(300);
+    wait_core(800);
     apb_settle();
     apb_read(REG_STATUS, data);
-    if (data !== (32'h30 | (32'h1 << slice)))
-      fail($sformatf("STATUS with batch %0d held in slice %0d: expected %h, read %h", number, slice,
-                     32'h30 | (32'h1 << slice), data));
+    data[(slice + 1) % SLICES] = 1'b0;
+    if (data !== (32'h30 | (32'h1 << slice) | (32'h1 << ((slice + 2) % SLICES))))
+      fail($sformatf("STATUS with batches %0d to %0d held: expected %h (bit %0d not judged), read %h", number,
+                     number + 2, 32'h30 | (32'h1 << slice) | (32'h1 << ((slice + 2) % SLICES)),
+                     (slice + 1) % SLICES, data));
     egress_ready_percent = 100;
     drain("after holding the egress");
     check_status_idle("errors");
@@ -802,6 +821,18 @@
     for (int i = 0; i < 17; i++)
       add_entry(batch, (i % 2) ? 63 : 40, (i % 2) ? 1 : int'(prog.keys[7].length), KIND_ENTRY, i % 3 == 2,
                 i % 5 == 0, random.next());
+    void'(push_batch(batch));
+
+    // Markers in rows with entries: the entries are still compared
+    batch = empty_batch(0, 64);
+    for (int q = 0; q < prog.count; q++)
+      put_key(batch, offset[q], prog.keys[q].key, int'(prog.keys[q].length) > 32 ? 32 : int'(prog.keys[q].length));
+    add_entry(batch, offset[7], int'(prog.keys[7].length), KIND_ENTRY, 1'b0, 1'b0, prog.keys[7].lower);
+    add_entry(batch, 0, 0, KIND_NULL_MAP, 1'b0, 1'b0, random.next());
+    add_entry(batch, offset[9], int'(prog.keys[9].length), KIND_ENTRY, 1'b1, 1'b0, 64'h0);
+    add_entry(batch, offset[8], int'(prog.keys[8].length), KIND_ENTRY, 1'b0, 1'b0, 64'h1);
+    add_entry(batch, 0, 0, KIND_EMPTY_MAP, 1'b0, 1'b0, random.next());
+    add_entry(batch, offset[33], int'(prog.keys[33].length), KIND_ENTRY, 1'b1, 1'b0, 64'h0);
     void'(push_batch(batch));
 
     // Markers only
