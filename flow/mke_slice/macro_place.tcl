@@ -103,11 +103,14 @@ if {$y < $core_bottom} {
   error "macro: the table columns reach below the core"
 }
 
-# Place the result FIFO banks as a facing pair at the south-east corner
+# Place the result FIFO banks at the south-east corner, pins east
+# Both banks are mirrored, so that their pins face the result pins. Turned
+# R0, a bank's pin edge left the router with spacing and end-of-line
+# violations against its supply bars, which start 48 nm from that edge.
 set fifo [macros_of fakeregfile_128x64]
 lassign [master_size [lindex $fifo 0]] fifo_width fifo_height
-set x [expr {$core_right - $fifo_east_gap - 2 * $fifo_width - $fifo_channel}]
-foreach {left right} $fifo {
-  put $left $x $core_bottom MY
-  put $right [expr {$x + $fifo_width + $fifo_channel}] $core_bottom R0
+set x [expr {$core_right - $fifo_east_gap - [llength $fifo] * ($fifo_width + $fifo_channel) + $fifo_channel}]
+foreach bank $fifo {
+  put $bank $x $core_bottom MY
+  set x [expr {$x + $fifo_width + $fifo_channel}]
 }
