@@ -4,3 +4,5 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-22,mke_slice,place_03,a5630a3+edits,place,-84.5,-1472.3,3.5,,,15299.3,99527,setup repair after placement
 2026-12-22,mke_slice,place_04,a5630a3+edits,place,26.5,0.0,2.3,,,15116.2,98162,SLVT allowed in layout (7.5% of cells); every reachable end repaired
 2026-12-22,mke_slice,place_05,0399e92,place,30.0,0.0,2.6,,,15578.9,100848,clean rebuild from committed RTL; SLVT 4.6%; utilization 61.5%
+2026-12-22,mke_slice,route_01,0399e92+edits,route,,,,2133,292,,,first trial through the tree and routing; FIFO banks as a facing pair (MY and R0)
+2026-12-22,mke_slice,route_02,537bb3a,route,21.6,0.0,,2133,0,15400.3,102048,both FIFO banks MY; WNS after global routing repair; tree skew 14.7 ps
