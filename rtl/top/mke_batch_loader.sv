@@ -116,7 +116,7 @@ module mke_batch_loader
 
   // Accept into the buffer while the registered ready is high
   assign accept = ingress_tvalid && ingress_ready;
-  assign ingress_ready = ready_flop && rst_n;
+  assign ingress_ready = ready_flop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -45,6 +45,7 @@ module mke_egress_queue #(
   logic [2:0] first_end;
   logic end_seen;
   logic load;
+  logic advance;
   logic beat_done;
   logic beat_half;
 
@@ -71,15 +72,48 @@ module mke_egress_queue #(
     end
   end
 
-  // Read the four words at the head
+  // Read the four words at the head through one-hot selects held in flops,
+  // which keeps the head's decode off the path to the beat register
+  logic [ENTRIES-1:0] entry_select [4];
+  logic [3:0] lane_select;
+  logic [POSITION_BITS-1:0] head_next;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [POSITION_BITS-3:0] entry;
-      entry = head[POSITION_BITS-1:2] + (POSITION_BITS-2)'(2'(b) < head[1:0]);
-      bank_out[b] = bank[b][entry];
+      bank_out[b] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        bank_out[b] = bank_out[b] | (entry_select[b][e] ? bank[b][e] : '0);
+      end
     end
     for (int k = 0; k < 4; k++) begin
-      head_word[k] = bank_out[2'(head[1:0] + 2'(k))];
+      head_word[k] = '0;
+      for (int r = 0; r < 4; r++) begin
+        logic [1:0] source;
+        source = 2'(r) + 2'(k);
+        head_word[k] = head_word[k] | (lane_select[r] ? bank_out[source] : '0);
+      end
+    end
+  end
+
+  assign head_next = load ? head + POSITION_BITS'(take) : head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_select <= 4'b0001;
+      for (int b = 0; b < 4; b++) begin
+        entry_select[b] <= ENTRIES'(1);
+      end
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        lane_select[r] <= head_next[1:0] == 2'(r);
+      end
+      for (int b = 0; b < 4; b++) begin
+        logic [POSITION_BITS-3:0] entry;
+        entry = head_next[POSITION_BITS-1:2] + (POSITION_BITS-2)'(2'(b) < head_next[1:0]);
+        for (int e = 0; e < ENTRIES; e++) begin
+          entry_select[b][e] <= entry == (POSITION_BITS-2)'(e);
+        end
+      end
     end
   end
 
@@ -103,6 +137,7 @@ module mke_egress_queue #(
   end
 
   assign load = (take != '0) && (!egress_tvalid || egress_tready);
+  assign advance = !egress_tvalid || egress_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,25 +150,21 @@ module mke_egress_queue #(
       if (in_valid) begin
         tail <= tail + POSITION_BITS'(in_count);
       end
-      if (load) begin
-        head <= head + POSITION_BITS'(take);
-      end
+      head <= head_next;
       count <= count + ($clog2(DEPTH) + 1)'(in_valid ? in_count : 3'd0) - ($clog2(DEPTH) + 1)'(load ? take : 3'd0);
-      if (load) begin
-        egress_tvalid <= 1'b1;
-        beat_done <= head_word[2'(take - 3'd1)].done;
-      end else if (egress_tready) begin
-        egress_tvalid <= 1'b0;
-        beat_done <= 1'b0;
+      if (advance) begin
+        egress_tvalid <= take != '0;
+        beat_done <= (take != '0) && head_word[2'(take - 3'd1)].done;
       end
     end
   end
 
-  // Fill the beat register
+  // Fill the beat register whenever it is free, so its enable waits only for tready;
+  // the words beyond tkeep are whatever the queue holds
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (advance) begin
       for (int k = 0; k < 4; k++) begin
-        egress_tdata[64*k +: 64] <= (3'(k) < take) ? head_word[k].data : '0;
+        egress_tdata[64*k +: 64] <= head_word[k].data;
         egress_tkeep[8*k +: 8] <= (3'(k) < take) ? 8'hFF : 8'h00;
       end
       egress_tlast <= end_seen;

@@ -90,12 +90,10 @@ module mke_header_stage
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      out_words <= words;
-      out_end <= in_end;
-      out_done <= in_last;
-      out_half <= in_half;
-    end
+    out_words <= words;
+    out_end <= in_end;
+    out_done <= in_last;
+    out_half <= in_half;
   end
 
 endmodule

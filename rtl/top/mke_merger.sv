@@ -89,7 +89,6 @@ module mke_merger
   logic [1:0] current;
   logic [1:0] writer;
   logic [PASS_BITS-1:0] pass;
-  logic [1:0] fill;
   logic [RING_BITS-1:0] ring_read;
   logic [RING_BITS-1:0] ring_write;
   logic ring_skip;
@@ -102,6 +101,13 @@ module mke_merger
   logic event_word [EVENTS];
   logic event_last [EVENTS];
   logic [2:0] event_head;
+  logic [RING_BITS-1:0] first_row;
+  logic first_word;
+  logic first_last;
+  logic [RING_BITS-1:0] ring_read_next;
+  logic event_pop;
+  logic [2:0] head_after;
+  logic [3:0] count_after;
   logic [2:0] event_tail;
   logic [3:0] event_count;
 
@@ -184,6 +190,7 @@ module mke_merger
   logic switch_turn;
   logic [1:0] rows_done;
   logic [1:0] read_macros;
+  logic [1:0] reserved_macros;
 
   assign writer = current + 2'd1;
   assign ring_mode = current_rows != '0;
@@ -199,15 +206,15 @@ module mke_merger
     if (ring_mode) begin
       max_lane = two_rows ? 2'd3 : 2'd1;
       if (event_count != '0) begin
-        if (event_row[event_head] == ring_read) begin
+        if (first_row == ring_read) begin
           end_found = 1'b1;
-          end_lane = {1'b0, event_word[event_head]};
-        end else if (two_rows && (event_row[event_head] == ring_read + 1'b1)) begin
+          end_lane = {1'b0, first_word};
+        end else if (two_rows && (first_row == ring_read_next)) begin
           end_found = 1'b1;
-          end_lane = {1'b1, event_word[event_head]};
+          end_lane = {1'b1, first_word};
         end
       end
-      end_last = event_last[event_head];
+      end_last = first_last;
     end else if (source_pending) begin
       max_lane = 2'd0;
       end_found = pending_end[current];
@@ -227,16 +234,11 @@ module mke_merger
     end
   end
 
-  // End a packet's last beat on a whole group, so no beat holds two packets
+  // Take the words up to the first packet end; the queue splits beats there
   always_comb begin
     stop_lane = end_found ? end_lane : max_lane;
     group_end = end_found;
     count = 3'(stop_lane) - 3'(start) + 3'd1;
-    if (end_found && (3'(fill) + count > 3'd4)) begin
-      group_end = 1'b0;
-      count = 3'd4 - 3'(fill);
-      stop_lane = 2'(3'(start) + count - 3'd1);
-    end
   end
 
   // Keep room in the queue for every word in flight
@@ -247,18 +249,24 @@ module mke_merger
   assign read_macros = !(issue && ring_mode) ? 2'b00 :
                        (stop_lane >= 2'd2) ? 2'b11 : (ring_read[0] ? 2'b10 : 2'b01);
 
+  // Reserve the macros that the current batch may read, from registered state alone,
+  // so that the move below does not wait for the read decision
+  assign reserved_macros = !(ring_mode && room) ? 2'b00 : two_rows ? 2'b11 : (ring_read[0] ? 2'b10 : 2'b01);
+
   // Move rows of the next batch into the ring
   logic move;
   logic [1:0] move_ends;
   logic move_finishes;
+  logic [1:0] head_last_word;
 
   assign move_ends = head_end[writer] & {1'b1, !skip[writer]};
   assign move_finishes = head_last[writer][1];
-  assign move = !switch_turn && !next_done && head_valid[writer]
+  assign head_last_word = head_last[writer];
+  assign move = !next_done && head_valid[writer]
                 && !(head_last[writer][0] && !skip[writer])
                 && ((current_rows + next_rows) < 10'(RING_ROWS))
                 && (event_count <= 4'(EVENTS - 2))
-                && !read_macros[ring_write[0]];
+                && !reserved_macros[ring_write[0]];
 
   always_comb begin
     receive_pop = '0;
@@ -284,8 +292,8 @@ module mke_merger
     if (!rst_n) begin
       current <= '0;
       pass <= '0;
-      fill <= '0;
       ring_read <= '0;
+      ring_read_next <= RING_BITS'(1);
       ring_write <= '0;
       ring_skip <= 1'b0;
       current_rows <= '0;
@@ -294,13 +302,13 @@ module mke_merger
       next_done <= 1'b0;
     end else begin
       if (issue) begin
-        fill <= group_end ? 2'd0 : fill + 2'(count);
         if (group_end) begin
           pass <= end_last ? '0 : pass + 1'b1;
         end
       end
       if (issue && ring_mode) begin
         ring_read <= ring_read + RING_BITS'(rows_done);
+        ring_read_next <= ring_read + RING_BITS'(rows_done) + 1'b1;
         ring_skip <= !stop_lane[0];
       end
       if (move) begin
@@ -312,10 +320,11 @@ module mke_merger
           next_done <= 1'b1;
         end
       end
+      // A row moved in the switching cycle already belongs to the batch taking its turn
       if (switch_turn) begin
         current <= current + 2'd1;
-        current_rows <= next_rows;
-        ring_skip <= next_skip;
+        current_rows <= next_rows + 10'(move);
+        ring_skip <= (move && next_rows == '0) ? skip[writer] : next_skip;
         next_rows <= '0;
         next_skip <= 1'b0;
         next_done <= 1'b0;
@@ -333,9 +342,9 @@ module mke_merger
       event_tail <= '0;
       event_count <= '0;
     end else begin
-      event_head <= event_head + 3'(issue && ring_mode && group_end);
+      event_head <= head_after;
       event_tail <= event_tail + 3'(move ? ($countones(move_ends)) : 0);
-      event_count <= event_count + 4'(move ? ($countones(move_ends)) : 0) - 4'(issue && ring_mode && group_end);
+      event_count <= count_after + 4'(move ? ($countones(move_ends)) : 0);
     end
   end
 
@@ -344,15 +353,37 @@ module mke_merger
       if (move_ends[0]) begin
         event_row[event_tail] <= ring_write;
         event_word[event_tail] <= 1'b0;
-        event_last[event_tail] <= head_last[writer][0];
+        event_last[event_tail] <= head_last_word[0];
       end
       if (move_ends[1]) begin
         event_row[event_tail + 3'(move_ends[0])] <= ring_write;
         event_word[event_tail + 3'(move_ends[0])] <= 1'b1;
-        event_last[event_tail + 3'(move_ends[0])] <= head_last[writer][1];
+        event_last[event_tail + 3'(move_ends[0])] <= head_last_word[1];
       end
     end
   end
+  // Keep the head entry in flops; a push into an empty FIFO, or one right behind
+  // a popped head, becomes the new head
+  assign event_pop = issue && ring_mode && group_end;
+  assign head_after = event_head + 3'(event_pop);
+  assign count_after = event_count - 4'(event_pop);
+
+  always_ff @(posedge clk) begin
+    if (move && move_ends[0] && count_after == '0) begin
+      first_row <= ring_write;
+      first_word <= 1'b0;
+      first_last <= head_last_word[0];
+    end else if (move && move_ends[1] && count_after == '0) begin
+      first_row <= ring_write;
+      first_word <= 1'b1;
+      first_last <= head_last_word[1];
+    end else begin
+      first_row <= event_row[head_after];
+      first_word <= event_word[head_after];
+      first_last <= event_last[head_after];
+    end
+  end
+
 
   // Drive the macros from flops
   always_ff @(posedge clk) begin
@@ -376,9 +407,7 @@ module mke_merger
         memory_address[m] <= ring_read[RING_BITS-1:1] + 8'(ring_read[0] && m == 0);
       end
     end
-    if (move) begin
-      memory_write_data <= head_data[writer];
-    end
+    memory_write_data <= head_data[writer];
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_reorder
@@ -393,6 +422,7 @@ module mke_merger
   end
 
   // Stage A: macro inputs, or direct words
+  // The wide stage registers load every cycle, since a_valid and the later valids mark what counts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
@@ -404,18 +434,16 @@ module mke_merger
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      a_start <= start;
-      a_ring <= ring_mode;
-      a_swap <= ring_read[0];
-      a_end <= group_end;
-      a_last <= group_end && end_last;
-      a_pass <= pass;
-      a_keys <= keys[batch_half[current]];
-      a_half <= batch_half[current];
-      a_direct[0] <= source_pending ? pending_data[current] : head_data[current][63:0];
-      a_direct[1] <= head_data[current][127:64];
-    end
+    a_start <= start;
+    a_ring <= ring_mode;
+    a_swap <= ring_read[0];
+    a_end <= group_end;
+    a_last <= group_end && end_last;
+    a_pass <= pass;
+    a_keys <= keys[batch_half[current]];
+    a_half <= batch_half[current];
+    a_direct[0] <= source_pending ? pending_data[current] : head_data[current][63:0];
+    a_direct[1] <= head_data[current][127:64];
   end
 
   // Stage M: the macros read, carry the rest along
@@ -430,17 +458,15 @@ module mke_merger
   end
 
   always_ff @(posedge clk) begin
-    if (a_valid) begin
-      m_start <= a_start;
-      m_ring <= a_ring;
-      m_swap <= a_swap;
-      m_end <= a_end;
-      m_last <= a_last;
-      m_pass <= a_pass;
-      m_keys <= a_keys;
-      m_half <= a_half;
-      m_direct <= a_direct;
-    end
+    m_start <= a_start;
+    m_ring <= a_ring;
+    m_swap <= a_swap;
+    m_end <= a_end;
+    m_last <= a_last;
+    m_pass <= a_pass;
+    m_keys <= a_keys;
+    m_half <= a_half;
+    m_direct <= a_direct;
   end
 
   // Stage X: register the macro outputs
@@ -455,25 +481,23 @@ module mke_merger
   end
 
   always_ff @(posedge clk) begin
-    if (m_valid) begin
-      if (m_ring) begin
-        x_words[0] <= m_swap ? memory_read_data[1][63:0] : memory_read_data[0][63:0];
-        x_words[1] <= m_swap ? memory_read_data[1][127:64] : memory_read_data[0][127:64];
-        x_words[2] <= m_swap ? memory_read_data[0][63:0] : memory_read_data[1][63:0];
-        x_words[3] <= m_swap ? memory_read_data[0][127:64] : memory_read_data[1][127:64];
-      end else begin
-        x_words[0] <= m_direct[0];
-        x_words[1] <= m_direct[1];
-        x_words[2] <= m_direct[1];
-        x_words[3] <= m_direct[1];
-      end
-      x_start <= m_start;
-      x_end <= m_end;
-      x_last <= m_last;
-      x_pass <= m_pass;
-      x_keys <= m_keys;
-      x_half <= m_half;
+    if (m_ring) begin
+      x_words[0] <= m_swap ? memory_read_data[1][63:0] : memory_read_data[0][63:0];
+      x_words[1] <= m_swap ? memory_read_data[1][127:64] : memory_read_data[0][127:64];
+      x_words[2] <= m_swap ? memory_read_data[0][63:0] : memory_read_data[1][63:0];
+      x_words[3] <= m_swap ? memory_read_data[0][127:64] : memory_read_data[1][127:64];
+    end else begin
+      x_words[0] <= m_direct[0];
+      x_words[1] <= m_direct[1];
+      x_words[2] <= m_direct[1];
+      x_words[3] <= m_direct[1];
     end
+    x_start <= m_start;
+    x_end <= m_end;
+    x_last <= m_last;
+    x_pass <= m_pass;
+    x_keys <= m_keys;
+    x_half <= m_half;
   end
 
   // Stage P: align to lane 0, count found columns, mark active columns
@@ -488,21 +512,19 @@ module mke_merger
   end
 
   always_ff @(posedge clk) begin
-    if (x_valid) begin
-      for (int i = 0; i < 4; i++) begin
-        logic [63:0] word;
-        word = (x_start && i < 3) ? x_words[i + 1] : x_words[i];
-        p_words[i] <= word;
-        p_ones[i] <= 5'($countones(word[COLUMNS-1:0]));
-      end
-      for (int c = 0; c < COLUMNS; c++) begin
-        p_active[c] <= (32'(x_pass) * COLUMNS + c) < 32'(x_keys);
-      end
-      p_pass <= x_pass;
-      p_end <= x_end;
-      p_last <= x_last;
-      p_half <= x_half;
+    for (int i = 0; i < 4; i++) begin
+      logic [63:0] word;
+      word = (x_start && i < 3) ? x_words[i + 1] : x_words[i];
+      p_words[i] <= word;
+      p_ones[i] <= 5'($countones(word[COLUMNS-1:0]));
     end
+    for (int c = 0; c < COLUMNS; c++) begin
+      p_active[c] <= (32'(x_pass) * COLUMNS + c) < 32'(x_keys);
+    end
+    p_pass <= x_pass;
+    p_end <= x_end;
+    p_last <= x_last;
+    p_half <= x_half;
   end
 
   // Stage H: the single place where headers are rewritten

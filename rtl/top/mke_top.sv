@@ -54,7 +54,9 @@ module mke_top
 );
 
   logic core_rst_n;
+  logic core_gate_n;
   logic apb_rst_n;
+  logic loader_ready;
   logic slice_rst_n;
 
   // Synchronize each reset in its own domain
@@ -63,6 +65,15 @@ module mke_top
     .reset_n(rst_core_n),
     .scan_mode(scan_mode),
     .reset_sync_n(core_rst_n)
+  );
+
+  // Gate the core's ready and valid ports from a copy of their own, which drives
+  // nothing else and so reaches the ports quickly
+  mke_reset_sync u_core_gate (
+    .clk(clk_core),
+    .reset_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .reset_sync_n(core_gate_n)
   );
 
   mke_reset_sync u_apb_reset (
@@ -195,7 +206,7 @@ module mke_top
     .clk(clk_core),
     .rst_n(core_rst_n),
     .ingress_tvalid(ingress_tvalid),
-    .ingress_ready(ingress_tready),
+    .ingress_ready(loader_ready),
     .ingress_tdata(ingress_tdata),
     .ingress_tlast(ingress_tlast),
     .ingress_tdest(ingress_tdest),
@@ -274,7 +285,8 @@ module mke_top
     .batch_done_half(batch_done_half)
   );
 
-  assign egress_tvalid = merger_tvalid && core_rst_n;
+  assign ingress_tready = loader_ready && core_gate_n;
+  assign egress_tvalid = merger_tvalid && core_gate_n;
 
   // Cross errors and status to the APB clock
   logic report_valid;
