@@ -20,10 +20,10 @@ itself is described in the specification (MKE specification).
      - Value
      - Meaning
    * - ``C``
-     - 16
+     - 11
      - comparator columns per slice
    * - ``PB``
-     - 2
+     - 3
      - bits of the pass number
    * - passes
      - ``ceil(K / C)``

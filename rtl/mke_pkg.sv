@@ -2,7 +2,7 @@
 package mke_pkg;
 
   // Comparator columns in a slice, set from the first synthesis
-  localparam int COLUMNS = 16;
+  localparam int COLUMNS = 11;
 
   // Query keys in a program and passes over a batch
   localparam int MAX_KEYS = 64;
