@@ -51,13 +51,6 @@ module mke_batch_loader
   localparam int INFO_DEPTH = 4;
 
   // Ingress buffer of two beats
-  logic [511:0] buffer_data [2];
-  logic buffer_last [2];
-  logic [2:0] buffer_dest [2];
-  logic [1:0] buffer_count;
-  logic buffer_write;
-  logic buffer_read;
-  logic accept;
   logic ready_flop;
 
   logic head_valid;
@@ -114,9 +107,31 @@ module mke_batch_loader
   logic [6:0] key_count;
   logic [4:0] error_now;
 
-  // Accept into the buffer while the registered ready is high
-  assign accept = ingress_tvalid && ingress_ready;
+  // Capture each beat at the port into the free entry while the registered ready is
+  // high; the entry loads under ready alone, so a cycle without a transfer only
+  // overwrites the free entry
+  logic [511:0] buffer_data [2];
+  logic buffer_last [2];
+  logic [2:0] buffer_dest [2];
+  logic [1:0] buffer_count;
+  logic [1:0] buffer_next;
+  logic buffer_write;
+  logic buffer_read;
+  logic accept;
+
   assign ingress_ready = ready_flop;
+  assign accept = ready_flop && ingress_tvalid;
+  assign buffer_next = buffer_count + 2'(accept) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (ready_flop && buffer_write == 1'(i)) begin
+        buffer_data[i] <= ingress_tdata;
+        buffer_last[i] <= ingress_tlast;
+        buffer_dest[i] <= ingress_tdest;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,18 +140,10 @@ module mke_batch_loader
       buffer_read <= 1'b0;
       ready_flop <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + 2'(accept) - 2'(pop);
+      buffer_count <= buffer_next;
       buffer_write <= buffer_write ^ accept;
       buffer_read <= buffer_read ^ pop;
-      ready_flop <= (buffer_count + 2'(accept) - 2'(pop)) < 2'd2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      buffer_data[buffer_write] <= ingress_tdata;
-      buffer_last[buffer_write] <= ingress_tlast;
-      buffer_dest[buffer_write] <= ingress_tdest;
+      ready_flop <= buffer_next < 2'd2;
     end
   end
 
@@ -190,7 +197,7 @@ module mke_batch_loader
   assign is_batch = !head_dest[2];
   assign is_program = head_dest[2:1] == 2'b10;
   assign key_count = head_data[6:0];
-  assign program_hold = in_flight[head_dest[0]] != '0;
+  assign program_hold = (in_flight[head_dest[0]] != '0) || (started && started_half == head_dest[0]);
 
   always_comb begin
     pop = 1'b0;
@@ -375,18 +382,33 @@ module mke_batch_loader
     end
   end
 
-  // Count accepted batches per half until their last record leaves
+  // Count accepted batches per half until their last record leaves. The start is
+  // counted a cycle late to keep the header checks off the counter, so the hold
+  // below also looks at the start still on its way.
+  logic started;
+  logic started_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= send && batch_state[head_slice] == BATCH_IDLE && !rejected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    started_half <= header_half;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight[0] <= '0;
       in_flight[1] <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        logic started;
         logic finished;
-        started = send && batch_state[head_slice] == BATCH_IDLE && !rejected && header_half == 1'(h);
         finished = batch_done && batch_done_half == 1'(h);
-        in_flight[h] <= in_flight[h] + 8'(started) - 8'(finished);
+        in_flight[h] <= in_flight[h] + 8'(started && started_half == 1'(h)) - 8'(finished);
       end
     end
   end

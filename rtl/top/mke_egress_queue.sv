@@ -95,7 +95,25 @@ module mke_egress_queue #(
     end
   end
 
-  assign head_next = load ? head + POSITION_BITS'(take) : head;
+  logic [POSITION_BITS-1:0] head_taken;
+  logic [ENTRIES-1:0] select_taken [4];
+  logic [3:0] lane_taken;
+
+  assign head_taken = head + POSITION_BITS'(take);
+  assign head_next = load ? head_taken : head;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      lane_taken[r] = head_taken[1:0] == 2'(r);
+    end
+    for (int b = 0; b < 4; b++) begin
+      logic [POSITION_BITS-3:0] entry;
+      entry = head_taken[POSITION_BITS-1:2] + (POSITION_BITS-2)'(2'(b) < head_taken[1:0]);
+      for (int e = 0; e < ENTRIES; e++) begin
+        select_taken[b][e] = entry == (POSITION_BITS-2)'(e);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,17 +121,9 @@ module mke_egress_queue #(
       for (int b = 0; b < 4; b++) begin
         entry_select[b] <= ENTRIES'(1);
       end
-    end else begin
-      for (int r = 0; r < 4; r++) begin
-        lane_select[r] <= head_next[1:0] == 2'(r);
-      end
-      for (int b = 0; b < 4; b++) begin
-        logic [POSITION_BITS-3:0] entry;
-        entry = head_next[POSITION_BITS-1:2] + (POSITION_BITS-2)'(2'(b) < head_next[1:0]);
-        for (int e = 0; e < ENTRIES; e++) begin
-          entry_select[b][e] <= entry == (POSITION_BITS-2)'(e);
-        end
-      end
+    end else if (load) begin
+      lane_select <= lane_taken;
+      entry_select <= select_taken;
     end
   end
 
@@ -137,6 +147,13 @@ module mke_egress_queue #(
   end
 
   assign load = (take != '0) && (!egress_tvalid || egress_tready);
+
+  // Work out both outcomes ahead of tready, which arrives late in the cycle
+  logic [$clog2(DEPTH):0] count_kept;
+  logic [$clog2(DEPTH):0] count_taken;
+
+  assign count_kept = count + ($clog2(DEPTH) + 1)'(in_valid ? in_count : 3'd0);
+  assign count_taken = count_kept - ($clog2(DEPTH) + 1)'(take);
   assign advance = !egress_tvalid || egress_tready;
 
   always_ff @(posedge clk) begin
@@ -151,7 +168,7 @@ module mke_egress_queue #(
         tail <= tail + POSITION_BITS'(in_count);
       end
       head <= head_next;
-      count <= count + ($clog2(DEPTH) + 1)'(in_valid ? in_count : 3'd0) - ($clog2(DEPTH) + 1)'(load ? take : 3'd0);
+      count <= load ? count_taken : count_kept;
       if (advance) begin
         egress_tvalid <= take != '0;
         beat_done <= (take != '0) && head_word[2'(take - 3'd1)].done;
@@ -172,8 +189,17 @@ module mke_egress_queue #(
     end
   end
 
-  // Report a batch when its last beat leaves
-  assign batch_done = egress_tvalid && egress_tready && beat_done;
-  assign batch_done_half = beat_half;
+  // Report a batch in the cycle after its last beat leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_done <= 1'b0;
+    end else begin
+      batch_done <= egress_tvalid && egress_tready && beat_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    batch_done_half <= beat_half;
+  end
 
 endmodule
