@@ -173,25 +173,35 @@ module mke_batch_loader
     return LOAD_HEAP;
   endfunction
 
+  // Work out every slice's next kind at once, then pick the head's
+  logic [1:0] slice_kind [SLICES];
+  logic [2:0] slice_phase [SLICES];
+  logic [SLICES-1:0] slice_last;
+
   always_comb begin
-    kind = LOAD_HEAP;
-    next_phase = '0;
-    for (int k = 6; k >= 0; k--) begin
-      logic [2:0] step;
-      logic [1:0] candidate;
-      logic left;
-      step = 3'((32'(phase[head_slice]) + 32'(k)) % 7);
-      candidate = phase_kind(step);
-      left = (candidate == LOAD_ENTRY) ? (entry_left[head_slice] != '0) :
-             (candidate == LOAD_VALUE) ? (value_left[head_slice] != '0) : (heap_left[head_slice] != '0);
-      if (left) begin
-        kind = candidate;
-        next_phase = (step == 3'd6) ? 3'd0 : step + 3'd1;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_kind[s] = LOAD_HEAP;
+      slice_phase[s] = '0;
+      for (int k = 6; k >= 0; k--) begin
+        logic [2:0] step;
+        logic [1:0] candidate;
+        logic left;
+        step = 3'((32'(phase[s]) + 32'(k)) % 7);
+        candidate = phase_kind(step);
+        left = (candidate == LOAD_ENTRY) ? (entry_left[s] != '0) :
+               (candidate == LOAD_VALUE) ? (value_left[s] != '0) : (heap_left[s] != '0);
+        if (left) begin
+          slice_kind[s] = candidate;
+          slice_phase[s] = (step == 3'd6) ? 3'd0 : step + 3'd1;
+        end
       end
+      slice_last[s] = (32'(entry_left[s]) + 32'(value_left[s]) + 32'(heap_left[s])) == 1;
     end
   end
 
-  assign last_counted = (32'(entry_left[head_slice]) + 32'(value_left[head_slice]) + 32'(heap_left[head_slice])) == 1;
+  assign kind = slice_kind[head_slice];
+  assign next_phase = slice_phase[head_slice];
+  assign last_counted = slice_last[head_slice];
 
   // Decide what happens to the head beat
   assign is_batch = !head_dest[2];
@@ -281,7 +291,9 @@ module mke_batch_loader
       end
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        credits[s] <= credits[s] + CREDIT_BITS'(credit_in[s]) - CREDIT_BITS'(send && head_slice == 2'(s));
+        logic [CREDIT_BITS-1:0] returned;
+        returned = credits[s] + CREDIT_BITS'(credit_in[s]);
+        credits[s] <= (send && head_slice == 2'(s)) ? returned - 1'b1 : returned;
       end
     end
   end
@@ -344,11 +356,10 @@ module mke_batch_loader
     end
   end
 
+  // Load the shared bus every cycle; load_valid says which slice takes it
   always_ff @(posedge clk) begin
-    if (send) begin
-      load_kind <= send_kind;
-      load_data <= send_data;
-    end
+    load_kind <= send_kind;
+    load_data <= send_data;
   end
 
   // Queue each batch's program half for the merger
@@ -464,13 +475,17 @@ module mke_batch_loader
       end else begin
         program_next <= program_next + 6'd1;
       end
-      program_index <= program_next;
-      program_key <= head_data[255:0] & key_mask(head_data[389:384]);
-      program_lower <= head_data[319:256];
-      program_upper <= head_data[383:320];
-      program_length <= head_data[389:384];
-      program_signed <= head_data[390];
     end
+  end
+
+  // Take the key fields every cycle; program_write says when they are written
+  always_ff @(posedge clk) begin
+    program_index <= program_next;
+    program_key <= head_data[255:0] & key_mask(head_data[389:384]);
+    program_lower <= head_data[319:256];
+    program_upper <= head_data[383:320];
+    program_length <= head_data[389:384];
+    program_signed <= head_data[390];
   end
 
   assign program_half = program_target;

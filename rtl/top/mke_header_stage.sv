@@ -29,18 +29,40 @@ module mke_header_stage
   logic [63:0] words [4];
   logic token;
 
-  // Find the header lanes from the value counts of earlier headers
+  // Find the header lanes from the value counts of earlier headers. Lane i is a header
+  // when the words before it finish a row, so each flag is a short sum of products
+  // rather than a chain of decrements.
+  logic [3:0] valid;
+  logic [2:0] none;
+  logic [1:0] one;
+  logic two;
+
   always_comb begin
-    logic [4:0] left;
-    left = remaining;
     for (int i = 0; i < 4; i++) begin
-      header[i] = 1'b0;
-      if (3'(i) < in_count) begin
-        header[i] = left == '0;
-        left = header[i] ? in_ones[i] : left - 5'd1;
+      valid[i] = 3'(i) < in_count;
+    end
+    for (int i = 0; i < 3; i++) begin
+      none[i] = in_ones[i] == 5'd0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      one[i] = in_ones[i] == 5'd1;
+    end
+    two = in_ones[0] == 5'd2;
+    header[0] = valid[0] && (remaining == 5'd0);
+    header[1] = valid[1] && ((header[0] && none[0]) || (remaining == 5'd1));
+    header[2] = valid[2] && ((header[1] && none[1]) || (header[0] && one[0]) || (remaining == 5'd2));
+    header[3] = valid[3] && ((header[2] && none[2]) || (header[1] && one[1]) || (header[0] && two)
+                             || (remaining == 5'd3));
+  end
+
+  // Count the values still to come after the last valid lane
+  always_comb begin
+    next_remaining = remaining - 5'(in_count);
+    for (int j = 0; j < 4; j++) begin
+      if (header[j]) begin
+        next_remaining = in_ones[j] - 5'(in_count) + 5'(j) + 5'd1;
       end
     end
-    next_remaining = left;
   end
 
   always_ff @(posedge clk) begin
