@@ -796,6 +796,8 @@ module mke_tb;
     while (send_list.size() > 0 || presenting || !egress_idle()) begin
       @(posedge clk_core);
       waited++;
+      if (waited % 2000 == 0)
+        note($sformatf("%s: %0d batches checked, %0d items unsent", where, batches_checked, send_list.size()));
       if (waited > limit) begin
         fail($sformatf("%s: not drained after %0d cycles: %0d items unsent, next record batch %0d pass %0d word %0d",
                        where, limit, send_list.size(), egress_batch, egress_pass, egress_word));

@@ -75,10 +75,9 @@
     int heap;
     int first;
 
+    measure_start();
     prog = make_program(random, 40, 1, 24);
     push_program(prog, 0);
-    wait_sent();
-    measure_start();
 
     shape = default_shape();
     shape.row_min = 2;
