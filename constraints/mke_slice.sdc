@@ -23,11 +23,15 @@ set_clock_uncertainty -setup 20 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Scan enable
+set scan_free [expr {[info exists ::env(MKE_SCAN_FREE)] && $::env(MKE_SCAN_FREE) eq "1"}]
+
 # Hold scan_en at 0 in func and at 1 in shift, so that each mode times the
 # paths it uses: the functional data inputs in func, the chains in shift.
-if {$mode eq "shift"} {
+# The layout flow sets MKE_SCAN_FREE and leaves scan_en free instead, so that
+# repair sees the chains' hold paths beside the functional ones.
+if {!$scan_free && $mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {!$scan_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -87,6 +91,10 @@ set_output_delay {*}$outside -max $half [get_ports stat_busy]
 set_output_delay {*}$outside -min 0 [get_ports stat_busy]
 
 # Scan chains
+if {$scan_free} {
+  set_input_delay {*}$outside -max $half [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 set_input_delay {*}$outside -max $half [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $half [get_ports {scan_out[*]}]

@@ -72,6 +72,7 @@ export MKE_SCAN_CHAINS = clk_core scan_in[0] scan_out[0] \
                          clk_core scan_in[2] scan_out[2] \
                          clk_core scan_in[3] scan_out[3]
 export MKE_SCAN_ENABLE = scan_en
+export MKE_SCAN_FREE = 1
 export MKE_SCAN_AVOID_END = *sync*first* *sync*stage[0]*
 export MKE_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 
