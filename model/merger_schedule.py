@@ -9,9 +9,9 @@ COLUMNS = 16
 KEYS = 40
 BATCHES = 64
 SLICE_FIFO = 256
-RX_ROWS = 6
+RX_ROWS = 8
 REORDER_WORDS = 1024
-CREDIT_DELAY = 2
+CREDIT_DELAY = 3
 RESULT_DELAY = 3
 
 
@@ -98,6 +98,9 @@ def run(schedule, rows, hit_every_pass, seed=1):
                 last_row = first
             for r in range(first, last_row + 1):
                 macro_busy[r % 2] = True
+            if schedule == "next-only" and cur.rx_low // 2 - first >= 2:
+                # Reserve both macros ahead of the read's own decision, as the RTL does
+                macro_busy = [True, True]
             if schedule == "shared":
                 macro_busy = [True, True]
         else:
