@@ -83,6 +83,8 @@ module mke_batch_loader
   logic [5:0] program_next;
   logic [1:0] loaded;
   logic [7:0] in_flight [2];
+  logic started;
+  logic started_half;
 
   // Header fields
   logic [15:0] header_words;
@@ -395,9 +397,7 @@ module mke_batch_loader
 
   // Count accepted batches per half until their last record leaves. The start is
   // counted a cycle late to keep the header checks off the counter, so the hold
-  // below also looks at the start still on its way.
-  logic started;
-  logic started_half;
+  // above also looks at the start still on its way.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
