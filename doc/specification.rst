@@ -233,8 +233,10 @@ the same cycle. For a key at byte offset ``a``, the window starts at word
 ``w div 2``, both modulo 64, which also covers the window that wraps from word
 127 to word 0. The aligner rotates the window right by ``a mod 32`` bytes, keeps
 the low 32 bytes, and zeroes every byte at the key's length and above. The
-key's length goes on as a 6-bit code. A key longer than 32 bytes and a row marker
-get the code 33, which no column holds, so they never hit.
+key's length goes on as a 6-bit code, and a key longer than 32 bytes gets the
+code 33, which no column holds. Row markers and the token of a rejected batch
+carry a cleared keyed flag, which blocks every hit, because the active columns
+hold no program until the first fetch after reset.
 
 Comparator array
 ----------------
@@ -315,9 +317,9 @@ row register is freed in the cycle in which the result assembler writes the last
 words of the row before it, and the assembler writes only while the result FIFO
 has room for two words. The stall is decided a cycle ahead, from the word that
 will enter the hit register and the assembler's next state, and it is a
-register. To limit its fanout it is built as eleven copies: one for the
-sequencer, one for the pipeline control, one for the window register, and one
-for each key copy and each column group.
+register. To limit its fanout it is built as twelve copies: one each for the
+sequencer, the entry register, the pipeline control and the window register,
+and one for each key copy and each column group.
 
 Under a stall every macro is read again at the held address, so its output
 still belongs to the held word when the stall ends. While the FIFO has room,
@@ -351,7 +353,7 @@ Merger
 ------
 
 The merger takes the slices' words in batch order. Each slice's ``res_`` port is
-captured in a register and fed into a receive buffer of six lines of two words.
+captured in a register and fed into a receive buffer of eight lines of two words.
 The receive buffer returns a credit for every line that leaves it and for every
 single-word transfer that only half fills a line. The
 batch whose turn it is is read straight from its slice's receive buffer at up to
@@ -368,7 +370,7 @@ The reorder buffer is a ring of 512 lines (1,024 words) in the two
 written while the other is read, and a read of two lines takes both. The ends
 of the packets in the ring are kept in a list of eight entries beside it.
 
-The words then pass through four register stages.
+The words then pass through five register stages and the egress queue.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +378,10 @@ The words then pass through four register stages.
    * - Stage
      - Work
    * - A
-     - reorder macro access, or the direct words of the receive buffer
+     - reorder macro inputs registered, or the direct words of the receive
+       buffer
+   * - M
+     - reorder macros read, the direct words carried along
    * - X
      - macro output register
    * - P
@@ -403,10 +408,11 @@ it to the batch loader, which counts it against the batch's program half.
 
 The merger's schedule was chosen with its cycle model
 (``model/merger_schedule.py``) before its RTL was written. The model compares
-four ways to use the reorder buffer. The RTL uses the one in which only the
-next batch is buffered, with six receive lines a slice and a ring of 1,024
-words. For one-entry rows and a 40-key program at ``C`` = 16 (three passes), it
-gives the following sustained egress rates.
+four ways to use the reorder buffer. The RTL uses the one in which only the next
+batch is buffered, with a ring of 1,024 words. The model assumes six receive
+lines a slice where the RTL has eight, and with eight its figures rise by 0.01
+to 0.02 words a cycle. For one-entry rows and a 40-key program at ``C`` = 16
+(three passes), it gives the following sustained egress rates.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +438,10 @@ because the current batch gives at most two words a cycle directly and every
 buffered word takes a write and a read of the two single-port macros, which
 caps any schedule of this structure at three words a cycle. Output-heavy traffic
 such as one-entry rows is therefore limited by the merger, not by the egress.
-``test=egress_rate`` measures the rate on the RTL.
+``test=egress_rate`` measures the rate on the RTL with twelve batches of 256
+one-entry rows, each row finding one of the 40 keys, which is the model's case
+of rows that find distinct keys. It gives 2.249 words a cycle on the RTL at
+commit bbfc042, against 2.24 from the model with eight receive lines.
 
 Link
 ----
@@ -688,13 +697,13 @@ pitch). The router's layer adjustment of 0.25 leaves three quarters of them.
      - 27.3
      - 20.0 um of tracks, 22.14 um (82 rows) with a 10% allowance for the pin
        windows
-   * - west channel (ingress data)
-     - 512
+   * - west channel (ingress data and handshake)
+     - 514
      - M2, M4, M6
      - 46.8
      - 12 um, about 560 tracks
    * - south margin (ingress side band)
-     - 70 (``tkeep``, ``tlast``, ``tdest``, ``tvalid``, ``tready``)
+     - 68 (``tkeep``, ``tlast``, ``tdest``)
      - M2, M4, M6
      - 46.8
      - 1.5 um of tracks, 4 um with room for the port buffers, and 5.13 um (19
@@ -708,9 +717,13 @@ pitch). The router's layer adjustment of 0.25 leaves three quarters of them.
 The link runs on M4 and M6 only. On M2 a link bit from the north end of the
 spine to the east pins (about 185 um) misses its port budget by about 40 ps,
 while on M4 and M6 it arrives in about 265 ps of the 314 ps left after the
-380 ps input delay and the setup uncertainty. The 512 ingress data nets fill
-most of the west channel's 560 tracks, so the rest of the ingress crosses in the
-south margin with its pins at the south-west corner.
+380 ps input delay and the setup uncertainty. These figures are for the plan's
+185 um, and the placed slice makes the distance about 193 um. The 512 data nets
+and the handshake fill most of the west channel's 560 tracks, so the rest of the
+ingress crosses in the south margin with its pins at the south-west corner. The
+handshake stays with the data because ``ingress_tvalid`` drives the write enable
+of the loader's 1,024 buffer flops and ``ingress_tready`` is gated by the reset,
+so neither can take the longer way through the south margin.
 
 The slices may move by up to 1.08 um from their nominal places so that their
 pins land on the top's routing tracks. The south margin takes up that slack,
@@ -728,22 +741,26 @@ Utilization is standard-cell area, spares included, over the core area less the
 macros with their halos, the slices, and the channels and margins. It is
 measured by the project's own floorplan check.
 
-The slice outline comes from 58% utilization. The slice's cells come to about
-9,600 um2 (estimate), which needs 16,550 um2 of placeable area. Its ten macros
-take 8,893 um2, or 10,850 um2 with 1.5 um halos. The sum, about 27,400 um2, gives
-an outline of about 160 x 170 um (estimate).
+The slice outline comes from 58% utilization. The plan's estimate was 9,600 um2
+of cells, which gave an outline of about 160 x 170 um. The first synthesis at
+``C`` = 16 gives 12,493 um2 of cells, most of it in 22,123 flops. With the scan
+swap (1,613 um2) and 2.2% spares the placed cell area comes to 14,416 um2, which
+needs 24,855 um2 at 58%. The ten macros take 8,893 um2, or 10,850 um2 with 1.5 um
+halos, so the core needs 35,705 um2. That is wider than the heap row (four
+33.25 um macros, two 12 um pin channels and a 3 um gap, 160 um), so the core is
+square at 189 um and the slice 191.16 um with its 1.08 um margin. These figures
+are from the slice's placed run and change with ``COLUMNS``.
 
-The spine width comes from 62% utilization. The top's own cells come to about
-3,600 um2 (estimate), which needs 5,810 um2. Its six macros take 6,644 um2, or
-8,010 um2 with 1.5 um halos. Spread over the height of a column of slices (two
-slices and a channel, about 352 um), the 13,820 um2 give a spine about 40 um
-wide. That is above the query key macro's 33.25 um plus its halos (36.25 um).
+The spine width comes from 62% utilization. The top's own cells are estimated at
+3,600 um2, which needs 5,810 um2. Its six macros take 6,644 um2, or 8,010 um2 with
+1.5 um halos. Spread over the height of a column of slices (two slices and a
+channel, about 394 um), the 13,820 um2 give about 35 um. That is less than the
+query key macro with its halos (36.25 um), so the macro sets the minimum, and
+the floorplan uses 40 um until synthesis of the top gives its cell area.
 
 The slices stand flush with the west and east die edges, so the die is two
 slices with their halos and the spine wide, and two slices, the channel and both
-margins high. That gives about 370 x 380 um (estimate). The sizes in this
-section are replaced by the figures that synthesis and the floorplan report once
-they are run.
+margins high. With the placed slice that gives about 425 x 422 um (estimate).
 
 Pins
 ~~~~
@@ -763,11 +780,10 @@ second track above the spine.
      - ``link_in_valid``, ``link_in_data``, ``link_in_credit`` (546)
    * - west
      - west channel
-     - ``ingress_tdata`` (512)
+     - ``ingress_tdata``, ``ingress_tvalid``, ``ingress_tready`` (514)
    * - west
      - south-west corner
-     - ``ingress_tkeep``, ``ingress_tlast``, ``ingress_tdest``, ``ingress_tvalid``,
-       ``ingress_tready`` (70)
+     - ``ingress_tkeep``, ``ingress_tlast``, ``ingress_tdest`` (68)
    * - east
      - north margin
      - ``link_out_valid``, ``link_out_data``, ``link_out_credit`` (546)
