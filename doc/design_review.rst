@@ -5,7 +5,9 @@ The plan was reviewed twice before its RTL was written, each time against the
 requirements by reviewers who had no part in it. Every row is a fault that was
 shown with a concrete case, and the plan in MKE specification already carries
 its fix. Bench runs are named by their ``test=`` argument, and layout runs by
-what they check.
+what they check. The bench results are from the RTL at commit bbfc042, with
+seed 1 (``test=random`` also with seed 2). Layout runs without a record in the
+run table count as not yet run.
 
 First review
 ------------
@@ -27,7 +29,7 @@ First review
      - Entry, value and heap beats interleave 1:2:4 within a batch, each slice
        stages one entry and one value beat in 512-bit registers, and the loader
        sends against per-slice credits.
-     - ``test=interleave`` (ingress beats per cycle), not yet run
+     - ``test=interleave`` (ingress beats per cycle), passes at 1.000
    * - O2
      - With one-entry rows and a 40-key program, a cycle model of the merger
        reached 2.98 words a cycle, because each buffered word cost a write and a
@@ -36,7 +38,8 @@ First review
      - The two reorder macros are addressed separately, and the merger's
        schedule comes from its cycle model, whose sustained rate is stated in
        the specification.
-     - ``test=egress_rate`` (egress words per cycle), not yet run
+     - ``test=egress_rate`` (egress words per cycle), passes at 2.249, below
+       the egress's 4 (see MKE specification, Merger)
    * - O3
      - Port flops balanced to the slices' insertion delay were thought to miss
        the link's output budget.
@@ -53,14 +56,15 @@ First review
      - Shadow column registers load during the previous pass, a one-pass
        program is fetched once, and their flops are counted before ``COLUMNS``
        is set.
-     - ``test=workload`` (``entries_per_cycle`` against its goal), not yet run
+     - ``test=workload`` (``entries_per_cycle`` against its goal of 0.9),
+       passes at 0.951
    * - O5
      - Five-batch runs that restarted the slice rotation put two of every five
        batches on slice 0 (62.5% throughput).
      - medium
      - Batch numbers count from reset across runs, and each batch names its
        program half.
-     - ``test=short_runs`` (runs of one to five batches), not yet run
+     - ``test=short_runs`` (runs of one to five batches), passes
    * - L1
      - A core reset alone cleared the link stages while the column decoder kept
        sending. Every transfer and credit in flight was lost, and a long reset
@@ -70,7 +74,7 @@ First review
        minimum reset length covers their flush after a reset of both
        neighbours.
      - ``test=link`` and ``test=core_reset`` (transfers and credits counted
-       across the reset), not yet run
+       across the reset), both pass
    * - L2
      - ASAP7's only flop with a reset has no scan input, and with a synchronous
        reset a ready still high at the next edge accepted a beat that reset
@@ -81,8 +85,8 @@ First review
        output gated by the asynchronously asserted reset, and minimum reset
        lengths in each clock's cycles.
      - ``test=core_reset``, ``test=apb_reset`` and ``test=reset_length`` (each
-       reset alone in mid-traffic, an access in the first cycle after it), scan
-       shift simulation of every chain, none yet run
+       reset alone in mid-traffic, an access in the first cycle after it), all
+       pass; scan shift simulation of every chain, not yet run
    * - L3
      - Respin B needed about 68 gates (41 with one edit point) for an empty row
        in a partial last pass, such as ``COLUMNS`` = 16 with 40 keys and 8
@@ -93,8 +97,8 @@ First review
        respin only ORs the empty flag into that flag in each of the stage's four
        lanes, an estimated 15 to 20 gates with the bit's decode and read-back,
        within the 30 allowed.
-     - ``test=corners`` (null and empty maps in a partial last pass), not yet
-       run; spare gate count of the respin B run, not yet run
+     - ``test=corners`` (null and empty maps in a partial last pass), passes;
+       spare gate count of the respin B run, not yet run
    * - L4
      - A cut in an M1 strap between neighbouring cells, or a spare input tied on
        M1, made the respin's XOR non-empty.
@@ -107,7 +111,7 @@ First review
      - medium
      - The limit is 256 entry-table words with row markers counted, and a
        batch over it is rejected with an error and the interrupt.
-     - ``test=errors`` (oversize batch), not yet run
+     - ``test=errors`` (oversize batch), passes
    * - B1
      - An 18 um north margin held 492 of the 546 link nets on M4 and M6, and a
        link bit on M2 over 185 um came to 358 ps against 314 ps.
@@ -127,9 +131,10 @@ First review
      - A 12 um west channel offered about 560 tracks for 582 ingress nets, and
        its window held 250 pins on M4.
      - medium
-     - ``tkeep``, ``tlast``, ``tdest`` and the handshake cross in a south margin of
-       about 4 um with pins at the south-west corner, and pins use M2, M4 and
-       M6.
+     - ``tkeep``, ``tlast`` and ``tdest`` cross in a south margin of about 4 um
+       with pins at the south-west corner, and pins use M2, M4 and M6. The
+       handshake stays with the data in the channel (514 of about 560 tracks),
+       because both its nets have short budgets.
      - top global route without overflow in the channels, not yet run
 
 Second review
@@ -151,7 +156,7 @@ Second review
      - high
      - ``link_in_credit`` is exempt from reset gating.
      - ``test=core_reset`` (core reset alone with a credit returned every
-       cycle), not yet run
+       cycle), passes
    * - b
      - A one-pass program is fetched once, so a slice could evaluate a batch
        against the columns of a program that had since been replaced in that
@@ -160,7 +165,7 @@ Second review
      - Loading a program into a half invalidates every column set held from
        it, and a fetch in progress from that half is discarded.
      - ``test=short_runs`` (runs of one to three batches with programs
-       replaced), not yet run
+       replaced), passes
    * - c
      - Interleaving that the interface permitted could put a beat of a later
        batch, waiting for a slice slot, in front of the beats of an earlier
@@ -169,20 +174,21 @@ Second review
      - The source keeps a send window, in which batch ``n + 8`` starts only
        after every batch up to ``n`` is completely sent, and a program follows
        every earlier batch.
-     - ``test=interleave`` (random interleaving within the window), not yet run
+     - ``test=random`` (random interleaving within the window, seeds 1 and 2)
+       and ``test=interleave`` (four batches beat by beat), all pass
    * - d
      - A rejected batch produced no record, and the merger waited for it for
        good.
      - high
      - The rejected batch keeps its number, its slice sends a token that ends
        its turn, and ERROR_BATCH reports the number.
-     - ``test=errors``, not yet run
+     - ``test=errors``, passes
    * - e
      - The source could not tell which half a new program went to, so it could
        not name the right half in the batches that followed.
      - high
      - ``tdest`` 4 and 5 name the half.
-     - ``test=short_runs`` (alternating and repeated halves), not yet run
+     - ``test=short_runs`` (alternating and repeated halves), passes
    * - f
      - The top's IR-drop analysis would leave out the slices' current, which
        flows through the top's grid to their supply pins.
