@@ -82,7 +82,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=link"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/mke_model.sv",

@@ -1,6 +1,36 @@
 include = "signoff/mke_slice.limits.toml"
 design = "designs/mke_slice.json"
 
+[files]
+synth = "build/synth/mke_slice/mke_slice.v"
+def = "build/mke_slice/placed.def"
+
+# Functional mode first, then scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/mke_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mke_slice.sdc"]
+
+# Port budgets: half the period on each side of the slice boundary
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Kit SRAMs with the project's own models
 [[macro]]
 name = "fakeram7_256x32"

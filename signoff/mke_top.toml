@@ -1,6 +1,19 @@
 include = "signoff/mke_top.limits.toml"
 design = "designs/mke_top.json"
 
+[files]
+synth = "build/mke_top/synth/mke_top.v"
+def = "build/mke_top/placed.def"
+
+# Functional mode first, then scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/mke_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mke_top.sdc"]
+
 # Kit SRAMs with the project's own models
 [[macro]]
 name = "fakeram7_256x32"
