@@ -110,9 +110,8 @@ Ingress (west edge)
 A transfer takes place in a cycle with ``ingress_tvalid`` and ``ingress_tready``
 both high. Every beat of one batch or program carries the same ``tdest``. Beats
 of batches with different ``tdest`` may be interleaved in any way. A program's
-beats must not be interleaved with other beats. A ``tdest`` of 6 or 7 is an error
-(BAD_DEST): the beats are dropped up to and including the next beat with
-``tlast``.
+beats must not be interleaved with other beats. Every beat with a ``tdest`` of 6
+or 7 is dropped and sets error BAD_DEST.
 
 Batch numbers
 ~~~~~~~~~~~~~
@@ -126,6 +125,10 @@ record.
 The source must keep to this send window, or ingress can stall for good: the first
 beat of batch ``n + 8`` is sent only after the last beat of every batch up to
 ``n``.
+
+Ingress also stalls, for a time, while the slice of a batch header already holds
+four batches whose records have not all left the egress. Within the send window
+this always clears.
 
 Batch format
 ~~~~~~~~~~~~
@@ -153,14 +156,15 @@ beat is:
      - ignored
 
 A batch is rejected (error OVERSIZE) when ``W`` is 0 or over 256 or ``H`` is over
-64, and (error NO_PROGRAM) when the named half holds no program. A rejected
-batch's beats are dropped up to and including its next beat with ``tlast``.
+64, and otherwise (error NO_PROGRAM) when the named half holds no program. A
+rejected batch's beats are dropped up to and including the first beat with
+``tlast``, which may be the header itself.
 
 An accepted batch has ``E = ceil(W / 16)`` entry beats, ``V = ceil(W / 8)`` value
 beats and ``H`` heap beats after its header, ``1 + E + V + H`` beats in all. Their
 order repeats the pattern entry, value, value, heap, heap, heap, heap, and a kind
 whose beats are all sent is skipped from then on. For ``W`` = 20 and ``H`` = 3 the
-kinds are E V V H H H E V V V. The header's count is the batch's length. If
+kinds are E V V H H H E V (two entry beats, three value beats). The header's count is the batch's length. If
 ``tlast`` is not on the last beat so counted, error FRAMING is set and nothing
 else changes.
 
@@ -212,8 +216,8 @@ Program format
 A program holds ``K`` query keys, 1 to 64. It is a header beat with ``K`` in bits
 6:0 (bits 511:7 ignored), followed by ``K`` key beats, ``tlast`` on the last.
 A program with ``K`` of 0 or over 64 is rejected (error BAD_PROGRAM) and its beats
-are dropped up to and including the next beat with ``tlast``; the half keeps its
-old program. If ``tlast`` is not on key beat ``K``, error FRAMING is set and the
+are dropped up to and including the first beat with ``tlast``, which may be the
+header itself. The half keeps its old program. If ``tlast`` is not on key beat ``K``, error FRAMING is set and the
 count holds.
 
 Key beat ``k`` (query key ``k``, column ``k mod C`` of pass ``k div C``):
@@ -265,8 +269,11 @@ For every pass ``p`` of a batch and every row, column ``c`` stands for query key
 * The column is *null* when it is found with a null value, or when the row has a
   null-map marker and the column is active.
 
-A row with a null-map marker finds and passes nothing. A row with an empty-map
-marker finds and passes nothing and sets the header's ``empty`` flag.
+A row that is a single null-map marker therefore finds and passes nothing and has
+every active column null. A row that is a single empty-map marker finds, passes
+and nulls nothing and sets the header's ``empty`` flag. In a row that mixes a
+marker with map entries, the entries are found and their values sent as usual,
+and the marker adds its flag as above.
 
 Egress (east edge)
 ------------------
@@ -303,8 +310,9 @@ Every pass of every accepted batch gives one packet, ended by ``egress_tlast``.
 The packet holds, for every row of the batch in order, a header word followed by
 the values of the found columns in column order. Words are packed four to a beat
 with no gap, and only a packet's last beat can be partly filled. The value of a
-found column whose value is null is sent as it was loaded. Once ``egress_tvalid``
-is high, the beat is held until ``egress_tready`` is high.
+found column whose value is null is sent as it was loaded. The data of words that
+``egress_tkeep`` leaves out is not defined. Once ``egress_tvalid`` is high, the beat
+is held until ``egress_tready`` is high.
 
 Header word:
 
@@ -425,7 +433,7 @@ APB
 A write takes effect in the access phase, on the bytes that ``apb_pstrb``
 selects. A write to a read-only register or an unmapped address changes nothing,
 and an unmapped address also gives ``apb_pslverr``. Reads of unmapped addresses
-return 0.
+return 0, and so do reserved bits of every register.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +472,7 @@ return 0.
      - ERROR_BATCH
      - RO
      - 0
-     - bits 15:0 the number of the first batch rejected while ERROR bits 0 and 4 were both 0
+     - bits 15:0 the number of the batch whose rejection report reached the APB clock first while ERROR bits 0 and 4 were both 0
 
 ERROR bits:
 
