@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Record one step's outcome
+record() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: PASS $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: FAIL $name (exit $status, log $out/$name.log)"
+  fi
+}
+
+# Run one step with its log
+step() {
+  local name=$1
+  shift
+  echo "ci: running $name"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  tail -n 12 "$out/$name.log"
+  record "$name" "$status"
+}
+
+# Start the function checks of both levels beside the flow
+for level in mke_top mke_slice; do
+  echo "ci: starting $level function checks"
+  signoff run signoff/$level.toml --only lock,design,bench,mutants \
+    --out "$out/$level.function" > "$out/$level.function.log" 2>&1 &
+  eval "function_$level=\$!"
+done
+
+# Build both levels through placement
+step flow_slice make slice
+step flow_top make top
+
+# Hold the placed levels to the floorplan and scan targets
+step check_slice make slice-check
+step check_top make top-check
+
+# Prove the last netlists equal to the RTL
+step equiv_slice make slice-equiv
+step equiv_top make top-equiv
+
+# Run the early sign-off checks on the placed levels
+step early_slice signoff run signoff/mke_slice.toml --early build/mke_slice/placed.def --out "$out/mke_slice.early"
+step early_top signoff run signoff/mke_top.toml --early build/mke_top/placed.def --out "$out/mke_top.early"
+
+# Collect the function checks
+for level in mke_top mke_slice; do
+  eval "pid=\$function_$level"
+  wait "$pid"
+  status=$?
+  tail -n 12 "$out/$level.function.log"
+  record "function_$level" "$status"
+done
+
+# Close with the count
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
