@@ -91,9 +91,10 @@ set_output_delay {*}$outside -max $half [get_ports stat_busy]
 set_output_delay {*}$outside -min 0 [get_ports stat_busy]
 
 # Scan chains
+# With scan_en free in the layout flow it takes no budget from the top: it
+# changes only between shift and capture, at the shift clock.
 if {$scan_free} {
-  set_input_delay {*}$outside -max $half [get_ports scan_en]
-  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$outside 0 [get_ports scan_en]
 }
 set_input_delay {*}$outside -max $half [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
