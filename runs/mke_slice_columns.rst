@@ -34,5 +34,20 @@ only 3,714, where the pass number narrows from 3 to 2 bits. At 20 columns
 synthesis takes 12,141 LVT cells against about 2,000 elsewhere, so the
 comparator stage is near its limit there.
 
-At the planned 16 columns the committed RTL gives 82,569 cells (commit
-0399e92), the netlist that the placed runs in ``mke_slice_place.rst`` use.
+At the planned 16 columns the RTL of commit 0399e92 gives 82,569 cells. After
+later changes (commit 537bb3a) the counts near the target are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COLUMNS``
+     - Cells
+   * - 10
+     - 58,889
+   * - 11
+     - 61,932
+   * - 12
+     - 66,010
+
+``COLUMNS`` = 11 comes nearest, 932 over, and is the value that the package
+now sets. The placed runs place_06 and route_03 use it.

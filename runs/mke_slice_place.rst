@@ -76,19 +76,32 @@ mux behind the write register, per-group load strobes).
      - 0.0
      - 2.6
      - 4.6%
+   * - place_06
+     - ``COLUMNS`` = 11 (537bb3a), scan enable free in the flow
+     - 36.2
+     - 0.0
+     - 3.2
+     - 6.0%
 
-The worst path of place_05 now runs from the predicates' result register to
-the FIFO header register with 30.0 ps to spare:
+The worst path of place_06 runs from the stall register into a heap macro's
+address pins, with 36.2 ps to spare (602.8 ps arrival, 639.0 ps required,
+55 ps of it the macro's derated setup time).
 
-::
+Scan enable in the flow
+-----------------------
 
-   u_predicates.result_value[638] -> u_result_fifo.header_q[22]
-   15 cells, 622.8 ps arrival, 652.8 ps required, slack 30.0 (MET)
+The constraints hold ``scan_en`` by case analysis in each mode, which hides the
+chains' hold paths from repair in a flow that reads one mode. The flow now sets
+``MKE_SCAN_FREE``, under which the constraints leave ``scan_en`` free with no
+budget, so that hold repair covers the chains too. After the clock tree and
+routing (run route_04 in ``mke_slice_route.rst``), hold at the fast corner was
+8.2 ps in both modes with the case analysis back on.
 
 Outline
 -------
 
-The floorplan hook derives the outline from the netlist of place_05:
+The floorplan hook derives the outline from the netlist, here that of
+place_06 (``COLUMNS`` = 11):
 
 .. list-table::
    :header-rows: 1
@@ -96,28 +109,29 @@ The floorplan hook derives the outline from the netlist of place_05:
    * - Item
      - Figure
    * - netlist cell area
-     - 12,492.8 um2
-   * - growth of 22,123 flops to their scan twins
-     - 1,612.8 um2
+     - 9,888.9 um2
+   * - growth of 17,553 flops to their scan twins
+     - 1,279.6 um2
    * - spares at 2.2%
-     - 310.3 um2
+     - 245.7 um2
    * - placed cell area
-     - 14,415.9 um2
+     - 11,414.2 um2
    * - macros with 1.5 um halos
      - 10,849.8 um2 (8,892.9 um2 bare)
-   * - core at 58%: 14,415.9 / 0.58 + 10,849.8
-     - 35,704.7 um2
+   * - core at 58%: 11,414.2 / 0.58 + 10,849.8
+     - 30,529.5 um2
    * - heap row: four 33.25 um macros, two 12 um channels, one 3 um gap
      - 160.0 um
    * - core (square, wider than the heap row)
-     - 189.000 x 189.000 um
+     - 174.744 x 174.960 um
    * - die, with a 1.08 um margin
-     - 191.160 x 191.160 um
+     - 176.904 x 177.120 um
 
 The plan's estimate of 160 x 170 um rested on 9,600 um2 of cells. The RTL gives
-12,493 um2 before the scan swap, most of it in 22,123 flops, so the square
-outline is larger. After placement and repair the cells, spares included, come
-to 15,579 um2, which is 61.5% of the core less the macros and halos.
+9,889 um2 before the scan swap, and the swap adds 1,280 um2, so the square
+outline is a little larger. After placement and repair the cells, spares
+included, come to 12,196 um2, which is 60.5% of the core less the macros and
+halos.
 
 Not checked
 -----------

@@ -42,9 +42,26 @@ result pins. The channel between them stays.
      - 0
      - 2133
      - 21.6
+   * - route_03
+     - MY and MY, ``COLUMNS`` = 11
+     - 0
+     - 2222
+     - 23.2
+   * - route_04
+     - same, hold margin 20 ps
+     - 0
+     - 2341
+     - 23.8
 
-The clock tree of route_02 has 320 to 335 ps of latency and 14.7 ps of skew.
-Global routing still ends with 2,133 tracks of overflow, 1,318 of them on M6,
-where the supply straps take a share of the tracks. The detailed router closed
-it. Timing here is the flow's own estimate after global routing; extracted
-timing, the final report and sign-off were not run.
+The clock tree of route_03 has 306 to 316 ps of latency and 10.2 ps of skew.
+Global routing still ends with 2,222 tracks of overflow, 1,420 of them on M6,
+where the supply straps take a share of the tracks, and its tightest spot is
+next to the result FIFO at the south-east corner. The detailed router closed
+it.
+
+The WNS column is the flow's own estimate after global routing. For route_04
+the routed slice was also timed with extracted parasitics, clocks propagated
+and each mode's case analysis: 13.4 ps of setup slack at the slow corner and
+8.2 ps of hold slack at the fast corner, in func and shift alike. A hold margin
+of 10 ps in repair had left about 0.2 ps by the placement estimate, so the
+margin is now 20 ps. The final report and sign-off were not run.

@@ -6,3 +6,6 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-22,mke_slice,place_05,0399e92,place,30.0,0.0,2.6,,,15578.9,100848,clean rebuild from committed RTL; SLVT 4.6%; utilization 61.5%
 2026-12-22,mke_slice,route_01,0399e92+edits,route,,,,2133,292,,,first trial through the tree and routing; FIFO banks as a facing pair (MY and R0)
 2026-12-22,mke_slice,route_02,537bb3a,route,21.6,0.0,,2133,0,15400.3,102048,both FIFO banks MY; WNS after global routing repair; tree skew 14.7 ps
+2026-12-22,mke_slice,place_06,537bb3a,place,36.2,0.0,3.2,,,12196.3,74394,COLUMNS = 11 (bbfc042); scan_en free in the flow; SLVT 6.0%; utilization 60.5%
+2026-12-22,mke_slice,route_03,537bb3a,route,23.2,0.0,,2222,0,,,same; WNS after global routing repair; tree skew 10.2 ps
+2026-12-22,mke_slice,route_04,537bb3a,route,13.4,0.0,8.2,2341,0,,,hold margin 20 ps; WNS and hold from extracted parasitics of the routed slice; same in func and shift
