@@ -21,6 +21,9 @@ endif
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
   TOP_SYNTH_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
 
+# The spine width, as flow/mke_top/config.mk sets it
+TOP_SPINE_WIDTH = $(shell sed -n 's/^export SPINE_WIDTH ?= *//p' $(TOP_CONFIG))
+
 # Synthesis settings
 # The slices are instances of their timing view, so their RTL stays out.
 TOP_RTL = rtl/mke_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -34,9 +37,9 @@ TOP_FLOORPLAN_FILES = $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(TOP_SLICE_FI
 TOP_PLACE_FILES = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) flow/scan_stitch.tcl \
   flow/report_stage.tcl
 
-.PHONY: top top-synth top-floorplan top-place top-picture top-early
+.PHONY: top top-synth top-floorplan top-place top-picture top-bumps top-early
 
-top: top-place top-picture
+top: top-place top-picture top-bumps
 
 top-synth: $(TOP_SLICE_TARGET)
 	@$(RUN_STAGE) $(TOP_STAMPS)/synth.hash $(TOP_NETLIST) \
@@ -48,7 +51,7 @@ top-synth: $(TOP_SLICE_TARGET)
 
 top-floorplan: top-synth
 	@$(RUN_STAGE) $(TOP_STAMPS)/floorplan.hash $(TOP_RESULTS)/2_floorplan.odb \
-	  '$(TOP_FLOORPLAN_FILES)' '' \
+	  '$(TOP_FLOORPLAN_FILES)' '$(SPINE_WIDTH) $(TOP_NORTH_SECTION)' \
 	  sh -c "mkdir -p $(TOP_RESULTS) && \
 	    cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
 	    cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && \
@@ -71,6 +74,12 @@ top-picture: top-place
 	    MKE_PICTURE=$(TOP_BUILD)/placed.png \
 	    MKE_PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_SLICE_VIEWS)/mke_slice.lef' \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl
+
+# Supply bumps for the drop analysis, as sign-off's power.sources
+top-bumps: $(TOP_SLICE_TARGET)
+	@mkdir -p $(TOP_BUILD)
+	SPINE_WIDTH=$(or $(SPINE_WIDTH),$(TOP_SPINE_WIDTH)) tclsh flow/mke_top/bumps.tcl \
+	  $(TOP_SLICE_VIEWS)/mke_slice.lef $(TOP_BUILD)/bumps.toml
 
 top-early: top-place
 	signoff run signoff/mke_top.toml --early $(TOP_BUILD)/placed.def

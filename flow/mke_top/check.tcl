@@ -117,11 +117,19 @@ foreach area $plain {
     dict set overflow [lindex $area 0] 0
 }
 dict set overflow spine 0
+dict set overflow slices 0
+set slice_boxes {}
+foreach inst [plan_instances $block mke_slice] {
+    set box [$inst getBBox]
+    lappend slice_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        expr {double($value) / $dbu}
+    }]
+}
 set report [open $congestion]
 set text [read $report]
 close $report
-foreach {match x0 y0 x1 y1} [regexp -all -inline \
-    {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+foreach {match capacity usage x0 y0 x1 y1} [regexp -all -inline \
+    {capacity:(\d+) usage:(\d+)[^\n]*\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
     set where spine
@@ -132,7 +140,14 @@ foreach {match x0 y0 x1 y1} [regexp -all -inline \
             break
         }
     }
-    dict incr overflow $where
+    foreach box $slice_boxes {
+        lassign $box ax0 ay0 ax1 ay1
+        if {$x > $ax0 && $x < $ax1 && $y > $ay0 && $y < $ay1} {
+            set where slices
+            break
+        }
+    }
+    dict incr overflow $where [expr {$usage - $capacity}]
 }
 
 # Write the figures
@@ -147,8 +162,8 @@ foreach {name value} [list \
     puts "check: $name $value"
 }
 dict for {name count} $overflow {
-    puts $summary "congested_gcells_$name $count"
-    puts "check: congested_gcells_$name $count"
+    puts $summary "overflow_tracks_$name $count"
+    puts "check: overflow_tracks_$name $count"
 }
 foreach failure $failures {
     puts $summary "failure $failure"

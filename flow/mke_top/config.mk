@@ -19,7 +19,7 @@ export ADDITIONAL_LEFS = $(SLICE_LEF) $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/l
 # Libraries and corners
 # The slow corner drives setup and the fast one hold. The SRAMs have a typical
 # view only, which both corners take.
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export TOP_SRAM_LIBS = $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
@@ -82,3 +82,5 @@ export MKE_SPARE_FLOP = SDFHx1_ASAP7_75t_R
 export MKE_SPARE_FLOPS = 2
 export MKE_APB_REGISTERS ?= *apb*
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pockets.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/port_buffers.tcl
+export MKE_PORT_BUFFER = BUFx12f_ASAP7_75t_R
