@@ -14,6 +14,30 @@ sdc = ["constraints/mke_top.sdc"]
 name = "shift"
 sdc = ["constraints/mke_top.sdc"]
 
+# Port budgets beyond the specification's functional ones: the scan ports in
+# func, and every port in shift, where the SDC keeps its functional delays
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.142]
+output_ns = [0.0, 0.142]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Kit SRAMs with the project's own models
 [[macro]]
 name = "fakeram7_256x32"
@@ -38,3 +62,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+
+# The hardened slice, by its placed abstract and timing views
+[[macro]]
+name = "mke_slice"
+lef = "build/mke_slice/views/mke_slice.lef"
+lib = { slow = "build/mke_slice/views/mke_slice_ss.lib", typical = "build/mke_slice/views/mke_slice_tt.lib", fast = "build/mke_slice/views/mke_slice_ff.lib" }
