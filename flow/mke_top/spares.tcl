@@ -139,8 +139,15 @@ $tie setLocation $x $y
 $tie setPlacementStatus PLACED
 $tie setDoNotTouch 1
 set offset [$tie_master getWidth]
+set apb_clock [$block findNet clk_apb]
 for {set index 0} {$index < $::env(MKE_SPARE_FLOPS)} {incr index} {
-    spare_tied $block $flop_master spare_flop_$index $tie_net [expr {$x + $offset}] $y
+    set flop [spare_tied $block $flop_master spare_flop_$index $tie_net [expr {$x + $offset}] $y]
+
+    # Clock the flop from the APB clock, so the tree reaches it and timing sees it
+    # The respin only rewires its data pins; an unclocked register fails the
+    # constraint checks of every mode.
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $apb_clock
     set offset [expr {$offset + [$flop_master getWidth]}]
 }
 $tie_net setDoNotTouch 1
