@@ -25,6 +25,7 @@ module mke_egress_queue #(
 
   localparam int POSITION_BITS = $clog2(DEPTH);
   localparam int ENTRIES = DEPTH / 4;
+  localparam int SKID_COPIES = 4;
 
   // Each word carries its packet end, and the batch end with the batch's half
   typedef struct packed {
@@ -146,14 +147,20 @@ module mke_egress_queue #(
     end
   end
 
-  assign load = (take != '0) && (!egress_tvalid || egress_tready);
+  // Pop a beat whenever the skid entry is free, so the queue never waits for tready
+  logic skid_valid;
+  logic [SKID_COPIES-1:0] skid_select;
+  logic [255:0] skid_data;
+  logic [31:0] skid_keep;
+  logic skid_last;
+  logic skid_done;
+  logic skid_half;
 
-  // Work out both outcomes ahead of tready, which arrives late in the cycle
+  assign load = (take != '0) && !skid_valid;
+
   logic [$clog2(DEPTH):0] count_kept;
-  logic [$clog2(DEPTH):0] count_taken;
 
   assign count_kept = count + ($clog2(DEPTH) + 1)'(in_valid ? in_count : 3'd0);
-  assign count_taken = count_kept - ($clog2(DEPTH) + 1)'(take);
   assign advance = !egress_tvalid || egress_tready;
 
   always_ff @(posedge clk) begin
@@ -161,31 +168,58 @@ module mke_egress_queue #(
       tail <= '0;
       head <= '0;
       count <= '0;
-      egress_tvalid <= 1'b0;
-      beat_done <= 1'b0;
     end else begin
       if (in_valid) begin
         tail <= tail + POSITION_BITS'(in_count);
       end
       head <= head_next;
-      count <= load ? count_taken : count_kept;
+      count <= count_kept - ($clog2(DEPTH) + 1)'(load ? take : 3'd0);
+    end
+  end
+
+  // Copy every popped beat into the skid entry; it counts only when the beat
+  // register was busy in that cycle
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int k = 0; k < 4; k++) begin
+        skid_data[64*k +: 64] <= head_word[k].data;
+        skid_keep[8*k +: 8] <= (3'(k) < take) ? 8'hFF : 8'h00;
+      end
+      skid_last <= end_seen;
+      skid_done <= head_word[2'(take - 3'd1)].done;
+      skid_half <= head_word[2'(take - 3'd1)].half;
+    end
+  end
+
+  // The skid flag has copies of its own for the wide beat mux
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_select <= '0;
+      egress_tvalid <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid || load) && !advance;
+      skid_select <= {SKID_COPIES{(skid_valid || load) && !advance}};
       if (advance) begin
-        egress_tvalid <= take != '0;
-        beat_done <= (take != '0) && head_word[2'(take - 3'd1)].done;
+        egress_tvalid <= skid_valid || load;
       end
     end
   end
 
-  // Fill the beat register whenever it is free, so its enable waits only for tready;
-  // the words beyond tkeep are whatever the queue holds
+  // Fill the beat register from the skid entry first, else from the queue head,
+  // whenever it is free, so that tready reaches only its enable; the words beyond
+  // tkeep are whatever the queue holds
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int k = 0; k < 4; k++) begin
-        egress_tdata[64*k +: 64] <= head_word[k].data;
-        egress_tkeep[8*k +: 8] <= (3'(k) < take) ? 8'hFF : 8'h00;
+        logic from_skid;
+        from_skid = skid_select[k * SKID_COPIES / 4];
+        egress_tdata[64*k +: 64] <= from_skid ? skid_data[64*k +: 64] : head_word[k].data;
+        egress_tkeep[8*k +: 8] <= from_skid ? skid_keep[8*k +: 8] : ((3'(k) < take) ? 8'hFF : 8'h00);
       end
-      egress_tlast <= end_seen;
-      beat_half <= head_word[2'(take - 3'd1)].half;
+      egress_tlast <= skid_select[0] ? skid_last : end_seen;
+      beat_done <= skid_select[0] ? skid_done : head_word[2'(take - 3'd1)].done;
+      beat_half <= skid_select[0] ? skid_half : head_word[2'(take - 3'd1)].half;
     end
   end
 
