@@ -24,10 +24,10 @@ module mke_program_store
 
   output logic [SLICES-1:0] column_valid,
   output logic [4:0] column,
-  output logic [255:0] column_key,
+  output logic [255:0] column_key [2],
   output logic [5:0] column_length,
-  output logic [63:0] column_lower,
-  output logic [63:0] column_upper,
+  output logic [63:0] column_lower [2],
+  output logic [63:0] column_upper [2],
   output logic column_signed,
   output logic [6:0] column_keys
 );
@@ -40,16 +40,16 @@ module mke_program_store
 
   logic [SLICES-1:0] waiting;
   logic waiting_half [SLICES];
-  logic [PASS_BITS-1:0] waiting_pass [SLICES];
+  logic [6:0] waiting_base [SLICES];
   logic [1:0] next_slice;
 
   logic busy;
   logic [1:0] serve_slice;
   logic serve_half;
-  logic [PASS_BITS-1:0] serve_pass;
+  logic [6:0] serve_query;
   logic [COLUMN_BITS-1:0] serve_column;
   logic issue;
-  logic [7:0] query;
+  logic [5:0] query;
   logic [5:0] address;
   logic active;
   logic grant;
@@ -59,7 +59,6 @@ module mke_program_store
   logic [1:0] read_slice;
   logic read_half;
   logic [COLUMN_BITS-1:0] read_column;
-  logic read_active;
   logic [5:0] read_length;
   logic read_signed;
   logic [6:0] read_keys;
@@ -69,11 +68,51 @@ module mke_program_store
   logic [63:0] upper_data;
   logic [6:0] bound_address;
 
+  // Register the writes to the flop tables, with the entry decoded
+  // The loader's write strobe and half select fan out to the macros as well, so the
+  // tables take a decoded copy a cycle later. No column fetch reads a half that early
+  // after its program is written.
+  localparam int TABLE_ROWS = 2 * MAX_KEYS / 8;
+
+  logic [TABLE_ROWS-1:0] table_row;
+  logic [7:0] table_column;
+  logic table_half;
+  logic [5:0] table_length;
+  logic table_signed;
+  logic table_count_valid;
+  logic [6:0] table_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_row <= '0;
+      table_count_valid <= 1'b0;
+    end else begin
+      for (int r = 0; r < TABLE_ROWS; r++) begin
+        table_row[r] <= write_valid && ({write_half, write_index[5:3]} == 4'(r));
+      end
+      table_count_valid <= count_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      table_column[c] <= write_index[2:0] == 3'(c);
+    end
+    table_half <= write_half;
+    table_length <= write_length;
+    table_signed <= write_signed;
+    table_count <= count_keys;
+  end
+
   // Store lengths, signs and key counts in flops
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      lengths[write_half][write_index] <= write_length;
-      signs[write_half][write_index] <= write_signed;
+    for (int h = 0; h < 2; h++) begin
+      for (int i = 0; i < MAX_KEYS; i++) begin
+        if (table_row[h * MAX_KEYS / 8 + i / 8] && table_column[i % 8]) begin
+          lengths[h][i] <= table_length;
+          signs[h][i] <= table_signed;
+        end
+      end
     end
   end
 
@@ -81,8 +120,8 @@ module mke_program_store
     if (!rst_n) begin
       keys[0] <= '0;
       keys[1] <= '0;
-    end else if (count_valid) begin
-      keys[write_half] <= count_keys;
+    end else if (table_count_valid) begin
+      keys[table_half] <= table_count;
     end
   end
 
@@ -105,7 +144,7 @@ module mke_program_store
     for (int s = 0; s < SLICES; s++) begin
       if (request[s]) begin
         waiting_half[s] <= request_half[s];
-        waiting_pass[s] <= request_pass[s];
+        waiting_base[s] <= 7'(request_pass[s]) * 7'(COLUMNS);
       end
     end
   end
@@ -146,14 +185,22 @@ module mke_program_store
     if (grant) begin
       serve_slice <= grant_slice;
       serve_half <= waiting_half[grant_slice];
-      serve_pass <= waiting_pass[grant_slice];
     end
   end
 
-  assign query = 8'(serve_pass) * 8'(COLUMNS) + 8'(serve_column);
-  assign address = write_valid ? write_index : query[5:0];
-  assign active = query < 8'(keys[serve_half]);
-  assign bound_address = write_valid ? {write_half, write_index} : {serve_half, query[5:0]};
+  // Count the key number alongside the column, starting from the pass's first key
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      serve_query <= waiting_base[grant_slice];
+    end else if (issue) begin
+      serve_query <= serve_query + 1'b1;
+    end
+  end
+
+  assign query = serve_query[5:0];
+  assign address = write_valid ? write_index : query;
+  assign active = serve_query < keys[serve_half];
+  assign bound_address = write_valid ? {write_half, write_index} : {serve_half, query};
 
   // Read the macros, then register the column for the slices
   mke_sram_64x256 u_key_half0 (
@@ -205,9 +252,8 @@ module mke_program_store
       read_slice <= serve_slice;
       read_half <= serve_half;
       read_column <= serve_column;
-      read_active <= active;
-      read_length <= active ? lengths[serve_half][query[5:0]] : 6'd63;
-      read_signed <= active && signs[serve_half][query[5:0]];
+      read_length <= active ? lengths[serve_half][query] : 6'd63;
+      read_signed <= active && signs[serve_half][query];
       read_keys <= keys[serve_half];
     end
   end
@@ -222,12 +268,21 @@ module mke_program_store
     end
   end
 
+  // Load the column registers every cycle, since the slices sample them only under
+  // column_valid. An inactive column has length 63 and never hits, so its key and
+  // bounds are left as read. Each column of slices gets its own copy of the wide
+  // fields, which halves the load of every register.
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      column_key[side] <= key_data[read_half];
+      column_lower[side] <= lower_data;
+      column_upper[side] <= upper_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read_valid) begin
       column <= 5'(read_column);
-      column_key <= read_active ? key_data[read_half] : '0;
-      column_lower <= read_active ? lower_data : '0;
-      column_upper <= read_active ? upper_data : '0;
       column_length <= read_length;
       column_signed <= read_signed;
       column_keys <= read_keys;

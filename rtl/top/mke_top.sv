@@ -68,11 +68,12 @@ module mke_top
   );
 
   // Gate the core's ready and valid ports from a copy of their own, which drives
-  // nothing else and so reaches the ports quickly
+  // nothing else and so reaches the ports quickly. The copy has no test-mode bypass,
+  // because the pin clears it directly and the bypass mux would sit in the port path.
   mke_reset_sync u_core_gate (
     .clk(clk_core),
     .reset_n(rst_core_n),
-    .scan_mode(scan_mode),
+    .scan_mode(1'b0),
     .reset_sync_n(core_gate_n)
   );
 
@@ -112,10 +113,10 @@ module mke_top
   logic [PASS_BITS-1:0] request_pass_flop [SLICES];
   logic [SLICES-1:0] prog_valid;
   logic [4:0] prog_column;
-  logic [255:0] prog_key;
+  logic [255:0] prog_key [2];
   logic [5:0] prog_length;
-  logic [63:0] prog_lower;
-  logic [63:0] prog_upper;
+  logic [63:0] prog_lower [2];
+  logic [63:0] prog_upper [2];
   logic prog_signed;
   logic [6:0] prog_keys;
   logic [1:0] prog_invalidate;
@@ -142,10 +143,10 @@ module mke_top
       .prog_request_pass(prog_request_pass[s]),
       .prog_valid(prog_valid[s]),
       .prog_column(prog_column),
-      .prog_key(prog_key),
+      .prog_key(prog_key[s % 2]),
       .prog_length(prog_length),
-      .prog_lower(prog_lower),
-      .prog_upper(prog_upper),
+      .prog_lower(prog_lower[s % 2]),
+      .prog_upper(prog_upper[s % 2]),
       .prog_signed(prog_signed),
       .prog_keys(prog_keys),
       .prog_invalidate(prog_invalidate),
