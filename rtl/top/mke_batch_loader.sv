@@ -119,6 +119,8 @@ module mke_batch_loader
   logic [1:0] buffer_next;
   logic buffer_write;
   logic buffer_read;
+  logic control_read;
+  logic [24:0] head_fields;
   logic accept;
 
   assign ingress_ready = ready_flop;
@@ -140,25 +142,30 @@ module mke_batch_loader
       buffer_count <= '0;
       buffer_write <= 1'b0;
       buffer_read <= 1'b0;
+      control_read <= 1'b0;
       ready_flop <= 1'b0;
     end else begin
       buffer_count <= buffer_next;
       buffer_write <= buffer_write ^ accept;
       buffer_read <= buffer_read ^ pop;
+      control_read <= control_read ^ pop;
       ready_flop <= buffer_next < 2'd2;
     end
   end
 
+  // Read the control fields through a copy of the read pointer, so they do not wait
+  // for the pointer's load on the wide data mux
   assign head_valid = buffer_count != '0;
   assign head_data = buffer_data[buffer_read];
-  assign head_last = buffer_last[buffer_read];
-  assign head_dest = buffer_dest[buffer_read];
+  assign head_fields = buffer_data[control_read][24:0];
+  assign head_last = buffer_last[control_read];
+  assign head_dest = buffer_dest[control_read];
   assign head_slice = head_dest[1:0];
 
   // Check a batch header
-  assign header_words = head_data[15:0];
-  assign header_heap = head_data[23:16];
-  assign header_half = head_data[24];
+  assign header_words = head_fields[15:0];
+  assign header_heap = head_fields[23:16];
+  assign header_half = head_fields[24];
   assign oversize = (header_words == '0) || (header_words > 16'(MAX_WORDS)) || (header_heap > 8'(MAX_HEAP_BEATS));
   assign no_program = !loaded[header_half];
   assign rejected = oversize || no_program;
@@ -208,7 +215,7 @@ module mke_batch_loader
   // Decide what happens to the head beat
   assign is_batch = !head_dest[2];
   assign is_program = head_dest[2:1] == 2'b10;
-  assign key_count = head_data[6:0];
+  assign key_count = head_fields[6:0];
   assign program_hold = (in_flight[head_dest[0]] != '0) || (started && started_half == head_dest[0]);
 
   always_comb begin

@@ -132,7 +132,7 @@ module mke_merger
   logic m_end;
   logic m_last;
   logic [PASS_BITS-1:0] m_pass;
-  logic [6:0] m_keys;
+  logic signed [7:0] m_left;
   logic m_half;
   logic [63:0] m_direct [2];
 
@@ -143,7 +143,7 @@ module mke_merger
   logic x_end;
   logic x_last;
   logic [PASS_BITS-1:0] x_pass;
-  logic [6:0] x_keys;
+  logic signed [7:0] x_left;
   logic x_half;
 
   logic p_valid;
@@ -464,7 +464,8 @@ module mke_merger
     m_end <= a_end;
     m_last <= a_last;
     m_pass <= a_pass;
-    m_keys <= a_keys;
+    // Count the keys from this pass on, two stages ahead of the active mask
+    m_left <= 8'(a_keys) - 8'(a_pass) * 8'(COLUMNS);
     m_half <= a_half;
     m_direct <= a_direct;
   end
@@ -496,7 +497,7 @@ module mke_merger
     x_end <= m_end;
     x_last <= m_last;
     x_pass <= m_pass;
-    x_keys <= m_keys;
+    x_left <= m_left;
     x_half <= m_half;
   end
 
@@ -519,7 +520,7 @@ module mke_merger
       p_ones[i] <= 5'($countones(word[COLUMNS-1:0]));
     end
     for (int c = 0; c < COLUMNS; c++) begin
-      p_active[c] <= (32'(x_pass) * COLUMNS + c) < 32'(x_keys);
+      p_active[c] <= x_left > $signed(8'(c));
     end
     p_pass <= x_pass;
     p_end <= x_end;

@@ -35,6 +35,7 @@ module mke_merger_receive
   logic [1:0] row_last [ROWS];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] control_pointer;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] owed;
 
@@ -155,6 +156,7 @@ module mke_merger_receive
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      control_pointer <= '0;
       count <= '0;
       skip <= 1'b0;
     end else begin
@@ -163,6 +165,7 @@ module mke_merger_receive
       end
       if (pop) begin
         read_pointer <= (read_pointer == LAST_ROW) ? '0 : read_pointer + 1'b1;
+        control_pointer <= (control_pointer == LAST_ROW) ? '0 : control_pointer + 1'b1;
       end
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
       if (pop) begin
@@ -173,10 +176,11 @@ module mke_merger_receive
     end
   end
 
+  // Read the row flags through a copy of the read pointer, away from the wide data mux
   assign head_valid = count != '0;
   assign head_data = row_data[read_pointer];
-  assign head_end = row_end[read_pointer];
-  assign head_last = row_last[read_pointer];
+  assign head_end = row_end[control_pointer];
+  assign head_last = row_last[control_pointer];
 
   // Return a credit for each row that leaves and for each transfer that made no row,
   // one a cycle, the first of them in the cycle after it is freed
