@@ -17,23 +17,24 @@ the design behind them, with its floorplan and clocking.
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells
      - Macros
    * - slice
      - ``mke_slice``
      - 4, hardened once and placed four times
-     - 61,000
+     - 61,932 from synthesis (plan 61,000)
      - 10
    * - top
      - ``mke_top``
      - 1
-     - 25,000 of its own
+     - about 25,000 of its own (estimate)
      - 6
 
-The cell counts are estimates until the first synthesis reports them. The
+The top's count is an estimate until its synthesis reports it. The
 number of comparator columns in a slice is the RTL constant ``mke_pkg::COLUMNS``
 (``C`` below). It is set once, from the first synthesis, to the value between 6
-and 20 whose slice cell count comes nearest to 61,000.
+and 20 whose slice cell count comes nearest to 61,000. That is 11, at 61,932
+cells, against 58,889 at 10 and 66,010 at 12.
 
 Clocks and modes
 ----------------
@@ -440,8 +441,9 @@ caps any schedule of this structure at three words a cycle. Output-heavy traffic
 such as one-entry rows is therefore limited by the merger, not by the egress.
 ``test=egress_rate`` measures the rate on the RTL with twelve batches of 256
 one-entry rows, each row finding one of the 40 keys, which is the model's case
-of rows that find distinct keys. It gives 2.249 words a cycle on the RTL at
-commit bbfc042, against 2.24 from the model with eight receive lines.
+of rows that find distinct keys. At ``C`` = 11 (four passes) it gives 2.249
+words a cycle on the RTL at commit bbfc042, close to the model's 2.24 for three
+passes with eight receive lines.
 
 Link
 ----
@@ -668,11 +670,12 @@ Inside a slice (drawn for slice 0), the four heap macros stand along the outer
 north edge in two facing pairs, each pair one buffer half with its even and odd
 bank, and their pins toward each other. The value tables stand against the outer
 west edge below the heap row, with the entry tables beside them, and the two
-result FIFO banks face each other at the south-east corner, which faces the hub.
-Every signal pin of the slice is on its east edge, in windows that start at that
-corner, with the ``res_`` pins nearest the FIFO. The aligner sits under the heap
-pairs with the comparator array beside it. The fakeram pins are on the macro's
-left edge in M4, so macros are only mirrored, never turned by 90 degrees.
+result FIFO banks stand side by side at the south-east corner, which faces the
+hub, both mirrored so that their pins face the east edge. Every signal pin of
+the slice is on its east edge, in windows that start at that corner, with the
+``res_`` pins nearest the FIFO. The aligner sits under the heap pairs with the
+comparator array beside it. The fakeram pins are on the macro's left edge in M4,
+so macros are only mirrored, never turned by 90 degrees.
 
 Channels and margins
 ~~~~~~~~~~~~~~~~~~~~
@@ -742,25 +745,25 @@ macros with their halos, the slices, and the channels and margins. It is
 measured by the project's own floorplan check.
 
 The slice outline comes from 58% utilization. The plan's estimate was 9,600 um2
-of cells, which gave an outline of about 160 x 170 um. The first synthesis at
-``C`` = 16 gives 12,493 um2 of cells, most of it in 22,123 flops. With the scan
-swap (1,613 um2) and 2.2% spares the placed cell area comes to 14,416 um2, which
-needs 24,855 um2 at 58%. The ten macros take 8,893 um2, or 10,850 um2 with 1.5 um
-halos, so the core needs 35,705 um2. That is wider than the heap row (four
+of cells, which gave an outline of about 160 x 170 um. Synthesis at ``C`` = 11
+gives 9,889 um2 of cells, most of it in 17,553 flops. With the scan swap
+(1,280 um2) and 2.2% spares the placed cell area comes to 11,414 um2, which needs
+19,680 um2 at 58%. The ten macros take 8,893 um2, or 10,850 um2 with 1.5 um
+halos, so the core needs 30,530 um2. That is wider than the heap row (four
 33.25 um macros, two 12 um pin channels and a 3 um gap, 160 um), so the core is
-square at 189 um and the slice 191.16 um with its 1.08 um margin. These figures
-are from the slice's placed run and change with ``COLUMNS``.
+square at about 175 um and the slice 176.904 x 177.120 um with its 1.08 um
+margin. These figures are from the slice's placed run.
 
 The spine width comes from 62% utilization. The top's own cells are estimated at
 3,600 um2, which needs 5,810 um2. Its six macros take 6,644 um2, or 8,010 um2 with
 1.5 um halos. Spread over the height of a column of slices (two slices and a
-channel, about 394 um), the 13,820 um2 give about 35 um. That is less than the
-query key macro with its halos (36.25 um), so the macro sets the minimum, and
-the floorplan uses 40 um until synthesis of the top gives its cell area.
+channel, about 366 um), the 13,820 um2 give about 38 um, just above the query
+key macro with its halos (36.25 um). The floorplan uses 40 um until synthesis of
+the top gives its cell area.
 
 The slices stand flush with the west and east die edges, so the die is two
 slices with their halos and the spine wide, and two slices, the channel and both
-margins high. With the placed slice that gives about 425 x 422 um (estimate).
+margins high. With the placed slice that gives about 397 x 394 um (estimate).
 
 Pins
 ~~~~
