@@ -527,7 +527,8 @@ Each domain has its own reset. ``rst_core_n`` and ``rst_apb_n`` are asserted
 asynchronously and released through a two-stage synchronizer in their own
 domain. ASAP7 has no scan flop with a reset, so every other flop takes a
 synchronous reset from its domain's synchronizer. Under ``scan_mode`` the
-synchronizer is bypassed and its output follows the reset pin.
+synchronizers that reset the flops are bypassed, and their outputs follow the
+reset pins.
 
 The top registers the synchronized core reset once (a flop without reset) and
 sends it to the slices, and each slice registers it again at its port before it
@@ -537,11 +538,14 @@ for the slices' credits, so nothing is sent to a slice before it can take it.
 
 Every ready or credit output of the block is gated by the asynchronously
 asserted reset of its domain, so no port accepts a transfer while the logic
-behind it is in reset. ``ingress_tready`` and ``egress_tvalid`` are gated by the
-core synchronizer's output, and ``apb_pready`` and ``irq`` by the APB
-synchronizer's output. ``link_in_credit`` is exempt. It is a stage of the link,
-and gating it would destroy credits that the west neighbour is owed while the
-east neighbour keeps returning them during a core reset alone.
+behind it is in reset. ``ingress_tready`` and ``egress_tvalid`` are gated by a
+second copy of the core synchronizer, which drives nothing else, so the gate
+reaches the ports quickly. That copy has no test-mode bypass, because the pin
+clears it directly and a bypass multiplexer would sit in the port path.
+``apb_pready`` and ``irq`` are gated by the APB synchronizer's output.
+``link_in_credit`` is exempt. It is a stage of the link, and gating it would
+destroy credits that the west neighbour is owed while the east neighbour keeps
+returning them during a core reset alone.
 
 A core reset alone
 ~~~~~~~~~~~~~~~~~~
