@@ -624,9 +624,10 @@ numbers and Program format). Both follow from one ingress stream that a beat
 without a destination blocks.
 
 The send window keeps ingress from stalling for good. A slice holds two
-batches, so batch ``n + 8`` can load only after batch ``n`` has left its slice,
-and batch ``n`` leaves only after every earlier batch has been evaluated and
-merged. If a beat of batch ``n + 8`` were sent before every batch up to ``n`` was
+batches, so batch ``n + 8`` can load only after batch ``n`` has left its slice.
+Batch ``n`` leaves once it has been evaluated, and its evaluation can wait for
+every earlier batch to be merged, because the result FIFO drains in batch
+order. If a beat of batch ``n + 8`` were sent before every batch up to ``n`` was
 complete, it would wait at the ingress in front of the beats that the earlier
 batch needs. With the window, every batch that blocks a beat has been sent in
 full, so it completes and frees the slot.
@@ -655,7 +656,7 @@ The top is a vertical spine between two columns of slices.
     | | slice 2   |  |       |  | slice 3   |             |
     | | MX        |  |       |  | R180      |             |
     | +-----------+  +-------+  +-----------+             |
-    |  south margin: ingress side band, 4 um              |
+    |  south margin: ingress side band, 5 um              |
     +----------------------------------------------------+
 
 The slice's pins sit on its spine-facing edge, near the corner that faces the
@@ -886,5 +887,4 @@ a null mask over the active columns. That takes two gates a lane and a shared
 inverter, and with the bit's address decode, write and read-back the change
 comes to an estimated 15 to 20 spare gates. The bit is one of the two spare
 flops next to the APB registers, and it joins an existing APB clock leaf and
-scan chain. It has no reset, so software writes it before the
-first batch.
+scan chain. It has no reset, so software writes it before the first batch.
