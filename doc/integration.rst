@@ -54,8 +54,8 @@ stop the link, and an APB reset alone disturbs neither the core nor the link.
 While a reset is asserted the ports behind it accept nothing, and the first
 transfer may be offered in the first cycle after the ready output rises.
 
-In scan mode the reset synchronizers are bypassed, so the reset inputs reach
-the flops directly and the tester controls them.
+In scan mode the synchronizers that reset the flops are bypassed, so the reset
+inputs reach the flops directly and the tester controls them.
 
 Source obligations
 ------------------
@@ -138,10 +138,11 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. Its grid climbs to M8 and M9, which
-carry power only, and it is fed from bumps above the block. The bump array that
-the block was signed off against is part of the delivered views, and your bump
-plan must cover at least that array. The block routes signals up to M7, so you
-must not route over it below M8.
+carry power only, and it is fed from bumps above the block at a 43.2 um pitch.
+The bump array that the block was signed off against is part of the delivered
+views, and your bump plan must cover at least that array. The block's signals
+use every layer up to M7 and its grid M8 and M9, so keep your own routing off
+the block.
 
 The static drop budget of 3% per rail is shared out as 1.0% inside each slice
 and 2.0% in the block's own grid, measured from the bumps. None of it is left
