@@ -499,7 +499,7 @@ ERROR bits:
      - a batch names a half that holds no program
 
 STATUS and the ERROR bits come from the core clock through synchronizers, so
-they follow events by up to four ``clk_apb`` cycles plus four ``clk_core``
+they follow events by up to nine ``clk_apb`` cycles plus eight ``clk_core``
 cycles. Software clears ERROR bits by writing ones; an error that arrives in the
 same cycle as its clear stays set.
 
