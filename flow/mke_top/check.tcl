@@ -108,7 +108,14 @@ foreach bterm [$block getBTerms] {
 
 # Route globally and count overflow in the channels and margins
 # Only the first stage of routing is run: its congestion shows whether the
-# buses fit the plain areas.
+# buses fit the plain areas. The router lists at most 20,000 crowded gcells,
+# so the sums are lower bounds.
+# Clock nets are left out, since their trees are built later.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [$net getName] in {clk_core clk_apb}} {
+        $net setSpecial
+    }
+}
 source $::env(FASTROUTE_TCL)
 set congestion $::env(REPORTS_DIR)/${stage}_congestion.rpt
 global_route -allow_congestion -congestion_report_file $congestion

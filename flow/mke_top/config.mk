@@ -29,12 +29,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mke_slice_ff.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The spine width follows from the top's cell area at 62% utilization beside
-# its six SRAMs with their 1.5 um halos (8,011 um2), over the die height. The
-# first synthesis gave 6,720 um2 of cells, 6,870 with spares, so the spine
-# needs (6,870 / 0.62 + 8,011) / 380 = 50 um. The north section above the query
-# keys holds the clock and reset entry, the APB block and the link stages.
-export SPINE_WIDTH ?= 50
+# The spine holds the top's own cells beside its six SRAMs with their 1.5 um
+# halos (8,011 um2). Synthesis gives about 7,000 um2 of cells, and placement
+# with port buffers, scan flops, spares and repair about 11,100 um2. A 64 um
+# spine over the 394 um die height leaves 19,360 um2 for cells, so placement
+# ends near 57%, and the slices' pin edges get the vertical tracks that their
+# 4,280 pins and the shared load and program buses need (see runs/).
+export SPINE_WIDTH ?= 64
 export TOP_NORTH_SECTION ?= 45
 export DIE_AREA = $(shell SPINE_WIDTH=$(SPINE_WIDTH) tclsh $(TOP_FLOW)/outline.tcl $(SLICE_LEF) die)
 export CORE_AREA = $(DIE_AREA)
