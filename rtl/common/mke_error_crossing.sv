@@ -18,7 +18,6 @@ module mke_error_crossing (
   logic acknowledge_core;
   logic request_apb;
   logic apb_active_core;
-  logic waiting;
 
   logic [4:0] pending_bits;
   logic [15:0] pending_batch;
@@ -44,7 +43,7 @@ module mke_error_crossing (
     .level_out(apb_active_core)
   );
 
-  mke_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_request_sync (
+  mke_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_request_sync (
     .clk(apb_clk),
     .rst_n(apb_rst_n),
     .level_in(request),
@@ -87,23 +86,27 @@ module mke_error_crossing (
     end
   end
 
-  // Acknowledge each request once; after a reset wait for the request to go low,
-  // so that a request already delivered before the reset is not taken again
+  // Follow the request one cycle late, so each rising edge is reported once.
+  // The acknowledge resets high, so after an APB reset the core raises no request
+  // until this side has seen the request low.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
-      acknowledge <= 1'b0;
-      waiting <= 1'b1;
-    end else if (!request_apb) begin
-      acknowledge <= 1'b0;
-      waiting <= 1'b0;
-    end else if (!waiting) begin
       acknowledge <= 1'b1;
+    end else begin
+      acknowledge <= request_apb;
     end
   end
 
   // Send data is held while the request is high
-  assign report_valid = request_apb && !acknowledge && !waiting;
+  assign report_valid = request_apb && !acknowledge;
   assign report_bits = send_bits;
   assign report_batch = send_batch;
+
+  // Check that no request is held for ten APB cycles. A request is acknowledged
+  // and seen low within three, and then stays low for at least two, so samples two
+  // cycles apart cannot all find it high across a restart.
+  assert property (@(posedge apb_clk) disable iff (!apb_rst_n)
+    !(request_apb && $past(request_apb, 2) && $past(request_apb, 4) && $past(request_apb, 6)
+      && $past(request_apb, 8) && $past(request_apb, 10)));
 
 endmodule
