@@ -9,3 +9,16 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-22,mke_slice,place_06,537bb3a,place,36.2,0.0,3.2,,,12196.3,74394,COLUMNS = 11 (bbfc042); scan_en free in the flow; SLVT 6.0%; utilization 60.5%
 2026-12-22,mke_slice,route_03,537bb3a,route,23.2,0.0,,2222,0,,,same; WNS after global routing repair; tree skew 10.2 ps
 2026-12-22,mke_slice,route_04,537bb3a,route,13.4,0.0,8.2,2341,0,,,hold margin 20 ps; WNS and hold from extracted parasitics of the routed slice; same in func and shift
+2026-12-22,mke_top,place_01,cc6d6f7,place,-2144.4,-1509574.6,-10.2,,,10416.0,73725,provisional 160 x 170 um slice views; spine 50 um; no repair after placement; port flops pulled into the pockets
+2026-12-22,mke_top,place_02,cc6d6f7,place,-614.2,-499235.7,-7.4,,,9689.0,65508,pockets closed during global placement; spine 60 um
+2026-12-22,mke_top,place_03,cc6d6f7,place,-119.6,-86136.3,4.6,,,10816.9,79249,setup repair after placement; handshake pins moved beside the ingress data
+2026-12-22,mke_top,place_04,cc6d6f7+edits,place,-293.8,-132066.0,2.7,,,10803.4,75688,placed slice views (191.16 um square); spine 56 um
+2026-12-22,mke_top,place_05,cc6d6f7+edits,place,-208.7,-111598.2,5.4,,,10688.3,73816,newer top RTL; same floorplan
+2026-12-22,mke_top,place_06,f4beab8+edits,place,-98.5,-21972.3,5.8,,,10218.0,68397,spine 80 um
+2026-12-22,mke_top,place_07,280bcf4+edits,place,-123.1,-28209.4,5.8,,,10256.7,68107,port buffers sized up and held in their pockets; spine 80 um
+2026-12-22,mke_top,place_08,280bcf4+edits,place,-185.7,-45003.2,3.5,,,10557.5,71825,same at spine 64 um
+2026-12-22,mke_top,place_09,3ce3ee5+edits,place,-18.7,-91.1,8.4,,,10501.8,69558,SLVT allowed in the layout (11.8%); spine 80 um
+2026-12-22,mke_top,place_10,3ce3ee5+edits,place,-111.6,-7331.1,1.8,,,10669.3,70625,same at spine 72 um
+2026-12-22,mke_top,place_11,2c6a71b+edits,place,-49.6,-362.2,8.2,,,10833.7,72959,slice views at COLUMNS = 11 (176.904 x 177.12 um); spine 80 um
+2026-12-22,mke_top,place_12,2c6a71b+edits,place,-28.9,-236.8,5.5,1823206,,11116.4,77019,spine 64 um; die 420.876 x 393.660 um; plan utilization 57.4%; SLVT 11.3%; overflow from a 3-round global route without clocks
+2026-12-22,mke_top,place_13,2c6a71b+edits,place,-37.2,-197.7,0.1,22641,,9675.1,60833,place_12 with the scan stitch ordering flops by y (index fix in a copy of the stitch script); plan utilization 50.0%; channel and spine overflow nearly gone

@@ -1,0 +1,167 @@
+Top placement: spine width, port paths and scan order
+=====================================================
+
+The top was synthesized with its four slices as instances of their timing
+views, floorplanned, placed and repaired at full size (``make top``). Placed
+timing is taken at the slow corner (SS, 0.63 V, 100 C) with placement
+parasitics, ideal clocks, 5% derates, 10% on the SRAMs and 20 ps of setup
+uncertainty. The aim for this stage is a WNS no worse than -36 ps. Every
+figure rests on the slice's placed abstract and on typical-only SRAM models,
+so all are estimates.
+
+First runs
+----------
+
+The first run (place_01, on a provisional 160 x 170 um slice outline) missed by
+2.1 ns. Registers at the ports had followed their pins into the port buffer
+pockets, so their logic stood at the far end of a 160 um channel:
+
+::
+
+   u_egress_queue.head[1] -> u_egress_queue.egress_tdata[159]     -2144.4 ps
+     ... _059615_/Y (AO22x2) 50.1 fF, 316.6 ps on one net into the pocket
+
+The pockets are now blocked while the cells spread and opened again for the
+port buffers (``flow/mke_top/pockets.tcl``). A setup repair after placement was
+added, and the ingress handshake pins moved from the south-west corner into the
+west channel beside the data: ``ingress_tvalid`` ends in the loader's write
+enable and ``ingress_tready`` is gated by the reset from the north edge, and
+neither had time for the way round through the south margin.
+
+Port paths and SLVT
+-------------------
+
+With the placed slice views (191.16 um square, later 176.904 x 177.12 um at 11
+columns) the remaining misses were at the ports, and went back to the RTL:
+
+::
+
+   ingress_tvalid  -> u_loader.buffer_data[0][41]   -829.3 ps  (1,024-bit write enable)
+   egress_tready   -> u_loader.in_flight[1][7]      -111.7 ps
+   egress_tready   -> u_egress_queue.egress_tkeep   -123.1 ps  (339 ends)
+   rst_core_n      -> egress_tvalid                  -90.0 ps  (reset gate at the far edge)
+
+The RTL then took the late port inputs off the wide enables and gave the ready
+and valid outputs a reset gate of their own. On the layout side the input port
+buffers are sized to BUFx12f and held in their pockets, because repair had
+removed them and left the outside driver with the whole channel wire, and SLVT
+was allowed in the layout (11% of cells, under the 28% limit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Spine (um)
+     - WNS (ps)
+     - TNS (ps)
+     - Cell area (um2)
+   * - place_01
+     - provisional slice, no repair
+     - 50
+     - -2144.4
+     - -1,509,575
+     - 10,416
+   * - place_03
+     - pockets closed for placement, repair
+     - 60
+     - -119.6
+     - -86,136
+     - 10,817
+   * - place_06
+     - placed slice views, wider spine
+     - 80
+     - -98.5
+     - -21,972
+     - 10,218
+   * - place_09
+     - SLVT in the layout
+     - 80
+     - -18.7
+     - -91
+     - 10,502
+   * - place_11
+     - slice at 11 columns
+     - 80
+     - -49.6
+     - -362
+     - 10,834
+   * - place_12
+     - same, spine 64 um
+     - 64
+     - -28.9
+     - -237
+     - 11,116
+
+place_12 is the committed flow. Its worst path is a link bit leaving by the
+north-east margin, where repair drove 190 um of wire with a BUFx2:
+
+::
+
+   u_link.forward_data[1][482] -> link_out_data[482]
+     rebuffer11676/Y (BUFx2) 36.0 fF, 106.0 ps wire; 342.9 arrival, 314.0 required, -28.9
+
+Runs at 72 and 80 um placed worse than at 64 um on the same netlist (-111.6
+and -49.6 ps). The spread between neighbouring settings is larger than the
+setting's own effect, so the width was chosen for utilization and a near-square
+die.
+
+Congestion and scan order
+-------------------------
+
+A global route of place_12 without the unbuilt clock trees overflowed on every
+layer, most of it on M3 and M5 in the 20 um of the spine beside slices 0 and 2:
+
+::
+
+   M3  1163430  1341359  115.29%   0 / 207 / 748298
+   M5  1005032   955460   95.07%   0 /  71 / 424149
+   Total                            187 / 363 / 1823206   wirelength 3,044,787 um
+
+The longest nets there were scan connections. Flop to flop, the chains of
+place_12 average 96 um a hop (1.41 m in all, 10,785 of 14,646 hops over 30 um).
+The stitch script sorts its bands by the x coordinate where it means y
+(``lsort -index 1`` on ``{inst x y}``), so each row of 200 flops spans the
+whole height of the spine. With that one index changed, in a copy of the script
+outside the repository, the same floorplan gave place_13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place_12
+     - place_13 (y-ordered chains)
+   * - cells
+     - 77,019
+     - 60,833
+   * - cell area (um2)
+     - 11,116
+     - 9,675
+   * - plan utilization
+     - 57.4%
+     - 50.0%
+   * - global route overflow (3 rounds)
+     - 1,823,206
+     - 22,641
+   * - wirelength (um)
+     - 3,044,787
+     - 1,338,385
+   * - WNS / TNS (ps)
+     - -28.9 / -237
+     - -37.2 / -198
+
+The fix belongs to the shared stitch script, and the top's flow takes it from
+there. place_13's worst path is ``egress_tready`` into the egress queue's keep
+register (-37.2 ps, 3 ends), and 13 ends fail in all.
+
+Not checked
+-----------
+
+No clock tree was built and nothing was routed, so hold (5.5 ps) is on ideal
+clocks and the overflow figures come from the first rounds of global routing.
+The two mirrored slice rows have 806 of 1,070 pins on routing tracks: a copy
+mirrored about the x axis cannot have both its M4 and its M6 pins on track,
+since the two layers' track offsets (12 nm of 48, 16 nm of 64) admit no common
+mirror line. The early sign-off run passed (SIGNOFF PARTIAL) on the placed DEF
+of place_12 with a configuration that adds the slice's views and the scan,
+clock, reset and shift-mode port entries.
