@@ -9,6 +9,7 @@ module mke_merger
   input  logic [SLICES-1:0] res_count,
   input  logic [127:0] res_data [SLICES],
   output logic [SLICES-1:0] res_credit,
+  input  logic slices_active,
 
   input  logic [SLICES-1:0] batch_half,
   output logic [SLICES-1:0] batch_taken,
@@ -71,6 +72,7 @@ module mke_merger
       .transfer_count(capture_count[s]),
       .transfer_data(capture_data[s]),
       .credit(res_credit[s]),
+      .credit_enable(slices_active),
       .head_valid(head_valid[s]),
       .head_data(head_data[s]),
       .head_end(head_end[s]),

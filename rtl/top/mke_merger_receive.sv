@@ -11,6 +11,7 @@ module mke_merger_receive
   input  logic transfer_count,
   input  logic [127:0] transfer_data,
   output logic credit,
+  input  logic credit_enable,
 
   output logic head_valid,
   output logic [127:0] head_data,
@@ -183,13 +184,14 @@ module mke_merger_receive
   assign head_last = row_last[control_pointer];
 
   // Return a credit for each row that leaves and for each transfer that made no row,
-  // one a cycle, the first of them in the cycle after it is freed
+  // one a cycle, the first of them in the cycle after it is freed. The slots owed
+  // from reset wait until the slice is out of reset.
   logic [COUNT_BITS-1:0] freed;
 
   assign freed = owed + COUNT_BITS'(pop) + COUNT_BITS'(half_only);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !credit_enable) begin
       owed <= COUNT_BITS'(ROWS);
       credit <= 1'b0;
     end else begin

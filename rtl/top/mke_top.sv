@@ -58,6 +58,7 @@ module mke_top
   logic apb_rst_n;
   logic loader_ready;
   logic slice_rst_n;
+  logic slices_active;
 
   // Synchronize each reset in its own domain
   mke_reset_sync u_core_reset (
@@ -84,8 +85,11 @@ module mke_top
     .reset_sync_n(apb_rst_n)
   );
 
+  // Mirror the reset register inside each slice, so that the merger starts its
+  // credits only once the slices take them
   always_ff @(posedge clk_core) begin
     slice_rst_n <= core_rst_n;
+    slices_active <= slice_rst_n;
   end
 
   // Carry the link through
@@ -274,6 +278,7 @@ module mke_top
     .res_count(res_count),
     .res_data(res_data),
     .res_credit(res_credit),
+    .slices_active(slices_active),
     .batch_half(batch_half),
     .batch_taken(batch_taken),
     .keys(keys),
@@ -285,6 +290,10 @@ module mke_top
     .batch_done(batch_done),
     .batch_done_half(batch_done_half)
   );
+
+  // Check that every result credit reaches a slice out of reset
+  assert property (@(posedge clk_core) disable iff (!core_rst_n || scan_mode)
+    (res_credit != '0) |-> slices_active);
 
   assign ingress_tready = loader_ready && core_gate_n;
   assign egress_tvalid = merger_tvalid && core_gate_n;
