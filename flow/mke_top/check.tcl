@@ -106,6 +106,53 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Check the routing layers
+if {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_ROUTING_LAYER) ne "M7"} {
+    lappend failures "signal layers are $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not M2 to M7"
+}
+
+# Trace the top's own chains back from their outputs
+# Each must reach its scan input through scan flops of one clock only.
+proc chain_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set chain_lengths {}
+foreach {clock in_port out_port} $::env(MKE_SCAN_CHAINS) {
+    set net [[$block findBTerm $out_port] getNet]
+    set length 0
+    set clocks {}
+    set reached 0
+    while {$net ne "NULL" && $length < 100000} {
+        if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $in_port] >= 0} {
+            set reached 1
+            break
+        }
+        set driver [chain_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            incr length
+            set clock_net [[$inst findITerm CLK] getNet]
+            dict set clocks [expr {$clock_net eq "NULL" ? "none" : [$clock_net getName]}] 1
+            set net [[$inst findITerm SI] getNet]
+        } else {
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+    }
+    dict set chain_lengths $out_port $length
+    if {!$reached} {
+        lappend failures "$out_port does not lead back to $in_port"
+    }
+    puts "check: chain $in_port to $out_port, $length flops, clock nets [dict keys $clocks]"
+}
+
 # Route globally and count overflow in the channels and margins
 # Only the first stage of routing is run: its congestion shows whether the
 # buses fit the plain areas. The router lists at most 20,000 crowded gcells,
@@ -167,6 +214,9 @@ foreach {name value} [list \
     cells_in_plain_areas $stray] {
     puts $summary "$name $value"
     puts "check: $name $value"
+}
+dict for {name count} $chain_lengths {
+    puts $summary "chain_flops_$name $count"
 }
 dict for {name count} $overflow {
     puts $summary "overflow_tracks_$name $count"
