@@ -92,8 +92,15 @@ was allowed in the layout (11% of cells, under the 28% limit).
      - -28.9
      - -237
      - 11,116
+   * - place_14
+     - top RTL 7ab6dc2, same flow
+     - 64
+     - -19.7
+     - -300
+     - 10,897
 
-place_12 is the committed flow. Its worst path is a link bit leaving by the
+place_14 is the committed flow on the latest RTL. Its worst path runs from the
+reset gate copy to ``ingress_tready`` (-19.7 ps). In place_12  the worst path was a link bit leaving by the
 north-east margin, where repair drove 190 um of wire with a BUFx2:
 
 ::
@@ -162,6 +169,6 @@ clocks and the overflow figures come from the first rounds of global routing.
 The two mirrored slice rows have 806 of 1,070 pins on routing tracks: a copy
 mirrored about the x axis cannot have both its M4 and its M6 pins on track,
 since the two layers' track offsets (12 nm of 48, 16 nm of 64) admit no common
-mirror line. The early sign-off run passed (SIGNOFF PARTIAL) on the placed DEF
-of place_12 with a configuration that adds the slice's views and the scan,
+mirror line. The early sign-off run passed (SIGNOFF PARTIAL) on the placed DEFs
+of place_12 and place_14 with a configuration that adds the slice's views and the scan,
 clock, reset and shift-mode port entries.

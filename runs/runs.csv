@@ -22,3 +22,4 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-22,mke_top,place_11,2c6a71b+edits,place,-49.6,-362.2,8.2,,,10833.7,72959,slice views at COLUMNS = 11 (176.904 x 177.12 um); spine 80 um
 2026-12-22,mke_top,place_12,2c6a71b+edits,place,-28.9,-236.8,5.5,1823206,,11116.4,77019,spine 64 um; die 420.876 x 393.660 um; plan utilization 57.4%; SLVT 11.3%; overflow from a 3-round global route without clocks
 2026-12-22,mke_top,place_13,2c6a71b+edits,place,-37.2,-197.7,0.1,22641,,9675.1,60833,place_12 with the scan stitch ordering flops by y (index fix in a copy of the stitch script); plan utilization 50.0%; channel and spine overflow nearly gone
+2026-12-22,mke_top,place_14,7ab6dc2,place,-19.7,-299.7,1.4,,,10896.6,74116,committed flow on the newer top RTL; plan utilization 56.3%; worst u_core_gate to ingress_tready; early sign-off PARTIAL on the placed DEF
