@@ -100,18 +100,19 @@ was allowed in the layout (11% of cells, under the 28% limit).
      - 10,897
 
 place_14 is the committed flow on the latest RTL. Its worst path runs from the
-reset gate copy to ``ingress_tready`` (-19.7 ps). In place_12  the worst path was a link bit leaving by the
-north-east margin, where repair drove 190 um of wire with a BUFx2:
+reset gate copy to ``ingress_tready`` (-19.7 ps). In place_12 the worst path
+was a link bit leaving by the north-east margin, where repair drove 190 um of
+wire with a BUFx2:
 
 ::
 
    u_link.forward_data[1][482] -> link_out_data[482]
      rebuffer11676/Y (BUFx2) 36.0 fF, 106.0 ps wire; 342.9 arrival, 314.0 required, -28.9
 
-Runs at 72 and 80 um placed worse than at 64 um on the same netlist (-111.6
-and -49.6 ps). The spread between neighbouring settings is larger than the
-setting's own effect, so the width was chosen for utilization and a near-square
-die.
+Neighbouring widths on one netlist placed far apart: 72 um gave -111.6 ps
+where 80 um gave -18.7 (place_10 and place_09), and 80 um gave -49.6 where
+64 um gave -28.9 (place_11 and place_12). The spread is larger than the width's
+own effect, so the width was chosen for utilization and a near-square die.
 
 Congestion and scan order
 -------------------------
@@ -164,11 +165,11 @@ register (-37.2 ps, 3 ends), and 13 ends fail in all.
 Not checked
 -----------
 
-No clock tree was built and nothing was routed, so hold (5.5 ps) is on ideal
+No clock tree was built and nothing was routed, so hold (1.4 ps in place_14) is on ideal
 clocks and the overflow figures come from the first rounds of global routing.
 The two mirrored slice rows have 806 of 1,070 pins on routing tracks: a copy
 mirrored about the x axis cannot have both its M4 and its M6 pins on track,
 since the two layers' track offsets (12 nm of 48, 16 nm of 64) admit no common
-mirror line. The early sign-off run passed (SIGNOFF PARTIAL) on the placed DEFs
-of place_12 and place_14 with a configuration that adds the slice's views and the scan,
-clock, reset and shift-mode port entries.
+mirror line. The early sign-off run passed (SIGNOFF PARTIAL) on the placed
+DEFs of place_12 and place_14 with a configuration that adds the slice's views
+and the scan, clock, reset and shift-mode port entries.
