@@ -66,7 +66,7 @@ foreach root [array names domain_flops] {
 
 # Order flops in bands, each band walked back and forth in rows
 proc snake {flops bands} {
-  set by_y [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[location $inst]}]]
+  set by_y [lsort -integer -index 2 [lmap inst $flops {list $inst {*}[location $inst]}]]
   set per_band [expr {int(ceil(double([llength $by_y]) / $bands))}]
   set result {}
   for {set band 0} {$band < $bands} {incr band} {
