@@ -27,10 +27,13 @@ the design behind them, with its floorplan and clocking.
    * - top
      - ``mke_top``
      - 1
-     - about 25,000 of its own (estimate)
+     - 46,532 of its own from synthesis (plan 25,000)
      - 6
 
-The top's count is an estimate until its synthesis reports it. The
+The top's own logic came to nearly twice the plan, mostly in the merger's
+receive buffers and egress queue and the loader's beat buffer (see the run
+table). It stays under the limit of 1.5 times the 50,000 cells that the top's
+sign-off allows. The
 number of comparator columns in a slice is the RTL constant ``mke_pkg::COLUMNS``
 (``C`` below). It is set once, from the first synthesis, to the value between 6
 and 20 whose slice cell count comes nearest to 61,000. That is 11, at 61,932
