@@ -1,0 +1,79 @@
+# Layout checks against the floorplan and scan targets
+# The checks read what the flow left and build nothing, so run the flow
+# first (make slice, make top).
+
+CHECKS_BUILD = build/checks
+CHECK_SCRIPT = flow/check_layout.tcl
+CHECK_PENDING = signoff/pending
+
+SLICE_LOGS = $(SLICE_BUILD)/logs/asap7/mke_slice/base
+SLICE_FLOORPLAN_DB = $(SLICE_RESULTS)/2_floorplan.odb
+SLICE_PLACED_DEF ?= $(SLICE_BUILD)/placed.def
+TOP_LOGS = $(TOP_BUILD)/logs/asap7/mke_top/base
+TOP_FLOORPLAN_DB = $(TOP_RESULTS)/2_floorplan.odb
+TOP_PLACED_DEF ?= $(TOP_BUILD)/placed.def
+
+# $(call check_layout,ORFS,LEVEL,STAGE,INPUT,LOG NAME) runs the check on one
+# layout, with logs and reports under the checks folder.
+check_layout = test -f $(4) || { echo "check: no layout $(4), run the flow first"; exit 1; }; \
+  $(1) LOG_DIR=$(abspath $(CHECKS_BUILD))/$(2) REPORTS_DIR=$(abspath $(CHECKS_BUILD))/$(2) \
+    OBJECTS_DIR=$(abspath $(CHECKS_BUILD))/$(2) \
+    MKE_CHECK_TARGETS=$(abspath flow/$(2)/check_targets.tcl) MKE_CHECK_STAGE=$(3) \
+    MKE_CHECK_INPUT=$(abspath $(4)) MKE_CHECK_DIR=$(abspath $(CHECKS_BUILD))/$(2) \
+    MKE_CHECK_LOGS=$(abspath $($(if $(filter mke_top,$(2)),TOP,SLICE)_LOGS)) \
+    MKE_CHECK_PENDING=$(abspath $(CHECK_PENDING)) \
+    RUN_LOG_NAME_STEM=$(5) run RUN_SCRIPT=$(abspath $(CHECK_SCRIPT))
+
+# Check one level at the floorplan and after placement
+# Both stages run, and the target fails if either fails.
+level_check = start=$$(date +%s); status=0; \
+  { $(call check_layout,$(1),$(2),floorplan,$(3),check_floorplan); } || status=1; \
+  { $(call check_layout,$(1),$(2),placed,$(4),check_placed); } || status=1; \
+  echo "check: $(2) took $$(( $$(date +%s) - start )) s"; exit $$status
+
+.PHONY: slice-check top-check checks-selftest
+
+slice-check:
+	@$(call level_check,$(SLICE_ORFS),mke_slice,$(SLICE_FLOORPLAN_DB),$(SLICE_PLACED_DEF))
+
+top-check:
+	@$(call level_check,$(TOP_ORFS),mke_top,$(TOP_FLOORPLAN_DB),$(TOP_PLACED_DEF))
+
+# Self-tests of the check
+# Each case plants one fault in a copy of the placed slice and must make
+# the check fail with its expected line, which the clean copy must not give.
+CHECK_CASES = $(sort $(dir $(wildcard tests/cases/check_layout/*/plant.tcl)))
+SELFTEST_BUILD = $(CHECKS_BUILD)/selftest
+
+checks-selftest:
+	@test -f $(SLICE_PLACED_DEF) || { echo "selftest: no layout $(SLICE_PLACED_DEF), run the flow first"; exit 1; }
+	@mkdir -p $(SELFTEST_BUILD)
+	@cp $(SLICE_PLACED_DEF) $(SELFTEST_BUILD)/clean.def
+	@echo "selftest: checking the clean copy"
+	@$(call check_layout,$(SLICE_ORFS),mke_slice,placed,$(SELFTEST_BUILD)/clean.def,selftest_clean) \
+	  > $(SELFTEST_BUILD)/clean.log 2>&1; grep '^check: mke_slice placed' $(SELFTEST_BUILD)/clean.log || true
+	@start=$$(date +%s); passed=0; failed=0; \
+	for case in $(CHECK_CASES); do \
+	  name=$$(basename $$case); \
+	  expect=$$(cat $$case/expect); \
+	  echo "selftest: $$name"; \
+	  $(SLICE_ORFS) LOG_DIR=$(abspath $(SELFTEST_BUILD)) REPORTS_DIR=$(abspath $(SELFTEST_BUILD)) \
+	    OBJECTS_DIR=$(abspath $(SELFTEST_BUILD)) MKE_PLANT_INPUT=$(abspath $(SELFTEST_BUILD))/clean.def \
+	    MKE_PLANT_OUTPUT=$(abspath $(SELFTEST_BUILD))/$$name.def RUN_LOG_NAME_STEM=plant_$$name \
+	    run RUN_SCRIPT=$(CURDIR)/$${case}plant.tcl > $(SELFTEST_BUILD)/plant_$$name.out 2>&1 \
+	    || { echo "selftest: FAIL $$name, the fault could not be planted"; failed=$$((failed + 1)); continue; }; \
+	  grep '^plant:' $(SELFTEST_BUILD)/plant_$$name.out; \
+	  if $(call check_layout,$(SLICE_ORFS),mke_slice,placed,$(SELFTEST_BUILD)/$$name.def,selftest_$$name) \
+	      > $(SELFTEST_BUILD)/$$name.log 2>&1; then \
+	    echo "selftest: FAIL $$name, the check passed"; failed=$$((failed + 1)); \
+	  elif ! grep -q "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/$$name.log; then \
+	    echo "selftest: FAIL $$name, no failure matches '$$expect'"; failed=$$((failed + 1)); \
+	  elif grep -q "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/clean.log; then \
+	    echo "selftest: FAIL $$name, the clean copy fails the same way"; failed=$$((failed + 1)); \
+	  else \
+	    grep "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/$$name.log | head -1; \
+	    echo "selftest: PASS $$name"; passed=$$((passed + 1)); \
+	  fi; \
+	done; \
+	echo "selftest: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0 -a $$passed -gt 0
