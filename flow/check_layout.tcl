@@ -772,7 +772,7 @@ if {[llength $off_chain]} {
 }
 
 # Check the spare cells
-# A group is the cells of one spare prefix; its nearest group must lie
+# A group is the cells of one spare prefix. Its nearest group must lie
 # within the spacing target, centre to centre.
 section "spare cells"
 set spare_share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0.0}]
@@ -886,7 +886,8 @@ foreach line $unmatched {
 }
 
 # Check that every endpoint is timed
-# Spare flops have their clock tied off until a change takes them.
+# Spare cells have their inputs tied off until a change takes them, so
+# their pins are left out.
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
 set setup_log $out_dir/${design_name}_setup.log
