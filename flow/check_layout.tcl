@@ -46,7 +46,7 @@ proc finish {} {
 }
 
 # Read the layout
-# A DEF takes the flow's LEFs first. OpenROAD reads only DEF, laypnr both.
+# A DEF takes the flow's LEFs first, a database carries its own.
 if {[file extension $input] eq ".def"} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
