@@ -33,7 +33,7 @@ quoted() {
 # value it could take, the strict reading, so the netlist must agree for all.
 open_points=$(grep -Ec '^(x|undriven|full_case|parallel_case) ' in/ref.findings || true)
 if [ "$open_points" -gt 0 ]; then
-  echo "equiv: the reference has $open_points open values (in/ref.findings), taken as free"
+  echo "equiv: the reference leaves $open_points values open (in/ref.findings), and the netlist must agree for every value they take"
 fi
 
 # Write the job
