@@ -15,7 +15,7 @@ TOP_PLACED_DEF ?= $(TOP_BUILD)/placed.def
 
 # $(call check_layout,ORFS,LEVEL,STAGE,INPUT,LOG NAME) runs the check on one
 # layout, with logs and reports under the checks folder.
-check_layout = test -f $(4) || { echo "check: no layout $(4), run the flow first"; exit 1; }; \
+check_layout = { test -f $(4) || { echo "check: no layout $(4), run the flow first"; false; }; } && \
   $(1) LOG_DIR=$(abspath $(CHECKS_BUILD))/$(2) REPORTS_DIR=$(abspath $(CHECKS_BUILD))/$(2) \
     OBJECTS_DIR=$(abspath $(CHECKS_BUILD))/$(2) \
     MKE_CHECK_TARGETS=$(abspath flow/$(2)/check_targets.tcl) MKE_CHECK_STAGE=$(3) \
