@@ -228,7 +228,7 @@ package mke_model_pkg;
     errors = '0;
     if (batch.oversize())
       errors[ERR_OVERSIZE] = 1'b1;
-    if (!loaded[batch.half])
+    else if (!loaded[batch.half])
       errors[ERR_NO_PROGRAM] = 1'b1;
     return errors;
   endfunction
