@@ -28,6 +28,37 @@
     batch.words = batch.entry.size();
   endfunction
 
+  // Batch that ends in a row finding every key of the program, followed by a tail of
+  // one-entry rows that find keys of the last pass. Every key crosses a heap word edge.
+  function automatic mke_batch stall_batch(mke_program prog, bit half, int filler_rows, int tail);
+    mke_batch batch;
+    int offset[$];
+    int last_pass;
+    batch = empty_batch(half, 12);
+    for (int q = 0; q < prog.count; q++) begin
+      offset.push_back(32 * (q + 1) - int'(prog.keys[q].length) / 2);
+      put_key(batch, offset[q], prog.keys[q].key, int'(prog.keys[q].length));
+    end
+
+    // Rows of four random words, which as a rule find nothing
+    for (int r = 0; r < filler_rows; r++)
+      for (int i = 0; i < 4; i++)
+        add_entry(batch, random.range(0, 700), random.range(1, 32), KIND_ENTRY, i == 3, 1'b0, random.next());
+
+    for (int q = 0; q < prog.count; q++)
+      add_entry(batch, offset[q], int'(prog.keys[q].length), KIND_ENTRY, q == prog.count - 1, 1'b0,
+                make_value(random, prog.keys[q]));
+
+    last_pass = (passes_for(prog.count) - 1) * COLUMNS;
+    for (int i = 0; i < tail; i++) begin
+      int q;
+      q = random.range(last_pass, prog.count - 1);
+      add_entry(batch, offset[q], int'(prog.keys[q].length), KIND_ENTRY, 1'b1, 1'b0,
+                make_value(random, prog.keys[q]));
+    end
+    return batch;
+  endfunction
+
   // Same keys in another column order with new ranges
   function automatic mke_program shuffle_program(mke_program previous);
     mke_program prog;
@@ -599,6 +630,36 @@
     check_errors("ERROR_BATCH after clearing", 5'h1F);
     clear_errors();
 
+    // Reject batches back to back while an earlier error is still crossing to APB. The
+    // first rejected batch waits for that report to finish, and its number must win over
+    // the batches rejected behind it.
+    note("rejections behind an error report");
+    push_stray(6, 1);
+    batch = simple_batch(prog, 0, 8, 1);
+    batch.words = 0;
+    void'(push_batch(batch));
+    for (int b = 0; b < 3; b++) begin
+      batch = simple_batch(prog, b % 2, 8, 1);
+      batch.words = 257 + b;
+      void'(push_batch(batch));
+    end
+    void'(push_batch(simple_batch(prog, 0, 30, heap_for(prog))));
+    drain("rejections behind BAD_DEST");
+    check_errors("ERROR_BATCH of the first rejection behind BAD_DEST", 5'h1F);
+    clear_errors();
+
+    other = make_program(random, 0);
+    push_program(other, 1);
+    for (int b = 0; b < 4; b++) begin
+      batch = simple_batch(prog, 1, 8, 1);
+      batch.heap_beats = 65 + b;
+      void'(push_batch(batch));
+    end
+    void'(push_batch(simple_batch(prog, 0, 30, heap_for(prog))));
+    drain("rejections behind BAD_PROGRAM");
+    check_errors("ERROR_BATCH of the first rejection behind BAD_PROGRAM", 5'h1F);
+    clear_errors();
+
     // BAD_PROGRAM keeps the half's old program
     note("BAD_PROGRAM");
     other = make_program(random, 0);
@@ -690,6 +751,7 @@
     mke_program prog;
     mke_batch batch;
     int lengths[6] = '{0, 1, 31, 32, 33, 63};
+    logic [63:0] bounds[COLUMNS];
     int offset[$];
     int cursor;
     query_key_t key;
@@ -856,6 +918,60 @@
     push_program(prog, 0);
     void'(push_batch(simple_batch(prog, 0, 100, heap_for(prog))));
     drain("corner programs");
+
+    // A row that finds every key stalls the row behind it. The tail after that row moves
+    // the batch end through the pipeline stages, so that some stall holds one batch's last
+    // words while the slice's next batch, in its other buffer half, is already being read.
+    note("stalls at batch ends");
+    prog = make_program(random, 2 * COLUMNS, 17, 32);
+    push_program(prog, 0);
+    for (int b = 0; b < 32; b++)
+      void'(push_batch(stall_batch(prog, 0, 12, (next_number / SLICES) % 8)));
+    drain("stalls at batch ends");
+
+    // Values one bit away from a bound at every position, with the other bound at its
+    // end of the number range, so that only the compare with the near bound decides.
+    // Each bound and its complement give every bit position both ways, signed and unsigned.
+    note("values one bit from the bounds");
+    foreach (bounds[c])
+      bounds[c] = random.next();
+    for (int setting = 0; setting < 4; setting++) begin
+      prog = make_program(random, COLUMNS, 4, 8);
+      for (int c = 0; c < COLUMNS; c++) begin
+        logic [63:0] bound;
+        logic [63:0] low_end;
+        logic [63:0] high_end;
+        prog.keys[c].key[7:0] = 8'(c);
+        prog.keys[c].is_signed = (c + setting / 2) % 2;
+        low_end = prog.keys[c].is_signed ? 64'h8000_0000_0000_0000 : 64'h0;
+        high_end = prog.keys[c].is_signed ? 64'h7FFF_FFFF_FFFF_FFFF : '1;
+        bound = (setting % 2) ? ~bounds[c] : bounds[c];
+        prog.keys[c].lower = (setting < 2) ? bound : low_end;
+        prog.keys[c].upper = (setting < 2) ? high_end : bound;
+      end
+      push_program(prog, setting % 2);
+      for (int part = 0; part < 3; part++) begin
+        batch = empty_batch(setting % 2, 2);
+        for (int c = 0; c < COLUMNS; c++)
+          put_key(batch, 8 * c, prog.keys[c].key, int'(prog.keys[c].length));
+        for (int r = 0; r < 22; r++) begin
+          int step;
+          step = 22 * part + r;
+          for (int c = 0; c < COLUMNS; c++) begin
+            logic [63:0] bound;
+            logic [63:0] value;
+            bound = (setting < 2) ? prog.keys[c].lower : prog.keys[c].upper;
+            if (step < 64)
+              value = bound ^ (64'h1 << step);
+            else
+              value = (step == 64) ? bound - 64'd1 : bound + 64'd1;
+            add_entry(batch, 8 * c, int'(prog.keys[c].length), KIND_ENTRY, c == COLUMNS - 1, 1'b0, value);
+          end
+        end
+        void'(push_batch(batch));
+      end
+    end
+    drain("values one bit from the bounds");
     check_status_idle("corners");
     check_errors("corners");
   endtask
