@@ -85,3 +85,4 @@ export MKE_APB_REGISTERS ?= *apb*
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pockets.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export MKE_PORT_BUFFER = BUFx12f_ASAP7_75t_R
+export MKE_POCKET_BUFFER = BUFx6f_ASAP7_75t_R

@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] plan.tcl]
 
 # Block the port buffer pockets while the cells spread
 # Registers at a port would otherwise follow its pin into the pocket and
-# leave their logic at the far end of a channel. The pockets open again once
-# the cells have their places, so that the port buffers can go there.
+# leave their logic at the far end of a channel. Once the cells have their
+# places, the port buffers are fixed there and the rest of each pocket stays
+# blocked.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach pocket [plan_pockets $block] {

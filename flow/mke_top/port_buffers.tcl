@@ -1,9 +1,9 @@
 # Port buffers
 
 # Size up and hold the buffers at the ports
-# Each input buffer stands in its pocket at the pin window and drives a bus
-# bit across a channel or margin, where no repeater can stand. Timing repair
-# would otherwise remove it and leave the outside driver with the whole wire.
+# Timing repair would otherwise remove an input's buffer and leave the
+# outside driver with the whole wire. The buffers of the channel and margin
+# ports are already held from placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set strong [$db findMaster $::env(MKE_PORT_BUFFER)]
@@ -15,6 +15,7 @@ foreach bterm [$block getBTerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {![string match BUF* [$master getName]]} continue
+        if {[$inst isDoNotTouch]} continue
         if {[$bterm getIoType] eq "INPUT" && [$master getName] ne [$strong getName]} {
             $inst swapMaster $strong
         }
