@@ -162,6 +162,66 @@ The fix belongs to the shared stitch script, and the top's flow takes it from
 there. place_13's worst path is ``egress_tready`` into the egress queue's keep
 register (-37.2 ps, 3 ends), and 13 ends fail in all.
 
+Port paths across the channels
+------------------------------
+
+A clean build after the scan stitch fix (place_15) placed at -220.6 ps. Its
+113 worst ends run from ``ingress_tdata`` into the loader's buffer flops, and
+each port net crossed the west channel up to three times:
+
+::
+
+   ingress_tdata[484] (0.0, 193.3)                  36.6   336.6
+   load_slew14505 (178.5, 153.4) BUFx12f, held     218.5   555.0
+   load_slew14506 ( 14.4, 192.0) BUFx6f, pocket    159.0   714.1
+   input476       (182.4, 195.5) BUFx6f            115.8   829.9
+   ... AO21 -> u_loader.buffer_data[1][484]                891.6   -220.6
+
+The pockets were blocked during global placement, so the port buffers that
+the flow adds before it were placed beside their loads in the spine. Once the
+pockets opened, repair put its slew buffers at the pins and in the pockets,
+and the port buffer script then held whichever buffer stood first on the
+port net. Other cells were legalized into the pockets too: an egress keep
+register's inverter stood in the east pocket, 165 um from its register and
+its output driver.
+
+The port buffers are now set after global placement
+(``flow/mke_top/port_paths.tcl``). Each input of a channel or margin window
+gets a BUFx6f fixed in its pocket at the pin (BUFx12f does not fit the west
+pocket's 513 ingress pins), which drives the crossing alone into a BUFx12f
+receiver at the spine edge. Each output there is driven across from a
+BUFx12f at the spine edge. The crossing nets and their buffers are held, and
+the free sites of the pockets are blocked, so no other cell is placed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place_15
+     - place_16
+   * - WNS / TNS (ps)
+     - -220.6 / -6,200
+     - -50.3 / -254
+   * - failing ends
+     - 140
+     - 19
+   * - overflow tracks, west channel / spine
+     - 3,060 / 19,621
+     - 181 / 12,903
+   * - cell area (um2)
+     - 9,616
+     - 9,747
+
+The crossing now costs about 85 ps of wire between the two buffers. The
+remaining worst ends are the six ``u_loader.buffer_dest`` flops (-50.3 ps).
+Their pins stand at the south-west corner, and the flops were placed in the
+hub 328 um further north, so four repeaters carry the bit up the spine.
+Moving every first register that stood over 100 um from its receiver to
+that receiver (place_17, 405 registers) gave -40.7 ps but raised the spine's
+overflow to 74,608 tracks, and was dropped. A register stage for the
+sideband at the spine's south-west edge would take that distance out of the
+port path.
+
 Not checked
 -----------
 

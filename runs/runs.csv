@@ -23,3 +23,6 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-22,mke_top,place_12,2c6a71b+edits,place,-28.9,-236.8,5.5,1823206,,11116.4,77019,spine 64 um; die 420.876 x 393.660 um; plan utilization 57.4%; SLVT 11.3%; overflow from a 3-round global route without clocks
 2026-12-22,mke_top,place_13,2c6a71b+edits,place,-37.2,-197.7,0.1,22641,,9675.1,60833,place_12 with the scan stitch ordering flops by y (index fix in a copy of the stitch script); plan utilization 50.0%; channel and spine overflow nearly gone
 2026-12-22,mke_top,place_14,7ab6dc2,place,-19.7,-299.7,1.4,,,10896.6,74116,committed flow on the newer top RTL; plan utilization 56.3%; worst u_core_gate to ingress_tready; early sign-off PARTIAL on the placed DEF
+2026-12-22,mke_top,place_15,2c649e8,place,-220.6,-6200.3,6.2,,,9615.9,60306,clean build after the scan stitch fix; worst ingress_tdata to u_loader.buffer_data; port nets cross the west channel up to three times; overflow tracks west channel 3060 and spine 19621
+2026-12-22,mke_top,place_16,2c649e8+edits,place,-50.3,-254.1,4.9,,,9746.9,59584,port buffers fixed in the pockets at their pins with receivers and output drivers at the spine edge; crossing nets held; free pocket sites blocked; worst ingress_tdest to u_loader.buffer_dest (6 ends); overflow tracks west channel 181 and spine 12903
+2026-12-22,mke_top,place_17,2c649e8+edits,place,-40.7,-187.9,5.1,,,,,place_16 with every first register over 100 um from its receiver moved to it (405 registers); overflow tracks spine 74608 and west channel 6832; rejected
