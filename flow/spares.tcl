@@ -99,3 +99,6 @@ puts [format "spares: %d groups of %d cells, %.1f um2, %.2f%% of %.1f um2 of cel
   [expr {$cell_area / $dbu / $dbu}]]
 puts [format "spares: grid %d x %d, %.1f x %.1f um apart" $columns $rows \
   [expr {double($step_x) / $dbu}] [expr {double($step_y) / $dbu}]]
+
+# Join the spare cells to the supplies
+global_connect

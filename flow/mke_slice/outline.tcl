@@ -28,9 +28,25 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $width * $height}]
     set macro_halo_area [expr {$macro_halo_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
-    if {[$master getName] eq "fakeram7_64x256"} {
-      set heap_width $width
-      incr heap_count
+
+    # Leave out the halo strip that lies beyond the core edge the macro stands on
+    # The heap row stands on the north edge, its first macro in the north-west
+    # corner, the value tables on the west edge and the result FIFO on the south.
+    switch [$master getName] {
+      fakeram7_64x256 {
+        set macro_halo_area [expr {$macro_halo_area - $halo * ($width + 2 * $halo)}]
+        if {$heap_count == 0} {
+          set macro_halo_area [expr {$macro_halo_area - $halo * ($height + $halo)}]
+        }
+        set heap_width $width
+        incr heap_count
+      }
+      fakeram_256x64 {
+        set macro_halo_area [expr {$macro_halo_area - $halo * ($height + 2 * $halo)}]
+      }
+      fakeregfile_128x64 {
+        set macro_halo_area [expr {$macro_halo_area - $halo * ($width + 2 * $halo)}]
+      }
     }
     continue
   }

@@ -153,3 +153,6 @@ for {set index 0} {$index < $::env(MKE_SPARE_FLOPS)} {incr index} {
 $tie_net setDoNotTouch 1
 puts [format "spares.tcl: %d spare scan flops beside %d APB registers at %.1f %.1f um" \
     $::env(MKE_SPARE_FLOPS) $found [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+# Join the spare cells to the supplies
+global_connect
