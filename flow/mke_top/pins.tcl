@@ -105,17 +105,19 @@ proc plan_window {block ports edge low high layers {step 1} {inset 0.5}} {
     puts "pins.tcl: $count ports on the $edge edge from $low to $high um on $layers"
 }
 
-# Ingress data and handshake cross the west channel
+# Ingress data, handshake, destination and last cross the west channel
 # The handshake stays with the data: tvalid ends in the loader's write enable
 # of 1,024 flops, and tready is gated by the reset from the north edge, so
-# neither can take the way round through the south margin.
+# neither can take the way round through the south margin. tdest and tlast
+# feed the loader's beat decode beside them; from the south-west corner they
+# missed by 50 ps over the 330 um up the spine.
 lassign [dict get $regions west_channel] x0 y0 x1 y1
-set ingress [plan_ports $block {ingress_tvalid ingress_tready ingress_tdata*}]
+set ingress [plan_ports $block {ingress_tvalid ingress_tready ingress_tlast ingress_tdest* ingress_tdata*}]
 plan_window $block $ingress west $y0 $y1 {M2 M4 M6}
 
-# Ingress sideband at the south-west corner
+# Unread ingress sideband at the south-west corner
 lassign [dict get $regions south_west] x0 y0 x1 y1
-set sideband [plan_ports $block {ingress_tlast ingress_tdest* ingress_tkeep*}]
+set sideband [plan_ports $block {ingress_tkeep*}]
 plan_window $block $sideband west $y0 $y1 {M2 M4 M6} 1 0.2
 
 # Link in along the north-west margin, on M4 and M6 only
