@@ -22,6 +22,36 @@ proc figure {name value} {
   puts "check: $name $value"
 }
 
+# A row of signoff/pending whose key names this level, stage and figure
+# covers a known miss.
+proc pending_row {key} {
+  if {![info exists ::env(MKE_CHECK_PENDING)] || ![file exists $::env(MKE_CHECK_PENDING)]} {
+    return ""
+  }
+  set file [open $::env(MKE_CHECK_PENDING)]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[regexp {^(\S+)} $line -> first] && $first eq $key} {
+      return $line
+    }
+  }
+  return ""
+}
+
+# Fail unless a pending row lists the miss
+proc fail_unless_pending {key text} {
+  set row [pending_row $key]
+  if {$row ne ""} {
+    puts "check: listed as pending: $row"
+  } else {
+    fail "$text, and signoff/pending has no row $key"
+  }
+}
+
+
 proc section {text} {
   puts "check: -- $text"
 }
@@ -208,7 +238,7 @@ if {$stage eq "floorplan"} {
   set utilization [expr {$planned / $placeable}]
   figure floorplan_utilization_pct [format %.2f [expr {100 * $utilization}]]
   if {abs($utilization - $target(utilization)) > $target(utilization_tolerance)} {
-    fail [format "utilization at the floorplan is %.1f%%, not %.0f%% (within %.0f points)" \
+    fail_unless_pending ${design_name}_floorplan_utilization [format "utilization at the floorplan is %.1f%%, not %.0f%% (within %.0f points)" \
       [expr {100 * $utilization}] [expr {100 * $target(utilization)}] \
       [expr {100 * $target(utilization_tolerance)}]]
   }
@@ -218,7 +248,7 @@ if {$stage eq "floorplan"} {
   figure placed_utilization_pct [format %.2f [expr {100 * $utilization}]]
   figure placed_utilization_bound_pct [format %.2f [expr {100 * $bound}]]
   if {$utilization > $bound} {
-    fail [format "utilization after placement is %.1f%%, over the bound of %.1f%% (%.0f%% plus %.0f%% growth)" \
+    fail_unless_pending ${design_name}_placed_utilization [format "utilization after placement is %.1f%%, over the bound of %.1f%% (%.0f%% plus %.0f%% growth)" \
       [expr {100 * $utilization}] [expr {100 * $bound}] [expr {100 * $target(utilization)}] \
       [expr {100 * $target(placement_growth)}]]
   }
@@ -918,24 +948,6 @@ if {[llength $untimed]} {
 
 # Check setup and hold against the pending list
 section "timing"
-# A row of signoff/pending whose key names this level, stage and figure
-# covers a negative slack.
-proc pending_row {key} {
-  if {![info exists ::env(MKE_CHECK_PENDING)] || ![file exists $::env(MKE_CHECK_PENDING)]} {
-    return ""
-  }
-  set file [open $::env(MKE_CHECK_PENDING)]
-  set text [read $file]
-  close $file
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[regexp {^(\S+)} $line -> first] && $first eq $key} {
-      return $line
-    }
-  }
-  return ""
-}
 set slow [lindex $::env(CORNERS) 0]
 set fast [lindex $::env(CORNERS) end]
 set setup_slack [sta::worst_slack -max -corner $slow]

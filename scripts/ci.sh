@@ -49,6 +49,9 @@ step flow_top make top
 step check_slice make slice-check
 step check_top make top-check
 
+# See the layout checks fail on planted faults
+step check_selftest make checks-selftest
+
 # Prove the last netlists equal to the RTL
 step equiv_slice make slice-equiv
 step equiv_top make top-equiv

@@ -10,6 +10,11 @@ set ::plan(north_margin) 22.14
 set ::plan(south_margin) 5.13
 set ::plan(channel) 12.0
 set ::plan(align_window) 1.08
+
+# Keep the west channel wide enough for its pin window
+# 518 ingress pins on M2, M4 and M6 at about 46 tracks per um need 11.3 um, so
+# the north row may come down from the nominal channel by half a window only.
+set ::plan(channel_least) 11.46
 set ::plan(halo) 1.512
 set ::plan(pocket) 15.012
 set ::plan(row) 0.27

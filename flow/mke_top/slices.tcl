@@ -111,7 +111,8 @@ foreach index {2 3 0 1} {
         set south_top [expr {max($south_top, $origin + $slice_height)}]
     } else {
         set widest [expr {$south_top + round($::plan(channel) * $dbu)}]
-        lassign [plan_align [expr {$widest - 2 * $window}] $widest $widest \
+        set least [expr {$south_top + round($::plan(channel_least) * $dbu)}]
+        lassign [plan_align $least $widest $widest \
             $mirrored $centres $patterns $slice_height] origin count
     }
     place_macro -macro_name [$inst getName] -location [list $x [expr {double($origin) / $dbu}]] \
