@@ -222,6 +222,50 @@ overflow to 74,608 tracks, and was dropped. A register stage for the
 sideband at the spine's south-west edge would take that distance out of the
 port path.
 
+Sideband through the channel and the spine width
+-------------------------------------------------
+
+The destination and last bits were moved from the south-west corner into the
+west channel window beside the data (place_18), since both feed the loader's
+beat decode in the hub; only the unread ``ingress_tkeep`` stays at the corner.
+With that, and the slice's tighter outline (halos clipped to its core), the top
+places at +16.5 ps with no failing end. The west channel needed a floor of
+11.46 um: the north row's track alignment had pulled it down to 10.3 um, where
+518 pins found only 475 tracks and the floorplan stopped.
+
+At the 64 um spine the starting utilization is 48.3% against the
+specification's 62%. Narrower spines were tried to reach it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - spine (um)
+     - utilization, floorplan / placed
+     - WNS / TNS (ps)
+     - overflow tracks, spine
+   * - place_18
+     - 64
+     - 48.3% / 53.8%
+     - +16.5 / 0
+     - 12,495
+   * - place_20
+     - 54
+     - 61.6% / 69.0%
+     - -43.8 / -522.6
+     - 77,789
+   * - place_19
+     - 52
+     - 65.2% / 73.0%
+     - -24.9 / -1,179
+     - 69,037
+
+Both narrow spines lose the timing target and multiply the spine's overflow,
+and the 52 um run also pushed edge cells into the south-east margin. The spine
+stays at 64 um, and the utilization miss is listed in the pending list with
+these figures. The top's own logic is nearly twice the plan (46,660 cells
+against 25,000), which is the cause; the spine can narrow when it shrinks.
+
 Not checked
 -----------
 

@@ -26,3 +26,6 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-22,mke_top,place_15,2c649e8,place,-220.6,-6200.3,6.2,,,9615.9,60306,clean build after the scan stitch fix; worst ingress_tdata to u_loader.buffer_data; port nets cross the west channel up to three times; overflow tracks west channel 3060 and spine 19621
 2026-12-22,mke_top,place_16,2c649e8+edits,place,-50.3,-254.1,4.9,,,9746.9,59584,port buffers fixed in the pockets at their pins with receivers and output drivers at the spine edge; crossing nets held; free pocket sites blocked; worst ingress_tdest to u_loader.buffer_dest (6 ends); overflow tracks west channel 181 and spine 12903
 2026-12-22,mke_top,place_17,2c649e8+edits,place,-40.7,-187.9,5.1,,,,,place_16 with every first register over 100 um from its receiver moved to it (405 registers); overflow tracks spine 74608 and west channel 6832; rejected
+2026-12-22,mke_top,place_18,9d46fd9,place,16.5,0.0,0.8,,,9771.3,59508,ingress_tdest and ingress_tlast through the west channel with the data; slice outline with halos clipped to its core; west channel held at 11.46 um or more; floorplan utilization 48.3% and placed 53.8%; overflow tracks west channel 225 and spine 12495
+2026-12-22,mke_top,place_19,9d46fd9,place,-24.9,-1179.0,3.7,,,9810.4,60023,place_18 with a 52 um spine; floorplan utilization 65.2% and placed 73.0%; edge cells in the south-east margin; overflow tracks spine 69037; rejected
+2026-12-22,mke_top,place_20,9d46fd9,place,-43.8,-522.6,3.5,,,9814.3,60121,place_18 with a 54 um spine; floorplan utilization 61.6% and placed 69.0%; overflow tracks west channel 2801 and spine 77789; rejected
