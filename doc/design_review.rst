@@ -131,10 +131,10 @@ First review
      - A 12 um west channel offered about 560 tracks for 582 ingress nets, and
        its window held 250 pins on M4.
      - medium
-     - ``tkeep``, ``tlast`` and ``tdest`` cross in a south margin of about 4 um
-       with pins at the south-west corner, and pins use M2, M4 and M6. The
-       handshake stays with the data in the channel (514 of about 560 tracks),
-       because both its nets have short budgets.
+     - The unread ``tkeep`` crosses in a south margin of about 4 um with pins at
+       the south-west corner, and pins use M2, M4 and M6. The handshake,
+       ``tdest`` and ``tlast`` stay with the data in the channel (518 of about
+       560 tracks), because their budgets are too short for the way round.
      - top global route without overflow in the channels, not yet run
 
 Second review

@@ -105,10 +105,10 @@ Pin sides
      - ``link_in_valid``, ``link_in_data``, ``link_in_credit``
    * - west
      - middle, between the slices
-     - ``ingress_tdata``, ``ingress_tvalid``, ``ingress_tready``
+     - ``ingress_tdata``, ``ingress_tvalid``, ``ingress_tready``, ``ingress_tlast``, ``ingress_tdest``
    * - west
      - south end
-     - ``ingress_tkeep``, ``ingress_tlast``, ``ingress_tdest``
+     - ``ingress_tkeep``
    * - east
      - north end
      - ``link_out_valid``, ``link_out_data``, ``link_out_credit``

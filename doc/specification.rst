@@ -729,12 +729,15 @@ The link runs on M4 and M6 only. On M2 a link bit from the north end of the
 spine to the east pins (about 185 um) misses its port budget by about 40 ps,
 while on M4 and M6 it arrives in about 265 ps of the 314 ps left after the
 380 ps input delay and the setup uncertainty. These figures are for the plan's
-185 um, and the placed slice makes the distance about 193 um. The 512 data nets
-and the handshake fill most of the west channel's 560 tracks, so the rest of the
-ingress crosses in the south margin with its pins at the south-west corner. The
-handshake stays with the data because ``ingress_tvalid`` drives the write enable
-of the loader's 1,024 buffer flops and ``ingress_tready`` is gated by the reset,
-so neither can take the longer way through the south margin.
+185 um, and the placed slice makes the distance about 193 um. The 512 data nets,
+the handshake, ``ingress_tdest`` and ``ingress_tlast`` (518 nets) fill most of the
+west channel's 560 tracks, which is why the channel is held at 11.46 um or more.
+Only the unread ``ingress_tkeep`` crosses in the south margin, with its pins at the
+south-west corner. The handshake stays with the data because ``ingress_tvalid``
+drives the write enable of the loader's 1,024 buffer flops and ``ingress_tready``
+is gated by the reset, and ``tdest`` and ``tlast`` feed the loader's beat decode:
+from the south-west corner they missed their budget by 50 ps over the 330 um up
+the spine.
 
 The slices may move by up to 1.08 um from their nominal places so that their
 pins land on the top's routing tracks. The south margin takes up that slack,
@@ -791,10 +794,10 @@ second track above the spine.
      - ``link_in_valid``, ``link_in_data``, ``link_in_credit`` (546)
    * - west
      - west channel
-     - ``ingress_tdata``, ``ingress_tvalid``, ``ingress_tready`` (514)
+     - ``ingress_tdata``, ``ingress_tvalid``, ``ingress_tready``, ``ingress_tlast``, ``ingress_tdest`` (518)
    * - west
      - south-west corner
-     - ``ingress_tkeep``, ``ingress_tlast``, ``ingress_tdest`` (68)
+     - ``ingress_tkeep`` (64)
    * - east
      - north margin
      - ``link_out_valid``, ``link_out_data``, ``link_out_credit`` (546)
