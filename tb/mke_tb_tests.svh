@@ -931,7 +931,8 @@
 
     // Values one bit away from a bound at every position, with the other bound at its
     // end of the number range, so that only the compare with the near bound decides.
-    // Each bound and its complement give every bit position both ways, signed and unsigned.
+    // Each bound and its complement give every bit position both ways, signed and unsigned,
+    // and every batch goes to each of the four slices.
     note("values one bit from the bounds");
     foreach (bounds[c])
       bounds[c] = random.next();
@@ -968,7 +969,8 @@
             add_entry(batch, 8 * c, int'(prog.keys[c].length), KIND_ENTRY, c == COLUMNS - 1, 1'b0, value);
           end
         end
-        void'(push_batch(batch));
+        for (int copy = 0; copy < SLICES; copy++)
+          void'(push_batch(batch));
       end
     end
     drain("values one bit from the bounds");
