@@ -759,22 +759,25 @@ The slice outline comes from 58% utilization. The plan's estimate was 9,600 um2
 of cells, which gave an outline of about 160 x 170 um. Synthesis at ``C`` = 11
 gives 9,889 um2 of cells, most of it in 17,553 flops. With the scan swap
 (1,280 um2) and 2.2% spares the placed cell area comes to 11,414 um2, which needs
-19,680 um2 at 58%. The ten macros take 8,893 um2, or 10,850 um2 with 1.5 um
-halos, so the core needs 30,530 um2. That is wider than the heap row (four
-33.25 um macros, two 12 um pin channels and a 3 um gap, 160 um), so the core is
-square at about 175 um and the slice 176.904 x 177.120 um with its 1.08 um
-margin. These figures are from the slice's placed run.
+19,680 um2 at 58%. The ten macros take 8,893 um2. With their 1.5 um halos,
+less the strips that lie beyond the core edge the macros stand on, they take
+about 10,390 um2, so the core needs 30,070 um2. That is wider than the heap row
+(four 33.25 um macros, two 12 um pin channels and a 3 um gap, 160 um), so the
+core is square at 173.448 x 173.610 um and the slice 175.608 x 175.770 um with
+its 1.08 um margin. The floorplan check measures 57.9%.
 
 The spine width comes from 62% utilization. The top's own cells are estimated at
 3,600 um2, which needs 5,810 um2. Its six macros take 6,644 um2, or 8,010 um2 with
 1.5 um halos. Spread over the height of a column of slices (two slices and a
 channel, about 366 um), the 13,820 um2 give about 38 um, just above the query
-key macro with its halos (36.25 um). The floorplan uses 40 um until synthesis of
-the top gives its cell area.
+key macro with its halos (36.25 um). Synthesis then gave the top 46,660 cells,
+about 8,600 um2 at the floorplan and 9,800 um2 placed, and the spine is 64 um:
+narrower spines missed placed timing (see the top's placement record), so the
+starting utilization is 48.3% against 62%, an open item.
 
 The slices stand flush with the west and east die edges, so the die is two
 slices with their halos and the spine wide, and two slices, the channel and both
-margins high. With the placed slice that gives about 397 x 394 um (estimate).
+margins high: 418.284 x 390.960 um.
 
 Pins
 ~~~~
