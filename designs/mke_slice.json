@@ -63,7 +63,7 @@
     "inc": [
       "tb"
     ],
-    "instance": "dut.u_slice0",
+    "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload",
       "+test=interleave",

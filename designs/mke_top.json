@@ -88,6 +88,7 @@
   "spec": "doc/specification.rst",
   "model": "tb/mke_model.sv",
   "macros": [
+    "mke_slice",
     "fakeram7_256x32",
     "fakeram7_64x256",
     "fakeram_256x64",
