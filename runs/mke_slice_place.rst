@@ -94,7 +94,7 @@ The constraints hold ``scan_en`` by case analysis in each mode, which hides the
 chains' hold paths from repair in a flow that reads one mode. The flow now sets
 ``MKE_SCAN_FREE``, under which the constraints leave ``scan_en`` free with no
 budget, so that hold repair covers the chains too. After the clock tree and
-routing (run route_04 in ``mke_slice_route.rst``), hold at the fast corner was
+routing (run route_04 in the record Slice routing trial: result FIFO orientation), hold at the fast corner was
 8.2 ps in both modes with the case analysis back on.
 
 Outline

@@ -23,7 +23,7 @@ typical-only SRAM models, so they are estimates.
 |---|---|---|---|
 | Core clock, slice | 714 ps, placed WNS within -36 ps | placed WNS +6.6 ps, TNS 0; hold -4.6 ps on ideal clocks (open) | slice place, e37c3e8 |
 | Core clock, top | 714 ps, placed WNS within -36 ps | placed WNS +16.5 ps, TNS 0, hold +0.8 ps on ideal clocks | place_18, 9d46fd9 |
-| Comparator columns | 6 to 20, nearest 61,000 slice cells | 11 columns, 61,932 cells | `runs/mke_slice_columns.rst`, 537bb3a |
+| Comparator columns | 6 to 20, nearest 61,000 slice cells | 11 columns, 61,932 cells | run record Slice cell counts by column count, 537bb3a |
 | Top's own cells | plan 25,000, limit 75,000 | 46,660 | top synthesis, e37c3e8 |
 | Throughput | 0.9 entries per slice per cycle | 0.946 (bench `test=workload`) | bench, deeb4e6 |
 | Ingress with four interleaved batches | one beat a cycle | 1.000 beats a cycle (`test=interleave`) | bench, deeb4e6 |
@@ -32,7 +32,7 @@ typical-only SRAM models, so they are estimates.
 | Starting utilization | slice 58%, top 62% | slice 57.9% (61.3% placed); top 48.3% (53.8% placed), open | layout checks, e37c3e8 |
 | SLVT share | at most 28% per level | slice 2.9%, top 7.8% | layout checks, e37c3e8 |
 | Spare cells | at least 2% of cell area, groups at most 25 um apart | slice 2.34%, 19.4 um; top 2.61%, 19.6 um | layout checks, e37c3e8 |
-| Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 100%; slice 90% and 95% | `runs/signoff_checks.rst`, e37c3e8 |
+| Mutants | 85% of 30, 70% of 20 in control | top 96.7% and 100%; slice 90% and 95% | run record Sign-off command: function and early checks, e37c3e8 |
 | Setup and hold at SS and FF, IR drop, DRC, LVS | sign-off | not run yet | |
 
 ## What is closed and open
@@ -48,9 +48,11 @@ Open, each with its figure in `signoff/pending` or `tb/pending`:
   follows the clock tree, which the flow does not build yet.
 - The top's starting utilization is 48.3% against 62%. Its own logic came to
   46,660 cells against the plan's 25,000, and spines narrow enough for 62% lost
-  the placed timing target (`runs/mke_top_place.rst`).
+  the placed timing target (run record Top placement: spine width, port paths and scan order, section
+  Sideband through the channel and the spine width).
 - Five mutants survive the bench (one at the top, four in the slice); none is
-  caught by a test yet (`runs/signoff_checks.rst` gives each and why).
+  caught by a test yet (run record Sign-off command: function and early
+  checks, Function checks, gives each and why).
 - The mirrored slices have 802 of 1,070 pins on the top's routing tracks.
 - The merger sustains 2.25 words a cycle for one-entry rows against the egress's
   four; with the planned single-port reorder macros and a two-word result port
@@ -84,7 +86,7 @@ changes.
 The tools the project needs are the sign-off command `signoff` (configured in
 `signoff/`, with the specification's locked limits in `signoff/*.limits.toml`),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator and the
-synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
+synthesis, layout, simulation and equivalence tools named in the tools notes in `tools/`,
 which also says which tool runs each step.
 
 ## Layout of the repository
