@@ -7,6 +7,9 @@ include flow/slice.mk
 include flow/top.mk
 -include flow/checks.mk
 -include tools/equiv.mk
+-include tools/reset_sim.mk
+-include tools/scan_sim.mk
+-include flow/timing.mk
 
 .PHONY: help
 help:
