@@ -30,9 +30,9 @@ SLICE_CTS_FILES = $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc $(SL
 SLICE_ROUTE_FILES = $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc $(SLICE_CONFIG)
 
 .PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-route
-.PHONY: slice-views slice-picture slice-early slice-columns
+.PHONY: slice-final slice-views slice-picture slice-early slice-columns
 
-slice: slice-place slice-views slice-picture
+slice: slice-final slice-views slice-picture
 
 slice-synth:
 	@$(RUN_STAGE) $(SLICE_STAMPS)/synth.hash $(SLICE_NETLIST) \
@@ -64,17 +64,26 @@ slice-route: slice-cts
 	@$(RUN_STAGE) $(SLICE_STAMPS)/route.hash $(SLICE_RESULTS)/5_route.odb \
 	  '$(SLICE_ROUTE_FILES)' '' $(SLICE_ORFS) do-route
 
-# Timing views and abstract of the placed slice
+# Finished layout and GDS
+# The fill step and the final report write 6_final.odb, .def, .v and .spef.
+SLICE_FINAL_FILES = $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_CONFIG)
+
+slice-final: slice-route
+	@$(RUN_STAGE) $(SLICE_STAMPS)/final.hash $(SLICE_RESULTS)/6_final.gds \
+	  '$(SLICE_FINAL_FILES)' '' \
+	  sh -c "rm -f $(SLICE_RESULTS)/6_*.gds && $(SLICE_ORFS) do-finish && $(SLICE_ORFS) do-gds"
+
+# Timing views and abstract of the routed slice
 # Each corner's Liberty is written in a session of its own, with that
 # corner alone loaded, from the constraints without driving cells.
-slice-views: slice-place
+slice-views: slice-final
 	@$(RUN_STAGE) $(SLICE_STAMPS)/views.hash $(SLICE_BUILD)/views/mke_slice_ff.lib \
-	  '$(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS_SDC) $(SLICE_SDC) flow/write_views.tcl' '' \
+	  '$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS_SDC) $(SLICE_SDC) flow/write_views.tcl' '' \
 	  sh -c "for corner in WC:ss TC:tt BC:ff; do \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/write_views.tcl) CORNER=\$${corner%%:*} CORNERS= \
 	      MKE_VIEW_NAME=\$${corner##*:} MKE_VIEWS_SDC=$(abspath $(SLICE_VIEWS_SDC)) \
-	      MKE_VIEWS_DIR=$(abspath $(SLICE_BUILD))/views MKE_STAGE_DB=3_place.odb \
-	      RUN_LOG_NAME_STEM=views_\$${corner##*:} || exit 1; done"
+	      MKE_VIEWS_DIR=$(abspath $(SLICE_BUILD))/views MKE_STAGE_DB=6_final.odb \
+	      MKE_STAGE_SPEF=6_final.spef RUN_LOG_NAME_STEM=views_\$${corner##*:} || exit 1; done"
 
 slice-picture: slice-place
 	@$(RUN_STAGE) $(SLICE_STAMPS)/picture.hash $(SLICE_BUILD)/placed.png \
