@@ -86,6 +86,17 @@
     return prog;
   endfunction
 
+  // Cut the last queued item down to its header, with tlast
+  function automatic void header_only();
+    tb_item item;
+    item = send_list[send_list.size() - 1];
+    while (item.beats.size() > 1) begin
+      void'(item.beats.pop_back());
+      void'(item.lasts.pop_back());
+    end
+    item.lasts[0] = 1'b1;
+  endfunction
+
   function automatic void random_knobs();
     interleave_limit = random.range(1, 4);
     interleave_mode = random.range(0, 2);
@@ -679,6 +690,25 @@
     check_errors("programs of 65 and 127 keys", 5'h1F);
     clear_errors();
 
+    // Rejected headers that carry tlast themselves: nothing after them is dropped
+    note("rejected headers with tlast");
+    other = make_program(random, 0);
+    push_program(other, 1);
+    header_only();
+    batch = simple_batch(prog, 0, 8, 1);
+    batch.words = 0;
+    void'(push_batch(batch));
+    header_only();
+    batch = simple_batch(prog, 1, 8, 1);
+    batch.heap_beats = 65;
+    void'(push_batch(batch));
+    header_only();
+    for (int b = 0; b < 3; b++)
+      void'(push_batch(simple_batch(prog, 0, random.range(1, 100), heap_for(prog))));
+    drain("after rejected headers with tlast");
+    check_errors("rejected headers with tlast", 5'h1F);
+    clear_errors();
+
     // BAD_DEST
     note("BAD_DEST");
     push_stray(6, 3);
@@ -1042,6 +1072,14 @@
     link_credit_percent = 30;
     core_reset(40);
     wait_core(300);
+
+    // Test mode with shift off bypasses the reset synchronizers. The link must run on,
+    // and the port gate, which has no bypass, still holds ready and valid low.
+    note("core reset in test mode");
+    scan_mode = 1'b1;
+    core_reset(16);
+    wait_core(100);
+    scan_mode = 1'b0;
     $display("FIGURE link_transfers %0d", link_transfers);
     $display("FIGURE link_credits %0d", link_credits);
     short_check("link");
