@@ -218,58 +218,68 @@ if {$group eq "targets"} {
   # Count the link's register stages each way, port by port
   # The last flop of a scan chain also drives its scan output, which is no
   # path of the link.
-  if {$corner eq "ss"} {
-    set pairs {}
-    foreach port [get_ports {link_in_valid link_in_data*}] {
-      set name [get_full_name $port]
-      lappend pairs $port [string map {link_in_ link_out_} $name]
-    }
-    lappend pairs [get_ports link_out_credit] link_in_credit
-    foreach direction {east west} {
-      set counts {}
-      set wrong {}
-      foreach {port expected} $pairs {
-        set is_east [string match link_in_* [get_full_name $port]]
-        if {($direction eq "east") != $is_east} continue
-        set walk [register_walk $port [expr {$target(link_stages) + 1}]]
-        set stages ""
-        set index 0
-        foreach step $walk {
-          lassign $step cells ports
-          set ports [lsearch -all -inline -not $ports scan_out*]
-          if {[llength $ports]} {
-            if {$ports eq [list $expected] && ![llength $cells]} {
-              set stages $index
-            } else {
-              lappend wrong "[get_full_name $port] reaches [join $ports { }] after $index stages"
-            }
-            break
+  set pairs {}
+  foreach port [get_ports {link_in_valid link_in_data*}] {
+    lappend pairs $port [string map {link_in_ link_out_} [get_full_name $port]]
+  }
+  lappend pairs [get_ports link_out_credit] link_in_credit
+  foreach direction {east west} {
+    set counts {}
+    set wrong {}
+    set stage_registers {}
+    foreach {port expected} $pairs {
+      set is_east [string match link_in_* [get_full_name $port]]
+      if {($direction eq "east") != $is_east} continue
+      set walk [register_walk $port [expr {$target(link_stages) + 1}]]
+      set stages ""
+      set index 0
+      foreach step $walk {
+        lassign $step cells ports
+        set ports [lsearch -all -inline -not $ports scan_out*]
+        if {[llength $ports]} {
+          if {$ports eq [list $expected] && ![llength $cells]} {
+            set stages $index
+          } else {
+            lappend wrong "[get_full_name $port] reaches [join $ports { }] after $index stages"
           }
-          if {[llength $cells] != 1} {
-            lappend wrong "[get_full_name $port] reaches [llength $cells] registers at stage [expr {$index + 1}]"
-            break
-          }
-          incr index
+          break
         }
-        if {$stages eq ""} {
-          lappend wrong "[get_full_name $port] does not reach $expected"
-          set stages -1
+        if {[llength $cells] != 1} {
+          lappend wrong "[get_full_name $port] reaches [llength $cells] registers at stage [expr {$index + 1}]"
+          break
         }
-        dict incr counts $stages
+        lappend stage_registers [lindex $cells 0]
+        incr index
       }
-      foreach line [lrange $wrong 0 4] {
-        puts "timing: link $direction: $line"
+      if {$stages eq ""} {
+        lappend wrong "[get_full_name $port] does not reach $expected"
+        set stages -1
       }
-      set bits [tcl::mathop::+ {*}[dict values $counts]]
-      puts "timing: link $direction: stages by bits $counts"
-      set least [tcl::mathfunc::min {*}[dict keys $counts]]
-      set most [tcl::mathfunc::max {*}[dict keys $counts]]
-      if {$least != $most || [llength $wrong]} {
-        fail "link $direction: [llength $wrong] of $bits bits do not pass one register a stage to their port"
-      }
-      figure "link stages $direction, fewest over $bits bits" $least "" equal $target(link_stages)
-      figure "link stages $direction, most over $bits bits" $most "" equal $target(link_stages)
+      dict incr counts $stages
     }
+    foreach line [lrange $wrong 0 4] {
+      puts "timing: link $direction: $line"
+    }
+    set bits [tcl::mathop::+ {*}[dict values $counts]]
+    puts "timing: link $direction: stages by bits $counts"
+    if {[llength $wrong]} {
+      fail "link $direction: [llength $wrong] of $bits bits do not pass one register a stage to their port"
+    }
+    if {$corner eq "ss"} {
+      figure "link stages $direction, fewest over $bits bits" [tcl::mathfunc::min {*}[dict keys $counts]] "" \
+        equal $target(link_stages)
+      figure "link stages $direction, most over $bits bits" [tcl::mathfunc::max {*}[dict keys $counts]] "" \
+        equal $target(link_stages)
+    }
+
+    # Report the slack of every path into and out of the stage registers
+    set cells [get_cells $stage_registers]
+    set data [get_pins -of_objects $cells -filter "direction == input && is_register_clock == 0"]
+    set clocks [get_pins -of_objects $cells -filter "is_register_clock == 1"]
+    set into [path_slack $side -to $data]
+    set out_of [path_slack $side -from $clocks]
+    figure "$corner $check slack into the link $direction stage registers" $into ps min $limit
+    figure "$corner $check slack out of the link $direction stage registers" $out_of ps min $limit
   }
 }
 
