@@ -1,4 +1,4 @@
-# Layout check against the floorplan and scan targets
+# Layout check against the floorplan, scan and routing targets
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
@@ -216,6 +216,101 @@ if {[file extension $input] ne ".def"} {
   }
 }
 
+# Route the level again for its congestion
+# The flow reports overflow by layer only for its first route, before the
+# repair after global routing. The check routes the repaired netlist again
+# with the flow's layers and adjustments to get both tables of one route.
+if {$stage eq "grt"} {
+  section "global route"
+  source $::env(FASTROUTE_TCL)
+  set congestion_report $out_dir/${design_name}_congestion.rpt
+  set route_log $out_dir/${design_name}_global_route.log
+  file delete $congestion_report
+  log_begin $route_log
+  set status [catch {global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $congestion_report} message]
+  log_end
+  if {$status} {
+    fail "global route ended with an error: $message"
+    finish
+  }
+
+  # Read the overflow of each layer from the router's summary table
+  set file [open $route_log]
+  set route_text [read $file]
+  close $file
+  array set layer_overflow {}
+  set layer_pattern {^\s*(M[0-9]+)\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)\s*$}
+  foreach line [split $route_text \n] {
+    if {[regexp $layer_pattern $line -> layer tracks]} {
+      set layer_overflow($layer) $tracks
+    }
+  }
+  if {![array size layer_overflow]} {
+    fail "the global route log $route_log has no overflow table"
+  }
+  set total_overflow 0
+  foreach layer [lsort -dictionary [array names layer_overflow]] {
+    figure overflow_${layer}_tracks $layer_overflow($layer)
+    incr total_overflow $layer_overflow($layer)
+  }
+  figure overflow_tracks $total_overflow
+
+  # Sum the overflow of the congested gcells in each channel and margin
+  # A gcell counts in the region that holds its centre.
+  set regions [target_route_regions $block]
+  foreach region $regions {
+    lassign $region name x0 y0 x1 y1
+    puts [format "check: region %s from (%.2f, %.2f) to (%.2f, %.2f)" $name $x0 $y0 $x1 $y1]
+    set region_overflow($name) 0
+    set region_gcells($name) 0
+  }
+  set gcells 0
+  if {![file exists $congestion_report]} {
+    if {$total_overflow > 0} {
+      fail "the router wrote no congestion report $congestion_report"
+    }
+  } else {
+    set file [open $congestion_report]
+    set report_text [read $file]
+    close $file
+    set capacity ""
+    foreach line [split $report_text \n] {
+      if {[regexp {capacity:\s*([0-9]+)\s+usage:\s*([0-9]+)} $line -> capacity usage]} {
+        continue
+      }
+      if {$capacity eq "" || ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
+          $line -> x0 y0 x1 y1]} {
+        continue
+      }
+      set tracks [expr {$usage - $capacity}]
+      set capacity ""
+      if {$tracks <= 0} continue
+      incr gcells
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      foreach region $regions {
+        lassign $region name rx0 ry0 rx1 ry1
+        if {$x > $rx0 && $x < $rx1 && $y > $ry0 && $y < $ry1} {
+          incr region_overflow($name) $tracks
+          incr region_gcells($name)
+          break
+        }
+      }
+    }
+  }
+  figure congested_gcell_edges $gcells
+  foreach region $regions {
+    set name [lindex $region 0]
+    figure overflow_${name}_tracks $region_overflow($name)
+    if {$region_overflow($name) > 0} {
+      fail_unless_pending ${design_name}_grt_${name}_overflow [format "%s overflows by %d tracks on %d gcell edges" \
+        $name $region_overflow($name) $region_gcells($name)]
+    }
+  }
+  finish
+}
+
 # Measure utilization
 # Standard cells, spares included, over the core less the macros and slices
 # with their halos and the plain channels and margins. At the floorplan the
@@ -245,13 +340,42 @@ if {$stage eq "floorplan"} {
 } else {
   set utilization [expr {$cell_area / $placeable}]
   set bound [expr {$target(utilization) * (1 + $target(placement_growth))}]
-  figure placed_utilization_pct [format %.2f [expr {100 * $utilization}]]
-  figure placed_utilization_bound_pct [format %.2f [expr {100 * $bound}]]
-  if {$utilization > $bound} {
-    fail_unless_pending ${design_name}_placed_utilization [format "utilization after placement is %.1f%%, over the bound of %.1f%% (%.0f%% plus %.0f%% growth)" \
-      [expr {100 * $utilization}] [expr {100 * $bound}] [expr {100 * $target(utilization)}] \
-      [expr {100 * $target(placement_growth)}]]
+  set growth [format "%.0f%% plus %.0f%% growth" [expr {100 * $target(utilization)}] \
+    [expr {100 * $target(placement_growth)}]]
+  set when "after placement"
+  if {$stage eq "routed"} {
+    set bound [expr {$bound * (1 + $target(route_growth))}]
+    append growth [format " and %.0f%% more" [expr {100 * $target(route_growth)}]]
+    set when "after routing"
   }
+  figure ${stage}_utilization_pct [format %.2f [expr {100 * $utilization}]]
+  figure ${stage}_utilization_bound_pct [format %.2f [expr {100 * $bound}]]
+  if {$utilization > $bound} {
+    fail_unless_pending ${design_name}_${stage}_utilization [format "utilization %s is %.1f%%, over the bound of %.1f%% (%s)" \
+      $when [expr {100 * $utilization}] [expr {100 * $bound}] $growth]
+  }
+}
+
+# Show the routed figure beside the earlier stages
+# The floorplan and placed figures come from those stages' summaries in the
+# same folder, where they were run.
+if {$stage eq "routed"} {
+  set line [format "target %.0f%%" [expr {100 * $target(utilization)}]]
+  foreach earlier {floorplan placed} {
+    set summary $out_dir/$design_name-$earlier.txt
+    if {![file exists $summary]} {
+      append line ", $earlier not checked"
+      continue
+    }
+    set file [open $summary]
+    set text [read $file]
+    close $file
+    if {[regexp -line "^${earlier}_utilization_pct (\\S+)" $text -> value]} {
+      append line ", $earlier $value%"
+    }
+  }
+  append line [format ", routed %.2f%%" [expr {100 * $utilization}]]
+  puts "check: utilization $line"
 }
 
 # Check the macros
@@ -855,35 +979,225 @@ if {[llength $centres] < 2} {
   fail "[llength $isolated] spare groups lie over $target(spare_spacing) um from any other: [lrange $isolated 0 4]"
 }
 
+# Check that spare groups reach every logic cell
+# Groups at most the spacing apart leave no point farther than the spacing
+# over the square root of two from a group, so a missing group shows as
+# cells beyond that reach even where its neighbours still meet the spacing.
+set reach [expr {$target(spare_spacing) / sqrt(2)}]
+set cover_boxes [target_spare_cover $block]
+set farthest 0.0
+set uncovered {}
+foreach inst $cells {
+  set name [$inst getName]
+  if {[string match spare_* $name]} continue
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set judged 0
+  foreach box $cover_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+      set judged 1
+      break
+    }
+  }
+  if {!$judged} continue
+  set nearest Inf
+  foreach entry $centres {
+    lassign $entry group gx gy
+    set nearest [expr {min($nearest, hypot($x - $gx, $y - $gy))}]
+  }
+  if {$nearest eq "Inf"} continue
+  set farthest [expr {max($farthest, $nearest)}]
+  if {$nearest > $reach} {
+    lappend uncovered [list $name $nearest]
+  }
+}
+figure spare_reach_um [format %.1f $reach]
+figure spare_farthest_cell_um [format %.1f $farthest]
+figure cells_beyond_spare_reach [llength $uncovered]
+if {[llength $uncovered]} {
+  set farthest_cells [lmap entry [lrange [lsort -real -decreasing -index 1 $uncovered] 0 2] {
+    format "%s (%.1f um)" {*}$entry
+  }]
+  fail_unless_pending ${design_name}_${stage}_spare_reach [format "%d cells lie over %.1f um from any spare group, such as %s" \
+    [llength $uncovered] $reach $farthest_cells]
+}
+
 # Check the routed wires
-# M1 carries no signal wire, so that a metal-only change leaves it alone.
+# Signal wires stay within the level's routing layers, and M1 carries no
+# signal metal, so that a metal-only change can leave it as it is. On M1
+# this counts every wire, patch and special wire of a net that is not a
+# supply, and every landing of a via from M1 up (VIA12 in this kit, whose
+# V0 lies inside the cells), unless its M1 shape lies within the M1 pin
+# shapes of the standard cells on the same net.
 section "wires"
+
+# M1 pin shapes of the standard cells on a net, in database units
+proc m1_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {$layer eq $::m1} {
+        lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Whether a box lies within the union of pin shapes
+proc on_pins {box pins} {
+  lassign $box x0 y0 x1 y1
+  foreach pin $pins {
+    lassign $pin px0 py0 px1 py1
+    if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+      return 1
+    }
+  }
+  if {![llength $pins]} {
+    return 0
+  }
+  expr {[union_area $pins $box] >= double($x1 - $x0) * ($y1 - $y0) - 0.5}
+}
+
+# Record a wire or patch outside the routing layers, or on M1 off the pins
+# of its own net
+proc wire_shape {net layer box} {
+  if {$layer eq $::m1} {
+    if {$::pins eq ""} {
+      set ::pins [m1_pins $net]
+    }
+    if {![on_pins $box $::pins]} {
+      lappend ::layer_wires(M1) [$net getName]
+      lappend ::stray_m1 [format "%s at (%.3f, %.3f)" [$net getName] [um [lindex $box 0]] [um [lindex $box 1]]]
+    }
+    return
+  }
+  set level [$layer getRoutingLevel]
+  if {$level < $::min_level || $level > $::max_level} {
+    lappend ::layer_wires([$layer getName]) [$net getName]
+  }
+}
+
+set m1 [$tech findLayer M1]
 set routed 0
+set landings 0
+set stray_landings {}
+set stray_m1 {}
 array set layer_wires {}
+array set via_enclosure {}
 set shape [odb::dbShape]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL"} {
+        wire_shape $net [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr routed
   set iterator [odb::dbWireShapeItr]
   $iterator begin $wire
   while {[$iterator next $shape]} {
-    if {[$shape isVia]} continue
-    set level [[$shape getTechLayer] getRoutingLevel]
-    if {$level < $min_level || $level > $max_level} {
-      lappend layer_wires([[$shape getTechLayer] getName]) [$net getName]
+    if {![$shape isVia]} {
+      wire_shape $net [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    if {[[$via getTopLayer] getRoutingLevel] > $max_level} {
+      lappend layer_wires([[$via getTopLayer] getName]) [$net getName]
+    }
+    if {[$via getBottomLayer] ne $m1} continue
+
+    # Hold the via's M1 enclosure to the net's own pin shapes
+    incr landings
+    set via_name [$via getName]
+    if {![info exists via_enclosure($via_name)]} {
+      set via_enclosure($via_name) {0 0 0 0}
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $m1} {
+          set via_enclosure($via_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {$pins eq ""} {
+      set pins [m1_pins $net]
+    }
+    lassign [$shape getViaXY] x y
+    lassign $via_enclosure($via_name) x0 y0 x1 y1
+    set enclosure [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    if {![on_pins $enclosure $pins]} {
+      lappend stray_landings [format "%s at (%.3f, %.3f)" [$net getName] [um $x] [um $y]]
     }
   }
 }
 figure routed_nets $routed
+figure m1_via_landings $landings
+figure m1_via_landings_off_pins [llength $stray_landings]
+figure m1_signal_shapes_off_pins [llength $stray_m1]
 foreach layer [lsort [array names layer_wires]] {
   set nets [lsort -unique $layer_wires($layer)]
   fail "[llength $nets] signal nets have wires on $layer, such as [lrange $nets 0 2]"
 }
+if {[llength $stray_m1]} {
+  puts "check: M1 signal shapes off the pins, such as [lrange $stray_m1 0 2]"
+}
+if {[llength $stray_landings]} {
+  fail "[llength $stray_landings] signal via landings on M1 reach beyond the pin shapes of their cells, such as [lrange $stray_landings 0 2]"
+}
+
+# Count the router's DRC markers
+# The detailed router's last report lists one marker per violation.
+if {$stage eq "routed"} {
+  section "router DRC"
+  set drc_report [expr {[info exists ::env(MKE_CHECK_DRC)] ? $::env(MKE_CHECK_DRC) : ""}]
+  if {$drc_report eq "" || ![file exists $drc_report]} {
+    fail "no router DRC report [expr {$drc_report eq "" ? "given" : $drc_report}]"
+  } else {
+    set file [open $drc_report]
+    set text [read $file]
+    close $file
+    array set drc_types {}
+    set violations 0
+    foreach {match type} [regexp -all -inline -line {^\s*violation type:\s*(.*\S)} $text] {
+      incr violations
+      incr drc_types($type)
+    }
+    figure router_violations $violations
+    if {$violations > 0} {
+      set types [lmap type [lsort [array names drc_types]] { format "%s %d" $type $drc_types($type) }]
+      fail_unless_pending ${design_name}_routed_drc "$violations router DRC violations ([join $types {, }])"
+    }
+  }
+}
+
+# Read the parasitics of a routed level
+# A routed level is timed with its clock tree and the flow's extracted
+# parasitics, and a placed one on ideal clocks and estimates. The port
+# budgets count from the mean clock arrival, which the constraints take
+# from the built tree, so the parasitics come first.
+section "constraints"
+if {$stage eq "routed"} {
+  set ::clock_tree_built 1
+  set spef [expr {[info exists ::env(MKE_CHECK_SPEF)] ? $::env(MKE_CHECK_SPEF) : ""}]
+  if {$spef eq "" || ![file exists $spef]} {
+    fail "no parasitics [expr {$spef eq "" ? "given" : $spef}] for the routed timing"
+  } else {
+    read_spef $spef
+  }
+}
 
 # Read the constraints
-section "constraints"
 set sdc_log $out_dir/${design_name}_sdc.log
 log_begin $sdc_log
 read_sdc $::env(MKE_SDC)
@@ -898,9 +1212,10 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# Read the flow's stage logs up to placement for the same warnings
+# Read the flow's stage logs up to this stage for the same warnings
+set last_step [expr {$stage eq "routed" ? 6 : 3}]
 if {[info exists ::env(MKE_CHECK_LOGS)]} {
-  foreach log [lsort [glob -nocomplain $::env(MKE_CHECK_LOGS)/\[1-3\]_*.log]] {
+  foreach log [lsort [glob -nocomplain $::env(MKE_CHECK_LOGS)/\[1-$last_step\]_*.log]] {
     set file [open $log]
     foreach line [split [read $file] \n] {
       if {[regexp $pattern $line]} {
@@ -918,8 +1233,10 @@ foreach line $unmatched {
 # Check that every endpoint is timed
 # Spare cells have their inputs tied off until a change takes them, so
 # their pins are left out.
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$stage ne "routed"} {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+}
 set setup_log $out_dir/${design_name}_setup.log
 log_begin $setup_log
 check_setup -verbose -unconstrained_endpoints -no_clock

@@ -1,26 +1,41 @@
-# Layout checks against the floorplan and scan targets
+# Layout checks against the floorplan, scan and routing targets
 # The checks read what the flow left and build nothing, so run the flow
 # first (make slice, make top).
 
 CHECKS_BUILD = build/checks
+CHECK_OUT = $(CHECKS_BUILD)
 CHECK_SCRIPT = flow/check_layout.tcl
 CHECK_PENDING = signoff/pending
 
 SLICE_LOGS = $(SLICE_BUILD)/logs/asap7/mke_slice/base
 SLICE_FLOORPLAN_DB = $(SLICE_RESULTS)/2_floorplan.odb
 SLICE_PLACED_DEF ?= $(SLICE_BUILD)/placed.def
+SLICE_GRT_DB = $(SLICE_RESULTS)/5_1_grt.odb
+SLICE_ROUTED_DB = $(SLICE_RESULTS)/6_final.odb
+SLICE_ROUTED_DEF ?= $(SLICE_RESULTS)/6_final.def
+SLICE_DRC_REPORT = $(SLICE_REPORTS)/5_route_drc.rpt
+SLICE_SPEF = $(SLICE_RESULTS)/6_final.spef
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/mke_top/base
 TOP_FLOORPLAN_DB = $(TOP_RESULTS)/2_floorplan.odb
 TOP_PLACED_DEF ?= $(TOP_BUILD)/placed.def
+TOP_GRT_DB = $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTED_DB = $(TOP_RESULTS)/6_final.odb
+TOP_DRC_REPORT = $(TOP_REPORTS)/5_route_drc.rpt
+TOP_SPEF = $(TOP_RESULTS)/6_final.spef
+
+# Make variable prefix of a level
+level_prefix = $(if $(filter mke_top,$(1)),TOP,SLICE)
 
 # $(call check_layout,ORFS,LEVEL,STAGE,INPUT,LOG NAME) runs the check on one
 # layout, with logs and reports under the checks folder.
 check_layout = { test -f $(4) || { echo "check: no layout $(4), run the flow first"; false; }; } && \
-  $(1) LOG_DIR=$(abspath $(CHECKS_BUILD))/$(2) REPORTS_DIR=$(abspath $(CHECKS_BUILD))/$(2) \
-    OBJECTS_DIR=$(abspath $(CHECKS_BUILD))/$(2) \
+  $(1) LOG_DIR=$(abspath $(CHECK_OUT))/$(2) REPORTS_DIR=$(abspath $(CHECK_OUT))/$(2) \
+    OBJECTS_DIR=$(abspath $(CHECK_OUT))/$(2) \
     MKE_CHECK_TARGETS=$(abspath flow/$(2)/check_targets.tcl) MKE_CHECK_STAGE=$(3) \
-    MKE_CHECK_INPUT=$(abspath $(4)) MKE_CHECK_DIR=$(abspath $(CHECKS_BUILD))/$(2) \
-    MKE_CHECK_LOGS=$(abspath $($(if $(filter mke_top,$(2)),TOP,SLICE)_LOGS)) \
+    MKE_CHECK_INPUT=$(abspath $(4)) MKE_CHECK_DIR=$(abspath $(CHECK_OUT))/$(2) \
+    MKE_CHECK_LOGS=$(abspath $($(call level_prefix,$(2))_LOGS)) \
+    MKE_CHECK_DRC=$(abspath $($(call level_prefix,$(2))_DRC_REPORT)) \
+    MKE_CHECK_SPEF=$(abspath $($(call level_prefix,$(2))_SPEF)) \
     MKE_CHECK_PENDING=$(abspath $(CHECK_PENDING)) \
     RUN_LOG_NAME_STEM=$(5) run RUN_SCRIPT=$(abspath $(CHECK_SCRIPT))
 
@@ -31,13 +46,25 @@ level_check = start=$$(date +%s); status=0; \
   { $(call check_layout,$(1),$(2),placed,$(4),check_placed); } || status=1; \
   echo "check: $(2) took $$(( $$(date +%s) - start )) s"; exit $$status
 
-.PHONY: slice-check top-check checks-selftest
+# Check one level after global and after detailed routing
+routed_check = start=$$(date +%s); status=0; \
+  { $(call check_layout,$(1),$(2),grt,$(3),check_grt); } || status=1; \
+  { $(call check_layout,$(1),$(2),routed,$(4),check_routed); } || status=1; \
+  echo "check: $(2) routed took $$(( $$(date +%s) - start )) s"; exit $$status
+
+.PHONY: slice-check top-check slice-check-routed top-check-routed checks-selftest
 
 slice-check:
 	@$(call level_check,$(SLICE_ORFS),mke_slice,$(SLICE_FLOORPLAN_DB),$(SLICE_PLACED_DEF))
 
 top-check:
 	@$(call level_check,$(TOP_ORFS),mke_top,$(TOP_FLOORPLAN_DB),$(TOP_PLACED_DEF))
+
+slice-check-routed:
+	@$(call routed_check,$(SLICE_ORFS),mke_slice,$(SLICE_GRT_DB),$(SLICE_ROUTED_DB))
+
+top-check-routed:
+	@$(call routed_check,$(TOP_ORFS),mke_top,$(TOP_GRT_DB),$(TOP_ROUTED_DB))
 
 # Self-tests of the check
 # Each case plants one fault in a copy of the placed slice and must make

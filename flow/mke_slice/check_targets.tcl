@@ -12,6 +12,14 @@ set ::target(utilization_tolerance) 0.01
 # which global placement cannot spread the cells to its target.
 set ::target(placement_growth) 0.10
 
+# Growth allowed by the clock tree and routing
+# The clock tree and hold repair add cell area after placement, 1.3% and
+# 2.8% of the placed area in the first routed slice. Five percent more than
+# the placement bound keeps the level at 67.0%. Growth beyond that means
+# that repair is making up for skew or a constraint fault, which is mended
+# at its cause instead.
+set ::target(route_growth) 0.05
+
 # Keep-outs, layers and cells
 set ::target(halo) 1.5
 set ::target(min_routing_layer) M2
@@ -32,4 +40,18 @@ set ::target(pin_edges) {
 # Areas kept free of cells beside the macro halos
 proc target_plain_areas {block} {
   return {}
+}
+
+# Channels and margins whose global route must not overflow
+proc target_route_regions {block} {
+  return {}
+}
+
+# Areas whose cells must lie within reach of a spare group
+proc target_spare_cover {block} {
+  set box [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  list [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    expr {double($value) / $dbu}
+  }]
 }

@@ -14,6 +14,13 @@ set ::target(utilization_tolerance) 0.01
 # which global placement cannot spread the cells to its target.
 set ::target(placement_growth) 0.10
 
+# Growth allowed by the clock tree and routing
+# The clock tree and hold repair add cell area after placement, about 4% in
+# the first routed slice. Five percent more than the placement bound keeps
+# the level at 71.6%. Growth beyond that means that repair is making up for
+# skew or a constraint fault, which is mended at its cause instead.
+set ::target(route_growth) 0.05
+
 # Keep-outs, layers and cells
 set ::target(halo) 1.5
 set ::target(min_routing_layer) M2
@@ -40,4 +47,29 @@ set ::target(pin_edges) {
 # Channels and margins, which carry hard placement blockages
 proc target_plain_areas {block} {
   plan_plain $block
+}
+
+# Channels and margins whose global route must not overflow
+# Each reaches from the die edge to the spine, with its pin window.
+proc target_route_regions {block} {
+  set regions [plan_regions $block]
+  lassign [dict get $regions spine] west_end - east_end -
+  set named {}
+  foreach name {west_channel north_west south_west} {
+    lassign [dict get $regions $name] x0 y0 x1 y1
+    lappend named [list $name $x0 $y0 $west_end $y1]
+  }
+  foreach name {east_channel north_east south_east} {
+    lassign [dict get $regions $name] x0 y0 x1 y1
+    lappend named [list $name $east_end $y0 $x1 $y1]
+  }
+  return $named
+}
+
+# Areas whose cells must lie within reach of a spare group
+# The spare groups are placed over the spine alone, so the port buffers in
+# the pockets at the pin windows are not judged.
+proc target_spare_cover {block} {
+  lassign [dict get [plan_regions $block] spine] x0 y0 x1 y1
+  list [list $x0 $y0 $x1 $y1]
 }
