@@ -67,38 +67,56 @@ top-check-routed:
 	@$(call routed_check,$(TOP_ORFS),mke_top,$(TOP_GRT_DB),$(TOP_ROUTED_DB))
 
 # Self-tests of the check
-# Each case plants one fault in a copy of the placed slice and must make
-# the check fail with its expected line, which the clean copy must not give.
+# Each case plants one fault in a copy of the placed slice, or of the routed
+# one where its folder names the stage, and must make the check fail with
+# its expected line. The clean copy must not print that same line: a clean
+# copy that already fails the same check with another figure still shows
+# that the plant changed the verdict.
 CHECK_CASES = $(sort $(dir $(wildcard tests/cases/check_layout/*/plant.tcl)))
 SELFTEST_BUILD = $(CHECKS_BUILD)/selftest
 
+# Read no pending list, so that a listed miss never hides a planted fault,
+# and keep the summaries apart from those of the real layouts
+checks-selftest: CHECK_PENDING = /dev/null
+checks-selftest: CHECK_OUT = $(SELFTEST_BUILD)
+
 checks-selftest:
 	@test -f $(SLICE_PLACED_DEF) || { echo "selftest: no layout $(SLICE_PLACED_DEF), run the flow first"; exit 1; }
+	@test -f $(SLICE_ROUTED_DEF) || { echo "selftest: no layout $(SLICE_ROUTED_DEF), route the slice first"; exit 1; }
 	@mkdir -p $(SELFTEST_BUILD)
-	@cp $(SLICE_PLACED_DEF) $(SELFTEST_BUILD)/clean.def
-	@echo "selftest: checking the clean copy"
-	@$(call check_layout,$(SLICE_ORFS),mke_slice,placed,$(SELFTEST_BUILD)/clean.def,selftest_clean) \
-	  > $(SELFTEST_BUILD)/clean.log 2>&1; grep '^check: mke_slice placed' $(SELFTEST_BUILD)/clean.log || true
+	@cp $(SLICE_PLACED_DEF) $(SELFTEST_BUILD)/clean_placed.def
+	@cp $(SLICE_ROUTED_DEF) $(SELFTEST_BUILD)/clean_routed.def
+	@for stage in placed routed; do \
+	  echo "selftest: checking the clean $$stage copy"; \
+	  $(call check_layout,$(SLICE_ORFS),mke_slice,$$stage,$(SELFTEST_BUILD)/clean_$$stage.def,selftest_clean_$$stage) \
+	    > $(SELFTEST_BUILD)/clean_$$stage.log 2>&1; \
+	  grep -E "^check: (FAIL|mke_slice $$stage)" $(SELFTEST_BUILD)/clean_$$stage.log || true; \
+	done
 	@start=$$(date +%s); passed=0; failed=0; \
 	for case in $(CHECK_CASES); do \
 	  name=$$(basename $$case); \
 	  expect=$$(cat $$case/expect); \
-	  echo "selftest: $$name"; \
+	  stage=$$(cat $$case/stage 2>/dev/null || echo placed); \
+	  echo "selftest: $$name on the $$stage slice"; \
 	  $(SLICE_ORFS) LOG_DIR=$(abspath $(SELFTEST_BUILD)) REPORTS_DIR=$(abspath $(SELFTEST_BUILD)) \
-	    OBJECTS_DIR=$(abspath $(SELFTEST_BUILD)) MKE_PLANT_INPUT=$(abspath $(SELFTEST_BUILD))/clean.def \
+	    OBJECTS_DIR=$(abspath $(SELFTEST_BUILD)) MKE_PLANT_INPUT=$(abspath $(SELFTEST_BUILD))/clean_$$stage.def \
 	    MKE_PLANT_OUTPUT=$(abspath $(SELFTEST_BUILD))/$$name.def RUN_LOG_NAME_STEM=plant_$$name \
 	    run RUN_SCRIPT=$(CURDIR)/$${case}plant.tcl > $(SELFTEST_BUILD)/plant_$$name.out 2>&1 \
 	    || { echo "selftest: FAIL $$name, the fault could not be planted"; failed=$$((failed + 1)); continue; }; \
 	  grep '^plant:' $(SELFTEST_BUILD)/plant_$$name.out; \
-	  if $(call check_layout,$(SLICE_ORFS),mke_slice,placed,$(SELFTEST_BUILD)/$$name.def,selftest_$$name) \
+	  grep "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/clean_$$stage.log > $(SELFTEST_BUILD)/$$name.clean || true; \
+	  if $(call check_layout,$(SLICE_ORFS),mke_slice,$$stage,$(SELFTEST_BUILD)/$$name.def,selftest_$$name) \
 	      > $(SELFTEST_BUILD)/$$name.log 2>&1; then \
 	    echo "selftest: FAIL $$name, the check passed"; failed=$$((failed + 1)); \
 	  elif ! grep -q "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/$$name.log; then \
 	    echo "selftest: FAIL $$name, no failure matches '$$expect'"; failed=$$((failed + 1)); \
-	  elif grep -q "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/clean.log; then \
+	  elif ! grep "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/$$name.log | grep -qvxF -f $(SELFTEST_BUILD)/$$name.clean; then \
 	    echo "selftest: FAIL $$name, the clean copy fails the same way"; failed=$$((failed + 1)); \
 	  else \
-	    grep "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/$$name.log | head -1; \
+	    grep "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/$$name.log | grep -vxF -f $(SELFTEST_BUILD)/$$name.clean | head -1; \
+	    if [ -s $(SELFTEST_BUILD)/$$name.clean ]; then \
+	      echo "selftest: the clean copy gives $$(head -1 $(SELFTEST_BUILD)/$$name.clean | cut -c1-160)"; \
+	    fi; \
 	    echo "selftest: PASS $$name"; passed=$$((passed + 1)); \
 	  fi; \
 	done; \

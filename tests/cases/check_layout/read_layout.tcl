@@ -1,4 +1,4 @@
-# Placed layout for a planted fault
+# Layout for a planted fault
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
