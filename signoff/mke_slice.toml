@@ -3,7 +3,8 @@ design = "designs/mke_slice.json"
 
 [files]
 synth = "build/synth/mke_slice/mke_slice.v"
-def = "build/mke_slice/placed.def"
+def = "build/mke_slice/results/asap7/mke_slice/base/6_final.def"
+gds = "build/mke_slice/results/asap7/mke_slice/base/6_final.gds"
 
 # Functional mode first, then scan shift
 [[mode]]
@@ -56,3 +57,10 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+
+# Scan chains stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the layout swaps flops for scan flops and stitches the chains after global placement"

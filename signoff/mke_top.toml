@@ -1,9 +1,10 @@
-include = "signoff/mke_top.limits.toml"
+include = ["signoff/mke_top.limits.toml", "build/mke_top/bumps.toml"]
 design = "designs/mke_top.json"
 
 [files]
 synth = "build/mke_top/synth/mke_top.v"
-def = "build/mke_top/placed.def"
+def = "build/mke_top/results/asap7/mke_top/base/6_final.def"
+gds = "build/mke_top/results/asap7/mke_top/base/6_final.gds"
 
 # Functional mode first, then scan shift
 [[mode]]
@@ -67,4 +68,12 @@ model = ["rtl/models/fakeram_256x128.sv"]
 [[macro]]
 name = "mke_slice"
 lef = "build/mke_slice/views/mke_slice.lef"
+gds = "build/mke_slice/results/asap7/mke_slice/base/6_final.gds"
 lib = { slow = "build/mke_slice/views/mke_slice_ss.lib", typical = "build/mke_slice/views/mke_slice_tt.lib", fast = "build/mke_slice/views/mke_slice_ff.lib" }
+
+# Scan chains stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out[16]", "scan_out[17]", "scan_out[18]"]
+stage = "layout"
+reason = "the layout swaps flops for scan flops and stitches the chains after global placement"
