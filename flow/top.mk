@@ -19,7 +19,8 @@ ifeq ($(TOP_SLICE_VIEWS),$(SLICE_BUILD)/views)
 TOP_SLICE_TARGET = slice-views
 endif
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
-  TOP_SYNTH_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
+  TOP_SYNTH_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  TOP_SLICE_GDS=$(abspath $(SLICE_RESULTS))/6_final.gds
 
 # The spine width, as flow/mke_top/config.mk sets it
 TOP_SPINE_WIDTH = $(shell sed -n 's/^export SPINE_WIDTH ?= *//p' $(TOP_CONFIG))
@@ -37,9 +38,9 @@ TOP_FLOORPLAN_FILES = $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(TOP_SLICE_FI
 TOP_PLACE_FILES = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) flow/scan_stitch.tcl \
   flow/report_stage.tcl
 
-.PHONY: top top-synth top-floorplan top-place top-picture top-bumps top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-bumps top-early
 
-top: top-place top-picture top-bumps
+top: top-final top-picture top-bumps
 
 top-synth: $(TOP_SLICE_TARGET)
 	@$(RUN_STAGE) $(TOP_STAMPS)/synth.hash $(TOP_NETLIST) \
@@ -66,6 +67,30 @@ top-place: top-floorplan
 	      RUN_LOG_NAME_STEM=3_report && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/mke_top/check.tcl) \
 	      MKE_STAGE_DB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=3_check"
+
+# Clock tree, routing and GDS
+TOP_CTS_FILES = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_FLOW_FILES) \
+  flow/cts_pre.tcl flow/cts_post.tcl
+TOP_ROUTE_FILES = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES)
+TOP_FINAL_FILES = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW_FILES) \
+  $(SLICE_RESULTS)/6_final.gds
+
+top-cts: top-place
+	@$(RUN_STAGE) $(TOP_STAMPS)/cts.hash $(TOP_RESULTS)/4_cts.odb \
+	  '$(TOP_CTS_FILES)' '' $(TOP_ORFS) do-cts
+
+# Global route alone, to judge a floorplan
+top-grt: top-cts
+	$(TOP_ORFS) do-grt
+
+top-route: top-cts
+	@$(RUN_STAGE) $(TOP_STAMPS)/route.hash $(TOP_RESULTS)/5_route.odb \
+	  '$(TOP_ROUTE_FILES)' '' $(TOP_ORFS) do-route
+
+top-final: top-route
+	@$(RUN_STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_final.gds \
+	  '$(TOP_FINAL_FILES)' '' \
+	  sh -c "rm -f $(TOP_RESULTS)/6_*.gds && $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds"
 
 top-picture: top-place
 	@$(RUN_STAGE) $(TOP_STAMPS)/picture.hash $(TOP_BUILD)/placed.png \

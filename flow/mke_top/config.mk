@@ -27,16 +27,17 @@ export ADDITIONAL_LIBS = $(TOP_SLICE_VIEWS)/mke_slice_ss.lib $(TOP_SRAM_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mke_slice_ss.lib $(TOP_SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mke_slice_ff.lib $(TOP_SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
 
 # Floorplan
 # The spine holds the top's own cells beside its six SRAMs with their 1.5 um
-# halos (8,011 um2). Synthesis gives about 7,000 um2 of cells, and placement
-# with port buffers, scan flops, spares and repair about 11,100 um2. A 64 um
-# spine over the 394 um die height leaves 19,360 um2 for cells, so placement
-# ends near 57%, and the slices' pin edges get the vertical tracks that their
-# 4,280 pins and the shared load and program buses need (see runs/).
-export SPINE_WIDTH ?= 64
-export TOP_NORTH_SECTION ?= 45
+# halos. Placement with port buffers, scan flops, spares and repair gives
+# about 11,100 um2 of cells. At 64 um the global route overflowed by 17,500
+# tracks beside the program store, whose SRAMs faced the north slices' pins;
+# with the SRAMs moved clear of the pin zones and a 72 um spine it came to
+# about 1,100 (see runs/).
+export SPINE_WIDTH ?= 72
+export TOP_NORTH_SECTION ?= 24
 export DIE_AREA = $(shell SPINE_WIDTH=$(SPINE_WIDTH) tclsh $(TOP_FLOW)/outline.tcl $(SLICE_LEF) die)
 export CORE_AREA = $(DIE_AREA)
 export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
@@ -86,3 +87,12 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pockets.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export MKE_PORT_BUFFER = BUFx12f_ASAP7_75t_R
 export MKE_POCKET_BUFFER = BUFx6f_ASAP7_75t_R
+
+# Clock tree
+# The tree balances the top's registers to the slices' insertion delay,
+# which their timing views give as clock tree paths.
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 20

@@ -26,9 +26,12 @@ proc plan_size {inst} {
 }
 
 # Stack the spine macros
-# Query keys stand below the north section of the spine, the bound SRAMs below
-# them and the reorder SRAMs at the south end. fakeram pins are on the west
-# edge, so a macro is only mirrored (MY) to face east, never turned.
+# The slices' pins stand on the 77 um of each pin edge nearest the middle
+# channel, so the spine beside them stays clear of macros. The query keys
+# stand above the north slices' pins, below the north section of the spine,
+# and the bound and reorder SRAMs below the south slices' pins. fakeram pins
+# are on the west edge, so a macro is only mirrored (MY) to face east, never
+# turned.
 lassign [dict get $regions spine] spine_x0 spine_y0 spine_x1 spine_y1
 set spine_middle [expr {($spine_x0 + $spine_x1) / 2}]
 set north_section $::env(TOP_NORTH_SECTION)
@@ -41,19 +44,10 @@ foreach inst [plan_instances $block fakeram7_64x256] {
     plan_place $inst [expr {$spine_x1 - $halo - $width}] $top R0
     set top [expr {$top - 2 * $halo}]
 }
+puts [format "macros.tcl: query keys down to %.1f um" [expr {$top + $halo}]]
 
-# Put the bound SRAMs back to back, pins facing out
+# Put the reorder SRAMs back to back at the south end, pins facing out
 set pair {R0 MY}
-set row_height 0
-foreach inst [plan_instances $block fakeram7_128x64] orientation $pair {
-    lassign [plan_size $inst] width height
-    set x [expr {$orientation eq "R0" ? $spine_middle - $halo / 2 - $width : $spine_middle + $halo / 2}]
-    plan_place $inst $x [expr {$top - $height}] $orientation
-    set row_height [expr {max($row_height, $height)}]
-}
-set hub_top [expr {$top - $row_height - $halo}]
-
-# Put the reorder SRAMs back to back at the south end
 set row_height 0
 foreach inst [plan_instances $block fakeram_256x128] orientation $pair {
     lassign [plan_size $inst] width height
@@ -61,5 +55,14 @@ foreach inst [plan_instances $block fakeram_256x128] orientation $pair {
     plan_place $inst $x [expr {$spine_y0 + $halo}] $orientation
     set row_height [expr {max($row_height, $height)}]
 }
-set hub_bottom [expr {$spine_y0 + 2 * $halo + $row_height}]
-puts [format "macros.tcl: hub from %.1f to %.1f um" $hub_bottom $hub_top]
+set bottom [expr {$spine_y0 + 3 * $halo + $row_height}]
+
+# Put the bound SRAMs back to back above them
+set row_height 0
+foreach inst [plan_instances $block fakeram7_128x64] orientation $pair {
+    lassign [plan_size $inst] width height
+    set x [expr {$orientation eq "R0" ? $spine_middle - $halo / 2 - $width : $spine_middle + $halo / 2}]
+    plan_place $inst $x $bottom $orientation
+    set row_height [expr {max($row_height, $height)}]
+}
+puts [format "macros.tcl: south macros up to %.1f um" [expr {$bottom + $row_height + $halo}]]
