@@ -55,6 +55,12 @@ export MKE_TAP_REACH = 30
 export PDN_TCL = $(MKE_FLOW)/pdn.tcl
 export MKE_PDN_PIN_LAYER = M6
 
+# M5 straps at half the M6 pitch
+# The thin M1 and M2 rails carry each cell's current to the nearest M5 strap.
+# At 6.48 um the slice dropped 1.11% against its 1.0% share, worst at a clock
+# leaf buffer, so the rails' reach is halved.
+export MKE_PDN_M5_PITCH = 3.24
+
 # Pins and routing layers
 export IO_PLACER_H = M2 M4 M6
 export IO_PLACER_V = M5
