@@ -216,10 +216,52 @@ if {[file extension $input] ne ".def"} {
   }
 }
 
+# Overflow of a congestion report in total and by region
+# Each marker is one gcell edge, which counts in the region that holds its
+# centre. The overflow is the count that the marker states, or its usage
+# over its capacity.
+proc region_congestion {report regions} {
+  set result [dict create tracks 0 edges 0]
+  foreach region $regions {
+    dict set result [lindex $region 0] {0 0}
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set tracks ""
+  foreach line [split $text \n] {
+    if {[regexp {capacity:\s*([0-9]+)\s+usage:\s*([0-9]+)} $line -> capacity usage]} {
+      set tracks [expr {$usage - $capacity}]
+      regexp {(?:overflow|congestion):\s*([0-9]+)} $line -> tracks
+      continue
+    }
+    if {$tracks eq "" || ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
+        $line -> x0 y0 x1 y1]} {
+      continue
+    }
+    set count $tracks
+    set tracks ""
+    if {$count <= 0} continue
+    dict incr result tracks $count
+    dict incr result edges
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    foreach region $regions {
+      lassign $region name rx0 ry0 rx1 ry1
+      if {$x > $rx0 && $x < $rx1 && $y > $ry0 && $y < $ry1} {
+        lassign [dict get $result $name] region_tracks region_edges
+        dict set result $name [list [expr {$region_tracks + $count}] [expr {$region_edges + 1}]]
+        break
+      }
+    }
+  }
+  return $result
+}
+
 # Route the level again for its congestion
 # The flow reports overflow by layer only for its first route, before the
 # repair after global routing. The check routes the repaired netlist again
-# with the flow's layers and adjustments to get both tables of one route.
+# with the flow's layers and adjustments for a table of the final netlist.
 if {$stage eq "grt"} {
   section "global route"
   source $::env(FASTROUTE_TCL)
@@ -251,61 +293,47 @@ if {$stage eq "grt"} {
   }
   set total_overflow 0
   foreach layer [lsort -dictionary [array names layer_overflow]] {
-    figure overflow_${layer}_tracks $layer_overflow($layer)
+    figure fresh_overflow_${layer}_tracks $layer_overflow($layer)
     incr total_overflow $layer_overflow($layer)
   }
-  figure overflow_tracks $total_overflow
+  figure fresh_overflow_tracks $total_overflow
 
-  # Sum the overflow of the congested gcells in each channel and margin
-  # A gcell counts in the region that holds its centre.
+  # Judge each channel and margin on both routes
+  # The detailed router follows the guides of the flow's last incremental
+  # route, which can overflow far more than a fresh route of the same
+  # netlist, so a region must be free of overflow in both.
   set regions [target_route_regions $block]
   foreach region $regions {
     lassign $region name x0 y0 x1 y1
     puts [format "check: region %s from (%.2f, %.2f) to (%.2f, %.2f)" $name $x0 $y0 $x1 $y1]
-    set region_overflow($name) 0
-    set region_gcells($name) 0
   }
-  set gcells 0
-  if {![file exists $congestion_report]} {
-    if {$total_overflow > 0} {
-      fail "the router wrote no congestion report $congestion_report"
-    }
+  set flow_report [expr {[info exists ::env(MKE_CHECK_CONGESTION)] ? $::env(MKE_CHECK_CONGESTION) : ""}]
+  set routes {}
+  if {$flow_report eq "" || ![file exists $flow_report]} {
+    fail "no congestion report of the flow's last global route [expr {$flow_report eq "" ? "given" : $flow_report}]"
   } else {
-    set file [open $congestion_report]
-    set report_text [read $file]
-    close $file
-    set capacity ""
-    foreach line [split $report_text \n] {
-      if {[regexp {capacity:\s*([0-9]+)\s+usage:\s*([0-9]+)} $line -> capacity usage]} {
-        continue
-      }
-      if {$capacity eq "" || ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
-          $line -> x0 y0 x1 y1]} {
-        continue
-      }
-      set tracks [expr {$usage - $capacity}]
-      set capacity ""
-      if {$tracks <= 0} continue
-      incr gcells
-      set x [expr {($x0 + $x1) / 2}]
-      set y [expr {($y0 + $y1) / 2}]
-      foreach region $regions {
-        lassign $region name rx0 ry0 rx1 ry1
-        if {$x > $rx0 && $x < $rx1 && $y > $ry0 && $y < $ry1} {
-          incr region_overflow($name) $tracks
-          incr region_gcells($name)
-          break
-        }
-      }
-    }
+    lappend routes flow $flow_report
   }
-  figure congested_gcell_edges $gcells
-  foreach region $regions {
-    set name [lindex $region 0]
-    figure overflow_${name}_tracks $region_overflow($name)
-    if {$region_overflow($name) > 0} {
-      fail_unless_pending ${design_name}_grt_${name}_overflow [format "%s overflows by %d tracks on %d gcell edges" \
-        $name $region_overflow($name) $region_gcells($name)]
+  if {[file exists $congestion_report]} {
+    lappend routes fresh $congestion_report
+  } elseif {$total_overflow > 0} {
+    fail "the router wrote no congestion report $congestion_report"
+  }
+  foreach {route report} $routes {
+    set result [region_congestion $report $regions]
+    if {$route eq "flow"} {
+      figure flow_overflow_tracks [dict get $result tracks]
+    }
+    figure ${route}_congested_gcell_edges [dict get $result edges]
+    foreach region $regions {
+      set name [lindex $region 0]
+      lassign [dict get $result $name] tracks edges
+      figure ${route}_overflow_${name}_tracks $tracks
+      if {$tracks > 0} {
+        set which [expr {$route eq "flow" ? "the flow's last route" : "a fresh route"}]
+        fail_unless_pending ${design_name}_grt_${name}_overflow \
+          "$name overflows by $tracks tracks on $edges gcell edges in $which"
+      }
     }
   }
   finish

@@ -13,6 +13,7 @@ SLICE_PLACED_DEF ?= $(SLICE_BUILD)/placed.def
 SLICE_GRT_DB = $(SLICE_RESULTS)/5_1_grt.odb
 SLICE_ROUTED_DB = $(SLICE_RESULTS)/6_final.odb
 SLICE_ROUTED_DEF ?= $(SLICE_RESULTS)/6_final.def
+SLICE_CONGESTION = $(SLICE_REPORTS)/congestion_post_recover_power.rpt
 SLICE_DRC_REPORT = $(SLICE_REPORTS)/5_route_drc.rpt
 SLICE_SPEF = $(SLICE_RESULTS)/6_final.spef
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/mke_top/base
@@ -20,6 +21,7 @@ TOP_FLOORPLAN_DB = $(TOP_RESULTS)/2_floorplan.odb
 TOP_PLACED_DEF ?= $(TOP_BUILD)/placed.def
 TOP_GRT_DB = $(TOP_RESULTS)/5_1_grt.odb
 TOP_ROUTED_DB = $(TOP_RESULTS)/6_final.odb
+TOP_CONGESTION = $(TOP_REPORTS)/congestion_post_recover_power.rpt
 TOP_DRC_REPORT = $(TOP_REPORTS)/5_route_drc.rpt
 TOP_SPEF = $(TOP_RESULTS)/6_final.spef
 
@@ -34,6 +36,7 @@ check_layout = { test -f $(4) || { echo "check: no layout $(4), run the flow fir
     MKE_CHECK_TARGETS=$(abspath flow/$(2)/check_targets.tcl) MKE_CHECK_STAGE=$(3) \
     MKE_CHECK_INPUT=$(abspath $(4)) MKE_CHECK_DIR=$(abspath $(CHECK_OUT))/$(2) \
     MKE_CHECK_LOGS=$(abspath $($(call level_prefix,$(2))_LOGS)) \
+    MKE_CHECK_CONGESTION=$(abspath $($(call level_prefix,$(2))_CONGESTION)) \
     MKE_CHECK_DRC=$(abspath $($(call level_prefix,$(2))_DRC_REPORT)) \
     MKE_CHECK_SPEF=$(abspath $($(call level_prefix,$(2))_SPEF)) \
     MKE_CHECK_PENDING=$(abspath $(CHECK_PENDING)) \
