@@ -1,5 +1,5 @@
-# Equivalence of the placed netlists with the RTL (eqcheck)
-# The netlist is written from each level's placed layout and the reference
+# Equivalence of the routed netlists with the RTL (eqcheck)
+# The netlist is written from each level's routed layout and the reference
 # by gatesyn ref. Both keep the SRAMs as macros, compared at their pins, and
 # the top keeps the slices as black boxes. Scan is held off by scan_en and
 # the scan outputs are left out on both sides. The targets read what the flow
@@ -12,11 +12,11 @@ EQUIV_BUILD = build/checks
 EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
   $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-SLICE_PLACED_DEF ?= $(SLICE_BUILD)/placed.def
-TOP_PLACED_DEF ?= $(TOP_BUILD)/placed.def
+SLICE_EQUIV_DEF ?= $(SLICE_RESULTS)/6_final.def
+TOP_EQUIV_DEF ?= $(TOP_RESULTS)/6_final.def
 
-# $(call equiv_netlist,FOLDER,ORFS,TOP,PLACED DEF) writes FOLDER/in/TOP.v from
-# the placed layout, without its scan outputs.
+# $(call equiv_netlist,FOLDER,ORFS,TOP,DEF) writes FOLDER/in/TOP.v from
+# the layout, without its scan outputs.
 equiv_netlist = test -f $(4) || { echo "equiv: no layout $(4), run the flow first"; exit 1; }; \
   rm -rf $(1)/in && mkdir -p $(1)/in; \
   echo "equiv: writing the netlist of $(4)"; \
@@ -58,14 +58,14 @@ SLICE_EQUIV = $(EQUIV_BUILD)/mke_slice_equiv
 TOP_EQUIV = $(EQUIV_BUILD)/mke_top_equiv
 
 slice-equiv:
-	@$(call equiv_netlist,$(SLICE_EQUIV),$(SLICE_ORFS),mke_slice,$(SLICE_PLACED_DEF)); \
+	@$(call equiv_netlist,$(SLICE_EQUIV),$(SLICE_ORFS),mke_slice,$(SLICE_EQUIV_DEF)); \
 	$(call equiv_hints,$(SLICE_EQUIV),mke_slice,$(SLICE_NETLIST),$(SLICE_RTL),$(SLICE_SDC),$(SLICE_VT),$(SLICE_SRAMS),$(SLICE_DONT_TOUCH)); \
 	$(call equiv_reference,$(SLICE_EQUIV),mke_slice,$(SLICE_RTL),$(SLICE_SRAMS),); \
 	$(call equiv_prove,$(SLICE_EQUIV),mke_slice,clk_core,$(SLICE_SRAMS))
 
 # The slices' RTL is read only to declare the black box.
 top-equiv:
-	@$(call equiv_netlist,$(TOP_EQUIV),$(TOP_ORFS),mke_top,$(TOP_PLACED_DEF)); \
+	@$(call equiv_netlist,$(TOP_EQUIV),$(TOP_ORFS),mke_top,$(TOP_EQUIV_DEF)); \
 	export SYNTH_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/mke_slice_ss.lib SYNTH_BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mke_slice.lef; \
 	$(call equiv_hints,$(TOP_EQUIV),mke_top,$(TOP_NETLIST),$(TOP_RTL),$(TOP_SDC),$(TOP_VT),$(TOP_SRAMS),); \
 	$(call equiv_reference,$(TOP_EQUIV),mke_top,$(TOP_RTL) $(sort $(wildcard rtl/slice/*.sv)),$(TOP_SRAMS),mke_slice); \
