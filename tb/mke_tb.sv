@@ -523,6 +523,7 @@ module mke_tb;
 
   int core_release_edges;
   int apb_release_edges;
+  int apb_reset_edges;
   bit core_in_window;
   bit apb_in_window;
   longint core_ready_cycle;
@@ -547,13 +548,18 @@ module mke_tb;
     end
   end
 
+  // Judge the APB outputs once the reset has reached the synchronizer
+  // A reset held low from time zero has no falling edge, so a netlist that
+  // starts from a random state clears the synchronizer only at a clock edge.
   always @(posedge clk_apb) begin
-    if (!rst_apb_n)
+    if (!rst_apb_n) begin
       apb_release_edges = 0;
-    else if (apb_release_edges < 1000)
+      if (apb_reset_edges < 1000)
+        apb_reset_edges++;
+    end else if (apb_release_edges < 1000)
       apb_release_edges++;
     apb_in_window = !rst_apb_n || apb_release_edges <= 2;
-    if (checks_on) begin
+    if (checks_on && apb_reset_edges >= 2) begin
       if (apb_in_window && (apb_pready !== 1'b0 || irq !== 1'b0))
         fail($sformatf("apb_pready %b, irq %b inside the APB reset window", apb_pready, irq));
       if (!apb_in_window && $isunknown(irq))
@@ -955,6 +961,7 @@ module mke_tb;
     egress_held = 1'b0;
     core_release_edges = 0;
     apb_release_edges = 0;
+    apb_reset_edges = 0;
     core_ready_cycle = 0;
     core_release_cycle = 0;
     link_history = 0;
