@@ -239,6 +239,63 @@
     $display("FIGURE short_runs_entries_per_cycle %0.3f", figure);
     check_status_idle("short_runs");
     check_errors("short_runs");
+    fetch_timing();
+  endtask
+
+  // Send a round of batches, one to each slice, and time it from its first ingress beat
+  // to its last egress beat with the block otherwise idle
+  task automatic timed_round(input mke_batch batches[SLICES], input string where, output longint cycles);
+    measure_start();
+    foreach (batches[s])
+      void'(push_batch(batches[s]));
+    drain(where);
+    cycles = egress_last - ingress_first + 1;
+    note($sformatf("%s: %0d cycles", where, cycles));
+  endtask
+
+  // The fetch unit serves one request at a time at one column a cycle, so a round in which
+  // every slice fetches a pass spends at least 4 C cycles on the transfers. A round that
+  // needs no fetch must come in at least 2 C cycles under it.
+  task automatic fetch_timing();
+    mke_program prog;
+    mke_batch batches[SLICES];
+    longint first;
+    longint again[2];
+    longint loaded[2];
+
+    // A one-pass program is fetched once: the rounds after the first make no request
+    note("column fetch of a one-pass program");
+    prog = make_program(random, COLUMNS);
+    push_program(prog, 0);
+    foreach (batches[s])
+      batches[s] = simple_batch(prog, 0, 2, 1);
+    wait_sent();
+    timed_round(batches, "first round, every slice fetching", first);
+    timed_round(batches, "second round, in the other buffer halves", again[0]);
+    timed_round(batches, "third round", again[1]);
+    foreach (again[i])
+      if (again[i] + 2 * COLUMNS > first)
+        fail($sformatf("round %0d of a one-pass program took %0d cycles against %0d for the round that fetched",
+                       i + 2, again[i], first));
+
+    // Pass 0 of a two-pass program is fetched while each batch loads, in either buffer half,
+    // so the same round takes the same time in both halves, within half a fetch. Tiny
+    // batches first bring every slice to its buffer half 0.
+    note("column fetch while batches load");
+    while (next_number % (2 * SLICES) != 0)
+      void'(push_batch(simple_batch(prog, 0, 1, 0)));
+    drain("aligning the buffer halves");
+    prog = make_program(random, COLUMNS + 1);
+    push_program(prog, 1);
+    foreach (batches[s])
+      batches[s] = simple_batch(prog, 1, 128, heap_for(prog));
+    wait_sent();
+    timed_round(batches, "two passes, buffer half 0", loaded[0]);
+    timed_round(batches, "two passes, buffer half 1", loaded[1]);
+    if (loaded[0] > loaded[1] + COLUMNS / 2 || loaded[1] > loaded[0] + COLUMNS / 2)
+      fail($sformatf("the same round took %0d cycles in buffer half 0 and %0d in half 1", loaded[0], loaded[1]));
+    check_status_idle("column fetch");
+    check_errors("column fetch");
   endtask
 
   // ---------------------------------------------------------------------------
