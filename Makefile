@@ -13,10 +13,17 @@ include flow/top.mk
 
 .PHONY: help
 help:
-	@echo "make slice          synthesize, place and write the slice's views"
+	@echo "make slice          the slice to GDS and its views"
 	@echo "make slice-early    early sign-off checks of the placed slice"
-	@echo "make top            synthesize and place the top on the slice's views"
+	@echo "make top            the top to GDS on the slice's views"
+	@echo "make signoff        both levels to GDS, the sign-off command and the own checks"
+	@echo "make handoff        the top's GDS, LEF, Liberty, netlist, SPEF and SDC"
 	@echo "make ci             the checks that run on every change"
+
+# Sign-off of both levels
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # Checks of every change
 .PHONY: ci

@@ -54,7 +54,11 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Drive and load the ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the driving cell, because a
+# view would otherwise carry the clock port's driver in every arc.
+if {![info exists ::sdc_for_views] || !$::sdc_for_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Count budgets from the mean register clock arrival
