@@ -400,10 +400,14 @@ if {$stage eq "routed"} {
     close $file
     if {[regexp -line "^${earlier}_utilization_pct (\\S+)" $text -> value]} {
       append line ", $earlier $value%"
+      set earlier_figure($earlier) $value
     }
   }
   append line [format ", routed %.2f%%" [expr {100 * $utilization}]]
   puts "check: utilization $line"
+  if {[info exists earlier_figure(placed)] && $earlier_figure(placed) > 0} {
+    figure growth_after_placement_pct [format %.1f [expr {100 * (100 * $utilization / $earlier_figure(placed) - 1)}]]
+  }
 }
 
 # Check the macros
@@ -1269,7 +1273,13 @@ set setup_log $out_dir/${design_name}_setup.log
 log_begin $setup_log
 check_setup -verbose -unconstrained_endpoints -no_clock
 log_end
+
+# Sort out the listed endpoints
+# Input ports that drive nothing carry no path. With the port budgets taken
+# from the built clock tree they are listed as unconstrained endpoints, so
+# they are counted apart.
 set untimed {}
+set unloaded {}
 set listing 0
 set file [open $setup_log]
 foreach line [split [read $file] \n] {
@@ -1278,7 +1288,11 @@ foreach line [split [read $file] \n] {
     continue
   }
   if {$listing && [regexp {^\s+(\S+)} $line -> name]} {
-    if {![string match spare_* $name]} {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+        ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+      lappend unloaded $name
+    } elseif {![string match spare_* $name]} {
       lappend untimed $name
     }
     continue
@@ -1286,6 +1300,7 @@ foreach line [split [read $file] \n] {
   set listing 0
 }
 close $file
+figure unloaded_inputs [llength $unloaded]
 figure untimed_endpoints [llength $untimed]
 if {[llength $untimed]} {
   fail "[llength $untimed] endpoints are unconstrained or unclocked, such as [lrange $untimed 0 4]"

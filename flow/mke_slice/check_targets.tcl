@@ -13,11 +13,11 @@ set ::target(utilization_tolerance) 0.01
 set ::target(placement_growth) 0.10
 
 # Growth allowed by the clock tree and routing
-# The clock tree and hold repair add cell area after placement, 1.3% and
-# 2.8% of the placed area in the first routed slice. Five percent more than
+# The clock tree, the repair after global routing and hold repair added 3.9%
+# to the placed cell area in the first routed slice. Five percent more than
 # the placement bound keeps the level at 67.0%. Growth beyond that means
-# that repair is making up for skew or a constraint fault, which is mended
-# at its cause instead.
+# that repair is chasing a fault, such as skew or a constraint, which is
+# mended at its cause instead.
 set ::target(route_growth) 0.05
 
 # Keep-outs, layers and cells

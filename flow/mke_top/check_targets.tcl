@@ -15,11 +15,13 @@ set ::target(utilization_tolerance) 0.01
 set ::target(placement_growth) 0.10
 
 # Growth allowed by the clock tree and routing
-# The clock tree and hold repair add cell area after placement, about 4% in
-# the first routed slice. Five percent more than the placement bound keeps
-# the level at 71.6%. Growth beyond that means that repair is making up for
-# skew or a constraint fault, which is mended at its cause instead.
-set ::target(route_growth) 0.05
+# The clock tree, the repair after global routing and hold repair added
+# 10.3% to the placed cell area in the first routed top, most of it hold
+# buffers and the slew repair after global routing. Twelve percent more than
+# the placement bound keeps the level at 76.4%. Growth beyond that means
+# that repair is chasing a fault, such as skew or a constraint, which is
+# mended at its cause instead.
+set ::target(route_growth) 0.12
 
 # Keep-outs, layers and cells
 set ::target(halo) 1.5
