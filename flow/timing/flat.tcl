@@ -76,12 +76,18 @@ foreach copy $copies {
 
 if {$group eq "flat"} {
 
-  # Report slack over the whole design
+  # Report slack over the whole design, with the worst paths
   foreach side {max min} check {setup hold} {
     set worst [sta::worst_slack -$side]
     set total [sta::total_negative_slack -$side]
     figure "$mode $corner $check WNS" $worst ps min $limit
     figure "$mode $corner $check TNS" $total ps min $limit
+    report_checks -path_delay $side -group_path_count 20 -format end > $out/worst_$check.rpt
+    report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} >> $out/worst_$check.rpt
+    foreach end [lrange [find_timing_paths -path_delay $side -group_path_count 3 -sort_by_slack] 0 2] {
+      puts [format "timing: %s %.1f ps, %s to %s" $check [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
   }
 
   # Report the worst slack of endpoints in each copy and in the top

@@ -45,6 +45,23 @@ if {![link_design -no_black_boxes $::env(TIMING_TOP)]} {
 }
 puts "timing: linked $::env(TIMING_TOP), [llength [get_cells -hierarchical *]] instances"
 
+# Tell whether a driver's net reaches a pin of another instance or a port
+# An arc inside the driver's own cell, such as a full adder's carry to its
+# sum, is no load.
+proc has_loads {pin} {
+  set own ""
+  if {![get_property $pin is_port]} {
+    set own "[get_full_name [get_cells -of_objects $pin]]/"
+  }
+  foreach reached [get_fanout -from $pin -pin_levels 1] {
+    set name [get_full_name $reached]
+    if {$name ne [get_full_name $pin] && ($own eq "" || [string first $own $name] != 0)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # List the drivers with loads but without parasitics
 # Tie cells and drivers whose net has no load need none. The scope is an
 # instance path, or empty for the pins outside every path read.
@@ -66,9 +83,9 @@ proc unannotated_drivers {scope paths} {
     }
     if {![llength $pin]} continue
     set full_name [get_full_name $pin]
-    if {[llength [get_fanout -from $pin -pin_levels 1]] < 2} continue
     if {![get_property $pin is_port]
         && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {![has_loads $pin]} continue
     lappend missing $full_name
   }
   return $missing
@@ -124,8 +141,7 @@ set unused {}
 foreach line [split $setup_check \n] {
   if {![regexp {^  (\S+)$} $line -> name]} continue
   set port [get_ports -quiet $name]
-  if {[llength $port] && [get_property $port direction] eq "input"
-      && [llength [get_fanout -from $port -pin_levels 1]] < 2} {
+  if {[llength $port] && [get_property $port direction] eq "input" && ![has_loads $port]} {
     lappend unused $name
   } else {
     lappend unconstrained $name
