@@ -1,0 +1,96 @@
+Flat timing of the routed top
+=============================
+
+The first routed top (flow at 1b69bce with the layout flow's working edits,
+routed at 00:46 on 2026-12-23) was timed flat with ``make flat-timing`` and
+``make timing-targets``. Each session links the top's routed netlist with the
+routed slice's netlist under all four instances, reads the top's SPEF and the
+slice's SPEF once under each copy, and times one mode at one corner with
+propagated clocks: SS for setup, FF for hold, ``func`` and ``shift``. The
+slice's SRAMs get the slice's 10% derate, since the top's constraints name
+only the top's own SRAM types. A session takes 17 to 26 s and about 2 GB. The
+SRAM figures rest on typical-only models and are estimates.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Result
+   * - setup WNS, ``func`` at SS
+     - >= 0 ps
+     - -29.0 ps (TNS -2,803.9 ps), FAIL
+   * - setup WNS at endpoints inside the copies, ``func`` at SS
+     - >= 0 ps
+     - 17.8 to 22.5 ps
+   * - setup WNS across a slice boundary, ``func`` at SS
+     - >= 0 ps
+     - 17.8 ps
+   * - hold WNS, ``func`` at FF (at SS)
+     - >= 0 ps
+     - 12.3 ps (43.5 ps)
+   * - setup and hold, ``shift``
+     - >= 0 ps
+     - 7,448.4 ps and 12.3 ps
+   * - slices' mean ``clk_core`` arrival against the top's, SS and FF
+     - within 30 ps
+     - 16.2 to 25.5 ps and -11.9 to -3.1 ps
+   * - port registers against the top's mean (review item O3), SS
+     - within 30 ps
+     - 10.4 ps (``clk_core``), -0.5 ps (``clk_apb``)
+   * - link and egress port slack (O3, B1), SS
+     - >= 0 ps
+     - link in 15.5, link out 68.2, egress in -21.5, egress out 45.9 ps
+   * - link register stages, each way
+     - exactly 2
+     - 2 on all 545 bits east and on the credit west
+   * - lookup from the entry-table read to the column hit
+     - 5 cycles
+     - 5
+   * - link nets off M4 and M6 in global routing (B1)
+     - at most 10 um a net
+     - 182.6 um, FAIL
+
+The slice alone meets 31.0 ps of setup and 12.5 ps of hold, with 283 ps of
+insertion delay at SS and 16.7 ps between its earliest and latest register.
+
+Failing paths
+-------------
+
+Every setup miss starts at a top input and ends in the top::
+
+   ingress_tvalid -> u_loader.ready_flop                        -29.0 ps
+   egress_tready  -> u_merger.u_egress_queue.egress_tkeep[6]    -21.5 ps
+      461.90  clock network delay (reference register)
+      300.00  input external delay
+      122.35  receiver12902/Y (BUFx12f), 12.9 fF after a 48.0 fF channel wire
+      388.24  clock network delay at u_loader.ready_flop
+
+The input delay counts from the register nearest the mean clock arrival over
+all registers, and flat that mean is mostly the slices'. At SS their registers
+arrive 16 to 25 ps after the top's, so the top's input paths lose about 20 ps
+here that a top-only run, where the slices are macros, does not take from
+them. The top's tree is balanced to the slices' insertion delay within the
+30 ps target at both corners, but the slow corner's offset is all spent on
+these paths. The rest of each miss is the channel wire from the port pocket to
+the spine.
+
+Link layers
+-----------
+
+Global routing put 40.1 mm of the link nets' 220.8 mm on M2. Of the 1,090 nets
+longer than 100 um, 497 run more than 10 um on M2, and several run the whole
+183 um there. Detailed routing moved most of it up: 98 long nets keep more than
+10 um on M2, the worst 179.6 um (``link_out_data[41]``). The link ports still
+meet their 380 ps budgets with 15.5 ps (in) and 68.2 ps (out), so the review's
+timing concern does not show at this placement, but the layer rule of review
+item B1 is not kept. The router has no layer limit on the link nets yet.
+
+Not checked
+-----------
+
+Typical-corner timing was not run. The B1 figure is judged on the global
+route, as the review names it. The run table has no row for this run.
