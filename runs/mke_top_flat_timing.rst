@@ -94,3 +94,8 @@ Not checked
 
 Typical-corner timing was not run. The B1 figure is judged on the global
 route, as the review names it. The run table has no row for this run.
+
+The slice was routed again at 00:50. Timed against the same top, which was
+built on the earlier slice's views, the paths across the boundary into copies
+0 and 2 missed by up to 3.3 ps, so the top must be rebuilt on the new views
+before the next flat run.
