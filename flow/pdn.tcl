@@ -24,6 +24,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 # the rows' keep-out, so the core straps still reach the last rail.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 6.48 -offset 1.62
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(MKE_PDN_M5_PITCH) -offset 1.62
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

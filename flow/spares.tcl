@@ -1,5 +1,5 @@
 # Spare cell groups
-# Placed after global placement on a grid over the core, skipping macros,
+# Placed after global placement on a grid over the core, beside the macros,
 # with every input tied low and dont_touch on cells and tie nets, so that a
 # metal-only change can take them.
 
@@ -33,21 +33,47 @@ set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
 set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
 set step_x [expr {[$core dx] / $columns}]
 set step_y [expr {[$core dy] / $rows}]
+# Check that a point lies in the core and clear of every keep-out
+proc spare_point_clear {x y keep_out core} {
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 0
+  }
+  foreach box $keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Move each point that falls on a macro to the nearest clear place just
+# outside it, so that no logic between the macros is left without a group
+set margin [expr {round(2.0 * $dbu)}]
 set points {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set x [expr {[$core xMin] + $step_x / 2 + $column * $step_x}]
     set y [expr {[$core yMin] + $step_y / 2 + $row * $step_y}]
-    set clear 1
-    foreach box $keep_out {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set clear 0
+    if {![spare_point_clear $x $y $keep_out $core]} {
+      set best {}
+      foreach box $keep_out {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+        foreach candidate [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+                               [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]] {
+          lassign $candidate cx cy
+          if {![spare_point_clear $cx $cy $keep_out $core]} continue
+          set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+          if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $cx $cy $distance]
+          }
+        }
       }
+      if {$best eq ""} continue
+      lassign $best x y
     }
-    if {$clear} {
-      lappend points [list $column $row $x $y]
-    }
+    lappend points [list $column $row $x $y]
   }
 }
 

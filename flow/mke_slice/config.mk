@@ -55,14 +55,18 @@ export MKE_TAP_REACH = 30
 export PDN_TCL = $(MKE_FLOW)/pdn.tcl
 export MKE_PDN_PIN_LAYER = M6
 
-# M5 straps at half the M6 pitch
+# M5 straps at half the M6 pitch, over the cells and the SRAMs
 # The thin M1 and M2 rails carry each cell's current to the nearest M5 strap.
 # At 6.48 um the slice dropped 1.11% against its 1.0% share, worst at a clock
-# leaf buffer, so the rails' reach is halved.
+# leaf buffer. Halving the pitch over the cells alone left 1.04% at the
+# result FIFO macro, whose M4 supply bars the M5 straps join.
 export MKE_PDN_M5_PITCH = 3.24
 
 # Pins and routing layers
-export IO_PLACER_H = M2 M4 M6
+# Signal pins on M2 and M4 alone
+# In the mirrored copies at the top, M4 and M6 tracks can't both meet the
+# pins, whose M6 shapes then had no access point, so M6 carries none.
+export IO_PLACER_H = M2 M4
 export IO_PLACER_V = M5
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -86,7 +90,7 @@ export MKE_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(MKE_FLOW)/spares.tcl
 export POST_RESIZE_TCL = $(MKE_FLOW)/place_repair.tcl
-export MKE_SPARE_PITCH = 20.0
+export MKE_SPARE_PITCH = 16.0
 export MKE_SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R \
                          AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AND2x2_ASAP7_75t_R \
                          OR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO21x1_ASAP7_75t_R \

@@ -9,8 +9,8 @@ set die_bottom [expr {double([$die yMin]) / $dbu}]
 set die_top [expr {double([$die yMax]) / $dbu}]
 
 # Pins per um of edge in a window
-# M2, M4 and M6 give about 36 tracks per um together; every other track
-# is left free for access.
+# M2 and M4 give about 46 tracks per um together, and about two in three
+# are left free for access.
 set density 16.0
 set corner_gap 2.0
 set group_gap 1.0
