@@ -1,0 +1,10 @@
+# Timing repair on the routed layout
+# repair_routed_timing is the router's own command: it repairs on extracted
+# parasitics, routes the changes and keeps only the rounds that gain.
+# Port budgets count from the built tree's mean arrival, so the constraints
+# are read again before the extracted layout is repaired.
+set ::clock_tree_built 1
+read_sdc $::env(MKE_SDC)
+set_propagated_clock [all_clocks]
+repair_routed_timing -setup_margin 5 -hold_margin 5 -all_gains \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
