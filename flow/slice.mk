@@ -85,11 +85,11 @@ slice-views: slice-final
 	      MKE_VIEWS_DIR=$(abspath $(SLICE_BUILD))/views MKE_STAGE_DB=6_final.odb \
 	      MKE_STAGE_SPEF=6_final.spef RUN_LOG_NAME_STEM=views_\$${corner##*:} || exit 1; done"
 
-slice-picture: slice-place
-	@$(RUN_STAGE) $(SLICE_STAMPS)/picture.hash $(SLICE_BUILD)/placed.png \
-	  '$(SLICE_BUILD)/placed.def flow/picture.tcl' '' \
-	  env QT_QPA_PLATFORM=offscreen MKE_PICTURE_DEF=$(SLICE_BUILD)/placed.def \
-	    MKE_PICTURE=$(SLICE_BUILD)/placed.png \
+slice-picture: slice-final
+	@$(RUN_STAGE) $(SLICE_STAMPS)/picture.hash $(SLICE_BUILD)/routed.png \
+	  '$(SLICE_RESULTS)/6_final.def flow/picture.tcl' '' \
+	  env QT_QPA_PLATFORM=offscreen MKE_PICTURE_DEF=$(SLICE_RESULTS)/6_final.def \
+	    MKE_PICTURE=$(SLICE_BUILD)/routed.png \
 	    MKE_PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(SLICE_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)' \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl
 

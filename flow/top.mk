@@ -71,7 +71,8 @@ top-place: top-floorplan
 # Clock tree, routing and GDS
 TOP_CTS_FILES = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_FLOW_FILES) \
   flow/cts_pre.tcl flow/cts_post.tcl
-TOP_ROUTE_FILES = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES)
+TOP_ROUTE_FILES = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) tools/route_repair.tcl \
+  tools/link_layers.tcl
 TOP_FINAL_FILES = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW_FILES) \
   $(SLICE_RESULTS)/6_final.gds
 
@@ -92,11 +93,11 @@ top-final: top-route
 	  '$(TOP_FINAL_FILES)' '' \
 	  sh -c "rm -f $(TOP_RESULTS)/6_*.gds && $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds"
 
-top-picture: top-place
-	@$(RUN_STAGE) $(TOP_STAMPS)/picture.hash $(TOP_BUILD)/placed.png \
-	  '$(TOP_BUILD)/placed.def flow/picture.tcl' '' \
-	  env QT_QPA_PLATFORM=offscreen MKE_PICTURE_DEF=$(TOP_BUILD)/placed.def \
-	    MKE_PICTURE=$(TOP_BUILD)/placed.png \
+top-picture: top-final
+	@$(RUN_STAGE) $(TOP_STAMPS)/picture.hash $(TOP_BUILD)/routed.png \
+	  '$(TOP_RESULTS)/6_final.def flow/picture.tcl' '' \
+	  env QT_QPA_PLATFORM=offscreen MKE_PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+	    MKE_PICTURE=$(TOP_BUILD)/routed.png \
 	    MKE_PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_SLICE_VIEWS)/mke_slice.lef' \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl
 
@@ -108,3 +109,31 @@ top-bumps: $(TOP_SLICE_TARGET)
 
 top-early: top-place
 	signoff run signoff/mke_top.toml --early $(TOP_BUILD)/placed.def
+
+# Hand-off views of the routed top
+# Each corner's Liberty is written in a session of its own, with that corner
+# alone loaded, from the constraints without driving cells.
+TOP_VIEWS_SDC = constraints/mke_top.views.sdc
+HANDOFF = build/handoff
+
+.PHONY: top-views handoff
+
+top-views: top-final
+	@$(RUN_STAGE) $(TOP_STAMPS)/views.hash $(TOP_BUILD)/views/mke_top_ff.lib \
+	  '$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS_SDC) $(TOP_SDC) flow/write_views.tcl' '' \
+	  sh -c "for corner in WC:ss TC:tt BC:ff; do \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/write_views.tcl) CORNER=\$${corner%%:*} CORNERS= \
+	      MKE_VIEW_NAME=\$${corner##*:} MKE_VIEWS_SDC=$(abspath $(TOP_VIEWS_SDC)) \
+	      MKE_VIEWS_DIR=$(abspath $(TOP_BUILD))/views MKE_STAGE_DB=6_final.odb \
+	      MKE_STAGE_SPEF=6_final.spef RUN_LOG_NAME_STEM=views_\$${corner##*:} || exit 1; done"
+
+handoff: top-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mke_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mke_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mke_top.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/mke_top.sdc
+	cp $(TOP_BUILD)/views/mke_top.lef $(TOP_BUILD)/views/mke_top_ss.lib \
+	  $(TOP_BUILD)/views/mke_top_tt.lib $(TOP_BUILD)/views/mke_top_ff.lib $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"

@@ -70,11 +70,12 @@ export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/after_global_place.tcl
 
 # Spares
-# Gate groups cover the spine at most 25 um apart, and spare scan flops stand
-# beside the APB registers for a later control bit.
+# Gate groups cover the spine 16 um apart, so that every cell lies within
+# 17.7 um of one, and spare scan flops stand beside the APB registers for a
+# later control bit.
 export MKE_MACRO_HALO = 1.512
 export MKE_SPARE_SHARE = 0.022
-export MKE_SPARE_PITCH = 20.0
+export MKE_SPARE_PITCH = 16.0
 export MKE_SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R \
                          AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AND2x2_ASAP7_75t_R \
                          OR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO21x1_ASAP7_75t_R \
@@ -96,3 +97,13 @@ export POST_CTS_TCL = $(TOP_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 20
+
+# Link nets on M4 to M6 (review B1)
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/tools/link_layers.tcl
+
+# Routed repair
+# The last misses after routing are repaired on extracted parasitics.
+export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/tools/route_repair.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layers.tcl

@@ -5,20 +5,19 @@
 # 27 tracks per um, and the south margin the 70 ingress sideband nets.
 # Slices move up to align_window from their nominal places to bring their pins
 # onto the routing tracks, so the south margin carries that much slack and the
-# channel is never wider than its nominal 16.2 um.
+# channel is never wider than its nominal 17 um.
 set ::plan(north_margin) 22.14
 set ::plan(south_margin) 5.13
-set ::plan(channel) 16.2
+set ::plan(channel) 17.0
 set ::plan(align_window) 1.08
 
 # Keep the west channel wide enough for its pin window
 # 518 ingress pins on M2, M4 and M6 at about 46 tracks per um fill 11.3 um,
 # and their port buffers sit in the pocket beside them. At 12 um the global
 # route overflowed there by about 600 tracks, so the channel keeps a third
-# more. The north row may come down from it by 0.9 um, more than the 0.576 um
-# in which the M2, M4 and M6 tracks repeat, so that it finds the alignment
-# with the most pins on track.
-set ::plan(channel_least) 15.3
+# more. The north row may come down from it by 2 um to find the alignment
+# with every pin on track.
+set ::plan(channel_least) 15.0
 set ::plan(halo) 1.512
 set ::plan(pocket) 15.012
 set ::plan(row) 0.27

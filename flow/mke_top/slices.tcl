@@ -90,7 +90,8 @@ proc plan_align {low high prefer mirrored centres patterns height} {
 # Place the slices with their pins toward the hub
 # The slice's pins are on its east edge near the south-east corner, so the
 # four orientations bring them all to the middle of the spine. The south row
-# is aligned first, and the north row then keeps the channel at most 12 um.
+# is aligned first, and the north row then keeps the channel at most its
+# nominal height.
 set pin_count 0
 dict for {layer_name values} $centres { incr pin_count [llength $values] }
 set window [expr {round($::plan(align_window) * $dbu)}]
