@@ -40,7 +40,8 @@ endif
 TIMING_TOP_ROUTE_DB ?= $(TOP_RESULTS)/5_1_grt.odb
 
 # Settings that every session shares
-TIMING_ENV = TIMING_TIMER=$(LAYPNR) TIMING_THREADS=$(TIMING_THREADS) \
+TIMING_PENDING ?= $(abspath signoff/pending)
+TIMING_ENV = TIMING_TIMER=$(LAYPNR) TIMING_THREADS=$(TIMING_THREADS) TIMING_PENDING=$(TIMING_PENDING) \
   TIMING_TARGETS=$(abspath $(TIMING_TARGETS)) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # $(call slice_session,MODE,CORNER,OUTPUT) times the slice alone.
@@ -133,7 +134,7 @@ timing-selftest: timing-top-stage
 	@start=$$(date +%s); passed=0; failed=0; rm -rf $(TIMING_SELFTEST); mkdir -p $(TIMING_SELFTEST); \
 	for level in slice flat; do \
 	  echo "selftest: timing the clean $$level"; \
-	  $(MAKE) --no-print-directory timing-case TIMING_CASE_LEVEL=$$level \
+	  $(MAKE) --no-print-directory timing-case TIMING_CASE_LEVEL=$$level TIMING_PENDING=/dev/null \
 	    TIMING_CASE_OUT=$(TIMING_SELFTEST)/clean_$$level > $(TIMING_SELFTEST)/clean_$$level.log 2>&1; \
 	  grep 'all figures met\|figures missed' $(TIMING_SELFTEST)/clean_$$level.log || true; \
 	done; \
@@ -147,7 +148,7 @@ timing-selftest: timing-top-stage
 	    echo "selftest: FAIL $$name, the fault could not be planted"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  sed 's/^/selftest: planted /' $$work/overrides; \
-	  if tr '\n' '\0' < $$work/overrides | xargs -0 $(MAKE) --no-print-directory timing-case \
+	  if tr '\n' '\0' < $$work/overrides | xargs -0 $(MAKE) --no-print-directory timing-case TIMING_PENDING=/dev/null \
 	      TIMING_CASE_LEVEL=$$level TIMING_CASE_OUT=$$work/session > $$work.log 2>&1; then \
 	    echo "selftest: FAIL $$name, the check passed"; failed=$$((failed + 1)); \
 	  elif ! grep -q "^timing: FAIL .*$$expect" $$work.log; then \

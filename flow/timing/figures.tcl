@@ -10,6 +10,30 @@ proc fail {text} {
   puts "timing: FAIL $text"
 }
 
+# Find the row of the pending list that names a figure
+# A missed figure with a row counts as pending, not failed. Its key is the
+# level, 'timing' and the figure's name in lower case with underscores.
+proc pending_key {name} {
+  set slug [string tolower $name]
+  regsub -all {[^a-z0-9]+} $slug _ slug
+  return "${::level}_timing_[string trim $slug _]"
+}
+
+proc pending_row {key} {
+  if {![info exists ::env(TIMING_PENDING)] || ![file exists $::env(TIMING_PENDING)]} {
+    return ""
+  }
+  set file [open $::env(TIMING_PENDING) r]
+  set rows [split [read $file] \n]
+  close $file
+  foreach row $rows {
+    if {[lindex [split [string trim $row]] 0] eq $key} {
+      return [string trim $row]
+    }
+  }
+  return ""
+}
+
 # Record a figure against its target
 # The rule is min (at least the limit), max (at most), equal, within (its
 # size at most the limit), or info for a figure without a target of its own.
@@ -44,8 +68,17 @@ proc figure {name value unit rule {limit ""}} {
     set value [format %.1f $value]
   }
   set verdict [expr {$rule eq "info" ? "INFO" : ($pass ? "PASS" : "FAIL")}]
-  lappend ::figures [list $::level $name "$value $unit" $target $verdict]
+  set row ""
   if {$verdict eq "FAIL"} {
+    set row [pending_row [pending_key $name]]
+    if {$row ne ""} {
+      set verdict PENDING
+    }
+  }
+  lappend ::figures [list $::level $name "$value $unit" $target $verdict]
+  if {$verdict eq "PENDING"} {
+    puts "timing: PENDING $::level $name [string trim "$value $unit"] misses $target, listed: $row"
+  } elseif {$verdict eq "FAIL"} {
     incr ::missed
     puts "timing: FAIL $::level $name [string trim "$value $unit"] misses $target"
   } else {

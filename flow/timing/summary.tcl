@@ -57,7 +57,7 @@ dict for {path time} $inputs {
   append text "  $time  $path\n"
 }
 append text "\n"
-set counts {PASS 0 FAIL 0 INFO 0}
+set counts {PASS 0 FAIL 0 INFO 0 PENDING 0}
 foreach row $rows {
   lassign $row level name value target verdict
   append text [format "%-*s  %-*s  %*s  %-*s  %s\n" \
@@ -76,7 +76,7 @@ dict for {name seconds} $runtimes {
   append text " $name ${seconds} s,"
 }
 set text [string trimright $text ,]
-append text "\n\n[dict get $counts PASS] passed, [expr {[dict get $counts FAIL] + [llength $problems]}] failed, [dict get $counts INFO] for information\n"
+append text "\n\n[dict get $counts PASS] passed, [expr {[dict get $counts FAIL] + [llength $problems]}] failed, [dict get $counts PENDING] pending, [dict get $counts INFO] for information\n"
 
 set file [open $output w]
 puts -nonewline $file $text
