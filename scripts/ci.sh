@@ -36,25 +36,38 @@ step() {
 # Start the function checks of both levels beside the flow
 for level in mke_top mke_slice; do
   echo "ci: starting $level function checks"
-  signoff run signoff/$level.toml --only lock,design,bench,mutants \
+  signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants \
     --out "$out/$level.function" > "$out/$level.function.log" 2>&1 &
   eval "function_$level=\$!"
 done
 
-# Build both levels through placement
+# Build both levels to GDS, with the top's hand-off views
 step flow_slice make slice
 step flow_top make top
+step handoff make handoff
 
-# Hold the placed levels to the floorplan and scan targets
-step check_slice make slice-check
-step check_top make top-check
+# Hold the levels to the floorplan, scan and routing targets
+step check_slice make -k slice-check slice-check-routed
+step check_top make -k top-check top-check-routed
 
-# See the layout checks fail on planted faults
-step check_selftest make checks-selftest
-
-# Prove the last netlists equal to the RTL
+# Prove the routed netlists equal to the RTL
 step equiv_slice make slice-equiv
 step equiv_top make top-equiv
+
+# Shift every scan chain and run the reset simulation
+step scan_slice make slice-scan-sim
+step scan_top make top-scan-sim
+step reset make reset-sim
+
+# Time the top flat and hold both levels to the clock and latency targets
+step flat_timing make flat-timing
+step timing_targets make timing-targets
+
+# See the own checks fail on planted faults
+step selftest_layout make checks-selftest
+step selftest_scan make scan-sim-selftest
+step selftest_reset make reset-sim-selftest
+step selftest_timing make timing-selftest
 
 # Run the early sign-off checks on the placed levels
 step early_slice signoff run signoff/mke_slice.toml --early build/mke_slice/placed.def --out "$out/mke_slice.early"

@@ -37,8 +37,8 @@ step signoff_slice signoff run signoff/mke_slice.toml --record
 step signoff_top signoff run signoff/mke_top.toml --record
 
 # Run the project's own checks of the routed levels
-step check_slice make slice-check slice-check-routed
-step check_top make top-check top-check-routed
+step check_slice make -k slice-check slice-check-routed
+step check_top make -k top-check top-check-routed
 step equiv_slice make slice-equiv
 step equiv_top make top-equiv
 step scan_slice make slice-scan-sim
