@@ -312,6 +312,19 @@ module mke_slice_loader
   end
 
   // Check the credit protocol
-  assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> (held < ALL_SLOTS) || pop);
+  // A netlist around the slice can start from any state and reset it a few
+  // cycles late, so the check waits until a reset has been seen.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   beat_valid |-> (held < ALL_SLOTS) || pop);
+`endif
 
 endmodule
