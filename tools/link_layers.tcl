@@ -5,7 +5,8 @@
 # the port buffers and repeaters (set_net_routing is the router's own
 # command). M7 is left open for their vertical runs: with M4 to M6 alone the
 # other nets in the spine gave way, and the top's worst slack fell from -11.6
-# to -44.7 ps.
+# to -44.7 ps. Holding the channel crossings of every port there as well
+# raised the slew misses at the spine's receivers from 32 to 126 pins.
 set block [ord::get_db_block]
 
 # Follow a net through buffers and inverters to the next register or port
