@@ -98,7 +98,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 20
 
-# Link nets on M4 to M6 (review B1)
+# Link nets on M4 to M7 (review B1)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/tools/link_layers.tcl
 
 # Routed repair

@@ -129,15 +129,19 @@ proc plan_pockets {block} {
 }
 
 # Upper grid: M7 over the whole die, M8 and M9 for power only
-# Each M9 strap pair repeats every 21.6 um, VDD first, VSS half a pitch on.
+# Each M9 strap pair repeats every 10.8 um, VDD first, VSS half a pitch on.
+# The slices draw 114 mW each through this grid to their M6 pins. With 1.6 um
+# straps every 21.6 um on M8 and M9 the top's static drop read 8.7% against
+# its 2.0% share, so the straps are as wide as the layers allow (2 um) and
+# twice as dense.
 set ::plan(m7_width) 0.544
 set ::plan(m7_pitch) 10.8
 set ::plan(m7_offset) 2.0
-set ::plan(m8_width) 1.6
-set ::plan(m8_pitch) 21.6
+set ::plan(m8_width) 2.0
+set ::plan(m8_pitch) 10.8
 set ::plan(m8_offset) 5.0
-set ::plan(m9_width) 1.6
-set ::plan(m9_pitch) 21.6
+set ::plan(m9_width) 2.0
+set ::plan(m9_pitch) 10.8
 set ::plan(m9_offset) 5.0
 
 # Bumps
