@@ -33,16 +33,23 @@ step() {
   record "$name" "$status"
 }
 
-# Start the function checks of both levels beside the flow
-for level in mke_top mke_slice; do
+# Start a level's function checks beside the flow
+start_function() {
+  local level=$1
   echo "ci: starting $level function checks"
   signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants \
     --out "$out/$level.function" > "$out/$level.function.log" 2>&1 &
   eval "function_$level=\$!"
-done
+}
 
-# Build both levels to GDS, with the top's hand-off views
+# The top's configuration reads the supply bumps, which follow from the
+# slice's abstract, so its checks start once the slice is built.
+start_function mke_slice
 step flow_slice make slice
+step bumps make top-bumps
+start_function mke_top
+
+# Build the top to GDS, with its hand-off views
 step flow_top make top
 step handoff make handoff
 
