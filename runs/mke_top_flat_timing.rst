@@ -99,3 +99,39 @@ The slice was routed again at 00:50. Timed against the same top, which was
 built on the earlier slice's views, the paths across the boundary into copies
 0 and 2 missed by up to 3.3 ps, so the top must be rebuilt on the new views
 before the next flat run.
+
+Run on the signed-off layouts
+-----------------------------
+
+The same targets were run again on the slice of run slice_s2 and the top of
+route_t15, built on that slice's views, with the link nets held to the upper
+layers. Every figure of ``make timing-targets`` passes (57 of 57), B1
+included (5.7 um at most off M4 and M6 on the link's 3,807 east nets, slack
++16.2 ps in and +37.3 ps out), and so does O3 (port registers within 10.0 ps
+of the mean at SS, egress inputs +16.9 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func, SS
+     - -30.1 (top inputs, pending)
+     - +39.8
+   * - func, FF
+     - +120.4
+     - +8.8
+   * - shift, SS
+     - +7,503.5
+     - +39.8
+   * - shift, FF
+     - +7,695.0
+     - +8.8
+
+Across a slice boundary the worst setup slack is +0.2 ps at SS (into copy
+3) and the worst hold slack +28.7 ps at FF. The slices' mean clock arrival
+is within 3 to 10 ps of the top's at SS and 11 to 20 ps early at FF. The
+three setup figures at SS that miss are the top's input paths of the routed
+top (``ingress_tvalid`` into the batch loader), and each has a row in the
+pending list.

@@ -29,3 +29,21 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-22,mke_top,place_18,9d46fd9,place,16.5,0.0,0.8,,,9771.3,59508,ingress_tdest and ingress_tlast through the west channel with the data; slice outline with halos clipped to its core; west channel held at 11.46 um or more; floorplan utilization 48.3% and placed 53.8%; overflow tracks west channel 225 and spine 12495
 2026-12-22,mke_top,place_19,9d46fd9,place,-24.9,-1179.0,3.7,,,9810.4,60023,place_18 with a 52 um spine; floorplan utilization 65.2% and placed 73.0%; edge cells in the south-east margin; overflow tracks spine 69037; rejected
 2026-12-22,mke_top,place_20,9d46fd9,place,-43.8,-522.6,3.5,,,9814.3,60121,place_18 with a 54 um spine; floorplan utilization 61.6% and placed 69.0%; overflow tracks west channel 2801 and spine 77789; rejected
+2026-12-23,mke_slice,route_05,41b03bb,route,13.3,0.0,,,0,,,first slice through fill and GDS; views from the routed database with the built tree (max_clock_tree_path 275 to 294 ps at SS)
+2026-12-23,mke_slice,slice_s1,1a58987,signoff,,,,,0,,76972,first whole sign-off: FAIL on equiv and rtl (scan not declared), gatesim (bench judged the APB reset window before a clock edge), ir 1.108% against 1.0%, record
+2026-12-23,mke_slice,slice_s2,b1f56ed,signoff,56.9,0.0,8.5,,0,12519.9,77542,signal pins on M2 and M4; M5 straps every 3.24 um; spares moved beside macros; SIGNOFF PASS; ir 0.61%; skew 19.9 ps at 286.5 ps insertion
+2026-12-23,mke_top,route_t1,de23f28+edits,grt,,,,17544,,,,64 um spine with the program store beside the north slices' pins; global route stopped at 51832 tracks after repair (GRT-0232)
+2026-12-23,mke_top,grt_vb,de23f28+edits,grt,,,,2552,,,,program store SRAMs clear of the slices' pin zones; 64 um spine
+2026-12-23,mke_top,grt_vc,de23f28+edits,grt,-129.5,-35728.8,,1147,,,,same with a 72 um spine; west pin window 603 tracks over
+2026-12-23,mke_top,route_t5,de23f28+edits,route,,,,69,,,,17 um channel; detailed route stopped on 536 M6 slice pins without access (DRT-0073)
+2026-12-23,mke_top,route_t9,de23f28+edits,route,-17.7,-334.2,,208,0,,,slice pins on M2 and M4 alone; 1070 of 1070 pins of each copy on track; no router violation
+2026-12-23,mke_top,route_t11,de23f28+edits,route,-5.7,-5.7,16.8,,0,,,repair on extracted parasitics after detailed routing
+2026-12-23,mke_top,route_t13,d524727+edits,route,-4.1,-6.9,,,0,,,spares every 16 um; link nets at ports and registers held to M4 to M6; link runs up to 174.4 um on M2
+2026-12-23,mke_top,route_t14,d524727+edits,route,-44.7,,,,0,,,link nets through buffers and repeaters held to M4 to M6; spine nets gave way; rejected
+2026-12-23,mke_top,route_t15,d2f8381,route,-11.6,-11.6,17.9,,0,,,link nets held to M4 to M7; B1 and O3 targets pass; routed check -21.6 ps on ingress_tvalid (pending)
+2026-12-23,mke_top,top_s1,d2f8381,signoff,-29.4,,,,0,,,first whole top sign-off: unread inputs not listed, slew at 57 channel receivers up to 376 ps, scan_out[18] without a buffer, setup -29.4 ps on ingress_tvalid
+2026-12-23,mke_slice,slice_s3,f49c645,signoff,56.9,0.0,8.5,,0,12519.9,77542,same layout after the loader assertion waits for a reset (netlist unchanged); SIGNOFF PASS
+2026-12-23,mke_top,grt_r2,799ed8a+edits,route,0.0,0.0,,3353,0,,,every port's channel crossing held to M4 to M7 as well; 31 pins at or over limits in repair; rejected
+2026-12-23,mke_top,route_r5a,799ed8a+edits,route,-32.9,,,,0,,,M8 and M9 straps 2 um every 10.8 um with every crossing held to M4 to M7; 126 slew pins in sign-off; rejected
+2026-12-23,mke_top,route_r5b,799ed8a+edits,route,-40.9,,,,0,,,same grid with the link alone held (5 threads); 32 slew pins; static drop 5.22% VDD and 5.74% VSS in sign-off
+2026-12-23,mke_top,route_final,548852a,route,-5.3,,7.1,,0,,,signed-off top at 8 threads; routed check -9.8 ps; flat SS setup -17.6 ps on egress_tready; west channel mouth 33 tracks over in the last global route
