@@ -47,8 +47,10 @@ First review
      - Not a fault. Port budgets count from the mean clock arrival at the
        registers, so the latency cancels. The rule that port registers stay
        within 30 ps of that mean was added.
-     - top sign-off clock and slack checks on the link and egress ports, not
-       yet run
+     - timing targets on the signed-off top: port registers within 8.4 ps of
+       the mean arrival, link ports +4.1 ps in and +37.4 ps out, egress
+       outputs +22.5 ps; egress inputs miss by 17.6 ps on ``egress_tready``,
+       listed as pending
    * - O4
      - Sixteen keys fetched from one shared macro took 12 cycles or more at every
        pass, and a batch of 128 long keys ran at 68% in its pass.
@@ -86,7 +88,8 @@ First review
        lengths in each clock's cycles.
      - ``test=core_reset``, ``test=apb_reset`` and ``test=reset_length`` (each
        reset alone in mid-traffic, an access in the first cycle after it), all
-       pass; scan shift simulation of every chain, not yet run
+       pass; scan shift simulation of every chain of both routed levels (4 in
+       the slice, 19 at the top), passes
    * - L3
      - Respin B needed about 68 gates (41 with one edit point) for an empty row
        in a partial last pass, such as ``COLUMNS`` = 16 with 40 keys and 8
@@ -104,7 +107,8 @@ First review
        M1, made the respin's XOR non-empty.
      - medium
      - Signal routing starts at M2 at both levels, in the base and the ECO.
-     - floorplan and route check in CI (no signal wire on M1), not yet run
+     - routed layout check in CI (no signal wire or via landing on M1 off a
+       cell's pin), passes at both levels
    * - L5
      - A batch of 256 entries in 200 rows plus 56 empty rows needed 312 words,
        and the last 56 overwrote the first.
@@ -118,7 +122,8 @@ First review
      - high
      - The north margin is about 22 um and the link runs on M4 and M6 alone
        (about 265 ps).
-     - top global route layer use and link port slack, not yet run
+     - timing targets on the signed-off top: 5.7 um at most off M4 and M6 on
+       the link's nets, link ports +4.1 ps in and +37.4 ps out; passes
    * - B2
      - The top's utilization came to about 21%, because the margins counted as
        placeable area.
@@ -126,7 +131,8 @@ First review
      - Margins and channels carry a hard placement blockage with pockets for
        port buffers and are left out of the measure. The spine width is derived
        from 62% with its halos.
-     - floorplan check of utilization in CI, not yet run
+     - floorplan check of utilization in CI: 40.3% against 62% with a 72 um
+       spine, listed as pending (the 64 um spine overflowed global routing)
    * - B3
      - A 12 um west channel offered about 560 tracks for 582 ingress nets, and
        its window held 250 pins on M4.
@@ -135,7 +141,9 @@ First review
        the south-west corner, and pins use M2, M4 and M6. The handshake,
        ``tdest`` and ``tlast`` stay with the data in the channel (518 of about
        560 tracks), because their budgets are too short for the way round.
-     - top global route without overflow in the channels, not yet run
+     - routed layout check in CI: with a 17 um channel the west channel's
+       mouth still overflows by 33 tracks in the flow's last global route (12
+       in a fresh route), listed as pending; detailed routing ends clean
 
 Second review
 -------------
@@ -194,4 +202,5 @@ Second review
        flows through the top's grid to their supply pins.
      - medium
      - The top's analysis counts each slice's full power at its M6 supply pins.
-     - top static drop run, not yet run
+     - the top's sign-off drop run counts each slice at its own run's 114 mW:
+       about 5.2% on VDD and 5.7% on VSS against 2.0%, listed as pending
