@@ -47,3 +47,4 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,route_r5a,799ed8a+edits,route,-32.9,,,,0,,,M8 and M9 straps 2 um every 10.8 um with every crossing held to M4 to M7; 126 slew pins in sign-off; rejected
 2026-12-23,mke_top,route_r5b,799ed8a+edits,route,-40.9,,,,0,,,same grid with the link alone held (5 threads); 32 slew pins; static drop 5.22% VDD and 5.74% VSS in sign-off
 2026-12-23,mke_top,route_final,548852a,route,-5.3,,7.1,,0,,,signed-off top at 8 threads; routed check -9.8 ps; flat SS setup -17.6 ps on egress_tready; west channel mouth 33 tracks over in the last global route
+2026-12-23,mke_top,top_s2,548852a,signoff,-40.9,-9059.0,6.8,,0,10925.0,68194,SIGNOFF FAIL on slack (317 endpoints, egress_tready and ingress_tvalid), electrical (32 receivers up to 354.5 ps of slew) and ir (5.22% VDD, 5.74% VSS); 26 checks pass, drc, lvs, gatesim and levels among them
