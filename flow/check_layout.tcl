@@ -1314,6 +1314,13 @@ set setup_slack [sta::worst_slack -max -corner $slow]
 set hold_slack [sta::worst_slack -min -corner $fast]
 foreach {kind slack corner} [list wns $setup_slack $slow hold $hold_slack $fast] {
   figure ${kind}_ps [format %.1f $slack]
+
+  # Judge hold only on a built clock tree
+  # Before the tree the clocks are ideal, and hold is repaired after it.
+  if {$kind eq "hold" && $stage in {floorplan placed}} {
+    puts [format "check: hold slack %.1f ps on ideal clocks is not judged before the clock tree" $slack]
+    continue
+  }
   if {$slack >= 0} continue
   set key ${design_name}_${stage}_$kind
   set row [pending_row $key]
