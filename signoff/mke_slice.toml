@@ -1,10 +1,15 @@
 include = "signoff/mke_slice.limits.toml"
 design = "designs/mke_slice.json"
 
+# Build folders, which a trial or a revision names with -D
+[vars]
+build = "build/mke_slice"
+synth = "build/synth/mke_slice"
+
 [files]
-synth = "build/synth/mke_slice/mke_slice.v"
-def = "build/mke_slice/results/asap7/mke_slice/base/6_final.def"
-gds = "build/mke_slice/results/asap7/mke_slice/base/6_final.gds"
+synth = "$synth/mke_slice.v"
+def = "$build/results/asap7/mke_slice/base/6_final.def"
+gds = "$build/results/asap7/mke_slice/base/6_final.gds"
 
 # Functional mode first, then scan shift
 [[mode]]

@@ -1,10 +1,15 @@
-include = ["signoff/mke_top.limits.toml", "build/mke_top/bumps.toml"]
+include = ["signoff/mke_top.limits.toml", "$build/bumps.toml"]
 design = "designs/mke_top.json"
 
+# Build folders, which a trial or a revision names with -D
+[vars]
+build = "build/mke_top"
+slice = "build/mke_slice"
+
 [files]
-synth = "build/mke_top/synth/mke_top.v"
-def = "build/mke_top/results/asap7/mke_top/base/6_final.def"
-gds = "build/mke_top/results/asap7/mke_top/base/6_final.gds"
+synth = "$build/synth/mke_top.v"
+def = "$build/results/asap7/mke_top/base/6_final.def"
+gds = "$build/results/asap7/mke_top/base/6_final.gds"
 
 # Functional mode first, then scan shift
 [[mode]]
@@ -67,9 +72,9 @@ model = ["rtl/models/fakeram_256x128.sv"]
 # The hardened slice, by its placed abstract and timing views
 [[macro]]
 name = "mke_slice"
-lef = "build/mke_slice/views/mke_slice.lef"
-gds = "build/mke_slice/results/asap7/mke_slice/base/6_final.gds"
-lib = { slow = "build/mke_slice/views/mke_slice_ss.lib", typical = "build/mke_slice/views/mke_slice_tt.lib", fast = "build/mke_slice/views/mke_slice_ff.lib" }
+lef = "$slice/views/mke_slice.lef"
+gds = "$slice/results/asap7/mke_slice/base/6_final.gds"
+lib = { slow = "$slice/views/mke_slice_ss.lib", typical = "$slice/views/mke_slice_tt.lib", fast = "$slice/views/mke_slice_ff.lib" }
 
 # Scan chains stitched by location after global placement
 [[inserted]]
