@@ -5,93 +5,107 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.status
+steps=()
+started=$(date +%s)
 
-# Record one step's outcome
-record() {
-  local name=$1 status=$2
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "ci: PASS $name"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: FAIL $name (exit $status, log $out/$name.log)"
-  fi
-}
-
-# Run one step with its log
+# Run one step with its log, and keep its exit status
+# Steps that run side by side print only their own summary lines.
 step() {
   local name=$1
   shift
-  echo "ci: running $name"
+  echo "ci: running $name ($(( $(date +%s) - started )) s)"
+  local begin=$(date +%s)
   "$@" > "$out/$name.log" 2>&1
   local status=$?
-  tail -n 12 "$out/$name.log"
-  record "$name" "$status"
+  echo "$status $(( $(date +%s) - begin ))" > "$out/$name.status"
+  echo "ci: $name ended with $status after $(( $(date +%s) - begin )) s"
 }
 
-# Start a level's function checks beside the flow
-start_function() {
-  local level=$1
-  echo "ci: starting $level function checks"
-  signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants \
-    --out "$out/$level.function" > "$out/$level.function.log" 2>&1 &
-  eval "function_$level=\$!"
+# Run a list of steps, one after another, in the background
+# Each argument is a step name and its command, separated by '::'.
+chain() {
+  local entry
+  for entry in "$@"; do
+    steps+=("${entry%%::*}")
+  done
+  (
+    for entry in "$@"; do
+      # shellcheck disable=SC2086
+      step "${entry%%::*}" ${entry#*::}
+    done
+  ) &
+  pids+=($!)
 }
+
+# Run one step in the foreground
+single() {
+  local name=$1
+  shift
+  steps+=("$name")
+  step "$name" "$@"
+}
+
+pids=()
+
+# Start the function checks, which read only the RTL and the bench
+chain "function_mke_slice::signoff run signoff/mke_slice.toml --only lock,design,bench,coverage,mutants --out $out/mke_slice.function"
+chain "reset::make reset-sim" "selftest_reset::make reset-sim-selftest"
+
+# Build the slice, then check it beside the top's flow
+single flow_slice make slice
+single bumps make top-bumps
 
 # The top's configuration reads the supply bumps, which follow from the
-# slice's abstract, so its checks start once the slice is built.
-start_function mke_slice
-step flow_slice make slice
-step bumps make top-bumps
-start_function mke_top
+# slice's abstract, so its function checks start once the slice is built.
+chain "function_mke_top::signoff run signoff/mke_top.toml --only lock,design,bench,coverage,mutants --out $out/mke_top.function"
+chain "check_slice::make -k slice-check slice-check-routed" \
+      "equiv_slice::make slice-equiv" \
+      "scan_slice::make slice-scan-sim" \
+      "selftest_scan::make scan-sim-selftest" \
+      "selftest_layout::make checks-selftest" \
+      "early_slice::signoff run signoff/mke_slice.toml --early build/mke_slice/placed.def --out $out/mke_slice.early"
 
 # Build the top to GDS, with its hand-off views
-step flow_top make top
-step handoff make handoff
+single flow_top make top
+chain "check_top::make -k top-check top-check-routed" \
+      "equiv_top::make top-equiv" \
+      "early_top::signoff run signoff/mke_top.toml --early build/mke_top/placed.def --out $out/mke_top.early"
+chain "scan_top::make top-scan-sim" \
+      "flat_timing::make flat-timing" \
+      "timing_targets::make timing-targets" \
+      "selftest_timing::make timing-selftest"
+single handoff make handoff
 
-# Hold the levels to the floorplan, scan and routing targets
-step check_slice make -k slice-check slice-check-routed
-step check_top make -k top-check top-check-routed
-
-# Prove the routed netlists equal to the RTL
-step equiv_slice make slice-equiv
-step equiv_top make top-equiv
-
-# Shift every scan chain and run the reset simulation
-step scan_slice make slice-scan-sim
-step scan_top make top-scan-sim
-step reset make reset-sim
-
-# Time the top flat and hold both levels to the clock and latency targets
-step flat_timing make flat-timing
-step timing_targets make timing-targets
-
-# See the own checks fail on planted faults
-step selftest_layout make checks-selftest
-step selftest_scan make scan-sim-selftest
-step selftest_reset make reset-sim-selftest
-step selftest_timing make timing-selftest
-
-# Run the early sign-off checks on the placed levels
-step early_slice signoff run signoff/mke_slice.toml --early build/mke_slice/placed.def --out "$out/mke_slice.early"
-step early_top signoff run signoff/mke_top.toml --early build/mke_top/placed.def --out "$out/mke_top.early"
-
-# Collect the function checks
-for level in mke_top mke_slice; do
-  eval "pid=\$function_$level"
-  wait "$pid"
-  status=$?
-  tail -n 12 "$out/$level.function.log"
-  record "function_$level" "$status"
+# Collect every step in the order it was started
+wait "${pids[@]}"
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+  echo "ci: -- $name"
+  tail -n 12 "$out/$name.log" 2>/dev/null
+  if [ ! -f "$out/$name.status" ]; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: FAIL $name (no exit status, log $out/$name.log)"
+    continue
+  fi
+  read -r status seconds < "$out/$name.status"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: PASS $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: FAIL $name (exit $status after $seconds s, log $out/$name.log)"
+  fi
 done
 
 # Close with the count
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed: ${failures[*]}"
 fi
+echo "ci: took $(( $(date +%s) - started )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
