@@ -108,7 +108,16 @@ Ingress (west edge)
      - 0 to 3 a batch for that slice, 4 a program for half 0, 5 a program for half 1
 
 A transfer takes place in a cycle with ``ingress_tvalid`` and ``ingress_tready``
-both high. Every beat of one batch or program carries the same ``tdest``. Beats
+both high. ``ingress_tready`` is registered and never depends on
+``ingress_tvalid``, so a source may wait for ``ingress_tready`` before it raises
+``ingress_tvalid``. The block raises ``ingress_tready`` only when its buffer of
+three beats has room for three: the beat in its port register, one that may be
+transferred in the current cycle, and the next. ``ingress_tready`` may therefore
+stay low while the buffer lacks that room, even with no beat offered. While the
+loader keeps up, ``ingress_tready`` stays high and the ingress takes one beat a
+cycle.
+
+Every beat of one batch or program carries the same ``tdest``. Beats
 of batches with different ``tdest`` may be interleaved in any way. A program's
 beats must not be interleaved with other beats. Every beat with a ``tdest`` of 6
 or 7 is dropped and sets error BAD_DEST.
@@ -311,8 +320,12 @@ The packet holds, for every row of the batch in order, a header word followed by
 the values of the found columns in column order. Words are packed four to a beat
 with no gap, and only a packet's last beat can be partly filled. The value of a
 found column whose value is null is sent as it was loaded. The data of words that
-``egress_tkeep`` leaves out is not defined. Once ``egress_tvalid`` is high, the beat
-is held until ``egress_tready`` is high.
+``egress_tkeep`` leaves out is not defined. ``egress_tvalid`` never depends on
+``egress_tready``: a beat is offered as soon as it is complete, and a sink may
+hold ``egress_tready`` low until it sees ``egress_tvalid``. Once ``egress_tvalid`` is
+high, the beat is held until ``egress_tready`` is high or a core reset begins. A
+beat held when a core reset begins is dropped, whatever ``egress_tready`` does,
+and the packet it belonged to is not completed.
 
 Header word:
 

@@ -127,9 +127,25 @@ derated) and the setup 50 ps.
 Batch loader
 ------------
 
-The batch loader takes ingress beats into a buffer of two beats, behind a
-registered ``ingress_tready``, and routes the beat at its head by
-``ingress_tdest``. Beats with a destination of 0 to 3 belong to the next batch
+Every ingress input that the loader reads (``tdata``, ``tlast``, ``tdest`` and
+``tvalid``) goes into a port register without an enable. A valid flop beside
+them takes ``ingress_tvalid`` AND the registered ``ingress_tready`` that drives
+the port, at the same edge as the beat, so a beat is written into the loader
+exactly when it was transferred. At the next edge the beat moves into a buffer
+of three beats, and the loader routes the beat at the buffer's head by
+``ingress_tdest``. The port register thus adds one cycle between a transfer and
+the loader.
+
+``ingress_tready`` comes from a flop whose input is computed from the buffer's
+count, the port valid flop and the head's removal, never from the current
+``ingress_tvalid``. It rises only when the buffer has room for the beat in the
+port register, a beat that may be transferred in the current cycle, and the
+next one. While the head leaves every cycle the buffer holds one beat and
+``ingress_tready`` stays high, so the ingress takes one beat a cycle. A head
+that waits one cycle costs the ingress one cycle. ``ingress_tvalid`` passes
+one gate between the west channel and its flop, and the other inputs none.
+
+Beats with a destination of 0 to 3 belong to the next batch
 for that slice, and beats with 6 or 7 are dropped one by one. The loader keeps a
 batch counter for each slice, so the ``k``-th batch for slice ``s`` is batch
 ``4k + s`` (MKE interface, Batch numbers). The counters restart only with a core
@@ -410,6 +426,20 @@ filled. The merger issues words only while the queue has room for every word in
 the four stages. When a batch's last beat leaves the egress, the merger reports
 it to the batch loader, which counts it against the batch's program half.
 
+The egress beat register, ``egress_tvalid`` and the queue's read pointer with its
+word selects run on a gated branch of ``clk_core``. The clock gate
+(``mke_clock_gate``, the kit's integrated clock gate with its test enable on
+``scan_en``) opens when ``egress_tready`` is high, when the beat register is
+empty, and while the core reset is asserted. Its enable is one OR gate of
+``egress_tready`` and two flops (an inverted copy of the valid flag and a
+registered copy of the reset), placed beside the ``egress_tready`` receiver, so
+the input reaches no register enable. At every edge of the gated clock the beat
+register takes the queue's head beat, or goes empty if the head holds no whole
+beat. The queue's write side stays on ``clk_core``, and the queue's fill is the
+difference of the write and read pointers. ``egress_tvalid`` therefore never
+waits for ``egress_tready``, and a sink may hold ``egress_tready`` low until it
+sees ``egress_tvalid``.
+
 The merger's schedule was chosen with its cycle model
 (``model/merger_schedule.py``) before its RTL was written. The model compares
 four ways to use the reorder buffer. The RTL uses the one in which only the next
@@ -557,7 +587,10 @@ A core reset clears every flop of the core domain except the link stages and
 the datapath flops that a cleared valid guards. The memories keep their
 contents but nothing refers to them afterwards, because the program halves are
 marked empty, the key counts are cleared, the batch counters restart at 0, the
-slices' halves are empty, and the merger waits for batch 0. Each slice
+slices' halves are empty, and the merger waits for batch 0. The reset also
+opens the egress clock gate, so a beat held under backpressure
+(``egress_tready`` low) is dropped and ``egress_tvalid`` stays low after the
+reset until the merger sends a new beat. Each slice
 re-announces its load slots with credits, and the merger re-announces its
 receive lines, one credit for each. The core side of the error crossing drops
 its request and its collected errors, and it waits for the acknowledge to fall
@@ -851,7 +884,11 @@ the slice's timing views. The top's tree balances every top register, port
 registers included, to the slices' insertion delay, so a path between a top
 flop and a slice flop sees little skew. Port budgets count from the mean clock
 arrival at the registers, and every port register stays within 30 ps of that
-mean. ``clk_apb`` has a small tree of its own in the APB block at the north end
+mean. The gated branch of the egress beat register is part of this tree and
+is balanced like any other. Its clock gate's enable is timed at the gate's own
+clock pin, which leads the registers by the gated branch, so the
+``egress_tready`` path has that much less time than a path into a register.
+``clk_apb`` has a small tree of its own in the APB block at the north end
 of the spine.
 
 SLVT cells are held to 28% of the cells at each level.
