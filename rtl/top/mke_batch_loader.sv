@@ -50,7 +50,10 @@ module mke_batch_loader
   localparam int CREDIT_BITS = 6;
   localparam int INFO_DEPTH = 4;
 
-  // Ingress buffer of two beats
+  localparam int BUFFER_DEPTH = 3;
+  localparam int COUNT_BITS = $clog2(BUFFER_DEPTH + 1);
+
+  // Ingress port and beat buffer
   logic ready_flop;
 
   logic head_valid;
@@ -109,57 +112,91 @@ module mke_batch_loader
   logic [6:0] key_count;
   logic [4:0] error_now;
 
-  // Capture each beat at the port into the free entry while the registered ready is
-  // high; the entry loads under ready alone, so a cycle without a transfer only
-  // overwrites the free entry
-  logic [511:0] buffer_data [2];
-  logic buffer_last [2];
-  logic [2:0] buffer_dest [2];
-  logic [1:0] buffer_count;
-  logic [1:0] buffer_next;
-  logic buffer_write;
-  logic buffer_read;
-  logic control_read;
-  logic [24:0] head_fields;
-  logic accept;
-
-  assign ingress_ready = ready_flop;
-  assign accept = ready_flop && ingress_tvalid;
-  assign buffer_next = buffer_count + 2'(accept) - 2'(pop);
+  // Register every ingress input without an enable
+  logic port_valid;
+  logic [511:0] port_data;
+  logic port_last;
+  logic [2:0] port_dest;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (ready_flop && buffer_write == 1'(i)) begin
-        buffer_data[i] <= ingress_tdata;
-        buffer_last[i] <= ingress_tlast;
-        buffer_dest[i] <= ingress_tdest;
+    port_data <= ingress_tdata;
+    port_last <= ingress_tlast;
+    port_dest <= ingress_tdest;
+  end
+
+  // Qualify the beat with the ready that the source saw at the same edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= ingress_tvalid && ready_flop;
+    end
+  end
+
+  assign ingress_ready = ready_flop;
+
+  // Move the port beat into the buffer entry under the one-hot write pointer
+  logic [511:0] buffer_data [BUFFER_DEPTH];
+  logic buffer_last [BUFFER_DEPTH];
+  logic [2:0] buffer_dest [BUFFER_DEPTH];
+  logic [COUNT_BITS-1:0] buffer_count;
+  logic [COUNT_BITS-1:0] buffer_next;
+  logic [BUFFER_DEPTH-1:0] buffer_write;
+  logic [BUFFER_DEPTH-1:0] buffer_read;
+  logic [BUFFER_DEPTH-1:0] control_read;
+  logic [24:0] head_fields;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      if (port_valid && buffer_write[i]) begin
+        buffer_data[i] <= port_data;
+        buffer_last[i] <= port_last;
+        buffer_dest[i] <= port_dest;
       end
     end
   end
 
+  // Raise ready only with room for the port beat, a beat in flight and the next.
+  // The count leaves out the current ingress_tvalid, so the input reaches no
+  // logic but the valid flop.
+  assign buffer_next = buffer_count + COUNT_BITS'(port_valid) - COUNT_BITS'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_count <= '0;
-      buffer_write <= 1'b0;
-      buffer_read <= 1'b0;
-      control_read <= 1'b0;
+      buffer_write <= BUFFER_DEPTH'(1);
+      buffer_read <= BUFFER_DEPTH'(1);
+      control_read <= BUFFER_DEPTH'(1);
       ready_flop <= 1'b0;
     end else begin
       buffer_count <= buffer_next;
-      buffer_write <= buffer_write ^ accept;
-      buffer_read <= buffer_read ^ pop;
-      control_read <= control_read ^ pop;
-      ready_flop <= buffer_next < 2'd2;
+      if (port_valid) begin
+        buffer_write <= {buffer_write[BUFFER_DEPTH-2:0], buffer_write[BUFFER_DEPTH-1]};
+      end
+      if (pop) begin
+        buffer_read <= {buffer_read[BUFFER_DEPTH-2:0], buffer_read[BUFFER_DEPTH-1]};
+        control_read <= {control_read[BUFFER_DEPTH-2:0], control_read[BUFFER_DEPTH-1]};
+      end
+      ready_flop <= 32'(buffer_next) + 32'(ready_flop) + 1 <= BUFFER_DEPTH;
     end
   end
 
   // Read the control fields through a copy of the read pointer, so they do not wait
   // for the pointer's load on the wide data mux
+  always_comb begin
+    head_data = '0;
+    head_fields = '0;
+    head_last = 1'b0;
+    head_dest = '0;
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      head_data = head_data | (buffer_read[i] ? buffer_data[i] : '0);
+      head_fields = head_fields | (control_read[i] ? buffer_data[i][24:0] : '0);
+      head_last = head_last | (control_read[i] && buffer_last[i]);
+      head_dest = head_dest | (control_read[i] ? buffer_dest[i] : '0);
+    end
+  end
+
   assign head_valid = buffer_count != '0;
-  assign head_data = buffer_data[buffer_read];
-  assign head_fields = buffer_data[control_read][24:0];
-  assign head_last = buffer_last[control_read];
-  assign head_dest = buffer_dest[control_read];
   assign head_slice = head_dest[1:0];
 
   // Check a batch header

@@ -4,6 +4,7 @@ module mke_egress_queue #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic in_valid,
   input  logic [2:0] in_count,
@@ -25,7 +26,6 @@ module mke_egress_queue #(
 
   localparam int POSITION_BITS = $clog2(DEPTH);
   localparam int ENTRIES = DEPTH / 4;
-  localparam int SKID_COPIES = 4;
 
   // Each word carries its packet end, and the batch end with the batch's half
   typedef struct packed {
@@ -40,15 +40,38 @@ module mke_egress_queue #(
   slot_t bank_out [4];
   slot_t head_word [4];
 
-  logic [POSITION_BITS-1:0] tail;
-  logic [POSITION_BITS-1:0] head;
+  // The tail runs on clk and the head on the beat clock, each with a wrap bit
+  logic [POSITION_BITS:0] tail;
+  logic [POSITION_BITS:0] head;
   logic [2:0] take;
   logic [2:0] first_end;
   logic end_seen;
-  logic load;
-  logic advance;
   logic beat_done;
   logic beat_half;
+
+  assign count = tail - head;
+
+  // Gate the beat register's clock
+  // The beat clock runs while the sink takes the beat, while the register is
+  // empty and in reset, so tready reaches a single gate and the enable of the
+  // clock gate, and a reset under backpressure still clears the valid flag.
+  logic beat_open;
+  logic beat_reset;
+  logic beat_enable;
+  logic beat_clk;
+
+  always_ff @(posedge clk) begin
+    beat_reset <= !rst_n;
+  end
+
+  assign beat_enable = egress_tready || beat_open || beat_reset;
+
+  mke_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(beat_enable),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
 
   // Tag the arriving words
   always_comb begin
@@ -73,11 +96,18 @@ module mke_egress_queue #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= '0;
+    end else if (in_valid) begin
+      tail <= tail + (POSITION_BITS + 1)'(in_count);
+    end
+  end
+
   // Read the four words at the head through one-hot selects held in flops,
   // which keeps the head's decode off the path to the beat register
   logic [ENTRIES-1:0] entry_select [4];
   logic [3:0] lane_select;
-  logic [POSITION_BITS-1:0] head_next;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -93,38 +123,6 @@ module mke_egress_queue #(
         source = 2'(r) + 2'(k);
         head_word[k] = head_word[k] | (lane_select[r] ? bank_out[source] : '0);
       end
-    end
-  end
-
-  logic [POSITION_BITS-1:0] head_taken;
-  logic [ENTRIES-1:0] select_taken [4];
-  logic [3:0] lane_taken;
-
-  assign head_taken = head + POSITION_BITS'(take);
-  assign head_next = load ? head_taken : head;
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      lane_taken[r] = head_taken[1:0] == 2'(r);
-    end
-    for (int b = 0; b < 4; b++) begin
-      logic [POSITION_BITS-3:0] entry;
-      entry = head_taken[POSITION_BITS-1:2] + (POSITION_BITS-2)'(2'(b) < head_taken[1:0]);
-      for (int e = 0; e < ENTRIES; e++) begin
-        select_taken[b][e] = entry == (POSITION_BITS-2)'(e);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_select <= 4'b0001;
-      for (int b = 0; b < 4; b++) begin
-        entry_select[b] <= ENTRIES'(1);
-      end
-    end else if (load) begin
-      lane_select <= lane_taken;
-      entry_select <= select_taken;
     end
   end
 
@@ -147,80 +145,54 @@ module mke_egress_queue #(
     end
   end
 
-  // Pop a beat whenever the skid entry is free, so the queue never waits for tready
-  logic skid_valid;
-  logic [SKID_COPIES-1:0] skid_select;
-  logic [255:0] skid_data;
-  logic [31:0] skid_keep;
-  logic skid_last;
-  logic skid_done;
-  logic skid_half;
+  // Work out the selects of the next head
+  logic [POSITION_BITS:0] head_taken;
+  logic [ENTRIES-1:0] select_taken [4];
+  logic [3:0] lane_taken;
 
-  assign load = (take != '0) && !skid_valid;
+  assign head_taken = head + (POSITION_BITS + 1)'(take);
 
-  logic [$clog2(DEPTH):0] count_kept;
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      lane_taken[r] = head_taken[1:0] == 2'(r);
+    end
+    for (int b = 0; b < 4; b++) begin
+      logic [POSITION_BITS-3:0] entry;
+      entry = head_taken[POSITION_BITS-1:2] + (POSITION_BITS-2)'(2'(b) < head_taken[1:0]);
+      for (int e = 0; e < ENTRIES; e++) begin
+        select_taken[b][e] = entry == (POSITION_BITS-2)'(e);
+      end
+    end
+  end
 
-  assign count_kept = count + ($clog2(DEPTH) + 1)'(in_valid ? in_count : 3'd0);
-  assign advance = !egress_tvalid || egress_tready;
-
-  always_ff @(posedge clk) begin
+  // Pop a beat at every edge of the beat clock
+  always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
-      tail <= '0;
       head <= '0;
-      count <= '0;
-    end else begin
-      if (in_valid) begin
-        tail <= tail + POSITION_BITS'(in_count);
+      lane_select <= 4'b0001;
+      for (int b = 0; b < 4; b++) begin
+        entry_select[b] <= ENTRIES'(1);
       end
-      head <= head_next;
-      count <= count_kept - ($clog2(DEPTH) + 1)'(load ? take : 3'd0);
-    end
-  end
-
-  // Copy every popped beat into the skid entry; it counts only when the beat
-  // register was busy in that cycle
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int k = 0; k < 4; k++) begin
-        skid_data[64*k +: 64] <= head_word[k].data;
-        skid_keep[8*k +: 8] <= (3'(k) < take) ? 8'hFF : 8'h00;
-      end
-      skid_last <= end_seen;
-      skid_done <= head_word[2'(take - 3'd1)].done;
-      skid_half <= head_word[2'(take - 3'd1)].half;
-    end
-  end
-
-  // The skid flag has copies of its own for the wide beat mux
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid <= 1'b0;
-      skid_select <= '0;
       egress_tvalid <= 1'b0;
+      beat_open <= 1'b1;
     end else begin
-      skid_valid <= (skid_valid || load) && !advance;
-      skid_select <= {SKID_COPIES{(skid_valid || load) && !advance}};
-      if (advance) begin
-        egress_tvalid <= skid_valid || load;
-      end
+      head <= head_taken;
+      lane_select <= lane_taken;
+      entry_select <= select_taken;
+      egress_tvalid <= take != '0;
+      beat_open <= take == '0;
     end
   end
 
-  // Fill the beat register from the skid entry first, else from the queue head,
-  // whenever it is free, so that tready reaches only its enable; the words beyond
-  // tkeep are whatever the queue holds
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int k = 0; k < 4; k++) begin
-        logic from_skid;
-        from_skid = skid_select[k * SKID_COPIES / 4];
-        egress_tdata[64*k +: 64] <= from_skid ? skid_data[64*k +: 64] : head_word[k].data;
-        egress_tkeep[8*k +: 8] <= from_skid ? skid_keep[8*k +: 8] : ((3'(k) < take) ? 8'hFF : 8'h00);
-      end
-      egress_tlast <= skid_select[0] ? skid_last : end_seen;
-      beat_done <= skid_select[0] ? skid_done : head_word[2'(take - 3'd1)].done;
-      beat_half <= skid_select[0] ? skid_half : head_word[2'(take - 3'd1)].half;
+  // Load the beat register; the words beyond tkeep are whatever the queue holds
+  always_ff @(posedge beat_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      egress_tdata[64*k +: 64] <= head_word[k].data;
+      egress_tkeep[8*k +: 8] <= (3'(k) < take) ? 8'hFF : 8'h00;
     end
+    egress_tlast <= end_seen;
+    beat_done <= head_word[2'(take - 3'd1)].done;
+    beat_half <= head_word[2'(take - 3'd1)].half;
   end
 
   // Report a batch in the cycle after its last beat leaves

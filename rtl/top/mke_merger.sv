@@ -4,6 +4,7 @@ module mke_merger
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [SLICES-1:0] res_valid,
   input  logic [SLICES-1:0] res_count,
@@ -555,6 +556,7 @@ module mke_merger
   mke_egress_queue #(.DEPTH(QUEUE_DEPTH)) u_egress_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(h_valid),
     .in_count(h_count),
     .in_words(h_words),

@@ -274,6 +274,7 @@ module mke_top
   mke_merger u_merger (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .res_valid(res_valid),
     .res_count(res_count),
     .res_data(res_data),
