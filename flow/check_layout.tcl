@@ -472,6 +472,27 @@ foreach area $plain_areas {
 }
 figure plain_areas [llength $plain_areas]
 
+# Check the channels between the slices
+# A level with slices measures each channel between the facing slice edges,
+# and reports the margins at the die edge.
+if {[llength [info procs target_channel_widths]]} {
+  section "channels and margins"
+  if {[catch {target_channel_widths $block} widths]} {
+    fail "channel widths could not be measured: $widths"
+  } else {
+    foreach {name width} [dict get $widths channels] {
+      figure ${name}_um [format %.3f $width]
+      if {$width > $target(channel_width) + 1e-6} {
+        fail [format "%s is %.3f um between the facing slice edges, over %.1f um" \
+          $name $width $target(channel_width)]
+      }
+    }
+    foreach {name width} [dict get $widths margins] {
+      figure ${name}_margin_um [format %.3f $width]
+    }
+  }
+}
+
 # Check the supply pins
 section "supplies"
 set open_supplies {}

@@ -71,45 +71,60 @@ top-check-routed:
 
 # Self-tests of the check
 # Each case plants one fault in a copy of the placed slice, or of the routed
-# one where its folder names the stage, and must make the check fail with
-# its expected line. The clean copy must not print that same line: a clean
-# copy that already fails the same check with another figure still shows
-# that the plant changed the verdict.
+# one where its folder names the stage, or of the placed top where it names
+# that level, and must make the check fail with its expected line. The clean
+# copy must not print that same line: a clean copy that already fails the
+# same check with another figure still shows that the plant changed the
+# verdict.
 CHECK_CASES = $(sort $(dir $(wildcard tests/cases/check_layout/*/plant.tcl)))
 SELFTEST_BUILD = $(CHECKS_BUILD)/selftest
+SELFTEST_TOP = $(if $(shell grep -lx mke_top tests/cases/check_layout/*/level 2>/dev/null),yes)
 
 # Read no pending list, so that a listed miss never hides a planted fault,
 # and keep the summaries apart from those of the real layouts
 checks-selftest: CHECK_PENDING = /dev/null
 checks-selftest: CHECK_OUT = $(SELFTEST_BUILD)
 
+# $(call selftest_plant,ORFS) plants case $$name into a copy of $$clean, and
+# $(call selftest_check,ORFS,LEVEL) checks $$input at $$stage as $$stem.
+selftest_plant = $(1) LOG_DIR=$(abspath $(SELFTEST_BUILD)) REPORTS_DIR=$(abspath $(SELFTEST_BUILD)) \
+  OBJECTS_DIR=$(abspath $(SELFTEST_BUILD)) MKE_PLANT_INPUT=$$clean \
+  MKE_PLANT_OUTPUT=$(abspath $(SELFTEST_BUILD))/$$name.def RUN_LOG_NAME_STEM=plant_$$name \
+  run RUN_SCRIPT=$(CURDIR)/$${case}plant.tcl
+selftest_check = $(call check_layout,$(1),$(2),$$stage,$$input,$$stem)
+
 checks-selftest:
 	@test -f $(SLICE_PLACED_DEF) || { echo "selftest: no layout $(SLICE_PLACED_DEF), run the flow first"; exit 1; }
 	@test -f $(SLICE_ROUTED_DEF) || { echo "selftest: no layout $(SLICE_ROUTED_DEF), route the slice first"; exit 1; }
+	@test -z "$(SELFTEST_TOP)" -o -f $(TOP_PLACED_DEF) || { echo "selftest: no layout $(TOP_PLACED_DEF), place the top first"; exit 1; }
 	@mkdir -p $(SELFTEST_BUILD)
-	@cp $(SLICE_PLACED_DEF) $(SELFTEST_BUILD)/clean_placed.def
-	@cp $(SLICE_ROUTED_DEF) $(SELFTEST_BUILD)/clean_routed.def
-	@for stage in placed routed; do \
-	  echo "selftest: checking the clean $$stage copy"; \
-	  $(call check_layout,$(SLICE_ORFS),mke_slice,$$stage,$(SELFTEST_BUILD)/clean_$$stage.def,selftest_clean_$$stage) \
-	    > $(SELFTEST_BUILD)/clean_$$stage.log 2>&1; \
-	  grep -E "^check: (FAIL|mke_slice $$stage)" $(SELFTEST_BUILD)/clean_$$stage.log || true; \
+	@cp $(SLICE_PLACED_DEF) $(SELFTEST_BUILD)/mke_slice_clean_placed.def
+	@cp $(SLICE_ROUTED_DEF) $(SELFTEST_BUILD)/mke_slice_clean_routed.def
+	@if [ -n "$(SELFTEST_TOP)" ]; then cp $(TOP_PLACED_DEF) $(SELFTEST_BUILD)/mke_top_clean_placed.def; fi
+	@for copy in mke_slice:placed mke_slice:routed $(if $(SELFTEST_TOP),mke_top:placed); do \
+	  level=$${copy%%:*}; stage=$${copy##*:}; \
+	  input=$(SELFTEST_BUILD)/$${level}_clean_$$stage.def; stem=selftest_$${level}_clean_$$stage; \
+	  echo "selftest: checking the clean $$stage copy of $$level"; \
+	  if [ $$level = mke_top ]; then $(call selftest_check,$(TOP_ORFS),mke_top); \
+	  else $(call selftest_check,$(SLICE_ORFS),mke_slice); fi > $(SELFTEST_BUILD)/$${level}_clean_$$stage.log 2>&1; \
+	  grep -E "^check: (FAIL|$$level $$stage)" $(SELFTEST_BUILD)/$${level}_clean_$$stage.log || true; \
 	done
 	@start=$$(date +%s); passed=0; failed=0; \
 	for case in $(CHECK_CASES); do \
 	  name=$$(basename $$case); \
 	  expect=$$(cat $$case/expect); \
 	  stage=$$(cat $$case/stage 2>/dev/null || echo placed); \
-	  echo "selftest: $$name on the $$stage slice"; \
-	  $(SLICE_ORFS) LOG_DIR=$(abspath $(SELFTEST_BUILD)) REPORTS_DIR=$(abspath $(SELFTEST_BUILD)) \
-	    OBJECTS_DIR=$(abspath $(SELFTEST_BUILD)) MKE_PLANT_INPUT=$(abspath $(SELFTEST_BUILD))/clean_$$stage.def \
-	    MKE_PLANT_OUTPUT=$(abspath $(SELFTEST_BUILD))/$$name.def RUN_LOG_NAME_STEM=plant_$$name \
-	    run RUN_SCRIPT=$(CURDIR)/$${case}plant.tcl > $(SELFTEST_BUILD)/plant_$$name.out 2>&1 \
+	  level=$$(cat $$case/level 2>/dev/null || echo mke_slice); \
+	  clean=$(abspath $(SELFTEST_BUILD))/$${level}_clean_$$stage.def; \
+	  input=$(SELFTEST_BUILD)/$$name.def; stem=selftest_$$name; \
+	  echo "selftest: $$name on the $$stage $$level"; \
+	  if [ $$level = mke_top ]; then $(call selftest_plant,$(TOP_ORFS)); \
+	  else $(call selftest_plant,$(SLICE_ORFS)); fi > $(SELFTEST_BUILD)/plant_$$name.out 2>&1 \
 	    || { echo "selftest: FAIL $$name, the fault could not be planted"; failed=$$((failed + 1)); continue; }; \
 	  grep '^plant:' $(SELFTEST_BUILD)/plant_$$name.out; \
-	  grep "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/clean_$$stage.log > $(SELFTEST_BUILD)/$$name.clean || true; \
-	  if $(call check_layout,$(SLICE_ORFS),mke_slice,$$stage,$(SELFTEST_BUILD)/$$name.def,selftest_$$name) \
-	      > $(SELFTEST_BUILD)/$$name.log 2>&1; then \
+	  grep "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/$${level}_clean_$$stage.log > $(SELFTEST_BUILD)/$$name.clean || true; \
+	  if { if [ $$level = mke_top ]; then $(call selftest_check,$(TOP_ORFS),mke_top); \
+	       else $(call selftest_check,$(SLICE_ORFS),mke_slice); fi; } > $(SELFTEST_BUILD)/$$name.log 2>&1; then \
 	    echo "selftest: FAIL $$name, the check passed"; failed=$$((failed + 1)); \
 	  elif ! grep -q "^check: FAIL .*$$expect" $(SELFTEST_BUILD)/$$name.log; then \
 	    echo "selftest: FAIL $$name, no failure matches '$$expect'"; failed=$$((failed + 1)); \

@@ -46,6 +46,37 @@ set ::target(pin_edges) {
   * north
 }
 
+# Channels between the slices
+# The specification holds each plain channel between slices to 12 um. The
+# margins at the north and south edges lie between a slice and the die edge
+# and may grow, so they are reported alone.
+set ::target(channel_width) 12.0
+
+# Channel and margin widths between the facing edges of the placed slices
+# Slices are found as the instances of the slice master in name order: 0
+# north-west, 1 north-east, 2 south-west, 3 south-east.
+proc target_channel_widths {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set slices [plan_instances $block mke_slice]
+  if {[llength $slices] != 4} {
+    error "found [llength $slices] slices, not 4"
+  }
+  set boxes [lmap inst $slices {
+    set box [$inst getBBox]
+    list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+  }]
+  lassign $boxes slice0 slice1 slice2 slice3
+  set die_low [expr {double([[$block getDieArea] yMin]) / $dbu}]
+  set die_high [expr {double([[$block getDieArea] yMax]) / $dbu}]
+  list \
+    channels [list west_channel [expr {[lindex $slice0 0] - [lindex $slice2 1]}] \
+      east_channel [expr {[lindex $slice1 0] - [lindex $slice3 1]}]] \
+    margins [list north_west [expr {$die_high - [lindex $slice0 1]}] \
+      north_east [expr {$die_high - [lindex $slice1 1]}] \
+      south_west [expr {[lindex $slice2 0] - $die_low}] \
+      south_east [expr {[lindex $slice3 0] - $die_low}]]
+}
+
 # Channels and margins, which carry hard placement blockages
 proc target_plain_areas {block} {
   plan_plain $block
