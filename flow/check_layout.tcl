@@ -752,6 +752,13 @@ proc source_of {iterm} {
     }
     set inst [$driver getInst]
     set master [$inst getMaster]
+
+    # Pass a clock gate to its clock input, since its branch stays in the
+    # clock's own domain
+    if {[$master isSequential] && [$inst findITerm GCLK] ne "NULL" && [$driver getMTerm] eq [[$inst findITerm GCLK] getMTerm]} {
+      set iterm [$inst findITerm CLK]
+      continue
+    }
     if {[$master isBlock] || [$master isSequential]} {
       return [list cell $inst]
     }
