@@ -68,12 +68,18 @@ Run top_s1 was made on route_t15. It failed seven checks:
        and the M8 and M9 straps were 1.6 um wide every 21.6 um.
      - 2 um straps (the layers' widest) every 10.8 um.
    * - rtl
-     - ``request_half_flop`` and ``u_program_store.waiting_half``, which take
-       the slices' program request half, were found different from the RTL.
-       The cause was not found in this run.
-     - They are listed as retimed: eqcheck proves the routed netlist equal
-       to the RTL with the slices compared at their pins (``make top-equiv``),
-       and what they feed rests on the command's random runs.
+     - ``request_half_flop`` and ``u_program_store.waiting_half`` were found
+       different from the RTL. The netlist is right: each
+       ``request_half_flop[s]`` takes slice ``s``'s ``prog_request_half``. The
+       comparison reads the RTL's ``request_half_flop``, an unpacked array
+       assigned whole, as a packed vector with element 0 in the top bit and
+       names its registers by bit, so ``request_half_flop[0]`` of the netlist
+       is paired with the RTL's element 3. With the four flops' names
+       reversed in a copy of the same layout the check passes on all 14,656
+       registers (``--only rtl``, 181 s).
+     - Listed in ``signoff/pending`` as a fault of the command under the
+       command's own item. The equivalence proof of the routed top
+       (``make top-equiv``) stands in.
 
 Final run
 ---------

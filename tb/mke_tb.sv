@@ -113,6 +113,8 @@ module mke_tb;
   int interleave_limit;
   int interleave_mode;
   int gap_percent;
+  bit gap_after_transfer;
+  int egress_sink;
   int egress_ready_percent;
   int link_valid_percent;
   int link_credit_percent;
@@ -254,7 +256,8 @@ module mke_tb;
     if (presenting && presented.generation != reset_generation)
       presenting = 1'b0;
 
-    if (!presenting && send_list.size() > 0 && !bus_random.chance(gap_percent)) begin
+    if (!presenting && send_list.size() > 0
+        && !(gap_after_transfer ? ingress_transfer : bus_random.chance(gap_percent))) begin
       presented = choose_item();
       if (presented != null)
         presenting = 1'b1;
@@ -311,9 +314,13 @@ module mke_tb;
   endfunction
 
   // Take beats on the clock edge
+  bit ingress_transfer;
+
   always @(posedge clk_core) begin
+    ingress_transfer = 1'b0;
     if (presenting && ingress_tvalid && ingress_tready === 1'b1
         && presented.generation == reset_generation) begin
+      ingress_transfer = 1'b1;
       if (presented.next == 0)
         item_started(presented);
       presented.next++;
@@ -492,13 +499,18 @@ module mke_tb;
     end
   endfunction
 
+  bit egress_transfer;
+
   always @(posedge clk_core) begin
+    egress_transfer = 1'b0;
     if (checks_on && rst_core_n) begin
       if (egress_held && (egress_tvalid !== 1'b1 || egress_tdata !== held_data
                           || egress_tkeep !== held_keep || egress_tlast !== held_last))
         fail("egress beat changed or withdrawn while egress_tready was low");
-      if (egress_tvalid === 1'b1 && egress_tready)
+      if (egress_tvalid === 1'b1 && egress_tready) begin
+        egress_transfer = 1'b1;
         check_egress_beat();
+      end
       egress_held = egress_tvalid === 1'b1 && !egress_tready;
       held_data = egress_tdata;
       held_keep = egress_tkeep;
@@ -507,8 +519,93 @@ module mke_tb;
       egress_held = 1'b0;
   end
 
+  // Sink behaviours
+  localparam int SINK_RANDOM = 0;
+  localparam int SINK_WAIT = 1;
+  localparam int SINK_TOGGLE = 2;
+  localparam int SINK_HOLD = 3;
+
+  int sink_delay;
+
+  // The waiting sink raises egress_tready only after it has seen egress_tvalid high at an
+  // edge, a random 0 to 3 cycles later, and lowers it after every transfer
   always @(negedge clk_core)
-    egress_tready = (egress_ready_percent >= 100) || bus_random.chance(egress_ready_percent);
+    case (egress_sink)
+      SINK_WAIT: begin
+        if (egress_transfer || egress_tvalid !== 1'b1)
+          egress_tready = 1'b0;
+        if (!egress_tready && egress_tvalid === 1'b1) begin
+          if (sink_delay == 0) begin
+            egress_tready = 1'b1;
+            sink_delay = bus_random.range(0, 3);
+          end else
+            sink_delay--;
+        end
+      end
+      SINK_TOGGLE: egress_tready = !egress_tready;
+      SINK_HOLD: egress_tready = 1'b0;
+      default: egress_tready = (egress_ready_percent >= 100) || bus_random.chance(egress_ready_percent);
+    endcase
+
+  // ---------------------------------------------------------------------------
+  // Handshake coverage: cycles counted by valid and ready in the cycle before and in this one
+
+  localparam int HS_IDLE = 0;
+  localparam int HS_READY = 1;
+  localparam int HS_WAIT = 2;
+  localparam int HS_TRANSFER = 3;
+
+  longint ingress_steps[4][4];
+  longint egress_steps[4][4];
+  int ingress_previous;
+  int egress_previous;
+
+  typedef int int_queue[$];
+
+  function automatic void clear_steps();
+    ingress_previous = -1;
+    egress_previous = -1;
+    foreach (ingress_steps[i, j]) begin
+      ingress_steps[i][j] = 0;
+      egress_steps[i][j] = 0;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!checks_on || !rst_core_n || $isunknown({ingress_tvalid, ingress_tready, egress_tvalid, egress_tready})) begin
+      ingress_previous = -1;
+      egress_previous = -1;
+    end else begin
+      int ingress_now;
+      int egress_now;
+      ingress_now = 2 * int'(ingress_tvalid) + int'(ingress_tready);
+      egress_now = 2 * int'(egress_tvalid) + int'(egress_tready);
+      if (ingress_previous >= 0) begin
+        ingress_steps[ingress_previous][ingress_now]++;
+        if (ingress_previous == HS_WAIT && !ingress_tvalid)
+          fail("the bench's source withdrew an ingress beat before its transfer");
+      end
+      if (egress_previous >= 0)
+        egress_steps[egress_previous][egress_now]++;
+      ingress_previous = ingress_now;
+      egress_previous = egress_now;
+    end
+  end
+
+  // Print the steps of one port, and fail for each named step that never occurred
+  function automatic void report_steps(string where, string port, longint steps[4][4], int required[$]);
+    string names[4] = '{"idle", "ready", "wait", "transfer"};
+    string line;
+    line = "";
+    foreach (steps[i, j])
+      if (steps[i][j] > 0)
+        line = {line, $sformatf(" %s>%s %0d", names[i], names[j], steps[i][j])};
+    note($sformatf("%s: %s valid/ready steps:%s", where, port, line));
+    foreach (required[k])
+      if (steps[required[k] / 4][required[k] % 4] == 0)
+        fail($sformatf("%s: %s step %s>%s never occurred", where, port, names[required[k] / 4],
+                       names[required[k] % 4]));
+  endfunction
 
   // All records due have left
   function automatic bit egress_idle();
@@ -922,6 +1019,8 @@ module mke_tb;
     interleave_limit = 4;
     interleave_mode = 1;
     gap_percent = 0;
+    gap_after_transfer = 1'b0;
+    egress_sink = SINK_RANDOM;
     egress_ready_percent = 100;
     link_valid_percent = 50;
     link_credit_percent = 50;
@@ -959,6 +1058,10 @@ module mke_tb;
     egress_pass = 0;
     egress_word = 0;
     egress_held = 1'b0;
+    egress_transfer = 1'b0;
+    ingress_transfer = 1'b0;
+    sink_delay = 0;
+    clear_steps();
     core_release_edges = 0;
     apb_release_edges = 0;
     apb_reset_edges = 0;

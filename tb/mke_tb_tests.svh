@@ -102,6 +102,7 @@
     interleave_mode = random.range(0, 2);
     gap_percent = random.chance(50) ? 0 : random.range(5, 40);
     egress_ready_percent = random.chance(40) ? 100 : random.range(30, 95);
+    egress_sink = random.chance(30) ? random.range(SINK_WAIT, SINK_TOGGLE) : SINK_RANDOM;
     link_valid_percent = random.range(0, 100);
     link_credit_percent = random.range(0, 100);
   endfunction
@@ -172,6 +173,47 @@
     drain("interleave");
     check_status_idle("interleave");
     check_errors("interleave");
+    toggling_backpressure();
+  endtask
+
+  // Steps of valid and ready that a run must show: a beat waiting and then taken, a wait
+  // right after a transfer, back-to-back transfers, a gap after a transfer with ready high,
+  // a beat offered while ready is low, and waits and gaps held for more than a cycle
+  function automatic int_queue stall_steps();
+    return '{4 * HS_WAIT + HS_TRANSFER, 4 * HS_TRANSFER + HS_WAIT, 4 * HS_TRANSFER + HS_TRANSFER,
+             4 * HS_TRANSFER + HS_READY, 4 * HS_READY + HS_TRANSFER, 4 * HS_IDLE + HS_WAIT,
+             4 * HS_WAIT + HS_WAIT, 4 * HS_READY + HS_READY};
+  endfunction
+
+  // Batches sent one at a time load a single slice, which takes seven beats in 16 cycles,
+  // so ingress_tready falls and rises under beats that the source holds. The source sends
+  // back to back, then idles a cycle after every transfer, and the sink toggles
+  // egress_tready every cycle. The records show every beat written exactly once.
+  task automatic toggling_backpressure();
+    mke_program prog;
+
+    prog = make_program(random, COLUMNS + 3);
+    push_program(prog, 1);
+    wait_sent();
+    clear_steps();
+    interleave_limit = 1;
+    egress_sink = SINK_TOGGLE;
+    for (int round = 0; round < 2; round++) begin
+      gap_after_transfer = round == 1;
+      if (gap_after_transfer)
+        note("backpressure on both ports, the source idle for a cycle after each transfer");
+      else
+        note("backpressure on both ports, the source sending back to back");
+      for (int b = 0; b < 4; b++)
+        void'(push_batch(simple_batch(prog, 1, random.range(200, 256), random.range(40, 64))));
+      drain("backpressure on both ports");
+    end
+    report_steps("backpressure", "ingress", ingress_steps, stall_steps());
+    report_steps("backpressure", "egress", egress_steps,
+                 '{4 * HS_WAIT + HS_TRANSFER, 4 * HS_TRANSFER + HS_WAIT, 4 * HS_READY + HS_WAIT});
+    default_knobs();
+    check_status_idle("backpressure");
+    check_errors("backpressure");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -202,6 +244,36 @@
                    egress_last));
     check_status_idle("egress_rate");
     check_errors("egress_rate");
+
+    // A sink that raises egress_tready only once it sees egress_tvalid must get every record
+    note("sink that waits for egress_tvalid");
+    waiting_sink(prog, 1, "waiting sink");
+    check_status_idle("waiting sink");
+    check_errors("waiting sink");
+  endtask
+
+  // Output-heavy batches to a sink that waits for egress_tvalid. A block whose egress_tvalid
+  // waits for egress_tready never finishes, which the drain's limit and the watchdog report.
+  task automatic waiting_sink(input mke_program prog, input bit half, input string where);
+    row_shape_t shape;
+    int required[$];
+    shape = default_shape();
+    shape.row_min = 1;
+    shape.row_max = 2;
+    shape.hit_percent = 90;
+    @(negedge clk_core);
+    egress_sink = SINK_WAIT;
+    egress_tready = 1'b0;
+    clear_steps();
+    for (int b = 0; b < 6; b++)
+      void'(push_batch(make_batch(random, prog, half, random.range(16, 64), heap_for(prog), shape)));
+    drain(where);
+    required = '{4 * HS_IDLE + HS_WAIT, 4 * HS_WAIT + HS_TRANSFER};
+    report_steps(where, "egress", egress_steps, required);
+    for (int i = 0; i < 4; i++)
+      if (egress_steps[i][HS_READY] != 0)
+        fail($sformatf("%s: the bench's sink raised egress_tready before egress_tvalid", where));
+    egress_sink = SINK_RANDOM;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -368,6 +440,46 @@
     note($sformatf("link: %0d transfers and %0d credits before the reset, %0d and %0d in all",
                    transfers_before, credits_before, link_transfers, link_credits));
     check_status_idle("core_reset");
+    reset_under_backpressure();
+    check_errors("core_reset", 5'h11);
+  endtask
+
+  // Core reset alone at its minimum length while a beat waits on a sink that holds
+  // egress_tready low. No beat of the aborted batches may follow, and a sink that waits
+  // for egress_tvalid gets the records of the batches sent after the reset.
+  task automatic reset_under_backpressure();
+    mke_program prog;
+    int waited;
+
+    note("core reset with egress_tready held low");
+    egress_sink = SINK_HOLD;
+    prog = make_program(random, 15);
+    push_program(prog, 0);
+    for (int b = 0; b < 6; b++)
+      void'(push_batch(simple_batch(prog, 0, 64, heap_for(prog))));
+    waited = 0;
+    while (egress_tvalid !== 1'b1 && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (egress_tvalid !== 1'b1)
+      fail("no egress beat offered before the core reset");
+    wait_core(random.range(20, 60));
+    assert_core_reset();
+    repeat (15)
+      @(negedge clk_core);
+    release_core_reset();
+
+    // The sink keeps egress_tready low
+    push_program(prog, 0);
+    repeat (300) begin
+      @(posedge clk_core);
+      if (egress_tvalid === 1'b1) begin
+        fail("egress_tvalid high after a core reset under backpressure, with no batch sent since");
+        break;
+      end
+    end
+    waiting_sink(prog, 0, "waiting sink after the core reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1072,6 +1184,7 @@
     mke_program prog[2];
     prog[0] = null;
     prog[1] = null;
+    clear_steps();
     for (int phase = 0; phase < 8; phase++) begin
       int batches;
       random_knobs();
@@ -1099,6 +1212,9 @@
     end
     drain("random");
     default_knobs();
+
+    report_steps("random", "ingress", ingress_steps, stall_steps());
+    report_steps("random", "egress", egress_steps, stall_steps());
     check_status_idle("random");
     check_errors("random");
   endtask
