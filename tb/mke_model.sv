@@ -27,8 +27,14 @@ package mke_model_pkg;
   localparam logic [11:0] REG_ERROR = 12'h00C;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
   localparam logic [11:0] REG_ERROR_BATCH = 12'h014;
+  localparam logic [11:0] REG_CONTROL = 12'h018;
 
   localparam logic [31:0] ID_VALUE = 32'h4D4B_4501;
+
+  // Respin behaviours, chosen by the testbench: duplicate keys last-wins (revision A)
+  // and empty maps reported as null while CONTROL bit 0 is set (revision B)
+  bit last_match_wins = 1'b0;
+  bit empty_as_null = 1'b0;
 
   function automatic logic [31:0] config_value();
     logic [31:0] value;
@@ -323,13 +329,18 @@ package mke_model_pkg;
             for (int c = 0; c < C; c++) begin
               int q;
               q = p * C + c;
-              if (active[c] && !found[c] && length <= 32
+              if (active[c] && (last_match_wins || !found[c]) && length <= 32
                   && length == int'(prog.keys[q].length) && key_of[i] == query[q]) begin
                 found[c] = 1'b1;
                 found_value[c] = batch.value[i];
                 found_null[c] = batch.entry[i][28];
               end
             end
+        end
+
+        if (empty_as_null && empty) begin
+          null_map = 1'b1;
+          empty = 1'b0;
         end
 
         // Apply the predicates

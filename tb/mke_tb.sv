@@ -132,6 +132,10 @@ module mke_tb;
   longint link_transfers;
   longint link_credits;
 
+  // Respin options
+  bit control_mapped;
+  int control_setting;
+
   // Report a mismatch and stop after many
   function automatic void fail(string message);
     $display("BENCH FAIL test=%s cycle %0d: %s", test_name, cycle, message);
@@ -843,6 +847,26 @@ module mke_tb;
       fail($sformatf("%s: expected %h, read %h", name, value, data));
   endtask
 
+  function automatic string policy_name();
+    if (last_match_wins)
+      return "duplicate keys last-wins";
+    return "duplicate keys first-wins";
+  endfunction
+
+  function automatic string empty_map_name();
+    if (empty_as_null)
+      return "empty maps reported as null";
+    return "empty maps kept";
+  endfunction
+
+  // Change the respin's control bit, which software does only while the block is idle
+  task automatic set_empty_as_null(input bit value);
+    apb_write(REG_CONTROL, {31'b0, value});
+    check_register(REG_CONTROL, {31'b0, value}, "CONTROL");
+    mke_model_pkg::empty_as_null = value;
+    note($sformatf("CONTROL bit 0 set to %0d: %s", value, empty_map_name()));
+  endtask
+
   // Let a core event reach the APB registers
   task automatic apb_settle();
     repeat (6)
@@ -1032,12 +1056,20 @@ module mke_tb;
   // Run
 
   initial begin
+    string policy;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.714;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if ($value$plusargs("dup_policy=%s", policy))
+      case (policy)
+        "first": mke_model_pkg::last_match_wins = 1'b0;
+        "last": mke_model_pkg::last_match_wins = 1'b1;
+        default: fail($sformatf("unknown dup_policy %s", policy));
+      endcase
+    control_mapped = $value$plusargs("empty_as_null=%d", control_setting);
     random = new(seed);
     link_random = new(seed + 1000);
     bus_random = new(seed + 2000);
@@ -1106,6 +1138,10 @@ module mke_tb;
 
     $display("mke_tb: test=%s seed=%0d clk_core %0.3f ns, clk_apb 4.000 ns, COLUMNS %0d", test_name, seed,
              core_period, COLUMNS);
+    if (control_mapped)
+      $display("mke_tb: %s, CONTROL written with %0d", policy_name(), control_setting);
+    else
+      $display("mke_tb: %s, CONTROL not written", policy_name());
 
     // Judge outputs only once the resets have acted
     wait_core(4);
@@ -1117,6 +1153,10 @@ module mke_tb;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     wait_core(8);
+
+    // Software sets the respin's control bit before the first batch
+    if (control_mapped)
+      set_empty_as_null(control_setting[0]);
 
     case (test_name)
       "workload": test_workload();

@@ -86,6 +86,133 @@
     return prog;
   endfunction
 
+  // Program whose keys all fit a heap slot of 40 bytes, with a partial last pass
+  function automatic mke_program slotted_program(int count);
+    mke_program prog;
+    prog = make_program(random, count, 1, 32);
+    for (int q = 0; q < count; q++)
+      prog.keys[q].key[7:0] = 8'(q);
+    return prog;
+  endfunction
+
+  // Batch with key q of the program at heap byte 40 q
+  function automatic mke_batch slotted_batch(mke_program prog, bit half);
+    mke_batch batch;
+    batch = empty_batch(half, 64);
+    for (int q = 0; q < prog.count; q++)
+      put_key(batch, 40 * q, prog.keys[q].key, int'(prog.keys[q].length));
+    return batch;
+  endfunction
+
+  function automatic void add_key(mke_batch batch, mke_program prog, int q, bit row_end, bit value_null,
+                                  logic [63:0] value);
+    add_entry(batch, 40 * q, int'(prog.keys[q].length), KIND_ENTRY, row_end, value_null, value);
+  endfunction
+
+  // Rows that find a key two to four times with other values and null flags, so that
+  // first-wins and last-wins give different records. Each key's copies differ in value,
+  // null flag or both, and some rows have another key, a miss or a marker between them.
+  function automatic mke_batch duplicate_batch(mke_program prog, bit half);
+    mke_batch batch;
+    batch = slotted_batch(prog, half);
+    for (int q = 0; q < prog.count && batch.words < 230; q++) begin
+      int copies;
+      int other;
+      bit value_null;
+      logic [63:0] value;
+      copies = random.range(2, 4);
+      other = random.range(0, prog.count - 1);
+      value_null = random.chance(50);
+      value = make_value(random, prog.keys[q]);
+      for (int k = 0; k < copies; k++) begin
+        add_key(batch, prog, q, 1'b0, value_null, value);
+        case (random.range(0, 3))
+          0: add_key(batch, prog, other, 1'b0, random.chance(30), make_value(random, prog.keys[other]));
+          1: add_entry(batch, 40 * q + 1, int'(prog.keys[q].length), KIND_ENTRY, 1'b0, 1'b0, random.next());
+          default: ;
+        endcase
+        case (random.range(0, 2))
+          0: value_null = !value_null;
+          1: value = (value == prog.keys[q].lower) ? prog.keys[q].upper + 64'd1 : prog.keys[q].lower;
+          default: begin
+            value_null = !value_null;
+            value = make_value(random, prog.keys[q]) ^ 64'h100;
+          end
+        endcase
+      end
+      if (random.chance(15))
+        add_entry(batch, 0, 0, random.chance(50) ? KIND_NULL_MAP : KIND_EMPTY_MAP, 1'b0, 1'b0, random.next());
+      batch.entry[batch.words - 1][25] = 1'b1;
+
+      // The next row starts with the same key, which must not carry over
+      if (random.chance(30))
+        add_key(batch, prog, q, 1'b1, !value_null, value ^ 64'h1);
+    end
+    return batch;
+  endfunction
+
+  // Ordinary rows, lone null-map and empty-map markers, and markers in rows with entries
+  function automatic mke_batch marker_batch(mke_program prog, bit half);
+    mke_batch batch;
+    batch = slotted_batch(prog, half);
+    while (batch.words < 120) begin
+      int q;
+      q = random.range(0, prog.count - 1);
+      case (random.range(0, 5))
+        0: add_entry(batch, 0, 0, KIND_NULL_MAP, 1'b1, random.chance(50), random.next());
+        1, 2: add_entry(batch, 0, 0, KIND_EMPTY_MAP, 1'b1, random.chance(50), random.next());
+        3: begin
+          add_key(batch, prog, q, 1'b0, random.chance(20), make_value(random, prog.keys[q]));
+          add_entry(batch, 0, 0, KIND_EMPTY_MAP, 1'b0, 1'b0, random.next());
+          add_key(batch, prog, random.range(0, prog.count - 1), 1'b1, 1'b0, make_value(random, prog.keys[q]));
+        end
+        4: begin
+          add_entry(batch, 0, 0, KIND_EMPTY_MAP, 1'b0, 1'b0, random.next());
+          add_entry(batch, 0, 0, KIND_NULL_MAP, 1'b1, 1'b0, random.next());
+        end
+        default: for (int i = random.range(1, 3); i > 0; i--)
+          add_key(batch, prog, random.range(0, prog.count - 1), i == 1, random.chance(20),
+                  make_value(random, prog.keys[q]));
+      endcase
+    end
+    return batch;
+  endfunction
+
+  function automatic bit same_records(mke_expect a, mke_expect b);
+    if (a.packets.size() != b.packets.size())
+      return 1'b0;
+    foreach (a.packets[p]) begin
+      if (a.packets[p].words.size() != b.packets[p].words.size())
+        return 1'b0;
+      foreach (a.packets[p].words[w])
+        if (a.packets[p].words[w] !== b.packets[p].words[w])
+          return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A batch meant for a respin option must give other records under each setting of it
+  function automatic void check_option_matters(mke_program prog, mke_batch batch, bit empty_option);
+    mke_expect records[2];
+    bit saved;
+    saved = empty_option ? empty_as_null : last_match_wins;
+    for (int setting = 0; setting < 2; setting++) begin
+      if (empty_option)
+        mke_model_pkg::empty_as_null = setting[0];
+      else
+        mke_model_pkg::last_match_wins = setting[0];
+      records[setting] = evaluate(prog, batch, 0);
+    end
+    if (empty_option)
+      mke_model_pkg::empty_as_null = saved;
+    else
+      mke_model_pkg::last_match_wins = saved;
+    if (same_records(records[0], records[1]) && empty_option)
+      fail("a batch for the empty-map setting gives the same records either way");
+    if (same_records(records[0], records[1]) && !empty_option)
+      fail("a batch for the duplicate-key policy gives the same records either way");
+  endfunction
+
   // Cut the last queued item down to its header, with tlast
   function automatic void header_only();
     tb_item item;
@@ -734,8 +861,16 @@
     check_register(REG_ERROR_BATCH, 32'h0, "ERROR_BATCH after reset");
     check_errors("after reset");
 
-    // Unmapped addresses
+    // Unmapped addresses, and the respin's control register where it is mapped
+    if (control_mapped) begin
+      apb_write(REG_CONTROL, {31'h7FFF_FFFF, control_setting[0]});
+      check_register(REG_CONTROL, {31'b0, control_setting[0]}, "CONTROL after a write of its reserved bits");
+      apb_write(REG_CONTROL, {31'b0, !control_setting[0]}, 4'hE);
+      check_register(REG_CONTROL, {31'b0, control_setting[0]}, "CONTROL after a write without byte 0");
+    end
     foreach (unmapped[i]) begin
+      if (control_mapped && unmapped[i] == REG_CONTROL)
+        continue;
       apb_access(1'b0, unmapped[i], '0, 4'h0, data, error);
       if (!error || data !== 32'h0)
         fail($sformatf("read of unmapped %h: pslverr %b, data %h", unmapped[i], error, data));
@@ -1102,6 +1237,30 @@
     add_entry(batch, 0, 0, KIND_NULL_MAP, 1'b0, 1'b0, random.next());
     void'(push_batch(batch));
     drain("corner batches");
+
+    // Duplicate keys in rows, on all four slices, with a partial last pass
+    note($sformatf("duplicate keys with other values and null flags, %s", policy_name()));
+    prog = slotted_program(2 * COLUMNS + 3);
+    push_program(prog, 1);
+    for (int copy = 0; copy < SLICES; copy++) begin
+      batch = duplicate_batch(prog, 1);
+      check_option_matters(prog, batch, 1'b0);
+      void'(push_batch(batch));
+    end
+    drain("duplicate keys");
+
+    // Empty, null and ordinary maps, with the respin's control bit changed while idle
+    for (int round = 0; round < (control_mapped ? 3 : 1); round++) begin
+      if (control_mapped)
+        set_empty_as_null(control_setting[0] ^ (round == 1));
+      note($sformatf("empty and null maps, %s", empty_map_name()));
+      for (int copy = 0; copy < SLICES; copy++) begin
+        batch = marker_batch(prog, 1);
+        check_option_matters(prog, batch, 1'b1);
+        void'(push_batch(batch));
+      end
+      drain("empty and null maps");
+    end
 
     // Full program of 64 keys, one exact pass and one spare column
     prog = make_program(random, 64);
