@@ -24,7 +24,7 @@ SLICE_FLOORPLAN_FILES = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) tools/flow
   flow/mke_slice/outline.tcl flow/mke_slice/macro_place.tcl flow/mke_slice/pins.tcl \
   flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/route_layers.tcl
 SLICE_PLACE_FILES = $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_CONFIG) \
-  flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
+  flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl flow/mke_slice/spares_hold.tcl
 SLICE_CTS_FILES = $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc $(SLICE_SDC) $(SLICE_CONFIG) \
   flow/cts_pre.tcl flow/cts_post.tcl
 SLICE_ROUTE_FILES = $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc $(SLICE_CONFIG)

@@ -90,6 +90,7 @@ export MKE_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(MKE_FLOW)/spares.tcl
 export POST_RESIZE_TCL = $(MKE_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(MKE_FLOW)/mke_slice/spares_hold.tcl
 export MKE_SPARE_PITCH = 16.0
 export MKE_SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R \
                          AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AND2x2_ASAP7_75t_R \
