@@ -6,55 +6,74 @@
 
 lassign $argv lef_file output
 source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] supply.tcl]
 
-# Read the slice size and derive the die
+# Read the slice size and its pin centre line
 set lef [open $lef_file]
-set size [regexp -inline {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $lef]]
+set text [read $lef]
 close $lef
-lassign $size -> slice_width slice_height
+lassign [regexp -inline {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text] -> slice_width slice_height
+set vdd_pin [string range $text [string first "PIN VDD" $text] end]
+lassign [regexp -inline {RECT\s+([0-9.]+)\s+[0-9.]+\s+([0-9.]+)} $vdd_pin] -> pin_x0 pin_x1
+set pin_centre [expr {($pin_x0 + $pin_x1) / 2}]
+
+# Derive the die and the slice centre lines
+# The west slices stand unmirrored at the west edge and the east ones mirrored
+# at the east edge, so the two centre lines lie this far apart.
 lassign [plan_die $slice_width $slice_height] width height
+lassign [lindex [plan_slices $width $height $slice_width $slice_height] 1] east
+set west_centre $pin_centre
+set east_centre [expr {$east + $slice_width - $pin_centre}]
 
-# Place the bumps on a square grid, VDD and VSS alternating like a checkerboard
-# Each bump stands over the nearest M9 strap of its net, and feeds it at three
-# points across its pad, because M9 is too thin to spread a single point.
-set pitch $::plan(bump_pitch)
-set half_pad [expr {$::plan(bump_pad) / 2}]
-set columns [expr {int(floor($width / $pitch))}]
-set rows [expr {int(floor($height / $pitch))}]
-set margin_x [expr {($width - ($columns - 1) * $pitch) / 2}]
-set margin_y [expr {($height - ($rows - 1) * $pitch) / 2}]
+# Place the bumps
+# Rows stand one bump pitch apart. Columns stand over both centre lines and
+# evenly between them, at the bump pitch or a little more, and VDD and VSS
+# alternate like a checkerboard. Every pad lies on the die.
+set pitch $::supply(bump_pitch)
+set radius [expr {$::supply(bump_pad) / 2}]
+set spread [expr {$east_centre - $west_centre}]
+set column_pitch [expr {$spread / floor($spread / $pitch)}]
+set first [expr {-int(floor(($west_centre - $radius) / $column_pitch))}]
+set last [expr {int(floor(($width - $radius - $west_centre) / $column_pitch))}]
+set rows [expr {int(floor(($height - 2 * $radius) / $pitch)) + 1}]
+set bottom [expr {($height - ($rows - 1) * $pitch) / 2}]
+set straps [dict create VDD [supply_m9_straps VDD $width] VSS [supply_m9_straps VSS $width]]
 set sources {VDD {} VSS {}}
-for {set column 0} {$column < $columns} {incr column} {
+set bumps {VDD 0 VSS 0}
+for {set column $first} {$column <= $last} {incr column} {
+    set x [expr {$west_centre + $column * $column_pitch}]
     for {set row 0} {$row < $rows} {incr row} {
+        set y [expr {$bottom + $row * $pitch}]
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-        set x [expr {$margin_x + $column * $pitch}]
-        set y [expr {$margin_y + $row * $pitch}]
+        dict incr bumps $net
 
-        # Find the nearest strap of the net
-        set first [expr {$::plan(m9_offset) + $::plan(m9_width) / 2}]
-        if {$net eq "VSS"} {
-            set first [expr {$first + $::plan(m9_pitch) / 2}]
-        }
-        set index [expr {round(($x - $first) / $::plan(m9_pitch))}]
-        set strap [expr {$first + $index * $::plan(m9_pitch)}]
-        while {$strap > $width - $::plan(m9_width)} {
-            set strap [expr {$strap - $::plan(m9_pitch)}]
-        }
-        foreach offset [list [expr {-$half_pad}] 0 $half_pad] {
-            set point_y [expr {min(max($y + $offset, 1.0), $height - 1.0)}]
-            dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap $point_y]
+        # Feed every strap of the net under the pad
+        # Points stand a source step apart along each strap, inside the pad.
+        foreach strap [dict get $straps $net] {
+            set across [expr {abs($strap - $x)}]
+            if {$across >= $radius} continue
+            set half [expr {sqrt($radius * $radius - $across * $across) - $::supply(source_step) / 2}]
+            set count [expr {int(floor(2 * $half / $::supply(source_step))) + 1}]
+            set start [expr {$y - ($count - 1) * $::supply(source_step) / 2}]
+            for {set point 0} {$point < $count} {incr point} {
+                set point_y [expr {$start + $point * $::supply(source_step)}]
+                dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap $point_y]
+            }
         }
     }
 }
 
 # Write the list
+set columns [expr {$last - $first + 1}]
 set file [open $output w]
 puts $file "# Supply bumps of mke_top, written by flow/mke_top/bumps.tcl"
-puts $file [format "# %d x %d bumps, %.1f um apart, on a %.3f x %.3f um die" \
-    $columns $rows $pitch $width $height]
+puts $file [format "# %d x %d bumps, columns %.2f um and rows %.1f um apart, %.1f um pads, on a %.3f x %.3f um die" \
+    $columns $rows $column_pitch $pitch $::supply(bump_pad) $width $height]
 puts $file "\[power\]"
 dict for {net points} $sources {
     puts $file "sources.$net = \[[join $points {, }]\]"
 }
 close $file
-puts "bumps.tcl: [expr {$columns * $rows}] bumps on a [format %.3f $width] x [format %.3f $height] um die, written to $output"
+puts [format "bumps.tcl: %d x %d bumps (%d VDD, %d VSS), columns %.2f um apart, %d and %d feed points on a %.3f x %.3f um die, written to %s" \
+    $columns $rows [dict get $bumps VDD] [dict get $bumps VSS] $column_pitch \
+    [llength [dict get $sources VDD]] [llength [dict get $sources VSS]] $width $height $output]
