@@ -1,0 +1,345 @@
+# Revision B: EMPTY_AS_NULL
+# A spare scan flop beside the APB registers holds CONTROL bit 0 at 0x018.
+# Spare gates decode its write, read it back and map 0x018, and in the
+# merger's header stage they OR the empty flag of every header lane into its
+# null-map flag and clear the empty flag while the bit is set.
+
+set dbu [$eco_block getDbUnitsPerMicron]
+set nand2 NAND2x1_ASAP7_75t_R
+set nand3 NAND3x1_ASAP7_75t_R
+set nor2 NOR2x1_ASAP7_75t_R
+set and2 AND2x2_ASAP7_75t_R
+set inverter INVx2_ASAP7_75t_R
+set oai22 OAI22x1_ASAP7_75t_R
+set ao21 AO21x1_ASAP7_75t_R
+
+# Find the header layout from the active column mask
+set columns [llength [eco_registers {u_merger.p_active\[*}]]
+if {!$columns} {
+  error "eco: no active column mask in the merger"
+}
+set empty_bit [expr {3 * $columns}]
+set null_map_bit [expr {3 * $columns + 1}]
+puts "eco: $columns columns, empty flag at bit $empty_bit, null-map flag at bit $null_map_bit"
+
+# Return a pin of an instance
+proc pin {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $name"
+  }
+  return $iterm
+}
+
+# Draw the APB sources
+# The upper address bits are mostly low, so that word decodes come true
+# often enough to be told apart.
+foreach name {apb_psel apb_penable apb_pwrite apb_pstrb[0] apb_pwdata[0]} {
+  set source($name) [eco_port $name]
+}
+foreach name {scan_mode rst_apb_n} {
+  set source($name) [eco_port $name]
+}
+for {set bit 2} {$bit < 12} {incr bit} {
+  set source(apb_paddr[$bit]) [eco_port apb_paddr\[$bit\] [expr {$bit >= 5 ? 0.1 : 0.5}]]
+}
+# Draw the header stage sources
+# The row counter's upper bits are mostly low, so that lanes hold headers
+# often.
+foreach inst [eco_registers {u_merger.u_header_stage.remaining\[*}] {
+  regexp {remaining\[([0-9]+)\]} [eco_name $inst] -> bit
+  eco_set_state $inst [expr {$bit >= 2 ? 0.2 : 0.5}]
+}
+set stage [eco_register {u_apb_reset.stages\[1\]*}]
+set source(stage) [eco_state $stage]
+
+# Compute the targets of the APB side
+set write_access 0
+set reset 0
+for {set index 0} {$index < $eco_width} {incr index} {
+  set psel [eco_bit $source(apb_psel) $index]
+  set penable [eco_bit $source(apb_penable) $index]
+  set pwrite [eco_bit $source(apb_pwrite) $index]
+  set strobe [eco_bit $source(apb_pstrb[0]) $index]
+  set test [eco_bit $source(scan_mode) $index]
+  set reset_bit [expr {$test ? [eco_bit $source(rst_apb_n) $index] : [eco_bit $source(stage) $index]}]
+  set write_access [expr {$write_access | (($psel && $penable && $pwrite && $strobe) << $index)}]
+  set reset [expr {$reset | ($reset_bit << $index)}]
+}
+
+# Find the APB nets near the spare flop
+set control ""
+foreach flop [lsort [eco_registers spare_flop_*]] {
+  set data [[pin $flop D] getNet]
+  if {$data ne "NULL" && [string match spare_flop_low [eco_name $data]]} {
+    set control $flop
+    break
+  }
+}
+if {$control eq ""} {
+  error "eco: no free spare flop"
+}
+set apb_point [eco_centre $control]
+puts "eco: control flop [$control getName] at [format {%.1f %.1f} {*}[lmap v $apb_point {expr {double($v) / $dbu}}]] um"
+set apb_nets [eco_register_nets {u_apb_reset.stages*}]
+foreach name [array names source apb_*] {
+  lappend apb_nets $::eco_port_nets($name)
+}
+foreach name {scan_mode rst_apb_n} {
+  lappend apb_nets $::eco_port_nets($name)
+}
+set apb_nets [eco_cone $apb_nets 8]
+puts "eco: [llength $apb_nets] nets in the APB cone"
+
+set net_write [eco_polarity [eco_find "write access of byte 0" $write_access $apb_nets $apb_point] 1 $apb_point eco_b_write_access]
+set net_reset_n [eco_polarity [eco_find "APB reset" $reset $apb_nets $apb_point 0] 0 $apb_point eco_b_reset_n]
+set net_penable_n [eco_polarity [eco_find apb_penable $source(apb_penable) $apb_nets $apb_point 0] 0 $apb_point eco_b_penable_n]
+foreach {name label} {apb_psel psel apb_paddr[2] address2 apb_paddr[3] address3 apb_paddr[4] address4 apb_pwrite pwrite apb_pwdata[0] pwdata0} {
+  set net_$label [eco_polarity [eco_find $name $source($name) $apb_nets $apb_point] 1 $apb_point eco_b_$label]
+}
+
+# Find the upper address bits 11:5 as a few ORed groups
+# Synthesis splits the zero test of the upper bits among the word decodes,
+# so the groups are taken as it left them and joined by spare gates.
+set groups {}
+for {set low 5} {$low < 12} {incr low} {
+  for {set high 11} {$high >= $low} {incr high -1} {
+    set word 0
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      set word [expr {$word | $source(apb_paddr[$bit])}]
+    }
+    if {![catch {eco_find "paddr $high:$low ORed" $word $apb_nets $apb_point} found]} {
+      lappend groups [eco_polarity $found 1 $apb_point eco_b_upper_$high]
+      set low $high
+      break
+    }
+  }
+}
+set zero_terms {}
+foreach {first second} $groups {
+  if {$second eq ""} {
+    lappend zero_terms [eco_gate $inverter $apb_point [list A $first] eco_b_upper_zero[llength $zero_terms]]
+  } else {
+    lappend zero_terms [eco_gate $nor2 $apb_point [list A $first B $second] eco_b_upper_zero[llength $zero_terms]]
+  }
+}
+if {[llength $zero_terms] > 2} {
+  error "eco: the upper address bits come in [llength $groups] groups, too many for the decode"
+}
+
+# Decode word 6 (0x018)
+if {[llength $zero_terms] == 2} {
+  set net_high_n [eco_gate $nand3 $apb_point [list A [lindex $zero_terms 0] B [lindex $zero_terms 1] C $net_address4] eco_b_high_n]
+} else {
+  set net_high_n [eco_gate $nand2 $apb_point [list A [lindex $zero_terms 0] B $net_address4] eco_b_high_n]
+}
+set net_word6_even [eco_gate $nor2 $apb_point [list A $net_high_n B $net_address2] eco_b_word6_even]
+set net_word6 [eco_gate $and2 $apb_point [list A $net_word6_even B $net_address3] eco_b_word6]
+
+# Hold the control bit, cleared by the APB reset through its data input
+set control_n [odb::dbNet_create $eco_block eco_b_control_n]
+eco_connect [pin $control QN] $control_n
+set net_control [eco_gate $inverter $apb_point [list A $control_n] eco_b_control]
+set net_write6_n [eco_gate $nand2 $apb_point [list A $net_write B $net_word6] eco_b_write_n]
+set net_write6 [eco_gate $inverter $apb_point [list A $net_write6_n] eco_b_write]
+set net_next_n [eco_gate $oai22 $apb_point [list A1 $net_write6_n A2 $net_pwdata0 B1 $net_write6 B2 $net_control] eco_b_next_n]
+set net_next [eco_gate $nor2 $apb_point [list A $net_next_n B $net_reset_n] eco_b_next]
+eco_connect [pin $control D] $net_next
+
+# Map word 6, so that it answers without an error
+set error_flop [eco_register {u_apb_regs.pslverr*}]
+set old_error [[pin $error_flop D] getNet]
+set error_point [eco_centre $error_flop]
+set net_setup6_n [eco_gate $nand3 $error_point [list A $net_psel B $net_penable_n C $net_word6] eco_b_setup6_n]
+set net_error [eco_gate $and2 $error_point [list A $old_error B $net_setup6_n] eco_b_pslverr]
+eco_connect [pin $error_flop D] $net_error
+
+# Read CONTROL back in the setup phase
+# No write is under way then, so the flop's next state is its value, and
+# it is already cleared while the APB reset is asserted.
+set read_data [eco_register {u_apb_regs.prdata\[0\]*}]
+set old_read [[pin $read_data D] getNet]
+set read_point [eco_centre $read_data]
+set net_read [eco_gate $nor2 $read_point [list A $net_setup6_n B $net_pwrite] eco_b_read]
+set net_read_data [eco_gate $ao21 $read_point [list A1 $net_read A2 $net_next B $old_read] eco_b_prdata0]
+eco_connect [pin $read_data D] $net_read_data
+
+# Join the APB scan chain
+# The flop goes in ahead of the nearest scan flop on its own clock leaf and
+# takes that flop's scan input and enable.
+set clock [[pin $control CLK] getNet]
+set next_flop ""
+set best 0
+foreach iterm [$clock getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $control || [string match spare_* [$inst getName]] || [$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  lassign [eco_centre $inst] x y
+  set distance [expr {abs($x - [lindex $apb_point 0]) + abs($y - [lindex $apb_point 1])}]
+  if {$next_flop eq "" || $distance < $best} {
+    set next_flop $inst
+    set best $distance
+  }
+}
+if {$next_flop eq ""} {
+  error "eco: no scan flop on the control flop's clock net [$clock getName]"
+}
+eco_connect [pin $control SI] [[pin $next_flop SI] getNet]
+eco_connect [pin $control SE] [[pin $next_flop SE] getNet]
+eco_connect [pin $next_flop SI] $control_n
+puts "eco: control flop joins the scan chain ahead of [$next_flop getName] on [$clock getName], [format %.1f [expr {double($best) / $dbu}]] um away"
+
+# Compute each lane's header flag as the header stage defines it
+# Lane i holds a header when the words before it finish a row.
+proc field {states index} {
+  set value 0
+  set bit 0
+  foreach state $states {
+    set value [expr {$value | ([eco_bit $state $index] << $bit)}]
+    incr bit
+  }
+  return $value
+}
+proc header_flags {} {
+  set remaining {}
+  for {set bit 0} {$bit < 5} {incr bit} {
+    lappend remaining [eco_register_state "u_merger.u_header_stage.remaining\\\[$bit\\\]*"]
+  }
+  set counts {}
+  for {set bit 0} {$bit < 3} {incr bit} {
+    lappend counts [eco_register_state "u_merger.p_count\\\[$bit\\\]*"]
+  }
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set ones_state($lane) {}
+    for {set bit 0} {$bit < 5} {incr bit} {
+      lappend ones_state($lane) [eco_register_state "u_merger.p_ones\\\[$lane\\\]\\\[$bit\\\]*"]
+    }
+  }
+  set words {0 0 0 0}
+  for {set index 0} {$index < $::eco_width} {incr index} {
+    set rest [field $remaining $index]
+    set count [field $counts $index]
+    for {set lane 0} {$lane < 4} {incr lane} {
+      set ones($lane) [field $ones_state($lane) $index]
+      set valid($lane) [expr {$lane < $count}]
+    }
+    set h0 [expr {$valid(0) && $rest == 0}]
+    set h1 [expr {$valid(1) && (($h0 && $ones(0) == 0) || $rest == 1)}]
+    set h2 [expr {$valid(2) && (($h1 && $ones(1) == 0) || ($h0 && $ones(0) == 1) || $rest == 2)}]
+    set h3 [expr {$valid(3) && (($h2 && $ones(2) == 0) || ($h1 && $ones(1) == 1) || ($h0 && $ones(0) == 2) || $rest == 3)}]
+    set lane 0
+    foreach flag [list $h0 $h1 $h2 $h3] {
+      lset words $lane [expr {[lindex $words $lane] | ($flag << $index)}]
+      incr lane
+    }
+  }
+  return $words
+}
+set header_word [header_flags]
+
+# Look for the flags among the nets just ahead of the output words, since
+# each flag selects between a header and a value word there
+set outputs [eco_registers {u_merger.u_header_stage.out_words*}]
+set header_nets [eco_fanin [lmap flop $outputs {[pin $flop D] getNet}] 3]
+puts "eco: [llength $header_nets] nets ahead of the output words"
+
+# Edit each header lane
+set lanes {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set empty_flop [eco_register "u_merger.p_words\\\[$lane\\\]\\\[$empty_bit\\\]*"]
+  set null_flop [eco_register "u_merger.p_words\\\[$lane\\\]\\\[$null_map_bit\\\]*"]
+  set empty_state [eco_state $empty_flop]
+
+  # Find the output flop that takes the lane's empty flag unchanged
+  set empty_out ""
+  foreach flop $outputs {
+    set data [[pin $flop D] getNet]
+    if {$data ne "NULL" && [eco_value $data] == $empty_state} {
+      if {$empty_out ne ""} {
+        error "eco: lane $lane: [$empty_out getName] and [$flop getName] both take the empty flag"
+      }
+      set empty_out $flop
+    }
+  }
+  if {$empty_out eq ""} {
+    error "eco: lane $lane: no output flop takes the empty flag"
+  }
+  set net_empty [[pin $empty_out D] getNet]
+  set point [eco_centre $empty_out]
+  set net_header [eco_polarity [eco_find "header flag of lane $lane" [lindex $header_word $lane] $header_nets $point] \
+    1 $point eco_b_header$lane]
+
+  # Set the null-map flag and clear the empty flag of a header while the bit is set
+  set net_change_n [eco_gate $nand3 $point [list A $net_control B $net_empty C $net_header] eco_b_empty_null_n$lane]
+  set null_n [[pin $null_flop QN] getNet]
+  set net_null_n [eco_gate $and2 [eco_centre $null_flop] [list A $null_n B $net_change_n] eco_b_null_map_n$lane]
+  set moved [eco_move_loads $null_n $net_null_n]
+  set net_empty_out [eco_gate $and2 $point [list A $net_empty B $net_change_n] eco_b_empty$lane]
+  eco_connect [pin $empty_out D] $net_empty_out
+  lappend lanes [list $empty_flop $null_flop $empty_out $net_null_n]
+  puts "eco: lane $lane: empty flag into [$empty_out getName], $moved null-map loads moved"
+}
+
+# Check the edits against the patched RTL
+# Fresh patterns, drawn so that accesses to 0x018 and headers come often,
+# must give every edited pin the value that the revision defines.
+array unset eco_values
+array unset eco_states
+foreach name {apb_psel apb_penable apb_pwrite apb_pstrb[0]} {
+  set source($name) [eco_port $name 0.8]
+}
+foreach name {apb_pwdata[0] scan_mode rst_apb_n} {
+  set source($name) [eco_port $name]
+}
+for {set bit 2} {$bit < 12} {incr bit} {
+  set source(apb_paddr[$bit]) [eco_port apb_paddr\[$bit\] [expr {$bit >= 5 ? 0.03 : 0.7}]]
+}
+foreach inst [eco_registers {u_merger.u_header_stage.remaining\[*}] {
+  regexp {remaining\[([0-9]+)\]} [eco_name $inst] -> bit
+  eco_set_state $inst [expr {$bit >= 2 ? 0.1 : 0.5}]
+}
+set mask $eco_mask
+set upper 0
+for {set bit 5} {$bit < 12} {incr bit} {
+  set upper [expr {$upper | $source(apb_paddr[$bit])}]
+}
+set word6 [expr {~$upper & $source(apb_paddr[4]) & $source(apb_paddr[3]) & ~$source(apb_paddr[2]) & $mask}]
+set test $source(scan_mode)
+set reset [expr {(($test & $source(rst_apb_n)) | (~$test & [eco_state $stage])) & $mask}]
+set setup [expr {$source(apb_psel) & ~$source(apb_penable) & $mask}]
+set write [expr {$source(apb_psel) & $source(apb_penable) & $source(apb_pwrite) & $source(apb_pstrb[0]) & $word6}]
+set bit_state [eco_state $control]
+set checks [list \
+  "control next state" [[pin $control D] getNet] \
+    [expr {$reset & (($write & $source(apb_pwdata[0])) | (~$write & $bit_state)) & $mask}] \
+  "read data bit 0" [[pin $read_data D] getNet] \
+    [expr {[eco_value $old_read] | ($reset & $setup & $word6 & ~$source(apb_pwrite) & $bit_state & $mask)}] \
+  "error response" [[pin $error_flop D] getNet] \
+    [expr {[eco_value $old_error] & ~($setup & $word6) & $mask}]]
+set header_word [header_flags]
+set lane 0
+foreach entry $lanes {
+  lassign $entry empty_flop null_flop empty_out net_null_n
+  set empty [eco_state $empty_flop]
+  set null_map [eco_state $null_flop]
+  set header [lindex $header_word $lane]
+  lappend checks "empty flag of lane $lane" [[pin $empty_out D] getNet] \
+    [expr {$empty & ~($bit_state & $header) & $mask}]
+  lappend checks "null-map flag of lane $lane" $net_null_n \
+    [expr {~($null_map | ($bit_state & $empty & $header)) & $mask}]
+  incr lane
+}
+set failed 0
+foreach {label net target} $checks {
+  set value [eco_value $net]
+  if {$value != $target} {
+    puts "eco: check FAIL $label on [eco_name $net]"
+    incr failed
+  } else {
+    puts "eco: check pass $label"
+  }
+}
+if {$failed} {
+  error "eco: $failed edited pins differ from the revision's function"
+}
