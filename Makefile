@@ -10,6 +10,7 @@ include flow/top.mk
 -include tools/reset_sim.mk
 -include tools/scan_sim.mk
 -include flow/timing.mk
+-include flow/eco.mk
 
 .PHONY: help
 help:
