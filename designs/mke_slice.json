@@ -38,6 +38,7 @@
     "top": "mke_tb",
     "files": [
       "rtl/mke_pkg.sv",
+      "rtl/common/mke_clock_gate.sv",
       "rtl/common/mke_error_crossing.sv",
       "rtl/common/mke_regfile_128x64.sv",
       "rtl/common/mke_reset_sync.sv",
