@@ -99,6 +99,16 @@ Adding about 740 flops (the 516-bit port register and the third buffer entry,
 less the 296-bit skid entry) left the cell count almost unchanged, because the
 egress register lost its enable multiplexers.
 
+The command's mutant check on the new RTL (``--only mutants``, run
+ports_mutants) caught 29 of 30 drawn mutants and all 20 in control logic. Its
+survivor is the one the sign-off runs already had, a reorder SRAM's chip enable
+stuck at 1. The mutant that holds the clock gate's test enable at 1 was
+caught. Its gate-level check on the synthesized netlist (``--only gatesim``
+with the build folder of ports_synth, run ports_gatesim) passed all 12 bench
+runs from three random starts and from all ones, with the clock gate modelled
+from its Liberty. The same check on a final netlist could not run, because
+there is no layout yet.
+
 The four-state reset simulation (``make reset-sim``) reads the RTL without any
 cell models, so it stops at the clock gate's kit cell. With the kit's cell
 models (as the scan shift simulation builds them) added to its file list it
@@ -109,9 +119,8 @@ Not checked
 -----------
 
 The top has not been placed or routed with this RTL, so no routed slack,
-clock tree or slew figure exists for it yet. The command's gate-level, RTL
-comparison, structure and crossing checks, the equivalence check and the
-mutants were not run on it. The bench has no run yet whose sink waits for
+clock tree or slew figure exists for it yet. The command's RTL comparison,
+structure and crossing checks and the equivalence check were not run on it. The bench has no run yet whose sink waits for
 ``egress_tvalid`` before raising ``egress_tready``, nor one that resets the
 core with ``egress_tready`` held low. Both cases were only run in a directed
 simulation of the egress queue alone with the clock gate's model from its
