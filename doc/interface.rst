@@ -284,6 +284,17 @@ and nulls nothing and sets the header's ``empty`` flag. In a row that mixes a
 marker with map entries, the entries are found and their values sent as usual,
 and the marker adds its flag as above.
 
+Two metal-only revisions change this evaluation, each as an option of its own
+level (MKE specification, Respin):
+
+* In revision A of the slice, duplicate keys are last-wins. The last entry of
+  the row whose key matches gives the column's value and null flag, and found,
+  pass and null follow from that entry as above.
+* In revision B of the top, CONTROL.EMPTY_AS_NULL set makes an empty-map marker
+  count as a null-map marker. Such a row has ``empty`` at 0, every active
+  column null and none passed, and a found column still sends its value. With
+  the bit at 0 the header is as above.
+
 Egress (east edge)
 ------------------
 
@@ -486,6 +497,11 @@ return 0, and so do reserved bits of every register.
      - RO
      - 0
      - bits 15:0 the number of the batch whose rejection report reached the APB clock first while ERROR bits 0 and 4 were both 0
+   * - 0x018
+     - CONTROL
+     - RW
+     - 0
+     - revision B only, unmapped before it: bit 0 EMPTY_AS_NULL reports an empty map as a null map (see Evaluation)
 
 ERROR bits:
 
@@ -510,6 +526,10 @@ ERROR bits:
    * - 4
      - NO_PROGRAM
      - a batch names a half that holds no program
+
+The core clock reads CONTROL without a synchronizer, so software writes it
+while the block is idle, before the first batch and between batches with no
+row in flight. The APB reset clears it.
 
 STATUS and the ERROR bits come from the core clock through synchronizers, so
 they follow events by up to nine ``clk_apb`` cycles plus eight ``clk_core``
