@@ -114,6 +114,7 @@ module mke_tb;
   int interleave_mode;
   int gap_percent;
   bit gap_after_transfer;
+  bit source_waits;
   int egress_sink;
   int egress_ready_percent;
   int link_valid_percent;
@@ -260,7 +261,9 @@ module mke_tb;
     if (presenting && presented.generation != reset_generation)
       presenting = 1'b0;
 
-    if (!presenting && send_list.size() > 0
+    // A source may wait for ingress_tready before it raises ingress_tvalid, because the
+    // block's ready never depends on valid
+    if (!presenting && send_list.size() > 0 && (!source_waits || ingress_tready === 1'b1)
         && !(gap_after_transfer ? ingress_transfer : bus_random.chance(gap_percent))) begin
       presented = choose_item();
       if (presented != null)
@@ -1044,6 +1047,7 @@ module mke_tb;
     interleave_mode = 1;
     gap_percent = 0;
     gap_after_transfer = 1'b0;
+    source_waits = 1'b0;
     egress_sink = SINK_RANDOM;
     egress_ready_percent = 100;
     link_valid_percent = 50;

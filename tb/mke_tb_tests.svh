@@ -224,12 +224,38 @@
     item.lasts[0] = 1'b1;
   endfunction
 
-  function automatic void random_knobs();
+  function automatic string source_name();
+    if (gap_after_transfer)
+      return "a gap after each transfer";
+    if (source_waits)
+      return $sformatf("gaps %0d%% and waiting for ready", gap_percent);
+    return $sformatf("gaps %0d%%", gap_percent);
+  endfunction
+
+  function automatic string sink_name();
+    case (egress_sink)
+      SINK_WAIT: return ", sink waiting for valid";
+      SINK_TOGGLE: return ", sink toggling";
+      SINK_HOLD: return ", sink holding";
+      default: return "";
+    endcase
+  endfunction
+
+  // Draw the traffic of a phase. A phase number steps the source through sending back to
+  // back, random gaps, waiting for ingress_tready with gaps and a gap after every transfer,
+  // and the sink through random and full ready, waiting for egress_tvalid and toggling.
+  function automatic void random_knobs(int phase = -1);
+    int source;
+    int sink;
+    source = (phase < 0) ? random.range(0, 3) : phase % 4;
+    sink = (phase < 0) ? random.range(0, 3) : (phase / 2) % 4;
     interleave_limit = random.range(1, 4);
     interleave_mode = random.range(0, 2);
-    gap_percent = random.chance(50) ? 0 : random.range(5, 40);
-    egress_ready_percent = random.chance(40) ? 100 : random.range(30, 95);
-    egress_sink = random.chance(30) ? random.range(SINK_WAIT, SINK_TOGGLE) : SINK_RANDOM;
+    gap_percent = (source == 0) ? 0 : random.range(5, 40);
+    source_waits = source == 2;
+    gap_after_transfer = source == 3;
+    egress_ready_percent = (sink == 1) ? 100 : random.range(30, 95);
+    egress_sink = (sink >= 2) ? sink - 1 : SINK_RANDOM;
     link_valid_percent = random.range(0, 100);
     link_credit_percent = random.range(0, 100);
   endfunction
@@ -314,8 +340,8 @@
 
   // Batches sent one at a time load a single slice, which takes seven beats in 16 cycles,
   // so ingress_tready falls and rises under beats that the source holds. The source sends
-  // back to back, then idles a cycle after every transfer, and the sink toggles
-  // egress_tready every cycle. The records show every beat written exactly once.
+  // back to back, then idles a cycle after every transfer, then waits for ingress_tready,
+  // and the sink toggles egress_tready every cycle. The records show every beat written exactly once.
   task automatic toggling_backpressure();
     mke_program prog;
 
@@ -325,12 +351,14 @@
     clear_steps();
     interleave_limit = 1;
     egress_sink = SINK_TOGGLE;
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       gap_after_transfer = round == 1;
-      if (gap_after_transfer)
-        note("backpressure on both ports, the source idle for a cycle after each transfer");
-      else
-        note("backpressure on both ports, the source sending back to back");
+      source_waits = round == 2;
+      case (round)
+        0: note("backpressure on both ports, the source sending back to back");
+        1: note("backpressure on both ports, the source idle for a cycle after each transfer");
+        default: note("backpressure on both ports, the source waiting for ingress_tready");
+      endcase
       for (int b = 0; b < 4; b++)
         void'(push_batch(simple_batch(prog, 1, random.range(200, 256), random.range(40, 64))));
       drain("backpressure on both ports");
@@ -1346,15 +1374,15 @@
     clear_steps();
     for (int phase = 0; phase < 8; phase++) begin
       int batches;
-      random_knobs();
+      random_knobs(phase);
       for (int h = 0; h < 2; h++)
         if (prog[h] == null || random.chance(30)) begin
           prog[h] = make_program(random, random.range(1, 64));
           push_program(prog[h], h);
         end
       batches = random.range(2, 8);
-      note($sformatf("phase %0d: %0d batches, interleave %0d mode %0d, gaps %0d%%, egress ready %0d%%", phase,
-                     batches, interleave_limit, interleave_mode, gap_percent, egress_ready_percent));
+      note($sformatf("phase %0d: %0d batches, interleave %0d mode %0d, %s, egress ready %0d%%%s", phase,
+                     batches, interleave_limit, interleave_mode, source_name(), egress_ready_percent, sink_name()));
       for (int b = 0; b < batches; b++) begin
         int half;
         int heap;
