@@ -76,6 +76,14 @@ lef = "$slice/views/mke_slice.lef"
 gds = "$slice/results/asap7/mke_slice/base/6_final.gds"
 lib = { slow = "$slice/views/mke_slice_ss.lib", typical = "$slice/views/mke_slice_tt.lib", fast = "$slice/views/mke_slice_ff.lib" }
 
+# Drop analysis at each slice's own power
+# The slice draws 114.2 mW under the sustained workload in its sign-off run
+# (slice_s3). Stating it here keeps the top's analysis at that current when the
+# slice's own run no longer matches its rebuilt layout. The bumps come from
+# the build folder's bumps.toml.
+[power]
+macro_mw.mke_slice = 114.2
+
 # Scan chains stitched by location after global placement
 [[inserted]]
 hold = { scan_en = 0 }
