@@ -7,8 +7,8 @@ include flow/slice.mk
 include flow/top.mk
 -include flow/checks.mk
 -include tools/equiv.mk
--include tools/reset_sim.mk
 -include tools/scan_sim.mk
+-include tools/reset_sim.mk
 -include flow/timing.mk
 -include flow/eco.mk
 

@@ -15,10 +15,11 @@ RESET_SIM_BENCH = tb/mke_model.sv tb/mke_stimulus.sv tests/reset_x/reset_x_tb.sv
 RESET_SIM_OPTIONS = --timescale 1ns/1ps --threads $(RESET_SIM_THREADS) \
   --build-threads $(RESET_SIM_THREADS) --seed $(RESET_SIM_SEED)
 
-# $(call reset_sim_run,FOLDER,RTL) runs the bench on the RTL files into
+# $(call reset_sim_run,FOLDER,RTL) runs the bench, with the kit's cell models
+# for the clock gate that the RTL instantiates, on the RTL files into
 # FOLDER/sim.log and leaves the simulator's exit code in the shell variable status.
 reset_sim_run = rm -rf $(1)/sim.log $(1)/files.f && mkdir -p $(1); \
-  printf '%s\n' $(2) $(RESET_SIM_BENCH) > $(1)/files.f; \
+  printf '%s\n' $(SCAN_CELLS) $(2) $(RESET_SIM_BENCH) > $(1)/files.f; \
   echo "reset-sim: simulating mke_top from $(firstword $(2)), at most $(RESET_SIM_TIMEOUT_S) s"; \
   start=$$(date +%s%N); \
   timeout $(RESET_SIM_TIMEOUT_S) $(POPPY) sim -f $(1)/files.f --top reset_x_tb $(RESET_SIM_OPTIONS) \
@@ -40,7 +41,7 @@ reset_sim_verdict = if [ $$status -eq 124 ]; then \
 
 .PHONY: reset-sim reset-sim-selftest
 
-reset-sim:
+reset-sim: $(SCAN_CELLS)
 	@$(call reset_sim_run,$(RESET_SIM_BUILD)/rtl,$(RESET_SIM_RTL)); \
 	$(call reset_sim_verdict,$(RESET_SIM_BUILD)/rtl)
 
@@ -52,7 +53,7 @@ RESET_SIM_FAULT_FILE = rtl/top/mke_batch_loader.sv
 RESET_SIM_FAULT_LINE = buffer_count <= '0;
 RESET_SIM_FAULT_OUTPUT = ingress_tready
 
-reset-sim-selftest:
+reset-sim-selftest: $(SCAN_CELLS)
 	@rm -rf $(RESET_SIM_SELFTEST) && mkdir -p $(RESET_SIM_SELFTEST); \
 	cp -r rtl $(RESET_SIM_SELFTEST)/rtl; \
 	sed -i "/$(RESET_SIM_FAULT_LINE)/d" $(RESET_SIM_SELFTEST)/$(RESET_SIM_FAULT_FILE); \
