@@ -41,9 +41,12 @@ equiv_hints = echo "equiv: writing the synthesis stages"; \
     || echo "equiv: note: the RTL now synthesizes to another netlist than $(3), so the layout may be older than the RTL"
 
 # $(call equiv_reference,FOLDER,TOP,RTL,SRAMS,BLACK BOXES) writes
-# FOLDER/in/ref.v.
+# FOLDER/in/ref.v. The RTL's clock gate wrapper holds a kit cell, which the
+# sequential library defines.
+EQUIV_RTL_CELL_LIBS = $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)
 equiv_reference = echo "equiv: writing the reference of the RTL"; \
   $(GATESYN) ref --top $(2) $(foreach sram,$(4),--lib $(EQUIV_LIB_DIR)/$(sram).lib) \
+    $(foreach lib,$(EQUIV_RTL_CELL_LIBS),--lib $(lib)) \
     $(foreach box,$(5),--blackbox $(box)) --remove-port scan_out \
     --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/ref.out 2>&1 \
     || { tail -20 $(1)/ref.out; exit 1; }
