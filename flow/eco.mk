@@ -54,13 +54,14 @@ eco_source = rm -rf $(1)/src && mkdir -p $(1)/src && \
 eco_design = mkdir -p $(1)/designs && \
   sed -e 's@"\(rtl\|tb\)\([/"]\)@"$(1)/src/\1\2@g' $(1)/src/designs/$(2).json > $(1)/designs/$(2).json
 
-# $(call eco_stage,ORFS,RESULTS,BASE RESULTS,EDITS) copies the routed base
-# into RESULTS, applies the edits and reroutes, then writes the final
-# database, netlist, parasitics and GDS.
+# $(call eco_stage,ORFS,RESULTS,BASE RESULTS,EDITS,FROZEN) copies the routed
+# base into RESULTS, applies the edits and reroutes, then writes the final
+# database, netlist, parasitics and GDS, and the rerouted nets for the
+# sign-off configuration into FROZEN.
 eco_stage = mkdir -p $(2) && \
   cp $(3)/6_final.odb $(2)/6_eco_start.odb && cp $(3)/6_final.sdc $(2)/6_eco_start.sdc && \
   $(1) run RUN_SCRIPT=$(abspath flow/eco/stage.tcl) MKE_ECO_SCRIPT=$(abspath $(4)) \
-    RUN_LOG_NAME_STEM=6_eco && \
+    MKE_ECO_FROZEN=$(abspath $(5)) RUN_LOG_NAME_STEM=6_eco && \
   rm -f $(2)/6_final.* $(2)/6_1_merged.gds && \
   $(1) do-6_report do-gds && cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
 
@@ -97,7 +98,7 @@ rev-a-synth: rev-a-source
 rev-a-slice:
 	@$(RUN_STAGE) $(REV_A)/stamps/slice.hash $(REV_A_SLICE_RESULTS)/6_final.gds \
 	  '$(ECO_SLICE_BASE_RESULTS)/6_final.odb $(ECO_SCRIPTS) flow/eco/rev_a.tcl' '$(ECO_THREADS)' \
-	  sh -c "$(call eco_stage,$(REV_A_SLICE_ORFS),$(REV_A_SLICE_RESULTS),$(ECO_SLICE_BASE_RESULTS),flow/eco/rev_a.tcl)"
+	  sh -c "$(call eco_stage,$(REV_A_SLICE_ORFS),$(REV_A_SLICE_RESULTS),$(ECO_SLICE_BASE_RESULTS),flow/eco/rev_a.tcl,$(REV_A_SLICE)/frozen_except.toml)"
 
 rev-a-views: rev-a-slice
 	@$(RUN_STAGE) $(REV_A)/stamps/views.hash $(REV_A_SLICE)/views/mke_slice_ff.lib \
@@ -105,7 +106,9 @@ rev-a-views: rev-a-slice
 	  sh -c "$(call eco_views,$(REV_A_SLICE_ORFS),$(REV_A_SLICE),$(SLICE_VIEWS_SDC))"
 
 rev-a-xor: rev-a-slice
-	$(call eco_xor,$(ECO_SLICE_BASE_RESULTS)/6_final.gds,$(REV_A_SLICE_RESULTS)/6_final.gds,$(REV_A)/xor_mke_slice.txt)
+	@$(RUN_STAGE) $(REV_A)/stamps/xor_slice.hash $(REV_A)/xor_mke_slice.txt \
+	  '$(ECO_SLICE_BASE_RESULTS)/6_final.gds $(REV_A_SLICE_RESULTS)/6_final.gds flow/eco/xor.py' '$(ECO_XOR_FREE)' \
+	  $(call eco_xor,$(ECO_SLICE_BASE_RESULTS)/6_final.gds,$(REV_A_SLICE_RESULTS)/6_final.gds,$(REV_A)/xor_mke_slice.txt)
 
 # The top keeps its base layout and takes revision A's slice abstract,
 # timing views and GDS.
@@ -117,7 +120,9 @@ rev-a-top: rev-a-views
 	    cp $(ECO_TOP_BASE)/bumps.toml $(REV_A_TOP)/ && \
 	    rm -f $(REV_A_TOP_RESULTS)/6_final.gds $(REV_A_TOP_RESULTS)/6_1_merged.gds && \
 	    $(REV_A_TOP_ORFS) do-gds"
-	$(call eco_xor,$(ECO_TOP_BASE_RESULTS)/6_final.gds,$(REV_A_TOP_RESULTS)/6_final.gds,$(REV_A)/xor_mke_top.txt)
+	@$(RUN_STAGE) $(REV_A)/stamps/xor_top.hash $(REV_A)/xor_mke_top.txt \
+	  '$(ECO_TOP_BASE_RESULTS)/6_final.gds $(REV_A_TOP_RESULTS)/6_final.gds flow/eco/xor.py' '$(ECO_XOR_FREE)' \
+	  $(call eco_xor,$(ECO_TOP_BASE_RESULTS)/6_final.gds,$(REV_A_TOP_RESULTS)/6_final.gds,$(REV_A)/xor_mke_top.txt)
 
 # Revision B: the top on the base slice
 rev-b: rev-b-synth rev-b-top rev-b-xor
@@ -134,10 +139,12 @@ rev-b-top:
 	@$(RUN_STAGE) $(REV_B)/stamps/top.hash $(REV_B_TOP_RESULTS)/6_final.gds \
 	  '$(ECO_TOP_BASE_RESULTS)/6_final.odb $(ECO_SCRIPTS) flow/eco/rev_b.tcl' '$(ECO_THREADS)' \
 	  sh -c "mkdir -p $(REV_B_TOP) && cp $(ECO_TOP_BASE)/bumps.toml $(REV_B_TOP)/ && \
-	    $(call eco_stage,$(REV_B_TOP_ORFS),$(REV_B_TOP_RESULTS),$(ECO_TOP_BASE_RESULTS),flow/eco/rev_b.tcl)"
+	    $(call eco_stage,$(REV_B_TOP_ORFS),$(REV_B_TOP_RESULTS),$(ECO_TOP_BASE_RESULTS),flow/eco/rev_b.tcl,$(REV_B_TOP)/frozen_except.toml)"
 
 rev-b-xor: rev-b-top
-	$(call eco_xor,$(ECO_TOP_BASE_RESULTS)/6_final.gds,$(REV_B_TOP_RESULTS)/6_final.gds,$(REV_B)/xor_mke_top.txt)
+	@$(RUN_STAGE) $(REV_B)/stamps/xor_top.hash $(REV_B)/xor_mke_top.txt \
+	  '$(ECO_TOP_BASE_RESULTS)/6_final.gds $(REV_B_TOP_RESULTS)/6_final.gds flow/eco/xor.py' '$(ECO_XOR_FREE)' \
+	  $(call eco_xor,$(ECO_TOP_BASE_RESULTS)/6_final.gds,$(REV_B_TOP_RESULTS)/6_final.gds,$(REV_B)/xor_mke_top.txt)
 
 # Equivalence and scan checks of the revisions
 -include tools/eco_checks.mk
@@ -160,3 +167,40 @@ eco-xor-selftest:
 	else \
 	  echo "xor: selftest FAIL, exit $$status on a layout with a moved cell"; exit 1; \
 	fi
+
+# Hand-off of the revisions
+# Each revision's folder holds the routed database, DEF and GDS of the level
+# that it changes, its netlist, parasitics and constraints by mode, the
+# revision's patches and scripts, and the XOR reports. Revision A adds the
+# slice's abstract and Liberty at SS, TT and FF, and the top's GDS with that
+# slice. The base hand-off empties its own folder, so the revisions have one
+# beside it.
+ECO_HANDOFF = build/handoff_revisions
+ECO_HANDOFF_SCRIPTS = flow/eco/stage.tcl flow/eco/netlist.tcl flow/eco/xor.py
+
+# $(call eco_handoff_level,ORFS,RESULTS,DESIGN,FOLDER)
+eco_handoff_level = \
+  for kind in odb def gds v spef; do cp $(2)/6_final.$$kind $(4)/$(3).$$kind || exit 1; done; \
+  for mode in func shift; do \
+    $(1) run RUN_SCRIPT=$(abspath flow/eco/write_sdc.tcl) MKE_SDC_MODE=$$mode \
+      MKE_SDC_OUT=$(abspath $(4))/$(3)_$$mode.sdc RUN_LOG_NAME_STEM=sdc_$$mode > $(4)/sdc_$$mode.log 2>&1 \
+      || { tail -20 $(4)/sdc_$$mode.log; exit 1; }; \
+    rm -f $(4)/sdc_$$mode.log; \
+  done
+
+.PHONY: eco-handoff
+handoff: eco-handoff
+
+eco-handoff: eco
+	@rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)/rev_a $(ECO_HANDOFF)/rev_b
+	@$(call eco_handoff_level,$(REV_A_SLICE_ORFS),$(REV_A_SLICE_RESULTS),mke_slice,$(ECO_HANDOFF)/rev_a)
+	@cp $(foreach view,mke_slice.lef mke_slice_ss.lib mke_slice_tt.lib mke_slice_ff.lib,$(REV_A_SLICE)/views/$(view)) \
+	  $(ECO_HANDOFF)/rev_a/
+	@cp $(REV_A_TOP_RESULTS)/6_final.gds $(ECO_HANDOFF)/rev_a/mke_top.gds
+	@cp eco/rev_a/*.patch flow/eco/rev_a.tcl $(ECO_HANDOFF_SCRIPTS) $(REV_A)/xor_*.txt $(ECO_HANDOFF)/rev_a/
+	@$(call eco_handoff_level,$(REV_B_TOP_ORFS),$(REV_B_TOP_RESULTS),mke_top,$(ECO_HANDOFF)/rev_b)
+	@cp eco/rev_b/*.patch flow/eco/rev_b.tcl $(ECO_HANDOFF_SCRIPTS) $(REV_B)/xor_*.txt $(ECO_HANDOFF)/rev_b/
+	@for revision in rev_a rev_b; do \
+	  (cd $(ECO_HANDOFF)/$$revision && sha256sum * > SHA256SUMS); \
+	  echo "handoff: $$(ls $(ECO_HANDOFF)/$$revision | wc -l) files in $(ECO_HANDOFF)/$$revision"; \
+	done
