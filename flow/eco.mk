@@ -84,6 +84,7 @@ eco_xor = $(ECO_XOR) --threads $(ECO_THREADS) --free '$(ECO_XOR_FREE)' $(1) $(2)
 .PHONY: rev-b rev-b-source rev-b-synth rev-b-top rev-b-xor eco-xor-selftest
 
 eco: rev-a rev-b
+	@$(MAKE) --no-print-directory eco-spares
 
 # Revision A: the slice, and the top with revision A's slice
 rev-a: rev-a-synth rev-a-slice rev-a-views rev-a-xor rev-a-top
@@ -204,3 +205,23 @@ eco-handoff: eco
 	  (cd $(ECO_HANDOFF)/$$revision && sha256sum * > SHA256SUMS); \
 	  echo "handoff: $$(ls $(ECO_HANDOFF)/$$revision | wc -l) files in $(ECO_HANDOFF)/$$revision"; \
 	done
+
+# Spare cells that each revision takes, against the specification's limits
+ECO_MAX_SPARE_GATES = 30
+ECO_MAX_SPARE_FLOPS = 1
+ECO_SPARE_REPORTS = $(REV_A_SLICE)/reports/asap7/mke_slice/base/eco_spares.tsv \
+  $(REV_B_TOP)/reports/asap7/mke_top/base/eco_spares.tsv
+
+.PHONY: eco-spares eco-spares-selftest
+
+eco-spares:
+	@status=0; for report in $(ECO_SPARE_REPORTS); do \
+	  flow/eco/check_spares.sh $$report $(ECO_MAX_SPARE_GATES) $(ECO_MAX_SPARE_FLOPS) || status=1; \
+	done; exit $$status
+
+# Self-test on a report with one gate and one flop over the limits
+eco-spares-selftest:
+	@if flow/eco/check_spares.sh tests/cases/eco_spares/over_limit.tsv \
+	    $(ECO_MAX_SPARE_GATES) $(ECO_MAX_SPARE_FLOPS); then \
+	  echo "spares: selftest FAIL, 31 gates and 2 flops passed"; exit 1; \
+	fi; echo "spares: selftest PASS"

@@ -13,6 +13,7 @@ array set eco_expressions {}
 set eco_edits {}
 set eco_nets {}
 set eco_spares {}
+set eco_spare_flops {}
 expr {srand(7)}
 
 # Draw a word whose bits are 1 with the given probability
@@ -434,5 +435,21 @@ proc eco_write_edits {file} {
     puts $out [join $edit "\t"]
   }
   close $out
-  puts "eco: [llength $::eco_edits] pin edits, [llength $::eco_nets] nets touched, [llength $::eco_spares] spare cells used"
+  puts "eco: [llength $::eco_edits] pin edits, [llength $::eco_nets] nets touched, [llength $::eco_spares] spare gates and [llength $::eco_spare_flops] spare flops used"
+}
+
+# Write the spare cells that the revision takes
+proc eco_write_spares {file} {
+  set out [open $file w]
+  puts $out "spare_gates\t[llength $::eco_spares]"
+  puts $out "spare_flops\t[llength $::eco_spare_flops]"
+  foreach name $::eco_spares {
+    set inst [$::eco_block findInst $name]
+    puts $out "gate\t$name\t[[$inst getMaster] getName]"
+  }
+  foreach name $::eco_spare_flops {
+    set inst [$::eco_block findInst $name]
+    puts $out "flop\t$name\t[[$inst getMaster] getName]"
+  }
+  close $out
 }

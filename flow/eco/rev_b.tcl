@@ -79,6 +79,7 @@ foreach flop [lsort [eco_registers spare_flop_*]] {
 if {$control eq ""} {
   error "eco: no free spare flop"
 }
+lappend eco_spare_flops [$control getName]
 set apb_point [eco_centre $control]
 puts "eco: control flop [$control getName] at [format {%.1f %.1f} {*}[lmap v $apb_point {expr {double($v) / $dbu}}]] um"
 set apb_nets [eco_register_nets {u_apb_reset.stages*}]

@@ -24,6 +24,7 @@ foreach inst [$eco_block getInsts] {
 global_route -start_incremental
 source $::env(MKE_ECO_SCRIPT)
 eco_write_edits $::env(REPORTS_DIR)/eco_edits.tsv
+eco_write_spares $::env(REPORTS_DIR)/eco_spares.tsv
 
 # Check that no cell was added, moved or resized
 set changed 0
