@@ -1374,6 +1374,9 @@
     clear_steps();
     for (int phase = 0; phase < 8; phase++) begin
       int batches;
+
+      // Let the last phase's beats go before its knobs change, while its records may still be leaving
+      wait_sent();
       random_knobs(phase);
       for (int h = 0; h < 2; h++)
         if (prog[h] == null || random.chance(30)) begin
