@@ -272,9 +272,10 @@ Each column has a found flag, a 64-bit value register and a null flag. The first
 hit in a row sets the found flag and captures the entry's value and null flag.
 The capture enable is ``hit & ~found``, built as a separate gate in each column
 (the module ``mke_capture_enable``, which synthesis must keep as a separate
-cell), because the metal-only respin rewires it (see Respin). At a row's end the
-column registers are handed to the value predicates and cleared for the next
-row.
+cell), because the metal-only respin rewires it (see Respin). In revision A the
+enable is ``hit``, so the last hit in a row gives the value and null flag. At a
+row's end the column registers are handed to the value predicates and cleared
+for the next row.
 
 Value predicates
 ----------------
@@ -499,7 +500,8 @@ access phase drives ``apb_prdata`` from flops. ``irq`` is a flop in the APB
 domain, set while an ERROR bit and its IRQ_ENABLE bit are both 1. ERROR bits and
 ERROR_BATCH are set from error events of the core domain, and STATUS is copied
 from the core domain's slice and program flags. Both come through the crossings
-described below.
+described below. In revision B, CONTROL is read by the core
+clock directly (see Respin).
 
 Clock-domain crossings
 ----------------------
@@ -922,15 +924,36 @@ added, moved or resized, and at most 30 spare gates and one spare flop are used.
 Each change is a script on the routed database, proved equivalent to the
 patched RTL and signed off again at both levels.
 
-A, in the slice, makes duplicate keys in a map last-wins. Each column's capture
-enable becomes ``hit`` instead of ``hit & ~found``, a rewire at the separate
-capture gate of every column.
+Each revision is an option of its level. The base and revision A of the top
+are the same layout, and revision B keeps the base slice.
 
-B, at the top, adds an APB control bit that makes the merger report an empty map
-as null. In each of the header stage's four lanes it ORs the empty flag into the
-null-map flag and clears the empty flag, so the existing expansion turns it into
-a null mask over the active columns. That takes two gates a lane and a shared
-inverter, and with the bit's address decode, write and read-back the change
-comes to an estimated 15 to 20 spare gates. The bit is one of the two spare
-flops next to the APB registers, and it joins an existing APB clock leaf and
-scan chain. It has no reset, so software writes it before the first batch.
+Revision A: last-wins capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A, in the slice, makes duplicate keys in a map last-wins, the
+customer's query-engine policy. Each column's capture enable becomes ``hit``
+instead of ``hit & ~found``, so the last entry of a row whose key matches
+leaves its value and null flag in the column. The found mask, the pass mask and
+the null mask then follow from that entry, and rows without a duplicate key are
+unchanged. The kept capture gate of every column takes the hit net on both of
+its inputs, a rewire that needs no spare gate (run record Revision A).
+
+Revision B: empty map as null
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B, at the top, adds CONTROL at 0x018 (MKE interface, APB). With bit 0,
+EMPTY_AS_NULL, set the merger reports an empty map as a null map, which is the
+Hive convention. In each of the header stage's four lanes a header's empty flag
+is ORed into its null-map flag and the empty flag is cleared, so the stage's
+existing expansion nulls every active column and passes none. Value words and
+rows that are not empty are unchanged, and with the bit at 0 the output equals
+the base's.
+
+The fold takes three spare gates a lane, the bit's write decode and its next
+state ten, and the read-back and the mapping of 0x018 four, 26 gates in all.
+The bit is held in one of the spare scan flops next to the APB registers, which
+joins an existing APB clock leaf and the top's APB scan chain. The flop has no
+reset pin, and the APB reset clears it through its data input as it clears
+every other APB register. The core clock reads the bit without a synchronizer,
+because it is quasi-static: software changes it only while the block is idle,
+and writes it before the first batch.
