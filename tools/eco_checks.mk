@@ -15,9 +15,23 @@ rev-a-equiv:
 	$(call equiv_reference,$(REV_A_EQUIV),mke_slice,$(REV_A_SLICE_RTL),$(SLICE_SRAMS),); \
 	$(call equiv_prove,$(REV_A_EQUIV),mke_slice,clk_core,$(SLICE_SRAMS))
 
-# The slices' RTL is read only to declare the black box.
+# The slices' RTL is read only to declare the black box. The spare flop
+# that holds the control bit takes the name of the RTL's register in the
+# proof's copy of the netlist, since eqcheck pairs registers first by name:
+# under its own name no relation was found within the budget.
+REV_B_CONTROL_REGISTER = u_apb_regs.empty_as_null
+REV_B_SPARES = $(REV_B_TOP)/reports/asap7/mke_top/base/eco_spares.tsv
+
 rev-b-equiv:
 	@$(call equiv_netlist,$(REV_B_EQUIV),$(REV_B_TOP_ORFS),mke_top,$(REV_B_TOP_RESULTS)/6_final.def); \
+	flop=$$(awk -F'\t' '$$1 == "flop" {print $$2}' $(REV_B_SPARES)); \
+	register=$$(grep -o '\\$(REV_B_CONTROL_REGISTER)[^ ]*' $(REV_B)/synth/mke_top.v | head -1); \
+	test -n "$$flop" && test -n "$$register" \
+	  || { echo "equiv: no spare flop in $(REV_B_SPARES) or no $(REV_B_CONTROL_REGISTER) in the synthesized RTL"; exit 1; }; \
+	replacement=$$(printf '%s' "$$register" | sed 's/[\\&/]/\\&/g'); \
+	sed -i "s/^\( *SDFH[^ ]*\) $$flop (/\1 $$replacement  (/" $(REV_B_EQUIV)/in/mke_top.v; \
+	grep -qF "$$register " $(REV_B_EQUIV)/in/mke_top.v || { echo "equiv: $$flop not renamed"; exit 1; }; \
+	echo "equiv: the netlist's $$flop is named $$register, the register it holds"; \
 	export SYNTH_BLOCK_LIBS=$(ECO_SLICE_BASE)/views/mke_slice_ss.lib SYNTH_BLOCK_LEFS=$(ECO_SLICE_BASE)/views/mke_slice.lef; \
 	$(call equiv_hints,$(REV_B_EQUIV),mke_top,$(REV_B)/synth/mke_top.v,$(REV_B_TOP_RTL),$(TOP_SDC),$(TOP_VT),$(TOP_SRAMS),); \
 	$(call equiv_reference,$(REV_B_EQUIV),mke_top,$(REV_B_TOP_RTL) $(REV_B_SLICE_RTL),$(TOP_SRAMS),mke_slice); \
