@@ -38,11 +38,15 @@ REV_B_TOP_ORFS = $(ORFS) NUM_CORES=$(ECO_THREADS) DESIGN_CONFIG=$(abspath $(TOP_
   TOP_SLICE_GDS=$(abspath $(ECO_SLICE_BASE_RESULTS))/6_final.gds
 
 # $(call eco_source,REVISION) copies the sources committed at ECO_COMMIT into
-# REVISION/src and applies the revision's patches there. ECO_COMMIT names the
-# commit that the base databases were built from when they are older.
+# REVISION/src and applies the revision's patches there. ECO_RTL_COMMIT names
+# the RTL that the base databases were built from, when they are older than
+# the bench.
 ECO_COMMIT ?= HEAD
+ECO_RTL_COMMIT ?= $(ECO_COMMIT)
 eco_source = rm -rf $(1)/src && mkdir -p $(1)/src && \
   { git archive --format=tar $(ECO_COMMIT) $(ECO_SOURCES) 2>/dev/null || tar -cf - $(ECO_SOURCES); } \
+    | tar -xf - -C $(1)/src && \
+  { git archive --format=tar $(ECO_RTL_COMMIT) rtl 2>/dev/null || tar -cf - rtl; } \
     | tar -xf - -C $(1)/src && \
   for patch in $(sort $(wildcard eco/$(notdir $(1))/*.patch)); do \
     echo "eco: applying $$patch"; \
