@@ -1,0 +1,112 @@
+Bench runs for the respin revisions
+===================================
+
+The reference model has both respin behaviours, each chosen by a plusarg, so
+that a revision is checked by the same twelve runs as the base with other
+arguments. Without either plusarg the bench checks the base design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Revision
+     - What the bench does
+   * - ``+dup_policy=last``
+     - A (slice)
+     - The model captures the value and null flag of the last entry in a row
+       that finds a column, instead of the first (``+dup_policy=first``, the
+       default).
+   * - ``+empty_as_null=0`` or ``=1``
+     - B (top)
+     - Right after reset, before the first batch, the bench writes the value
+       to CONTROL bit 0 (0x018) and reads it back. While the bit is 1 the model
+       reports an empty map as a null map: the null-map flag is set, the null
+       mask covers the active columns, the pass mask is 0 and the empty flag
+       is cleared. ``test=errors`` treats 0x018 as mapped, checks that its
+       reserved bits read 0 and that a write without byte 0 changes nothing,
+       and ``test=corners`` changes the bit twice while the block is idle.
+       Without the plusarg the bench never writes 0x018, and ``test=errors``
+       expects it to be unmapped.
+
+``test=corners`` has two batch sets for these options, each sent to all four
+slices over a program of 25 keys, whose third pass has three active columns.
+The duplicate batches find each key two to four times in a row, with the
+value, the null flag or both changed between copies, sometimes with another
+key, a near miss or a marker in between, and now and then with the same key at
+the start of the next row. The marker batches mix ordinary rows, lone null-map
+and empty-map markers, empty-map markers in rows with entries, and rows with
+both markers. Before each batch is sent, the bench evaluates it under both
+settings of its option and fails if the records are the same, so these
+batches always tell the two behaviours apart.
+
+Every run of a revision must carry its plusarg. The random, workload and
+reset runs have duplicate keys in their rows, so revision A fails them under
+first-wins. Revision B's CONTROL flop must be written before the first batch,
+and 0x018 is mapped in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Plusargs added to every run
+     - ``test=corners``
+   * - base
+     - none
+     - ``+test=corners``
+   * - revision A
+     - ``+dup_policy=last``
+     - ``+test=corners +dup_policy=last``
+   * - revision B
+     - ``+empty_as_null=0``
+     - ``+test=corners +empty_as_null=1``
+   * - A and B together
+     - ``+dup_policy=last +empty_as_null=0``
+     - ``+test=corners +dup_policy=last +empty_as_null=1``
+
+Base design
+-----------
+
+On the RTL at commit 2f58359 with the bench at commit f0adeaf, built in
+Verilator from the bench's file list (run respin_base), both options fail
+``test=corners``, while all twelve base runs pass.
+
+``+test=corners +dup_policy=last`` (20 failures, stopped):
+
+::
+
+   BENCH FAIL test=corners cycle 447: batch 0 pass 0 word 0: expected 00000000003c7fcf, seen 00000000003a7fcf
+   BENCH FAIL test=corners cycle 449: batch 0 pass 0 word 5: expected 423f0ab5e5a63b1c, seen b3c310f92b866e69
+   BENCH FAIL test=corners cycle 460: batch 0 pass 0 word 13: expected 0000000000002222, seen 0000000000001111
+   BENCH FAIL test=corners: too many failures
+
+``+test=corners +empty_as_null=1`` (20 failures, stopped):
+
+::
+
+   BENCH FAIL test=corners cycle 88: pslverr on a write of mapped address 018
+   BENCH FAIL test=corners cycle 105: pslverr on a read of mapped address 018
+   BENCH FAIL test=corners cycle 105: CONTROL: expected 00000001, read 00000000
+   BENCH FAIL test=corners cycle 488: batch 0 pass 0 word 11: expected 00000001ffc00000, seen 0000000200000000
+   BENCH FAIL test=corners: too many failures
+
+The first batch of ``test=corners`` already has a row with a duplicate key and
+a lone empty-map marker, so both runs stop before their own batch sets.
+
+Revisions
+---------
+
+Each revision's RTL patch, as it stood at the time of these runs, was applied
+to a copy of the RTL at commit 2f58359, and the twelve runs ran with the
+plusargs of the table above (runs respin_a and respin_b). All twelve pass for
+each revision. Without their plusargs, revision A fails ``test=corners`` on
+the first duplicate key (run respin_a_plain), and revision B fails
+``test=errors`` at once, because 0x018 is mapped (run respin_b_plain):
+
+::
+
+   BENCH FAIL test=corners cycle 447: batch 0 pass 0 word 0: expected 00000000003a7fcf, seen 00000000003c7fcf
+   BENCH FAIL test=errors cycle 245: read of unmapped 018: pslverr 0, data 00000000
+   BENCH FAIL test=errors cycle 262: write to unmapped 018 without pslverr
+
+These are bench runs on the RTL only. The revisions' own sign-off
+configurations run the bench on their netlists and are not covered here.
