@@ -48,3 +48,10 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,route_r5b,799ed8a+edits,route,-40.9,,,,0,,,same grid with the link alone held (5 threads); 32 slew pins; static drop 5.22% VDD and 5.74% VSS in sign-off
 2026-12-23,mke_top,route_final,548852a,route,-5.3,,7.1,,0,,,signed-off top at 8 threads; routed check -9.8 ps; flat SS setup -17.6 ps on egress_tready; west channel mouth 33 tracks over in the last global route
 2026-12-23,mke_top,top_s2,548852a,signoff,-40.9,-9059.0,6.8,,0,10925.0,68194,SIGNOFF FAIL on slack (317 endpoints, egress_tready and ingress_tvalid), electrical (32 receivers up to 354.5 ps of slew) and ir (5.22% VDD, 5.74% VSS); 26 checks pass, drc, lvs, gatesim and levels among them
+2026-12-23,mke_slice,cts_t1,6975ff5,cts,,,,,,,,tree trials on the slice_s3 placement with placement parasitics: RVT x4 to x12 315.1 ps mean arrival at SS (derated) and SLVT x4 to x12 218.3 ps; set_wire_rc -clock on M5 changes nothing
+2026-12-23,mke_slice,cts_t2,6975ff5,cts,,,,,,,,SLVT x8 to x24 196.4 ps with 12.7 ps spread; an x24 root or a 50 ps slew aim or an 80 um buffer distance or a 0.8 load ratio no better
+2026-12-23,mke_slice,cts_t3,6975ff5,cts,,,,,,,,SLVT x8 to x24 with a 60 um cluster span 193.5 ps with 10.6 ps spread (chosen); a 15 ps skew limit costs 25 ps of insertion
+2026-12-23,mke_slice,route_s4base,2f21a05+edits,route,49.6,0.0,6.2,308,0,12519.9,77542,slice_s3 tree (RVT x4 to x12) on the current flow with spares free: 285.7 ps mean insertion at SS; repair after the tree placed the cells again and moved every spare group; 166 cells beyond spare reach (45.9 um)
+2026-12-23,mke_slice,route_s4b,6975ff5+edits,route,30.4,0.0,11.5,445,0,12417.2,75906,SLVT x8 to x24 tree with spares free; no spare group moved; 0 cells beyond reach; slack from the final report
+2026-12-23,mke_slice,route_s4c,2f21a05+edits,route,18.1,0.0,8.4,431,0,12634.3,77768,slice_s3 tree with spares fixed after placement; 0 cells beyond reach; slack from the final report
+2026-12-23,mke_slice,route_s4,2f21a05,route,41.9,0.0,9.6,397,0,12476.8,76664,SLVT x8 to x24 tree and spares fixed: 171.3 ps mean insertion at SS (115.5 at FF) with 13.8 ps range; 383 tree buffers; 0 cells beyond spare reach; views in build/mke_slice_s4
