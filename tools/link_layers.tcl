@@ -1,12 +1,11 @@
-# Link nets on M4 to M7
+# Link nets and port crossings on M4 to M7
 # The link crosses the die in the north margin, and a bit routed on M2 over
 # that distance misses its 380 ps budget, so every net between the link's
 # ports and its stage registers runs horizontally on M4 and M6 alone, through
 # the port buffers and repeaters (set_net_routing is the router's own
 # command). M7 is left open for their vertical runs: with M4 to M6 alone the
 # other nets in the spine gave way, and the top's worst slack fell from -11.6
-# to -44.7 ps. Holding the channel crossings of every port there as well
-# raised the slew misses at the spine's receivers from 32 to 126 pins.
+# to -44.7 ps.
 set block [ord::get_db_block]
 
 # Follow a net through buffers and inverters to the next register or port
@@ -55,3 +54,48 @@ if {[array size seen] == 0} {
 set link_nets [lmap name [array names seen] {get_nets $name}]
 set_net_routing -layers M4-M7 $link_nets
 puts "link_layers: [llength $link_nets] nets kept to M4 to M7"
+
+# Hold the channel and margin crossings there as well
+# A crossing runs 175 um without a repeater, and on M2 its slew at the
+# receiver reached 354 ps against 320. An output's crossing is its port net,
+# and an input's is the net from its port buffer in the pocket to the
+# receiver at the spine. In a 17 um channel carrying all 518 ingress nets
+# the held crossings overflowed M4 and M6 and the slew misses rose from 32 to
+# 126 pins; split between a 12 um channel and the south margin they fit.
+set crossings {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ingress|egress)_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    lappend crossings $net
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set crossing [[$buffer findITerm Y] getNet]
+  if {$crossing ne "NULL"} {
+    lappend crossings $crossing
+  }
+}
+if {![llength $crossings]} {
+  error "link_layers: no port crossings found"
+}
+
+# A crossing with a wide rule runs on M6 alone, the faster layer
+set wide {}
+set plain {}
+foreach net $crossings {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend wide [get_nets [$net getName]]
+  } else {
+    lappend plain [get_nets [$net getName]]
+  }
+}
+set_net_routing -layers M4-M7 $plain
+if {[llength $wide]} {
+  set_net_routing -layers M6-M7 $wide
+}
+puts "link_layers: [llength $plain] port crossings kept to M4 to M7, [llength $wide] to M6 and M7"
