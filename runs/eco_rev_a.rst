@@ -1,0 +1,108 @@
+Revision A: last-wins capture
+=============================
+
+Revision A makes duplicate keys in a map last-wins. Each column's capture
+enable changes from ``hit & ~found`` to ``hit`` (``eco/rev_a/rtl.patch``), and
+the bench runs every one of its twelve runs with ``+dup_policy=last``
+(``eco/rev_a/designs.patch``). The change is made by ``make rev-a`` as a stage
+on the slice's routed database (``flow/eco/rev_a.tcl`` through
+``flow/eco/stage.tcl``), and the top takes the revised slice's abstract,
+timing views and GDS on its own base layout.
+
+The base was the routed slice of ``build/mke_slice`` built from the RTL at
+f49c645 (run slice_s3), copied to ``build/eco/base`` before the work began,
+since the closure work rebuilds the base folders. The runs below name it with
+``ECO_SLICE_BASE`` and ``ECO_TOP_BASE``.
+
+Edits
+-----
+
+Every capture enable is a kept ``AND2`` of ``hit`` and the inverted ``found``.
+The stage finds each one by the net that the kept module names
+(``*u_capture_enable.enable``), reads the cell's function from the Liberty and
+checks that the cell passes ``hit`` once every input is on the hit net. It then
+moves the ``found`` input to the hit net, so the cell computes
+``hit & hit``. No spare gate is used, and the inverter of ``found`` is left
+without a load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision A
+   * - Cells added, moved, resized
+     -
+     - 0, 0, 0
+   * - Spare gates, spare flops
+     -
+     - 0, 0
+   * - Pins moved
+     -
+     - 11 (one input of each column's capture cell)
+   * - Nets rerouted
+     -
+     - 22 (11 hit nets, 11 inverted found nets)
+   * - Router violations after the stage
+     - 0
+     - 0
+
+Eleven cells changed, nine ``AND2x2`` and the two ``AND2x4`` of columns 7 and
+10. The router kept every other net's wires and took about a second.
+
+Layout XOR
+----------
+
+``flow/eco/xor.py`` compares every GDS layer but the free ones, M2 to M9 and V1
+to V9 (GDS layers 20, 21, 25 and up), over the whole hierarchy. Both reports
+are empty::
+
+   xor: 19 frozen layers, 0 differences, 198 s, report build/eco/rev_a/xor_mke_slice.txt
+   xor: 21 frozen layers, 0 differences, 821 s, report build/eco/rev_a/xor_mke_top.txt
+
+The frozen layers include M1 (19), V0 (18), LIG, LISD, the gates, the
+diffusion and well layers, the threshold implants and the cell boundaries.
+``make eco-xor-selftest`` moves one standard cell of the base slice east by one
+site (0.054 um) and expects a failing report with a difference on M1. It gave
+88 differences on M1, SDT and the cell boundary, and ``XOR FAIL``.
+
+Equivalence
+-----------
+
+``make rev-a-equiv`` proves the netlist written from the revision's final DEF
+equal to the patched RTL::
+
+   equiv: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+   with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+   equiv: mke_slice exit 0 after 33 s
+
+As a control, the base slice's netlist against the same patched RTL ended
+without a proof (exit 2 after 762 s), so the check does not pass a layout that
+lacks the change.
+
+Sign-off
+--------
+
+The first whole run of ``signoff/mke_slice_rev_a.toml`` was made with the
+bench from f49c645, which has no duplicate-key option, and was stopped once
+the sign-off of the revision with its own bench was set up. Up to then:
+
+::
+
+   PASS  structure    6 of 6 items passed, 51 s
+   FAIL  frozen       4 of 5 items passed, 204 s
+           fail layer/M1: 20 changes: _023955_ (VIA12 gone from 92.043 27.855), ...
+   PASS  lvs          7 of 7 items passed, 280 s
+   PASS  grid         7 of 7 items passed, 367 s
+   PASS  equiv        6 of 6 items passed, 632 s
+   PASS  crossings    2 of 2 items passed, 1731 s
+   PASS  rtl          6 of 6 items passed, 2734 s
+   PASS  electrical   13 of 13 items passed, 2748 s
+   PASS  slack        36 of 36 items passed, 2753 s
+
+The frozen check counts a via between M1 and M2 as an M1 object. Every
+rerouted net loses its VIA12 on the cell pin whose connection moves, so the
+check fails on any reconnection, while the XOR shows that the M1 shapes are
+unchanged, since each via's M1 enclosure lies within the cell's own pin. The
+stage now writes the rerouted nets into ``frozen_except.toml``, which the
+configuration includes with that reason.
