@@ -863,11 +863,56 @@ and M6 at a 6.48 um pitch, and its supply pins are the M6 straps. The macros'
 M4 supply bars are joined by M5 straps over each macro.
 
 The top's grid has the same rails, with M5 and M6 straps at a 5.4 um pitch in
-the spine only, so they leave the channels and margins to the buses. M7 straps
-(0.544 um wide, 10.8 um pitch) run north to south over the whole die and join
-the slices' M6 pins. M8 and M9 (1.6 um wide, 21.6 um pitch) carry power only and
-are fed from a bump array at a 43.2 um pitch, which sign-off receives as
-``power.sources``.
+the spine and the pin pockets only, so they leave the channels and margins to
+the buses. M7 joins the slices' M6 pins and the spine, and M8 and M9 carry
+power only. Each net's straps are listed below, with their pitch from one
+strap of the net to the next. The grid script finds the die, the spine and the
+slices with their orientation and pins by query, so it follows the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M5
+     - 0.12
+     - 5.4
+     - spine and pockets, as far from the west edge as from the east edge
+   * - M6
+     - 0.288
+     - 5.4
+     - spine and pockets, the last pair at the north edge
+   * - M7
+     - 0.544
+     - 5.4 or a little more
+     - spine, channels and margins, a VDD strap at the spine's west edge and
+       a VSS strap at its east edge
+   * - M7 over a slice
+     - 0.544
+     - 10.8
+     - each slice outside its band
+   * - M7 band
+     - 0.544
+     - 1.232
+     - 10 straps of each net centred on each slice's pin centre line
+   * - M8
+     - 2.0
+     - 6.48
+     - whole die, east to west, in phase with the slices' pin pairs
+   * - M9
+     - 2.0
+     - 6.08
+     - whole die, north to south
+
+The die is covered by copper-pillar flip-chip bumps with 20 um pads. Rows
+stand 40 um apart, the fine-pitch limit of such a package. Columns stand over
+both slice centre lines and evenly between them, at 40 um or a little more
+(41.78 um on a 426.3 um die and 46.94 um on a 410.3 um die). VDD and VSS
+alternate like a checkerboard, and each bump feeds every M9 strap of its net
+under its pad at points 2 um apart. The bump script writes these points as
+``power.sources`` for sign-off.
 
 The static drop limit of 3% per rail is shared out as 1.0% inside the slice and
 2.0% at the top, because the drops of the two levels add. Macro power for the
@@ -876,6 +921,46 @@ every other macro. The top's analysis must count each slice's full power,
 macros and cells at the sustained workload's activity, as current drawn at
 that slice's M6 supply pins. A placeholder of 1 mW per slice would leave out
 nearly all of the current that flows through the top's grid.
+
+Drop budget at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four slices draw 114.2 mW each and the top's own cells and SRAMs about
+100 mW, so each rail carries about 0.80 A at 0.7 V. The top's share of 2.0%
+is 14 mV.
+
+The drop analysis draws a block's current at the centre of each of its pin
+shapes. A slice has 27 pins of each net, each 173.4 um long, so 6.0 mA enters
+each pin on the slice's north-south centre line, 163 mA in all or 0.93 mA per
+um of line. The grid is sized for that line.
+
+The last connection into each pin is the V6 array (28 cuts of 8.2 ohm, so
+0.29 ohm) and the M6 pin itself, 0.288 um wide at 0.38 ohm a square, or
+1.32 ohm per um. The band's nearest strap stands 0.308 um from the centre
+(0.41 ohm), and with the band's other straps of the net the connection comes
+to about 0.5 ohm, or 3 mV. M8 repeats at the pin pitch and places the pin
+pairs in the gaps between a strap of each net, so that the M7 between a pin
+and its M8 strap is short. One phase serves all four slices, and the grid
+script reports how far a pair lies from the middle of its gap.
+
+M8 and M9 have 0.4 ohm a square. Their straps are 2 um wide, the widest the
+deck allows, with the 1 um that it asks between long edges, so each net has
+2 um of metal in every 6.08 um on M9 and 6.48 um on M8: 1.22 and 1.30 ohm a
+square. Within 6 um of a centre line the M7 band adds 0.91 ohm a square north
+to south, so that direction comes to 0.52 ohm a square there.
+
+Along a centre line the bumps of one net stand T = 80 um apart, so each feeds
+I = 74 mA into 80 um of line. From a pad of radius a = 10 um to the point
+midway between two pads, a sheet of resistance R drops
+
+.. math::
+
+   \Delta V = \frac{I R}{2 \pi} \ln \frac{1}{\sin(\pi a / T)}
+
+With R = 0.82 ohm a square, the geometric mean of 1.30 and 0.52, that is 9.3 mV. With
+the 3 mV of the last connection the top drops about 12 mV (1.8%). Each bump on
+a centre line carries about 74 mA, which the package must rate its pillars
+for.
 
 Clock plan
 ----------
