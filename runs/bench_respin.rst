@@ -97,8 +97,9 @@ Revisions
 
 Each revision's RTL patch, as it stood at the time of these runs, was applied
 to a copy of the RTL at commit 2f58359, and the twelve runs ran with the
-plusargs of the table above (runs respin_a and respin_b). All twelve pass for
-each revision. Without their plusargs, revision A fails ``test=corners`` on
+plusargs of the table above (runs respin_a and respin_b), and for both
+patches together (run respin_ab). All twelve pass for each revision and for
+the two together. Without their plusargs, revision A fails ``test=corners`` on
 the first duplicate key (run respin_a_plain), and revision B fails
 ``test=errors`` at once, because 0x018 is mapped (run respin_b_plain):
 
