@@ -9,7 +9,7 @@ ECO_SLICE_BASE ?= $(SLICE_BUILD)
 ECO_TOP_BASE ?= $(TOP_BUILD)
 ECO_SLICE_BASE_RESULTS = $(ECO_SLICE_BASE)/results/asap7/mke_slice/base
 ECO_TOP_BASE_RESULTS = $(ECO_TOP_BASE)/results/asap7/mke_top/base
-ECO_SCRIPTS = flow/eco/stage.tcl flow/eco/netlist.tcl
+ECO_SCRIPTS = flow/eco/stage.tcl flow/eco/netlist.tcl flow/eco/frozen_except.py
 ECO_SOURCES = rtl tb designs
 
 REV_A = $(ECO_BUILD)/rev_a
@@ -60,14 +60,16 @@ eco_design = mkdir -p $(1)/designs && \
 
 # $(call eco_stage,ORFS,RESULTS,BASE RESULTS,EDITS,FROZEN) copies the routed
 # base into RESULTS, applies the edits and reroutes, then writes the final
-# database, netlist, parasitics and GDS, and the rerouted nets for the
-# sign-off configuration into FROZEN.
+# database, netlist, parasitics and GDS, and into FROZEN the nets whose M1
+# objects changed, for the sign-off configuration.
 eco_stage = mkdir -p $(2) && \
   cp $(3)/6_final.odb $(2)/6_eco_start.odb && cp $(3)/6_final.sdc $(2)/6_eco_start.sdc && \
   $(1) run RUN_SCRIPT=$(abspath flow/eco/stage.tcl) MKE_ECO_SCRIPT=$(abspath $(4)) \
-    MKE_ECO_FROZEN=$(abspath $(5)) RUN_LOG_NAME_STEM=6_eco && \
+    MKE_ECO_NETS=$(abspath $(2))/eco_nets.txt RUN_LOG_NAME_STEM=6_eco && \
   rm -f $(2)/6_final.* $(2)/6_1_merged.gds && \
-  $(1) do-6_report do-gds && cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
+  $(1) do-6_report do-gds && cp $(2)/6_1_fill.sdc $(2)/6_final.sdc && \
+  $(or $(PYTHON_EXE),python3) flow/eco/frozen_except.py $(3)/6_final.def $(2)/6_final.def \
+    $(2)/eco_nets.txt $(5)
 
 # $(call eco_views,ORFS,FOLDER,SDC) writes the timing views at each corner
 # and the abstract, each corner in a session of its own.

@@ -54,24 +54,11 @@ foreach name $eco_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set out [open $::env(REPORTS_DIR)/eco_nets.txt w]
+# List the rerouted nets, from which the frozen check's exceptions follow
+set out [open $::env(MKE_ECO_NETS) w]
 foreach net $touched {
   puts $out [$net getName]
 }
-close $out
-
-# List the rerouted nets for sign-off's frozen check
-# A rerouted net's VIA12 cuts stand on the cells' M1 pins, so the check
-# counts them as M1 objects although they lie on V1. Brackets become the
-# check's wildcard, which matches them escaped or not.
-set out [open $::env(MKE_ECO_FROZEN) w]
-puts $out "\[frozen\]"
-puts $out "except = \["
-foreach net $touched {
-  puts $out "  \"[regsub -all {\\?[][]} [$net getName] *]\","
-}
-puts $out "\]"
-puts $out "reason = \"the nets that the revision reroutes, whose VIA12 cuts on M1 pins change; the layout XOR shows M1 and every layer below unchanged\""
 close $out
 puts "eco: rerouting [llength $touched] nets"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
