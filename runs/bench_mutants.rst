@@ -2,7 +2,7 @@ Mutant survivors of the whole sign-off
 ======================================
 
 The whole sign-off of both levels at commit 2863989 (runs slice_s3 and top_s2)
-left three surviving mutants, one in each draw that the bars count:
+left three surviving mutants, two in the slice and one in the top:
 
 ::
 
