@@ -31,12 +31,10 @@ export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
 
 # Floorplan
 # The spine holds the top's own cells beside its six SRAMs with their 1.5 um
-# halos. Placement with port buffers, scan flops, spares and repair gives
-# about 11,100 um2 of cells. At 64 um the global route overflowed by 17,500
-# tracks beside the program store, whose SRAMs faced the north slices' pins;
-# with the SRAMs moved clear of the pin zones and a 72 um spine it came to
-# about 1,100 (see runs/).
-export SPINE_WIDTH ?= 72
+# halos, and its width follows from the 62% starting utilization. With the
+# port crossings split between 12 um channels and the south margin, 56 um
+# also keeps the die under its area goal (see runs/).
+export SPINE_WIDTH ?= 56
 export TOP_NORTH_SECTION ?= 24
 export DIE_AREA = $(shell SPINE_WIDTH=$(SPINE_WIDTH) tclsh $(TOP_FLOW)/outline.tcl $(SLICE_LEF) die)
 export CORE_AREA = $(DIE_AREA)
@@ -53,7 +51,16 @@ export POST_PDN_TCL = $(TOP_FLOW)/grid_finish.tcl
 export PLACE_DENSITY ?= 0.70
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL = $(TOP_ROOT)/flow/route_layers.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
+
+# Accept the last tracks of overflow in the middle of the spine
+# About 150 to 300 tracks stay over in a band where the north slices' pin
+# zones begin, and a stricter route stops there although detailed routing
+# clears it (runs/). The layout check holds the channels and margins to no
+# overflow in both the flow's route and a fresh one.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export MKE_UPPER_ADJUSTMENT ?= 0.10
+export MKE_M3_ADJUSTMENT ?= 0.20
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Scan
@@ -87,7 +94,12 @@ export MKE_APB_REGISTERS ?= *apb*
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pockets.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export MKE_PORT_BUFFER = BUFx12f_ASAP7_75t_R
-export MKE_POCKET_BUFFER = BUFx6f_ASAP7_75t_R
+export MKE_POCKET_BUFFER = BUFx12f_ASAP7_75t_R
+
+# Crossings on double-width M6
+# egress_tready reaches the egress clock gate's enable, which is timed at the
+# gate's clock pin ahead of the gated branch.
+export MKE_WIDE_CROSSINGS = egress_tready
 
 # Clock tree
 # The tree balances the top's registers to the slices' insertion delay,

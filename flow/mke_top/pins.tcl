@@ -83,6 +83,8 @@ proc plan_pin {block port edge at layer_name} {
 }
 
 # Spread ports over a window on one edge, layers interleaved by position
+# Outputs take slots on the upper layers alone, because their crossing nets
+# are held above M2 and could not reach a pin there.
 proc plan_window {block ports edge low high layers {step 1} {inset 0.5}} {
     set slots {}
     foreach layer $layers {
@@ -97,37 +99,58 @@ proc plan_window {block ports edge low high layers {step 1} {inset 0.5}} {
     set count [llength $ports]
     set spare [expr {[llength $slots] - $count}]
     set index 0
+    set next 0
     foreach port $ports {
-        lassign [lindex $slots [expr {$index + ($spare * $index) / max($count, 1)}]] at layer
+        set slot [expr {max($next, $index + ($spare * $index) / max($count, 1))}]
+        set output [expr {[[$block findBTerm $port] getIoType] eq "OUTPUT"}]
+        while {$output && $slot < [llength $slots] && [lindex $slots $slot 1] eq "M2"} {
+            incr slot
+        }
+        if {$slot >= [llength $slots]} {
+            error "pins.tcl: no slot left for $port on $edge in $low to $high"
+        }
+        lassign [lindex $slots $slot] at layer
         plan_pin $block $port $edge $at $layer
+        set next [expr {$slot + 1}]
         incr index
     }
     puts "pins.tcl: $count ports on the $edge edge from $low to $high um on $layers"
 }
 
-# Ingress data, handshake, destination and last cross the west channel
-# The handshake stays with the data: tvalid ends in the loader's write enable
-# of 1,024 flops, and tready is gated by the reset from the north edge, so
-# neither can take the way round through the south margin. tdest and tlast
-# feed the loader's beat decode beside them; from the south-west corner they
-# missed by 50 ps over the 330 um up the spine.
-lassign [dict get $regions west_channel] x0 y0 x1 y1
-set ingress [plan_ports $block {ingress_tvalid ingress_tready ingress_tlast ingress_tdest* ingress_tdata*}]
-plan_window $block $ingress west $y0 $y1 {M2 M4 M6}
+# Bits of a bus from one index to another
+proc plan_bits {block base first last} {
+    lmap port [plan_ports $block [list ${base}*]] {
+        regexp {\[([0-9]+)\]$} $port -> index
+        if {$index < $first || $index > $last} continue
+        set port
+    }
+}
 
-# Unread ingress sideband at the south-west corner
+# Ingress crosses the west channel and the south margin under slice 2
+# The handshake, destination and last bits stay in the channel with the low
+# half of the data, nearest the loader in the hub. The high half of the data
+# crosses the south margin from the south-west corner, where the unread
+# ingress_tkeep has its pins too.
+lassign [dict get $regions west_channel] x0 y0 x1 y1
+set ingress [concat [plan_ports $block {ingress_tvalid ingress_tready ingress_tlast ingress_tdest*}] \
+    [plan_bits $block ingress_tdata 0 255]]
+plan_window $block $ingress west $y0 $y1 {M2 M4 M6} 1 0.3
 lassign [dict get $regions south_west] x0 y0 x1 y1
-set sideband [plan_ports $block {ingress_tkeep*}]
+set sideband [concat [plan_bits $block ingress_tdata 256 511] [plan_ports $block {ingress_tkeep*}]]
 plan_window $block $sideband west $y0 $y1 {M2 M4 M6} 1 0.2
 
 # Link in along the north-west margin, on M4 and M6 only
 lassign [dict get $regions north_west] x0 y0 x1 y1
 plan_window $block [plan_ports $block {link_in_valid link_in_data* link_in_credit}] west $y0 $y1 {M4 M6}
 
-# Egress crosses the east channel
-lassign [dict get $regions east_channel] x0 y0 x1 y1
-set egress [plan_ports $block {egress_tvalid egress_tready egress_tlast egress_tkeep* egress_tdata*}]
-plan_window $block $egress east $y0 $y1 {M2 M4 M6}
+# Egress crosses the south margin under slice 3
+# The beat register and its clock gate stand together at the south end of
+# the spine beside the reorder SRAMs, so every egress pin, egress_tready
+# with them, is at the south-east corner. The outputs take M4 and M6.
+lassign [dict get $regions south_east] x0 y0 x1 y1
+set egress [concat [plan_ports $block {egress_tvalid egress_tready egress_tlast egress_tkeep*}] \
+    [plan_bits $block egress_tdata 0 255]]
+plan_window $block $egress east $y0 $y1 {M4 M6} 1 0.2
 
 # Link out along the north-east margin, on M4 and M6 only
 lassign [dict get $regions north_east] x0 y0 x1 y1

@@ -1,25 +1,35 @@
 # Top floorplan plan
 
 # Margins, channels and halos
-# The north margin carries the 546 link nets each way on M4 and M6 at about
-# 27 tracks per um, and the south margin the 70 ingress sideband nets.
-# Slices move up to align_window from their nominal places to bring their pins
-# onto the routing tracks, so the south margin carries that much slack and the
-# channel is never wider than its nominal 17 um.
+# The north margin carries the 546 link nets each way on M4 and M6 at 27.3
+# adjusted tracks per um. The channels between the slices are held to 12 um.
+# The west channel carries half of the ingress and the south margin under
+# slice 2 the other half: 256 data nets need 9.4 um of M4 and M6. Egress
+# leaves whole through the south margin under slice 3, because its beat
+# register hangs on one clock gate whose enable is timed at the gate's clock
+# pin: split between the east channel and the margin, the register spread
+# over 190 um and its gated branch took 172 ps. 291 nets fill 81% of the
+# 13.23 um margin. Slices move up to align_window from their nominal places
+# to bring their pins onto the routing tracks. With a 14.31 um margin the
+# south row still came to rest at 13.23 um and the north margin took the
+# rest, so the margin stays at 13.23 um. A channel is never wider than its
+# nominal 12 um.
 set ::plan(north_margin) 22.14
-set ::plan(south_margin) 5.13
-set ::plan(channel) 17.0
+set ::plan(south_margin) 13.23
+set ::plan(channel) 12.0
 set ::plan(align_window) 1.08
 
-# Keep the west channel wide enough for its pin window
-# 518 ingress pins on M2, M4 and M6 at about 46 tracks per um fill 11.3 um,
-# and their port buffers sit in the pocket beside them. At 12 um the global
-# route overflowed there by about 600 tracks, so the channel keeps a third
-# more. The north row may come down from it by 2 um to find the alignment
-# with every pin on track.
-set ::plan(channel_least) 15.0
+# Let the north row come down by up to 1 um from the 12 um channel
+# The west channel window keeps 262 pins, about 700 tracks on M2, M4 and M6.
+set ::plan(channel_least) 11.0
 set ::plan(halo) 1.512
 set ::plan(pocket) 15.012
+
+# Keep the receivers of the west windows off the spine's edge
+# Nets between the west slices' pins run up and down the first microns of
+# the spine. With the channel's 262 receivers and port registers at the
+# edge, such nets went round the channel mouth, up to 372 um for 78 um.
+set ::plan(receiver_inset) 6.0
 set ::plan(row) 0.27
 set ::plan(site) 0.054
 
@@ -102,12 +112,12 @@ proc plan_plain {block} {
         lassign [dict get $regions $name] x0 y0 x1 y1
         lappend plain [list $name $pocket $y0 $west_end $y1]
     }
-    foreach name {east_channel north_east} {
+    foreach name {north_east south_east} {
         lassign [dict get $regions $name] x0 y0 x1 y1
         lappend plain [list $name $east_end $y0 [expr {$die_width - $pocket}] $y1]
     }
-    lassign [dict get $regions south_east] x0 y0 x1 y1
-    lappend plain [list south_east $east_end $y0 $die_width $y1]
+    lassign [dict get $regions east_channel] x0 y0 x1 y1
+    lappend plain [list east_channel $east_end $y0 $die_width $y1]
     return $plain
 }
 
@@ -121,7 +131,7 @@ proc plan_pockets {block} {
         lassign [dict get $regions $name] x0 y0 x1 y1
         lappend pockets [list $name 0 $y0 $::plan(pocket) $y1]
     }
-    foreach name {east_channel north_east} {
+    foreach name {north_east south_east} {
         lassign [dict get $regions $name] x0 y0 x1 y1
         lappend pockets [list $name [expr {$die_width - $::plan(pocket)}] $y0 $die_width $y1]
     }
