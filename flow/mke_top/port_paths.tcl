@@ -89,19 +89,25 @@ proc pocket_place {rows_name inst pin_y edge} {
 # buffer lands in the pocket or doubles back over the channel. An output is
 # driven across from a strong buffer at the spine edge. Both crossing nets
 # are held, because the plain area between has no room for a repeater.
+
+# Make a double-width rule on M6 for crossings that need the time
+create_ndr -name crossing_wide -width {M6:M7 *2} -spacing {M6:M7 *2}
+
 set fixed 0
+set widened 0
+set pulled 0
 set pocket_rows {}
 set received 0
 set driven 0
 foreach pocket [plan_pockets $block] {
     lassign $pocket name x0 y0 x1 y1
     set edge [expr {$x0 == 0 ? "west" : "east"}]
-    set spine_x [expr {$edge eq "west" ? $spine_west + 1.0 : $spine_east - 2.0}]
+    set spine_x [expr {$edge eq "west" ? $spine_west + $::plan(receiver_inset) : $spine_east - 2.0}]
     set rows [pocket_rows $block $pocket]
     set ports {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
         set pin [[lindex [$bterm getBPins] 0] getBBox]
         set pin_x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
         set pin_y [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]
@@ -146,6 +152,75 @@ foreach pocket [plan_pockets $block] {
         $crossing setDoNotTouch 1
         $net setDoNotTouch 1
         incr received
+
+        # Give the named crossings double width on M6
+        set wide [expr {[$bterm getName] in $::env(MKE_WIDE_CROSSINGS)}]
+        if {$wide} {
+            assign_ndr -ndr crossing_wide -net [$crossing getName]
+            incr widened
+        }
+
+        # Bring the ingress port register to its receiver
+        # Global placement puts a port register among its loads in the
+        # loader, up to 170 um up the spine, and leaves the receiver with that
+        # wire in the port's budget. The register's own output has the cycle.
+        # The link's first stage stays where placement put it: pulled into the
+        # north-west corner it crowded the spare groups out of reach. A wide
+        # crossing brings its gates and clock gate along as well, because the
+        # enable is timed at the gate's clock pin.
+        if {![string match ingress_* [$bterm getName]] && !$wide} continue
+        set receiver [$block findInst [lindex [lmap iterm [$crossing getITerms] {
+            expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+        }] 0]]
+
+        # Follow single loads through buffers to the register
+        # The repair at the floorplan leaves chains of up to five buffers.
+        set chain {}
+        set register ""
+        set net_now [[$receiver findITerm Y] getNet]
+        while {!$wide && $register eq "" && [llength $chain] < 8} {
+            set sinks [lmap iterm [$net_now getITerms] {
+                expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+            }]
+            if {[llength $sinks] != 1} break
+            set sink [lindex $sinks 0]
+            if {[[$sink getMaster] isSequential]} {
+                set register $sink
+            } elseif {[regexp {^(BUF|INV)} [[$sink getMaster] getName]]} {
+                lappend chain $sink
+                set net_now [[$sink findITerm Y] getNet]
+            } else {
+                break
+            }
+        }
+
+        # Find the clock gate behind a wide crossing, with the gates between
+        set paths [list [list [[$receiver findITerm Y] getNet] {}]]
+        while {$wide && $register eq "" && [llength $paths]} {
+            lassign [lindex $paths 0] net_now cells
+            set paths [lrange $paths 1 end]
+            foreach iterm [$net_now getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set sink [$iterm getInst]
+                if {[$sink findITerm GCLK] ne "NULL"} {
+                    set register $sink
+                    set chain $cells
+                    break
+                }
+                set output [$sink findITerm Y]
+                if {![[$sink getMaster] isSequential] && $output ne "NULL" && [$output getNet] ne "NULL" && [llength $cells] < 4} {
+                    lappend paths [list [$output getNet] [concat $cells [list $sink]]]
+                }
+            }
+        }
+        if {$register ne ""} {
+            set x [expr {round(($spine_x + ($edge eq "west" ? 2.0 : -2.0)) * $dbu)}]
+            foreach cell [concat $chain [list $register]] {
+                $cell setLocation $x [expr {round($pin_y * $dbu)}]
+                $cell setPlacementStatus PLACED
+            }
+            incr pulled
+        }
     }
     lappend pocket_rows {*}$rows
 }
@@ -182,3 +257,4 @@ foreach entry $pocket_rows {
 }
 
 puts "port_paths.tcl: $fixed port buffers fixed at their pins, $received receivers and $driven output drivers at the spine, $spans free pocket spans blocked"
+puts "port_paths.tcl: $pulled port registers brought to their receivers, $widened crossings on double-width M6"
