@@ -26,8 +26,8 @@ foreach area [plan_plain $block] {
 
 # Find the slice supply pins
 # Each slice has a VDD and a VSS pin shape side by side on M6 at every pin
-# pitch. Record the pitch, the centre line, the middle of the lowest pair and
-# which net is above.
+# pitch. Record the pitch, the centre line and, for each placed slice, where
+# its pin pairs lie on the die and which net is above.
 set slices [plan_instances $block mke_slice]
 set master [[lindex $slices 0] getMaster]
 set master_width [expr {double([$master getWidth]) / $dbu}]
@@ -65,79 +65,53 @@ puts [format "grid.tcl: slice pins every %.3f um, centre line at %.3f um, VSS %.
 # VDD and VSS straps alternate at half the pin pitch. A pin pair belongs in
 # the gap whose upper strap is on the upper pin's net, so that both pins reach
 # their strap through the shortest M7. One offset serves every slice when the
-# floorplan keeps their pairs in phase, else it splits the error. Separate
-# straps over each slice would leave gaps at the slice edges that cost the
-# pockets beside them more than they gain.
+# floorplan keeps their pairs in phase, else the offset splits the error.
 set m8_width $::supply(m8_width)
 set m8_spacing [expr {$pin_pitch / 2 - $m8_width}]
-set wanted {}
 set sum_x 0.0
 set sum_y 0.0
+set wanted {}
 foreach inst $slices {
-    set bottom [expr {double([[$inst getBBox] yMin]) / $dbu}]
-    if {[$inst getOrient] in {MX R180}} {
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set bottom [expr {double([$box yMin]) / $dbu}]
+    if {$orient in {MX R180}} {
         set pair [expr {$bottom + $master_height - $pair_middle}]
         set vdd_above [expr {!$vdd_above_in_master}]
     } else {
         set pair [expr {$bottom + $pair_middle}]
         set vdd_above $vdd_above_in_master
     }
-    set centre [expr {fmod($pair - ($vdd_above ? 0.75 : 0.25) * $pin_pitch + 2 * $pin_pitch, $pin_pitch)}]
-    lappend wanted $centre
-    set angle [expr {2 * acos(-1) * $centre / $pin_pitch}]
+    set quarter [expr {$vdd_above ? 0.75 : 0.25}]
+    set offset [expr {fmod($pair - $quarter * $pin_pitch - $m8_width / 2, $pin_pitch)}]
+    if {$offset < 0} {
+        set offset [expr {$offset + $pin_pitch}]
+    }
+    lappend wanted $offset
+    set angle [expr {2 * acos(-1) * $offset / $pin_pitch}]
     set sum_x [expr {$sum_x + cos($angle)}]
     set sum_y [expr {$sum_y + sin($angle)}]
 }
-set m8_offset [expr {fmod(atan2($sum_y, $sum_x) / (2 * acos(-1)) * $pin_pitch + 2 * $pin_pitch, $pin_pitch)}]
+set m8_offset [expr {fmod(atan2($sum_y, $sum_x) / (2 * acos(-1)) * $pin_pitch + $pin_pitch, $pin_pitch)}]
 set m8_offset [expr {round($m8_offset * 1000) / 1000.0}]
+set m8_centre [expr {fmod($m8_offset + $m8_width / 2, $pin_pitch)}]
 set worst 0.0
-foreach centre $wanted {
-    set error [expr {abs(fmod($centre - $m8_offset + 2.5 * $pin_pitch, $pin_pitch) - $pin_pitch / 2)}]
+foreach offset $wanted {
+    set error [expr {abs(fmod($offset - $m8_offset + 1.5 * $pin_pitch, $pin_pitch) - $pin_pitch / 2)}]
     set worst [expr {max($worst, $error)}]
 }
-puts [format "grid.tcl: M8 every %.3f um from %.3f um, pin pairs up to %.3f um off their gaps" \
-    $pin_pitch $m8_offset $worst]
-
-# Place the M5 and M6 straps from the die edges
-# M5 stands as far from the west edge as from the east edge. With its first
-# strap at the die edge its via to M6 is lost, and the pocket cells beside it
-# draw their current over several um of rails. The last M6 pair stands at the
-# north edge, where the link stages and their receivers pack the top rows,
-# which would otherwise hang on M5 alone above it.
-set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
-set die_height [expr {double([$die yMax]) / $dbu}]
-set m5_pairs [expr {int(floor(($die_width - $::supply(m5_pair)) / $::supply(m5_pitch))) + 1}]
-set m5_offset [expr {($die_width - ($m5_pairs - 1) * $::supply(m5_pitch) - $::supply(m5_pair)) / 2 + 0.06}]
-set m5_offset [expr {round($m5_offset * 1000) / 1000.0}]
-set m6_top [expr {$die_height - $::supply(m6_inset) - $::supply(m6_pair) + 0.144}]
-set m6_offset [expr {round(fmod($m6_top, $::supply(m6_pitch)) * 1000) / 1000.0}]
-
-# Fit the M7 pitch to the spine
-# A VDD strap stands just inside the west edge of the spine and a VSS strap
-# just inside its east edge. The pitch is half the slices' own, because the
-# link stages pack the spine's north end and the port buffers the pockets: at
-# 10.8 um their cells drew up to 8 um of M6 and read 29 mV with no slice
-# current at all.
-lassign [dict get [plan_regions $block] spine] spine_west - spine_east -
-set m7_width $::supply(m7_width)
-set m7_span [expr {$spine_east - $spine_west - 2 * $::supply(m7_inset) - $m7_width}]
-set m7_pairs [expr {int(floor($m7_span / $::supply(m7_pitch) + 0.5))}]
-set m7_pitch [expr {round($m7_span / ($m7_pairs - 0.5) * 1000) / 1000.0}]
-set m7_offset [expr {fmod($spine_west + $::supply(m7_inset) + $m7_width / 2, $m7_pitch)}]
-set m7_offset [expr {round($m7_offset * 1000) / 1000.0}]
-puts [format "grid.tcl: M7 every %.3f um from %.3f um, spine from %.3f to %.3f um" \
-    $m7_pitch $m7_offset $spine_west $spine_east]
+puts [format "grid.tcl: M8 straps %.1f um every %.3f um from %.3f um, pin pairs up to %.3f um off their gaps" \
+    $m8_width $pin_pitch $m8_offset $worst]
 
 # Rails, spine straps and the upper grid
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::supply(m5_pitch) -offset $m5_offset
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::supply(m6_pitch) -offset $m6_offset
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
-    -spacing [expr {floor(($m7_pitch / 2 - $m7_width) * 1000) / 1000}]
-add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $pin_pitch -offset $m8_offset \
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width $::supply(m7_width) -pitch $::supply(m7_pitch) \
+    -offset $::supply(m7_offset) -spacing [expr {$::supply(m7_pitch) / 2 - $::supply(m7_width)}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $pin_pitch -offset $m8_centre \
     -spacing $m8_spacing
 add_pdn_stripe -grid top -layer M9 -width $::supply(m9_width) -pitch $::supply(m9_pitch) \
     -offset $::supply(m9_offset) -spacing [expr {$::supply(m9_pitch) / 2 - $::supply(m9_width)}]
@@ -152,18 +126,18 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # The band is centred on the pin centre line, a VDD and a VSS strap either side
 # of it. The usual straps fill the rest of the slice on both sides. Mirrored
 # slices get a grid of their own, since the offsets count from the west edge.
+set m7_width $::supply(m7_width)
 set band_gap $::supply(band_gap)
 set band_count [expr {2 * $::supply(band_straps)}]
 set band_width [expr {$band_count * $m7_width + ($band_count - 1) * $band_gap}]
-set slice_pitch $::supply(slice_m7_pitch)
-set pair_width [expr {$slice_pitch / 2 + $m7_width}]
+set pair_width [expr {$::supply(m7_pitch) / 2 + $m7_width}]
 foreach {grid orients centre} [list slices [list R0 MX] $pin_centre \
     slices_mirrored [list MY R180] [expr {$master_width - $pin_centre}]] {
     set band_left [expr {$centre - $band_width / 2}]
     set band_right [expr {$centre + $band_width / 2}]
-    set outer_left [expr {$::supply(slice_m7_offset) - $m7_width / 2}]
-    set outer_count [expr {int(floor(($band_left - $outer_left - $pair_width) / $slice_pitch)) + 1}]
-    set outer_end [expr {$outer_left + ($outer_count - 1) * $slice_pitch + $pair_width}]
+    set outer_left [expr {$::supply(m7_offset) - $m7_width / 2}]
+    set outer_count [expr {int(floor(($band_left - $outer_left - $pair_width) / $::supply(m7_pitch))) + 1}]
+    set outer_end [expr {$outer_left + ($outer_count - 1) * $::supply(m7_pitch) + $pair_width}]
     set outer_right [expr {$band_right + ($band_left - $outer_end)}]
 
     define_pdn_grid -name $grid -macro -cells mke_slice -orient $orients -voltage_domains CORE -halo 0
@@ -171,13 +145,15 @@ foreach {grid orients centre} [list slices [list R0 MX] $pin_centre \
         -pitch [expr {2 * ($m7_width + $band_gap)}] -offset [format %.3f [expr {$band_left + $m7_width / 2}]] \
         -number_of_straps $::supply(band_straps) -starts_with POWER
     foreach offset [list $outer_left $outer_right] {
-        add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing [expr {$slice_pitch / 2 - $m7_width}] \
-            -pitch $slice_pitch -offset [format %.3f [expr {$offset + $m7_width / 2}]] \
-            -number_of_straps $outer_count -starts_with POWER
+        add_pdn_stripe -grid $grid -layer M7 -width $m7_width \
+            -spacing [expr {$::supply(m7_pitch) / 2 - $m7_width}] -pitch $::supply(m7_pitch) \
+            -offset [format %.3f [expr {$offset + $m7_width / 2}]] -number_of_straps $outer_count \
+            -starts_with POWER
     }
     add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid $grid -layers {M7 M8}
-    puts [format "grid.tcl: %s (%s), M7 band from %.3f to %.3f um" $grid $orients $band_left $band_right]
+    puts [format "grid.tcl: %s (%s) band of %d M7 straps from %.3f to %.3f um across the slice" \
+        $grid $orients $band_count $band_left $band_right]
 }
 
 # Join the SRAMs at their M4 supply pins

@@ -1,25 +1,15 @@
 # Top supply grid and bump sizes
 
 # M7 over the spine, channels and margins
-# The pitch is fitted to the spine, at this value or a little more.
 set ::supply(m7_width) 0.544
-set ::supply(m7_pitch) 5.4
-set ::supply(m7_inset) 0.3
-
-# M5 and M6 in the spine and pockets
-set ::supply(m5_pitch) 5.4
-set ::supply(m5_pair) 0.312
-set ::supply(m6_pitch) 5.4
-set ::supply(m6_pair) 0.672
-set ::supply(m6_inset) 0.2
+set ::supply(m7_pitch) 10.8
+set ::supply(m7_offset) 2.0
 
 # M7 over each slice
 # A band of straps at the slice centre takes the slice current into its M6
 # pins, because the drop analysis draws a block's current at the centre of each
 # pin shape. Outside the band the straps keep the usual pitch, so that the pins
 # are held along their whole length.
-set ::supply(slice_m7_pitch) 10.8
-set ::supply(slice_m7_offset) 2.0
 set ::supply(band_straps) 10
 set ::supply(band_gap) 0.072
 
