@@ -866,8 +866,8 @@ The top's grid has the same rails, with M5 and M6 straps at a 5.4 um pitch in
 the spine and the pin pockets only, so they leave the channels and margins to
 the buses. M7 joins the slices' M6 pins and the spine, and M8 and M9 carry
 power only. Each net's straps are listed below, with their pitch from one
-strap of the net to the next. The grid script finds the die, the spine and the
-slices with their orientation and pins by query, so it follows the floorplan.
+strap of the net to the next. The grid script finds the slices with their
+orientation and pins by query, so it follows the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -876,19 +876,14 @@ slices with their orientation and pins by query, so it follows the floorplan.
      - Width (um)
      - Pitch (um)
      - Where
-   * - M5
-     - 0.12
+   * - M5, M6
+     - 0.12, 0.288
      - 5.4
-     - spine and pockets, as far from the west edge as from the east edge
-   * - M6
-     - 0.288
-     - 5.4
-     - spine and pockets, the last pair at the north edge
+     - spine and pockets
    * - M7
      - 0.544
-     - 5.4 or a little more
-     - spine, channels and margins, a VDD strap at the spine's west edge and
-       a VSS strap at its east edge
+     - 10.8
+     - spine, channels and margins
    * - M7 over a slice
      - 0.544
      - 10.8
@@ -957,10 +952,17 @@ midway between two pads, a sheet of resistance R drops
 
    \Delta V = \frac{I R}{2 \pi} \ln \frac{1}{\sin(\pi a / T)}
 
-With R = 0.82 ohm a square, the geometric mean of 1.30 and 0.52, that is 9.3 mV. With
-the 3 mV of the last connection the top drops about 12 mV (1.8%). Each bump on
-a centre line carries about 74 mA, which the package must rate its pillars
-for.
+With R = 0.82 ohm a square, the geometric mean of 1.30 and 0.52, that is
+9.3 mV. With the 3 mV of the last connection the slices see about 12 mV
+(1.8%). Each bump on a centre line carries about 74 mA, which the package must
+rate its pillars for.
+
+The top's own cells are densest in the spine's north end, where the link
+stages and their receivers draw about 18 mA in the top 28 um, and in the
+north-west pocket, where the link's input buffers draw about 6 mA. Their
+current reaches M6 through the 0.018 um rails and the 0.12 um M5 straps, whose
+vias to M6 have two cuts, so these corners drop more than the slices do. The
+sign-off figures are in the run table.
 
 Clock plan
 ----------
