@@ -55,3 +55,7 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_slice,route_s4b,6975ff5+edits,route,30.4,0.0,11.5,445,0,12417.2,75906,SLVT x8 to x24 tree with spares free; no spare group moved; 0 cells beyond reach; slack from the final report
 2026-12-23,mke_slice,route_s4c,2f21a05+edits,route,18.1,0.0,8.4,431,0,12634.3,77768,slice_s3 tree with spares fixed after placement; 0 cells beyond reach; slack from the final report
 2026-12-23,mke_slice,route_s4,2f21a05,route,41.9,0.0,9.6,397,0,12476.8,76664,SLVT x8 to x24 tree and spares fixed: 171.3 ps mean insertion at SS (115.5 at FF) with 13.8 ps range; 383 tree buffers; 0 cells beyond spare reach; views in build/mke_slice_s4
+2026-12-23,mke_top,power_p1,a8c6142+edits,signoff,,,,,0,,,M7 band at each slice centre; M8 at the 6.48 um pin pitch; M8 and M9 2 um with 1 um gaps; 40 um copper-pillar bumps over the slice centre lines feeding every strap under the pad; static drop 4.15% VDD and 2.37% VSS (slices 0.76 to 0.99%); kept
+2026-12-23,mke_top,power_p2,40c4a1c+edits,signoff,,,,,0,,,power_p1 with M8 over each slice in its own grid; 4.76% VDD and 3.39% VSS at the north-west pocket; rejected
+2026-12-23,mke_top,power_p3,442efc6+edits,signoff,,,,,0,,,power_p2 with M7 fitted to the spine at 9.45 um and M6 centred north to south; 4.21% VDD and 4.22% VSS at the north-west pocket; rejected
+2026-12-23,mke_top,power_p7,a31de63+edits,signoff,,,,,0,,,power_p1 with M7 at 5.67 um fitted to the spine and M5 and M6 moved to the die edges; 3.73% VDD and 6.34% VSS at the spine's north-east corner; rejected

@@ -1,0 +1,148 @@
+Top power grid and bumps
+========================
+
+The top's static drop was taken from the first pass's 5.22% (VDD) and 5.74%
+(VSS) towards its 2.0% share. Every figure below is the sign-off command's,
+from ``signoff run signoff/mke_top.toml -D build=FOLDER --only power,ir`` on a
+routed top (``make top TOP_BUILD=FOLDER SPINE_WIDTH=72``) with each slice
+drawing 114.2 mW. Run power_pN was built in ``build/mke_top_pN``. The routed tops of this record were built on the floorplan
+with 12 um channels and a 72 um spine (die 426.3 x 400.1 um), with no
+violation left by the router.
+
+Cause
+-----
+
+The drop analysis draws a block's current at the centre of each of its pin
+shapes. Each slice pin is a 173.4 um M6 strap, so each slice's 163 mA enters
+27 points per net on its north-south centre line. In top_s2 the nearest VSS
+M7 straps stood 4.8 and 6.0 um from that line, and 3 mA flowed along 0.288 um
+of M6 pin from each side:
+
+::
+
+   M6,83.0000,93.4200,M6,87.8040,93.4200,2.966e-03
+   M6,87.8040,93.4200,M6,93.8000,93.4200,2.426e-03
+
+That is 19 mV in the pin alone (6.3 ohm). The rest came from M8 and M9 straps
+1.2 um wide every 10.8 um per net (2.16 ohm a square) and from bumps 43.2 um
+apart that fed one M9 strap each at three points.
+
+The top's own cells add two hot spots at the north edge, which showed once the
+slice current was fed well: the link stages and their receivers in the spine's
+north end, and the link port buffers in the north-west pocket. In top_s2 the
+spine's north-west corner already read 36.6 mV on VDD.
+
+Attempts
+--------
+
+Each attempt was routed and judged on its own. Figures are the worst drop on
+each net (the top's share is 2.0%, 14 mV), with the worst place and the
+slices' own drop at their pin centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - VDD
+     - VSS
+     - Slices VDD, VSS
+     - Worst place
+   * - top_s2
+     - first pass: M8 and M9 2 um every 10.8 um, 43.2 um bumps, one strap
+       fed at three points
+     - 5.22% (36.6 mV)
+     - 5.74% (40.1 mV)
+     - 27 to 29, 39 to 40 mV
+     - spine north-west corner (VDD), slice 2 centre (VSS)
+   * - power_p1
+     - M7 band at each slice centre, M8 at the pin pitch, M8 and M9 with 1 um
+       gaps, 40 um bumps over the centre lines feeding every strap under the
+       pad
+     - 4.15% (29.1 mV)
+     - 2.37% (16.6 mV)
+     - 5.3, 6.9 mV
+     - top rows of the spine's north end
+   * - power_p2
+     - as power_p1, with M8 over each slice in its own grid, aligned to its
+       pin pairs
+     - 4.76% (33.3 mV)
+     - 3.39% (23.7 mV)
+     - 6.3, 6.3 mV
+     - north-west pocket at the die edge
+   * - power_p3
+     - as power_p2, with M7 fitted to the spine at 9.45 um and M6 centred
+       between the north and south edges
+     - 4.21% (29.4 mV)
+     - 4.22% (29.5 mV)
+     - 6.3, 6.3 mV
+     - north-west pocket at the die edge
+   * - power_p7
+     - as power_p1, with M7 in the spine, channels and margins at 5.67 um,
+       fitted to the spine edges, M5 centred between the west and east edges
+       and the last M6 pair at the north edge
+     - 3.73% (26.1 mV)
+     - 6.34% (44.4 mV)
+     - 5.3, 6.8 mV
+     - spine north-east corner, top row
+
+Run power_p1 gave the lowest worst drop, and its grid is the one kept:
+
+::
+
+   OPEN  ir           0 of 2 items passed, 918 s
+           fail drop/VDD: 4.151 % (at most 2), 29.1 mV at load_slew24214 (177.336, 398.79)
+           fail drop/VSS: 2.3726 % (at most 2), 16.6 mV at rebuffer11518 (241.704, 399.06)
+
+The slice feed works. Every slice reads 5.3 to 6.9 mV (0.76 to 0.99%) at its
+pin centres, against 27 to 40 mV in top_s2, and the hand estimate of the
+specification (about 12 mV) was conservative. Below the north margin no cell
+of the top drops more than 11.3 mV (VDD) or 8.4 mV (VSS).
+
+What is left is the top's own current at two north corners: the spine's north
+end, where the link stages and the receivers and repair buffers beside them
+draw about 18 mA in the top 28 um, and the north-west pocket, where the link's
+input buffers draw about 6 mA. With the slices drawing nothing (an earlier
+pass of the same layout, when the slice's own sign-off run no longer matched
+its rebuilt layout) the spine's north-west corner already read 29.0 mV, so
+that drop is local. The current there climbs through the 0.018 um rails and
+the 0.12 um M5 straps, whose vias to M6 have two cuts (5.9 ohm):
+
+::
+
+   M5,245.6340,393.1200,M6,245.6340,393.3160,1.257e-03
+
+Runs power_p2, power_p3 and power_p7 moved that worst place but did not lower
+it. Aligning M8 over each slice in a grid of its own left gaps at the slice
+edges that the north-west pocket paid for. Denser M7 and M5 and M6 moved to
+the die edges lowered the VDD corner to 26.1 mV, but the VSS corner, where
+repair buffers had landed in that run, rose to 44.4 mV. Each run places the
+top anew, so the corners follow where the large buffers land.
+
+Not met, and why
+----------------
+
+The top's share is not met: 4.15% (VDD) and 2.37% (VSS) in power_p1 against
+2.0%. The row ``mke_top:ir:drop/*`` stays in the pending list with this
+figure. The next fix is in the lower grid of the dense corners: wider M5
+straps with more cuts to M6, or more M2 to M5 stacks, where the link stages
+and the north-west pocket stand, or a spread of those cells.
+
+Notes
+-----
+
+- Each slice counts with the 114.2 mW of its sign-off run (slice_s3), set in
+  the top's configuration, because the slice was rebuilt during this work and
+  its own run no longer matched its layout. An IR run without that setting
+  drew no slice current.
+- The routed tops used the 12 um channels and a 72 um spine, since the 56 um
+  spine of the new floorplan overflowed global routing in the spine (2,939
+  tracks) before the grid mattered. The grid script also built a clean grid
+  on the 56 um spine (die 410.3 um wide), with no drop figure.
+- The M8 phase left some pin pairs 0.73 um from the middle of their gap on
+  this floorplan, because the north and south slices' pairs are not in phase.
+- Runs power_p4, power_p5 and power_p6 were stopped before they finished and
+  gave no figure.
+- DRC and LVS of these grids were not run by sign-off, only the router's own
+  check (no violation). The straps keep the deck's 1 um between long M8 and
+  M9 edges and the cut pitches of the first pass.
