@@ -36,11 +36,11 @@ max = 0
 # Functional mode first, then scan shift
 [[mode]]
 name = "func"
-sdc = ["constraints/mke_top.sdc"]
+sdc = ["constraints/mke_top.sdc", "eco/rev_b/control.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mke_top.sdc"]
+sdc = ["constraints/mke_top.sdc", "eco/rev_b/control.sdc"]
 
 # Port budgets beyond the specification's functional ones: the scan ports in
 # func, and every port in shift, where the SDC keeps its functional delays

@@ -10,6 +10,7 @@ set nand3 NAND3x1_ASAP7_75t_R
 set nor2 NOR2x1_ASAP7_75t_R
 set and2 AND2x2_ASAP7_75t_R
 set inverter INVx2_ASAP7_75t_R
+set buffer BUFx2_ASAP7_75t_R
 set oai22 OAI22x1_ASAP7_75t_R
 set ao21 AO21x1_ASAP7_75t_R
 
@@ -245,6 +246,34 @@ set outputs [eco_registers {u_merger.u_header_stage.out_words*}]
 set header_nets [eco_fanin [lmap flop $outputs {[pin $flop D] getNet}] 3]
 puts "eco: [llength $header_nets] nets ahead of the output words"
 
+# Carry the control bit down the spine to the merger
+# The header lanes stand about 300 um from the APB block, too far for one
+# inverter to keep the slew within limits, so spare buffers repeat the bit
+# at most 100 um apart.
+proc repeat_to {net from to name} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  set stages [expr {int(ceil(double($distance) / (100.0 * $dbu))) - 1}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    set point [list [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}] \
+                    [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]]
+    set net [eco_gate $::buffer $point [list A $net] ${name}_$stage]
+  }
+  puts [format "eco: control bit repeated by %d buffers over %.0f um" $stages [expr {double($distance) / $dbu}]]
+  return $net
+}
+set lane_flops [lmap lane {0 1 2 3} {eco_register "u_merger.p_words\\\[$lane\\\]\\\[$empty_bit\\\]*"}]
+set lane_x 0
+set lane_y 0
+foreach flop $lane_flops {
+  lassign [eco_centre $flop] x y
+  incr lane_x $x
+  incr lane_y $y
+}
+set lane_point [list [expr {$lane_x / 4}] [expr {$lane_y / 4}]]
+set net_lane_control [repeat_to $net_control $apb_point $lane_point eco_b_control_merger]
+
 # Edit each header lane
 set lanes {}
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -272,7 +301,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     1 $point eco_b_header$lane]
 
   # Set the null-map flag and clear the empty flag of a header while the bit is set
-  set net_change_n [eco_gate $nand3 $point [list A $net_control B $net_empty C $net_header] eco_b_empty_null_n$lane]
+  set net_change_n [eco_gate $nand3 $point [list A $net_lane_control B $net_empty C $net_header] eco_b_empty_null_n$lane]
   set null_n [[pin $null_flop QN] getNet]
   set net_null_n [eco_gate $and2 [eco_centre $null_flop] [list A $null_n B $net_change_n] eco_b_null_map_n$lane]
   set moved [eco_move_loads $null_n $net_null_n]
