@@ -1037,7 +1037,9 @@ rows that are not empty are unchanged, and with the bit at 0 the output equals
 the base's.
 
 The fold takes three spare gates a lane, the bit's write decode and its next
-state ten, and the read-back and the mapping of 0x018 four, 26 gates in all.
+state ten, and the read-back and the mapping of 0x018 four. Three spare
+buffers repeat the bit over the 300 um from the APB block to the merger, to
+keep its slew within the limit, which makes 29 gates in all.
 The bit is held in one of the spare scan flops next to the APB registers, which
 joins an existing APB clock leaf and the top's APB scan chain. The flop has no
 reset pin, and the APB reset clears it through its data input as it clears
