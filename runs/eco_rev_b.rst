@@ -50,6 +50,9 @@ word equals the target's or its complement. Registers are found by name.
      - NAND3 (bit, empty, header), AND2 into the null-map loads, AND2 into the
        empty flag's output flop
      - the lane's header flag, just ahead of the output words
+   * - Spine
+     - three BUFx2 repeating the bit from the APB block to the merger
+     -
 
 The upper address bits 11:5 have no zero test of their own in the netlist, so
 two NOR2 gates join the four groups that exist. In the read-back the flop's
@@ -70,13 +73,13 @@ checks passed.
      - 0, 0, 0
    * - Spare gates (limit 30)
      -
-     - 26 (14 in the APB block, 3 in each header lane)
+     - 29 (14 in the APB block, 3 in each header lane, 3 repeaters)
    * - Spare flops (limit 1)
      -
      - 1
    * - Nets rerouted
      -
-     - 64
+     - 70
    * - APB scan chain (``scan_in[18]``), flops
      - 75
      - 76
@@ -87,7 +90,8 @@ checks passed.
 The design review's L3 estimated under ten gates plus the write decode and the
 read-back. The header stage handles four lanes, each of which may hold a
 header, so the fold takes three gates a lane, twelve in all. The decode needs
-five gates, because the upper address bits have no zero test to share.
+five gates, because the upper address bits have no zero test to share, and
+the bit needs three repeaters on its way down the spine (see Sign-off).
 
 The control flop stands on the APB clock leaf ``clknet_leaf_2_clk_apb`` and
 goes into the top's APB chain ahead of ``u_apb_regs.prdata[15]``, the nearest
@@ -100,6 +104,9 @@ Layout XOR
 
    xor: 21 frozen layers, 0 differences, 664 s, report build/eco/rev_b/xor_mke_top.txt
 
+This XOR was made on the stage without the repeaters; the one with them is in
+Sign-off.
+
 Equivalence
 -----------
 
@@ -110,6 +117,9 @@ equal to the patched RTL, with the slices as boxes compared at their pins::
    equiv: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
    with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
    equiv: mke_top exit 0 after 176 s
+
+That proof was made before the repeaters went in; the one after them is in
+Sign-off.
 
 The first proofs took the netlist as written and ended without an answer:
 
@@ -160,3 +170,50 @@ with the base slice's::
    scan: PASS, 19 chains, 84862 flops
 
 The base's run gave chain 18 a length of 75 and 84,861 flops.
+
+Sign-off
+--------
+
+The first whole run of ``signoff/mke_top_rev_b.toml`` found three faults of the
+revision besides the base's own open items:
+
+::
+
+   FAIL  frozen       4 of 6 items passed, 399 s
+           fail layer/M1: 1 changes: _018112_ (VIA12 new at 190.323 378.585)
+           fail listed: 8 frozen.except names that match no change: net39, net47, spare_flop_low, ...
+   FAIL  electrical   7 of 13 items passed, 1983 s
+           fail slew/func/SS: 41 pins over; worst spare_0_5_560/A 0.7284 ns (at most 0.32), ...
+   FAIL  slack        40 of 42 items passed, 1986 s
+           fail setup/func/SS: -0.271 ns (at least 0), spare_flop_0/QN to
+           u_merger.u_header_stage.out_words[11]$_DFF_P_/D; 411 of 33959 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Cause
+     - Fix
+   * - frozen
+     - The exceptions listed every rerouted net, and the check fails on one
+       that matches no change. The router had also put a VIA12 on a
+       neighbouring net, ``_018112_``.
+     - ``flow/eco/frozen_except.py`` compares the M1 objects of every net in
+       the base's and the revision's DEF and lists exactly the nets that own
+       one that is gone or new. A frozen-only run then passed (6 of 6).
+   * - electrical
+     - One INVx2 beside the APB block drove the bit about 300 um to the four
+       header lanes, 0.73 ns of slew at SS against 0.32 ns. The other 32
+       pins over are the base's ingress crossings.
+     - Three spare BUFx2 repeat the bit at most 100 um apart.
+   * - slack
+     - The top's constraints bound every path between the clocks to one core
+       period, which suits the synchronized crossings, and the bit's paths
+       into the header stage take about 0.99 ns.
+     - ``eco/rev_b/control.sdc`` bounds the paths from the control flop to
+       one APB period, with the quasi-static reason, in both modes of the
+       revision's configuration.
+
+The same run passed lock, design, size, structure, placement, grid,
+crossings (with ``static/spare_flop_0`` listed with its reason), lvs, equiv,
+parasitics and corners before it was stopped for the fix.
