@@ -5,6 +5,7 @@ design = "designs/mke_top.json"
 [vars]
 build = "build/mke_top"
 slice = "build/mke_slice"
+slice_report = "build/signoff/mke_slice/report.json"
 
 [files]
 synth = "$build/synth/mke_top.v"
@@ -75,6 +76,7 @@ name = "mke_slice"
 lef = "$slice/views/mke_slice.lef"
 gds = "$slice/results/asap7/mke_slice/base/6_final.gds"
 lib = { slow = "$slice/views/mke_slice_ss.lib", typical = "$slice/views/mke_slice_tt.lib", fast = "$slice/views/mke_slice_ff.lib" }
+report = "$slice_report"
 
 # Drop analysis at each slice's own power
 # The slice draws 114.2 mW under the sustained workload in its sign-off run
