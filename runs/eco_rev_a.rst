@@ -104,5 +104,13 @@ The frozen check counts a via between M1 and M2 as an M1 object. Every
 rerouted net loses its VIA12 on the cell pin whose connection moves, so the
 check fails on any reconnection, while the XOR shows that the M1 shapes are
 unchanged, since each via's M1 enclosure lies within the cell's own pin. The
-stage now writes the rerouted nets into ``frozen_except.toml``, which the
-configuration includes with that reason.
+check also fails on an exception that matches no change: the column 8 hit net
+took over the VIA12 that its inverted found net left at the same place, which
+the check does not count. ``flow/eco/frozen_except.py`` therefore compares the
+M1 objects of every net in the base's and the revision's DEF and writes
+exactly the nets that own one that is gone or new (20 of the 22 rerouted nets)
+into ``frozen_except.toml``, which the configuration includes with that
+reason. A frozen-only run then passed::
+
+   PASS  frozen       6 of 6 items passed, 143 s
+           note: layer/M1: frozen.except allows 20 changes
