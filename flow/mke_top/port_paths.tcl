@@ -165,20 +165,24 @@ foreach pocket [plan_pockets $block] {
         # loader, up to 170 um up the spine, and leaves the receiver with that
         # wire in the port's budget. The register's own output has the cycle.
         # The link's first stage stays where placement put it: pulled into the
-        # north-west corner it crowded the spare groups out of reach. A wide
-        # crossing brings its gates and clock gate along as well, because the
-        # enable is timed at the gate's clock pin.
-        if {![string match ingress_* [$bterm getName]] && !$wide} continue
+        # north-west corner it crowded the spare groups out of reach. The
+        # egress clock gate stays too: set beside its receiver at the corner it
+        # stood 140 um from the middle of its gated registers, and its enable
+        # missed by 214 ps after the tree.
+        if {![string match ingress_* [$bterm getName]]} continue
         set receiver [$block findInst [lindex [lmap iterm [$crossing getITerms] {
             expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
         }] 0]]
 
         # Follow single loads through buffers to the register
         # The repair at the floorplan leaves chains of up to five buffers.
+        # Following up to eight set six more registers at the west mouth, and
+        # the routed top then had 62 slew misses against 8, so the walk stops
+        # after four.
         set chain {}
         set register ""
         set net_now [[$receiver findITerm Y] getNet]
-        while {!$wide && $register eq "" && [llength $chain] < 8} {
+        while {$register eq "" && [llength $chain] < 4} {
             set sinks [lmap iterm [$net_now getITerms] {
                 expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
             }]
@@ -191,26 +195,6 @@ foreach pocket [plan_pockets $block] {
                 set net_now [[$sink findITerm Y] getNet]
             } else {
                 break
-            }
-        }
-
-        # Find the clock gate behind a wide crossing, with the gates between
-        set paths [list [list [[$receiver findITerm Y] getNet] {}]]
-        while {$wide && $register eq "" && [llength $paths]} {
-            lassign [lindex $paths 0] net_now cells
-            set paths [lrange $paths 1 end]
-            foreach iterm [$net_now getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set sink [$iterm getInst]
-                if {[$sink findITerm GCLK] ne "NULL"} {
-                    set register $sink
-                    set chain $cells
-                    break
-                }
-                set output [$sink findITerm Y]
-                if {![[$sink getMaster] isSequential] && $output ne "NULL" && [$output getNet] ne "NULL" && [llength $cells] < 4} {
-                    lappend paths [list [$output getNet] [concat $cells [list $sink]]]
-                }
             }
         }
         if {$register ne ""} {
