@@ -6,8 +6,9 @@ port budgets lose the 5% derate on that whole tree. The slice's tree was built
 of RVT BUFx4, BUFx8 and BUFx12 and had a mean insertion delay of 286.5 ps at SS
 in the signed-off slice (slice_s3). It is now built of SLVT BUFx8, BUFx12f,
 BUFx16f and BUFx24 with a cluster span of 60 um, and the routed slice
-(route_s4, in ``build/mke_slice_s4``) has a mean insertion delay of 171.3 ps at
-SS. Its outline, pins and power grid are those of slice_s3.
+(route_s4, in ``build/mke_slice_s4``) signs off with a mean insertion delay of
+172.4 ps at SS (run slice_s4). Its outline, pins and power grid are those of
+slice_s3.
 
 Trials at the clock tree stage
 ------------------------------
@@ -232,6 +233,67 @@ The floorplan, placed, global-route and routed layout checks pass. The die is
 route_s4base. The routed utilization is 63.3% (bound 67.0%), the router left no
 violation, and no signal shape lies on M1 off the cell pins. Global routing
 ended with 397 tracks of overflow, which detailed routing closed.
+
+Sign-off
+--------
+
+The whole sign-off of route_s4 (run slice_s4, ``signoff run
+signoff/mke_slice.toml -D build=build/mke_slice_s4``) ended with SIGNOFF PASS,
+29 checks passed. It took 71 minutes on a loaded machine. A first attempt was
+cut off after 31 minutes, when the shell that started it ended, with every
+check up to the slack and corner checks passed.
+
+::
+
+   PASS  slack        36 of 36 items passed, 3001 s
+   PASS  clocks       10 of 10 items passed, 3835 s
+   PASS  ir           2 of 2 items passed, 3557 s
+   PASS  drc          3 of 3 items passed, 4154 s
+   SIGNOFF PASS mke_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice_s3
+     - slice_s4
+   * - Mean clock arrival at the registers, SS (ps)
+     - 286.5
+     - 172.4
+   * - Mean clock arrival at the registers, TT (ps)
+     - 200.6
+     - 135.4
+   * - Mean clock arrival at the registers, FF (ps)
+     - 152.3
+     - 116.8
+   * - Clock skew (ps)
+     - 19.9
+     - 14.8
+   * - Worst port register off the mean (ps)
+     - 7.8
+     - 7.0
+   * - Clock slew (ps)
+     - 29.2
+     - 30.0
+   * - Setup slack, worst of all modes and corners (ps)
+     - 56.9
+     - 49.0
+   * - Hold slack, worst of all modes and corners (ps)
+     - 8.5
+     - 13.1
+   * - Static drop (% of VDD)
+     - 0.61
+     - 0.61
+   * - Power in the workload (mW)
+     - 114.2
+     - 114.3
+   * - Clock power (mW)
+     - 12.59
+     - 12.94
+
+Hold keeps 13.1 ps, above the 8 ps that the slice holds in hand because hold
+inside a block reads 4 to 6 ps worse in flat timing at the top. The SLVT tree
+costs 0.34 mW of clock power and 0.02 mW of leakage.
 
 Not run here: flat timing of the top on these views, which waits for the top
 to be rebuilt with them.

@@ -59,3 +59,4 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,power_p2,40c4a1c+edits,signoff,,,,,0,,,power_p1 with M8 over each slice in its own grid; 4.76% VDD and 3.39% VSS at the north-west pocket; rejected
 2026-12-23,mke_top,power_p3,442efc6+edits,signoff,,,,,0,,,power_p2 with M7 fitted to the spine at 9.45 um and M6 centred north to south; 4.21% VDD and 4.22% VSS at the north-west pocket; rejected
 2026-12-23,mke_top,power_p7,a31de63+edits,signoff,,,,,0,,,power_p1 with M7 at 5.67 um fitted to the spine and M5 and M6 moved to the die edges; 3.73% VDD and 6.34% VSS at the spine's north-east corner; rejected
+2026-12-23,mke_slice,slice_s4,2f21a05,signoff,49.0,0.0,13.1,,0,12476.8,76664,route_s4 signed off whole: SIGNOFF PASS; clock arrival 172.4 ps at SS and 116.8 ps at FF; skew 14.8 ps; ir 0.61%; not recorded into signoff.csv
