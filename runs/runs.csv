@@ -60,3 +60,13 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,power_p3,442efc6+edits,signoff,,,,,0,,,power_p2 with M7 fitted to the spine at 9.45 um and M6 centred north to south; 4.21% VDD and 4.22% VSS at the north-west pocket; rejected
 2026-12-23,mke_top,power_p7,a31de63+edits,signoff,,,,,0,,,power_p1 with M7 at 5.67 um fitted to the spine and M5 and M6 moved to the die edges; 3.73% VDD and 6.34% VSS at the spine's north-east corner; rejected
 2026-12-23,mke_slice,slice_s4,2f21a05,signoff,49.0,0.0,13.1,,0,12476.8,76664,route_s4 signed off whole: SIGNOFF PASS; clock arrival 172.4 ps at SS and 116.8 ps at FF; skew 14.8 ps; ir 0.61%; not recorded into signoff.csv
+2026-12-23,mke_top,f2,f49c645,grt,-53.6,-6330.8,3.7,3896,,9880.6,59485,12 um channels; 13.23 um south margin; 56 um spine; die 410.292 x 399.060 um; placed figures; global route stopped with congestion on M3; M5 and M7 where the north slices' pin zones begin; 2515 nets cross y = 201.2 um in the spine
+2026-12-23,mke_top,f3,2f58359,grt,-74.6,-797.8,2.9,958,,10125.2,60052,port register RTL; M5 and M7 keep 15% in reserve; south-east window outputs left without spine drivers (-99 ps after the tree)
+2026-12-23,mke_top,f5,2f58359,grt,-5.1,-5.1,3.6,44,,10157.5,60122,M5 and M7 keep 10%; south-east outputs driven from the spine; egress_tready into the egress clock gate -56.5 ps after global route repair; gated branch 172 ps
+2026-12-23,mke_top,f6,2f58359,grt,-19.2,-37.5,2.6,33,,10174.6,60290,all egress at the south-east corner (14.31 um margin nominal; 13.23 um aligned); egress clock gate -46.6 ps after global route repair
+2026-12-23,mke_top,f7,2f58359,grt,-68.1,-105.3,2.7,254,,10169.3,60180,south SRAMs lifted by the margin height; gated registers still spread over 139 um; rejected
+2026-12-23,mke_top,f8,2f58359,route,6.6,0.0,13.3,308,0,11180.7,66751,egress_tready crossing on double-width M6; port registers set at their receivers; sign-off setup -44.4 ps at 6 endpoints (ingress port registers behind buffers); 11 slew pins (no receiver); 49 cells beyond spare reach at the north-west corner
+2026-12-23,mke_top,f9,2f58359,grt,,,,216,,,,port registers followed through buffers; link first stage left in place; receivers 6 um inside the spine; global route stopped with congestion
+2026-12-23,mke_top,f10,2f58359,route,5.5,0.0,8.2,150,0,11258.4,67757,M3 keeps 20%; global route accepts its last overflow; routed check flow overflow 46 tracks at the west channel mouth; sign-off setup -16.8 ps at 4 endpoints; hold +8.0 ps; 8 slew pins (no receiver); clocks pass (mean 336.9 ps; port skew 10.6 ps); best layout
+2026-12-23,mke_top,f11,2f58359,cts,-38.9,-368.0,,,,,,egress clock gate set beside its receiver; enable -213.5 ps after the tree; rejected
+2026-12-23,mke_top,f12,2f58359,route,-1.3,,12.4,,0,,,port registers followed through up to eight buffers; sign-off setup -23.8 ps at 3 endpoints; 62 slew pins; rejected
