@@ -106,8 +106,8 @@ keeps 25%.
      - 10%
      - 44
 
-The spine stays at 56 um. Its utilization at the floorplan is 56.2%
-against the specification's 62%: a narrower spine would cut the vertical
+The spine stays at 56 um. Its utilization at the floorplan is 57.8%
+(run f13, the committed flow to placement) against the specification's 62%: a narrower spine would cut the vertical
 tracks across its middle further, and at 56 um the global route is only
 just clear.
 
@@ -333,5 +333,7 @@ Only the timing group of the sign-off command was run on the new layouts:
 drc, lvs, ir, gatesim, rtl, equivalence and the rest were not. The flat
 timing script was not run. The south margin came to 13.23 um with the
 slices' pin alignment, so egress fills 81% of its adjusted tracks, just over
-the plan's 80%. The spine's utilization at the floorplan is 56.2% against
-62%. The layout picture was not redrawn.
+the plan's 80%. The spine's utilization at the floorplan is 57.8% against
+62%. At placement the committed flow reads -18.9 ps on ideal clocks (run
+f13), from the merger's slice counters into the loader across the hub,
+which the later repairs close. The layout picture was not redrawn.

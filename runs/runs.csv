@@ -70,3 +70,4 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,f10,2f58359,route,5.5,0.0,8.2,150,0,11258.4,67757,M3 keeps 20%; global route accepts its last overflow; routed check flow overflow 46 tracks at the west channel mouth; sign-off setup -16.8 ps at 4 endpoints; hold +8.0 ps; 8 slew pins (no receiver); clocks pass (mean 336.9 ps; port skew 10.6 ps); best layout
 2026-12-23,mke_top,f11,2f58359,cts,-38.9,-368.0,,,,,,egress clock gate set beside its receiver; enable -213.5 ps after the tree; rejected
 2026-12-23,mke_top,f12,2f58359,route,-1.3,,12.4,,0,,,port registers followed through up to eight buffers; sign-off setup -23.8 ps at 3 endpoints; 62 slew pins; rejected
+2026-12-23,mke_top,f13,2f58359,place,-18.9,-39.1,,,,,,the committed flow at 5b61af1 to placement; same placement as f10; floorplan utilization 57.8% and placed 65.1%; channels 11.88 um
