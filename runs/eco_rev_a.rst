@@ -114,3 +114,35 @@ reason. A frozen-only run then passed::
 
    PASS  frozen       6 of 6 items passed, 143 s
            note: layer/M1: frozen.except allows 20 changes
+
+The second whole run, with the revision's own bench (``+dup_policy=last`` in
+every run) and the exceptions above, had passed every check that had ended
+when this record was written::
+
+   PASS  frozen       6 of 6 items passed, 232 s
+   PASS  lvs          7 of 7 items passed, 300 s
+   PASS  crossings    2 of 2 items passed, 937 s
+   PASS  power        3 of 3 items passed, 2393 s
+   PASS  equiv        6 of 6 items passed, 2754 s
+   PASS  rtl          6 of 6 items passed, 2760 s
+   PASS  electrical   13 of 13 items passed, 2884 s
+   PASS  slack        36 of 36 items passed, 2889 s
+   PASS  macros       19 of 19 items passed, 3291 s
+   PASS  routing      6 of 6 items passed, 3386 s
+   PASS  bench        15 of 15 items passed, 3424 s
+   PASS  ir           2 of 2 items passed, 3424 s
+   PASS  coverage     3 of 3 items passed, 3469 s
+
+Lock, design, size, structure, placement, grid, parasitics and corners passed
+as well. Gate simulation, mutants, DRC and the remaining checks were still
+running, so the run has no verdict here, and it was made without
+``--record``, so ``runs/signoff.csv`` has no row for the revision yet.
+
+Not run
+-------
+
+The top with revision A's slice (``signoff/mke_top_rev_a.toml``) has not been
+signed off. Its GDS and XOR are made, but two whole runs of revision B's top
+were ended by the machine running out of memory, and the time left went to
+revision B. The configuration needs the slice run's report, and the base top's
+setup, slew and drop misses are listed for it in ``signoff/pending``.
