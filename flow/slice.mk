@@ -9,7 +9,11 @@ SLICE_VIEWS_SDC = constraints/mke_slice.views.sdc
 SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/mke_slice/base
 SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/mke_slice/base
 SLICE_STAMPS = $(SLICE_BUILD)/stamps
-SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(SLICE_BUILD))
+# Thread count
+# Placement and routing repeat exactly only at a fixed thread count, and the
+# signed-off slice was built at four.
+SLICE_THREADS ?= 4
+SLICE_ORFS = $(ORFS) NUM_CORES=$(SLICE_THREADS) DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(SLICE_BUILD))
 RUN_STAGE = flow/run_stage.sh
 
 # Synthesis settings
@@ -34,6 +38,7 @@ SLICE_ROUTE_FILES = $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc $(SLIC
 
 slice: slice-final slice-views slice-picture
 
+slice-synth: THREADS = $(SLICE_THREADS)
 slice-synth:
 	@$(RUN_STAGE) $(SLICE_STAMPS)/synth.hash $(SLICE_NETLIST) \
 	  '$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT_FILES)' \

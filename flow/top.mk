@@ -18,7 +18,11 @@ TOP_SLICE_FILES = $(TOP_SLICE_VIEWS)/mke_slice.lef $(TOP_SLICE_VIEWS)/mke_slice_
 ifeq ($(TOP_SLICE_VIEWS),$(SLICE_BUILD)/views)
 TOP_SLICE_TARGET = slice-views
 endif
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
+# Thread count
+# Placement and routing repeat exactly only at a fixed thread count, and the
+# top's floorplan runs were made at six.
+TOP_THREADS ?= 6
+TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
   TOP_SYNTH_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   TOP_SLICE_GDS=$(abspath $(SLICE_RESULTS))/6_final.gds
 
@@ -42,6 +46,7 @@ TOP_PLACE_FILES = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) flow/scan_sti
 
 top: top-final top-picture top-bumps
 
+top-synth: THREADS = $(TOP_THREADS)
 top-synth: $(TOP_SLICE_TARGET)
 	@$(RUN_STAGE) $(TOP_STAMPS)/synth.hash $(TOP_NETLIST) \
 	  '$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT_FILES) $(TOP_SLICE_FILES)' \
