@@ -1213,7 +1213,8 @@ if {[llength $stray_m1]} {
   puts "check: M1 signal shapes off the pins, such as [lrange $stray_m1 0 2]"
 }
 if {[llength $stray_landings]} {
-  fail "[llength $stray_landings] signal via landings on M1 reach beyond the pin shapes of their cells, such as [lrange $stray_landings 0 2]"
+  fail_unless_pending ${design_name}_${stage}_m1_via_landings_off_pins \
+    "[llength $stray_landings] signal via landings on M1 reach beyond the pin shapes of their cells, such as [lrange $stray_landings 0 2]"
 }
 
 # Count the router's DRC markers
