@@ -690,11 +690,12 @@ The top is a vertical spine between two columns of slices.
     | | R0        |  |       |  | MY        |             |
     | +-----------+  |       |  +-----------+             |
     W  west channel    hub      east channel              E
+    |  12 um                    12 um, no port            |
     | +-----------+  |       |  +-----------+             |
     | | slice 2   |  |       |  | slice 3   |             |
     | | MX        |  |       |  | R180      |             |
     | +-----------+  +-------+  +-----------+             |
-    |  south margin: ingress side band, 5 um              |
+    |  south margin: ingress high half, egress, 13 um     |
     +----------------------------------------------------+
 
 The slice's pins sit on its spine-facing edge, near the corner that faces the
@@ -743,40 +744,54 @@ pitch). The router's layer adjustment of 0.25 leaves three quarters of them.
      - 27.3
      - 20.0 um of tracks, 22.14 um (82 rows) with a 10% allowance for the pin
        windows
-   * - west channel (ingress data and handshake)
-     - 514
-     - M2, M4, M6
-     - 46.8
-     - 12 um, about 560 tracks
-   * - south margin (ingress side band)
-     - 68 (``tkeep``, ``tlast``, ``tdest``)
-     - M2, M4, M6
-     - 46.8
-     - 1.5 um of tracks, 4 um with room for the port buffers, and 5.13 um (19
-       rows) with the slices' alignment slack
-   * - east channel (egress)
+   * - west channel (ingress low half and handshake)
+     - 262 (``ingress_tdata[255:0]``, ``tvalid``, ``tready``, ``tlast``, ``tdest``)
+     - M4, M6
+     - 27.3
+     - 12 um, about 328 tracks (80% used)
+   * - south margin under slice 2 (ingress high half)
+     - 256 (``ingress_tdata[511:256]``), and the 64 unread ``tkeep`` pins
+     - M4, M6
+     - 27.3
+     - 13.23 um, about 360 tracks
+   * - south margin under slice 3 (egress)
      - 291
-     - M2, M4, M6
-     - 46.8
+     - M4, M6
+     - 27.3
+     - 13.23 um, about 360 tracks (81% used)
+   * - east channel
+     - none
+     - 
+     - 
      - 12 um, kept equal to the west channel so both columns have the same height
 
 The link runs on M4 and M6 only. On M2 a link bit from the north end of the
 spine to the east pins (about 185 um) misses its port budget by about 40 ps,
 while on M4 and M6 it arrives in about 265 ps of the 314 ps left after the
 380 ps input delay and the setup uncertainty. These figures are for the plan's
-185 um, and the placed slice makes the distance about 193 um. The 512 data nets,
-the handshake, ``ingress_tdest`` and ``ingress_tlast`` (518 nets) fill most of the
-west channel's 560 tracks, which is why the channel is held at 11.46 um or more.
-Only the unread ``ingress_tkeep`` crosses in the south margin, with its pins at the
-south-west corner. The handshake stays with the data because ``ingress_tvalid``
-drives the write enable of the loader's 1,024 buffer flops and ``ingress_tready``
-is gated by the reset, and ``tdest`` and ``tlast`` feed the loader's beat decode:
-from the south-west corner they missed their budget by 50 ps over the 330 um up
-the spine.
+185 um, and the placed slice makes the distance about 193 um.
 
-The slices may move by up to 1.08 um from their nominal places so that their
-pins land on the top's routing tracks. The south margin takes up that slack,
-and the west and east channels never grow past 12 um.
+Every crossing is held to M4 to M7 at global route, so no crossing net runs
+on M2 across a column, and its receiver sees the slew of M4 or M6 over 175 um.
+The ingress takes 518 routed nets. A 12 um channel holds about 328 of them,
+so the high half of ``ingress_tdata`` crosses the south margin under slice 2
+from a window at the south-west corner. The handshake, ``tlast`` and
+``tdest`` stay in the channel with the low half. Each ingress input goes into a
+port register beside its receiver, with no enable, so no input path has more
+than one gate after its crossing.
+
+Egress leaves whole through the south margin under slice 3, at the
+south-east corner, and the east channel carries no port. The egress beat
+register sits behind one clock gate whose enable, ``egress_tready``, is timed
+at the gate's clock pin. Split between two windows 190 um apart, the gated
+branch took 172 ps and the enable missed by 56 ps, while in one window the
+branch takes about 120 ps. The ``egress_tready`` crossing runs on
+double-width M6. Egress fills 81% of the margin's adjusted tracks.
+
+The slices may move by up to 1 um from their nominal places so that their
+pins land on the top's routing tracks. The channels then come to 11.88 um
+between the facing slice edges, and never grow past 12 um, which the layout
+check holds.
 
 Channels and margins hold no standard cells. They carry a hard placement
 blockage and have no rows, except for a pocket 15 um wide at the die edge of
@@ -805,20 +820,23 @@ The spine width comes from 62% utilization. The top's own cells are estimated at
 3,600 um2, which needs 5,810 um2. Its six macros take 6,644 um2, or 8,010 um2 with
 1.5 um halos. Spread over the height of a column of slices (two slices and a
 channel, about 366 um), the 13,820 um2 give about 38 um, just above the query
-key macro with its halos (36.25 um). Synthesis then gave the top 46,660 cells,
-about 8,600 um2 at the floorplan and 9,800 um2 placed, and the spine is 64 um:
-narrower spines missed placed timing (see the top's placement record), so the
-starting utilization is 48.3% against 62%, an open item.
+key macro with its halos (36.25 um). Synthesis then gave the top about 46,700
+cells, about 8,600 um2 at the floorplan and 11,300 um2 routed. The spine is
+56 um, which gives 57.8% at the floorplan against 62%, an open item. About
+2,500 nets cross the middle of the spine between the slices' pin zones, most
+of them buses from one register to a slice above and a slice below, and a
+narrower spine would cut the vertical tracks across them further.
 
 The slices stand flush with the west and east die edges, so the die is two
 slices with their halos and the spine wide, and two slices, the channel and both
-margins high: 418.284 x 390.960 um.
+margins high: 410.292 x 399.060 um (163,731 um2, against the goal of at most
+164,500 um2).
 
 Pins
 ~~~~
 
 Pins on the west and east edges are placed in the order of the bus on M2, M4
-and M6, with the link on M4 and M6 only. The north pins are on M5, on every
+and M6, with the link and every output on M4 and M6 only. The north pins are on M5, on every
 second track above the spine.
 
 .. list-table::
@@ -832,15 +850,15 @@ second track above the spine.
      - ``link_in_valid``, ``link_in_data``, ``link_in_credit`` (546)
    * - west
      - west channel
-     - ``ingress_tdata``, ``ingress_tvalid``, ``ingress_tready``, ``ingress_tlast``, ``ingress_tdest`` (518)
+     - ``ingress_tdata[255:0]``, ``ingress_tvalid``, ``ingress_tready``, ``ingress_tlast``, ``ingress_tdest`` (262)
    * - west
      - south-west corner
-     - ``ingress_tkeep`` (64)
+     - ``ingress_tdata[511:256]``, ``ingress_tkeep`` (320)
    * - east
      - north margin
      - ``link_out_valid``, ``link_out_data``, ``link_out_credit`` (546)
    * - east
-     - east channel
+     - south-east corner
      - every ``egress_`` port (291)
    * - north
      - above the spine
