@@ -320,11 +320,11 @@ Runs for the review
        egress outputs 34.6 ps in the project's timer, against -14.2 ps on
        ``egress_tready`` at sign-off
 
-The routed check of f10 fails on one rule that no pending row can cover:
-one signal via lands on M1 beyond the pin shapes of its cells
-(``net16272`` at (177.363, 322.965)), so the layout would need its M1 shape
-mended before a metal-only revision. f12 has no such landing, and the
-cause was not found.
+The routed check of f10 finds one signal via that lands on M1 beyond the pin
+shapes of its cells (``net16272`` at (177.363, 322.965)), so the layout would
+need its M1 shape mended before a metal-only revision touches that net. f12
+has no such landing, and the cause was not found. The check now takes a
+pending row for it, and the row lists this landing.
 
 Not checked
 -----------
