@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before its RTL was written, each time against the
-requirements by reviewers who had no part in it. Every row is a fault that was
+The plan was reviewed twice before its RTL was written, and its floorplan once
+more after the first routed top, each time against the requirements by
+reviewers who had no part in it. Every row is a fault that was
 shown with a concrete case, and the plan in MKE specification already carries
 its fix. Bench runs are named by their ``test=`` argument, and layout runs by
 what they check. The bench results are from the RTL at commit bbfc042, with
@@ -47,10 +48,11 @@ First review
      - Not a fault. Port budgets count from the mean clock arrival at the
        registers, so the latency cancels. The rule that port registers stay
        within 30 ps of that mean was added.
-     - timing targets on the signed-off top: port registers within 8.4 ps of
-       the mean arrival, link ports +4.1 ps in and +37.4 ps out, egress
-       outputs +22.5 ps; egress inputs miss by 17.6 ps on ``egress_tready``,
-       listed as pending
+     - timing targets on the routed top of 12 um channels (run f10): port
+       registers within 9.7 ps of the mean arrival, link ports +38.2 ps in and
+       +42.6 ps out, egress inputs +6.5 ps and outputs +34.6 ps; the sign-off
+       timing group still reads -14.2 ps on ``egress_tready`` and -16.8 ps on
+       one ingress input, listed as pending
    * - O4
      - Sixteen keys fetched from one shared macro took 12 cycles or more at every
        pass, and a batch of 128 long keys ran at 68% in its pass.
@@ -131,8 +133,9 @@ First review
      - Margins and channels carry a hard placement blockage with pockets for
        port buffers and are left out of the measure. The spine width is derived
        from 62% with its halos.
-     - floorplan check of utilization in CI: 40.3% against 62% with a 72 um
-       spine, listed as pending (the 64 um spine overflowed global routing)
+     - floorplan check of utilization in CI: 57.8% against 62% with a 56 um
+       spine (run f13), listed as pending, since about 2,500 nets cross the
+       middle of the spine and a narrower one overflows there
    * - B3
      - A 12 um west channel offered about 560 tracks for 582 ingress nets, and
        its window held 250 pins on M4.
@@ -141,9 +144,10 @@ First review
        the south-west corner, and pins use M2, M4 and M6. The handshake,
        ``tdest`` and ``tlast`` stay with the data in the channel (518 of about
        560 tracks), because their budgets are too short for the way round.
-     - routed layout check in CI: with a 17 um channel the west channel's
-       mouth still overflows by 33 tracks in the flow's last global route (12
-       in a fresh route), listed as pending; detailed routing ends clean
+     - routed layout check in CI (run f10): half the ingress data now crosses
+       the south margin, and no margin overflows; the 12 um west channel's
+       mouth keeps 46 tracks in the flow's last global route (13 in a fresh
+       one), listed as pending; detailed routing ends clean
 
 Second review
 -------------
@@ -204,3 +208,70 @@ Second review
      - The top's analysis counts each slice's full power at its M6 supply pins.
      - the top's sign-off drop run counts each slice at its own run's 114 mW:
        about 5.2% on VDD and 5.7% on VSS against 2.0%, listed as pending
+
+Review of the floorplan after the first full pass
+-------------------------------------------------
+
+The floorplan changes that followed the first routed top were reviewed the
+same way, against that top's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - An egress clock gate opened by ``egress_tready`` alone never clocks an
+       empty beat register while the sink waits for TVALID, so TVALID never
+       rises. A core reset alone under backpressure gives the register no edge,
+       and a beat of the aborted batch stays valid.
+     - high
+     - The gate's enable is ``egress_tready`` OR an empty register OR the
+       core reset, formed in one gate beside the receiver, through the clock
+       gate wrapper with its test enable on ``scan_en``.
+     - ``test=egress_rate`` (a sink that raises TREADY only after TVALID) and
+       ``test=core_reset`` (a core reset with ``egress_tready`` held low), both
+       pass; with the fault planted in a copy of the RTL both fail
+   * - R2
+     - A port register qualified with the next cycle's ``ingress_tready``
+       writes a beat twice when ready rises under it, and drops one when ready
+       falls.
+     - medium
+     - A flop takes ``ingress_tvalid`` AND the registered ``ingress_tready`` at
+       the beat's edge, and tready rises only with room for three beats.
+     - ``test=random`` (seeds 1 and 2, every source and sink stall in each run)
+       and ``test=interleave`` (ready toggling every cycle), all pass; with the
+       fault planted in a copy of the RTL every run but ``test=link`` fails
+   * - R3
+     - With M4 and M6 at 27.3 adjusted tracks per um, a 12 um channel holds
+       about 328 nets and a 10 um margin 273, against 326 nets for half the
+       ingress data and the controls.
+     - high
+     - ``ingress_tkeep`` needs only its pins, half the data crosses the south
+       margin (13.23 um) from the south-west corner, and egress leaves whole
+       through the south margin under slice 3, since split between two windows
+       its clock gate's enable missed by 56 ps.
+     - routed layout check (run f10): no overflow in any margin; 46 tracks at
+       the west channel's mouth in the flow's last route (13 in a fresh one)
+       and 1 in the east channel, listed as pending
+   * - R4
+     - A 12 um channel has about 140 adjusted M6 tracks, so most channel nets
+       stay on M4, and double-width M6 for every slow net would not fit.
+     - medium
+     - Every crossing is held to M4 to M7 at global route, the slowest on
+       double-width M6, and nets that need more go to the margins.
+     - sign-off electrical check (run f10): none of the 1,064 crossing
+       receivers over 320 ps; 8 other pins over, on nets that detour round
+       the west channel's mouth, listed as pending
+   * - R5
+     - The plan still gated ``link_in_credit`` by reset, which masks the
+       credits returned during a core reset alone.
+     - none
+     - Already fixed in the design: ``link_in_credit`` comes straight from the
+       second link stage. The plan's wording was corrected.
+     - ``test=core_reset`` and ``test=link`` (every credit counted across a
+       core reset alone), both pass
