@@ -8,45 +8,138 @@ on to the aggregation block. You receive it as one top-level macro
 (``mke_top``) with four copies of a hardened slice inside. Its ports, formats and
 registers are given in MKE interface, and its design in MKE specification.
 
+The figures below were measured on the top's best routed layout (run f10) and
+in the slice's sign-off (run slice_s4), unless a row names another run. Run
+f10 went through the timing group of the sign-off command only, and the top
+has not yet signed off. Its open items are listed at the end.
+
 Clocks
 ------
 
 The block takes two clocks at the north edge. ``clk_core`` clocks every port but
-APB and ``irq``, and ``clk_apb`` is asynchronous to it. The delivered SDC defines
-both clocks for the ``func`` and ``shift`` modes and sets every port's budget
-against its clock.
+APB, ``irq`` and scan chain 18, and ``clk_apb`` is asynchronous to it. Each
+slice has its own tree, and the top's tree balances every top register, port
+registers included, to the slices' insertion delay. The delivered SDC sets
+20 ps of setup uncertainty on ``clk_core``, 120 ps on ``clk_apb`` and 8 ps of
+hold uncertainty on both.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - ``clk_core`` insertion delay, slow corner
-     - to be filled from the sign-off run
-   * - ``clk_core`` insertion delay, fast corner
-     - to be filled from the sign-off run
-   * - ``clk_apb`` insertion delay, slow corner
-     - to be filled from the sign-off run
-   * - clock pin capacitance
-     - to be filled from the sign-off run
-
-Port budgets are counted from the mean clock arrival at the block's port
-registers, and the block keeps every port register within 30 ps of that mean.
-Your side of each path therefore sees the block's clock as arriving at its
-insertion delay, with no further skew to account for.
+     - Run
+   * - ``clk_core`` mean arrival at the top's registers, SS
+     - 336.9 ps
+     - f10
+   * - ``clk_core`` mean arrival at the top's registers, TT
+     - 262.9 ps
+     - f10
+   * - ``clk_core`` mean arrival at the top's registers, FF
+     - 222.2 ps
+     - f10
+   * - ``clk_core`` skew over the top's registers, SS
+     - 22.2 ps
+     - f10
+   * - port registers from the mean arrival, worst of 1,902
+     - 10.6 ps (at most 30 ps)
+     - f10
+   * - slice's own mean arrival, SS and FF
+     - 172.4 ps and 116.8 ps
+     - slice_s4
+   * - ``clk_apb`` mean arrival at the APB registers, SS and FF
+     - 47.6 ps and 27.7 ps
+     - f10
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
 Hold both scan inputs at 0 in functional operation.
+
+Port budgets
+------------
+
+Every port budget is counted from the mean clock arrival at the block's port
+registers, not from the clock pin. An input budget is the time after that edge
+by which your side must bring the signal to the pin, and an output budget is
+the time that your side needs from the pin to its own capturing edge. At SS the
+``clk_core`` edge reaches the port registers 336.9 ps after it enters the pin
+(f10). An ingress input must therefore be at its pin 636.9 ps after the edge
+enters ``clk_core``. Every port register stands within 30 ps of the mean, and
+you need not add skew for the block. The hold budget of every port is 0 ps
+from the same edge. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each
+input and 5 fF on each output.
+
+The slacks below are the worst over each group in the sign-off timing of f10,
+setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Setup slack, SS
+     - Hold slack, FF
+   * - ingress inputs
+     - ``clk_core``
+     - 300 ps in
+     - -16.8 ps (``ingress_tdata[164]``)
+     - 12.9 ps
+   * - ``ingress_tready``
+     - ``clk_core``
+     - 300 ps out
+     - 83.9 ps
+     - 117.5 ps
+   * - ``egress_tready``
+     - ``clk_core``
+     - 330 ps in
+     - -14.2 ps
+     - 147.9 ps
+   * - egress outputs
+     - ``clk_core``
+     - 330 ps out
+     - 41.3 ps
+     - 86.0 ps
+   * - ``link_in_valid``, ``link_in_data``, ``link_out_credit``
+     - ``clk_core``
+     - 380 ps in
+     - 9.7 ps
+     - 23.5 ps
+   * - ``link_out_valid``, ``link_out_data``, ``link_in_credit``
+     - ``clk_core``
+     - 380 ps out
+     - 41.6 ps
+     - 97.4 ps
+   * - APB inputs
+     - ``clk_apb``
+     - 1.6 ns in
+     - 1,693 ps
+     - 24.0 ps
+   * - APB outputs and ``irq``
+     - ``clk_apb``
+     - 1.6 ns out
+     - 1,887 ps
+     - 55.1 ps
+   * - ``scan_in``, ``scan_out``
+     - clock of the chain
+     - a fifth of the period (2 ns in shift)
+     - -0.5 ps in ``func`` (``scan_in[8]``)
+     - 21.4 ps
+
+The two misses are open. The port register of ``ingress_tdata[164]`` stayed
+160 um from its receiver behind a chain of buffers, and ``egress_tready`` ends
+at the enable of the egress clock gate, which is timed at the gate's own clock
+pin 137 ps ahead of the registers' mean arrival. Neither reset has a budget on your side. The block
+times each reset from its pin within one period of its own clock.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_apb_n`` are active low and asserted asynchronously. The
 block releases each through its own two-stage synchronizer, so you can drive
-them from any source without synchronizing them first. Hold each low for at
-least its minimum length, with its clock running, as given in MKE interface,
-Clocks and resets. The derivation of those minimums is in MKE specification,
-Resets.
+them from any source without synchronizing them first. Hold ``rst_core_n`` low
+for at least 16 ``clk_core`` cycles and ``rst_apb_n`` for at least 8 ``clk_apb``
+cycles, with the clock running (MKE interface, Clocks and resets). The
+derivation of those minimums is in MKE specification, Resets.
 
 The two resets are independent. You can assert either alone at any time, in
 mid-traffic, and in either order with the other. A core reset alone does not
@@ -80,69 +173,126 @@ Link
 ----
 
 The link passes through the block on ``clk_core`` with exactly two flop stages
-each way. Both neighbours must size their credits for the round trip that
-these four stages add to their own. The stages have no reset, so they run
-through MKE's core reset alone and lose no transfer or credit. After power-up,
-or a reset of both neighbours, the link outputs are known two cycles after its
-inputs. The link does not run in scan shift, so keep both neighbours idle, or
-in reset, while the block is shifted.
+each way, at the north end of the spine. A transfer on ``link_in_valid`` and
+``link_in_data`` in cycle ``t`` leaves on ``link_out_valid`` and ``link_out_data``
+in cycle ``t + 2``, and a credit on ``link_out_credit`` in cycle ``t`` returns on
+``link_in_credit`` in cycle ``t + 2``. The block therefore adds four ``clk_core``
+cycles to the credit round trip between the column decoder and the aggregation
+block, on top of their own registers at the pins, and both must size their
+credits for it.
+
+The stages have no reset, so they run through MKE's core reset alone and lose
+no transfer or credit. After power-up, or a reset of both neighbours, the link
+outputs are known two cycles after its inputs. The link does not run in scan
+shift, so keep both neighbours idle, or in reset, while the block is shifted.
 
 ``link_in_data`` enters at the north-west corner and ``link_out_data`` leaves at
-the north-east corner. Inside the block the link runs on M4 and M6 only, so
-route your side of it on layers that reach those pins without detours.
+the north-east corner, in the same window on both edges. The link crosses the
+slice columns on M4 and M6 in the north margin, and its pins are on M4 and M6,
+so route your side of it on layers that reach those pins without detours.
 
-Pin sides
----------
+Pins
+----
+
+The die is 410.292 x 399.060 um (f10). The slices stand flush with the west
+and east edges, with a 56 um spine between the two columns. Between the slices
+of each column runs a plain channel of 12 um (11.88 um between the facing
+slice edges in f10), and above and below them run plain margins of 22.41 um
+(north) and 13.23 um (south). Channels and margins carry no standard cells
+apart from the port buffers at the pin windows.
+
+The ingress is split between two windows. The high half of ``ingress_tdata``
+and the unread ``ingress_tkeep`` enter at the south-west corner and cross the
+south margin, and the low half with the handshake, ``ingress_tlast`` and
+``ingress_tdest`` enter in the west channel. Every egress port leaves at the
+south-east corner through the south margin. The east channel carries no port,
+and the south edge has no pins.
+
+The windows below were read from the pins of f10's routed layout, which the
+committed flow places at the same points (f13). Offsets are pin centres, along
+the west and east edges from the south edge and along the north edge from the
+west edge. Within each window the buses run in bit order, lowest bit first.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Window
-     - Ports
+     - Window (um)
+     - Ports, from the low end
+     - Layers
+     - Pins
    * - west
-     - north end
-     - ``link_in_valid``, ``link_in_data``, ``link_in_credit``
+     - 0.204 to 12.972
+     - ``ingress_tdata[511:256]`` (0.204 to 10.413), ``ingress_tkeep`` (10.448 to
+       12.972)
+     - M2, M4, M6
+     - 320
    * - west
-     - middle, between the slices
-     - ``ingress_tdata``, ``ingress_tvalid``, ``ingress_tready``, ``ingress_tlast``, ``ingress_tdest``
+     - 189.324 to 200.528
+     - ``ingress_tvalid``, ``ingress_tready``, ``ingress_tlast``, ``ingress_tdest``
+       (189.324 to 189.516), ``ingress_tdata[255:0]`` (189.564 to 200.528)
+     - M2, M4, M6
+     - 262
    * - west
-     - south end
-     - ``ingress_tkeep``
+     - 377.168 to 398.544
+     - ``link_in_valid``, ``link_in_data`` (377.196 to 398.508), ``link_in_credit``
+     - M4, M6
+     - 546
    * - east
-     - north end
-     - ``link_out_valid``, ``link_out_data``, ``link_out_credit``
+     - 0.204 to 13.008
+     - ``egress_tvalid``, ``egress_tready``, ``egress_tlast``, ``egress_tkeep``
+       (0.300 to 1.680), ``egress_tdata`` (1.740 to 13.008)
+     - M4, M6
+     - 291
    * - east
-     - middle, between the slices
-     - every ``egress_`` port
+     - 377.168 to 398.544
+     - ``link_out_valid``, ``link_out_data`` (377.196 to 398.508),
+       ``link_out_credit``
+     - M4, M6
+     - 546
    * - north
-     - middle, above the spine
-     - ``clk_core``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n``, every ``apb_`` port,
-       ``irq``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 178.140 to 231.708
+     - ``scan_in`` (178.140 to 185.436), every ``apb_`` port and ``irq``
+       (185.820 to 221.532), ``clk_apb`` (222.012), ``rst_apb_n`` (222.396),
+       ``clk_core`` (222.780), ``rst_core_n`` (223.164), ``scan_en``,
+       ``scan_mode``, ``scan_out`` (224.412 to 231.708)
+     - M5
+     - 133
 
-Pins on the west and east edges are on M2, M4 and M6, with the link on M4 and
-M6 only, and the north pins are on M5. The south edge has no pins. The exact pin positions
-are in the delivered LEF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - die size
-     - to be filled from the sign-off run
-   * - pin windows (offsets along each edge)
-     - to be filled from the sign-off run
+Inputs in the west windows use M2, M4 and M6, and every output, the link and
+the whole egress use M4 and M6 only. ``egress_tready`` crosses on double-width
+M6. The exact pin shapes are in the delivered LEF.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its grid climbs to M8 and M9, which
-carry power only, and it is fed from bumps above the block at a 43.2 um pitch.
-The bump array that the block was signed off against is part of the delivered
-views, and your bump plan must cover at least that array. The block's signals
-use every layer up to M7 and its grid M8 and M9, so keep your own routing off
-the block.
+carry power only, and its supply pins are the M9 straps, 2 um wide and 6.08 um
+apart for each net. The block's signals use every layer up to M7 and its grid
+M8 and M9, so keep your own routing off the block.
+
+The block is fed from copper-pillar flip-chip bumps with 20 um pads, which
+must stand over it as below (the array that the layout flow writes for f10).
+Each bump feeds every M9 strap of its net under its pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - array
+     - 8 columns by 10 rows, 40 bumps of each net
+   * - rows
+     - 40 um apart, from y = 19.53 um to 379.53 um
+   * - columns
+     - 46.94 um apart, from x = 40.87 um to 369.42 um, with the columns at
+       87.80 um and 322.49 um over the slices' supply pin centre lines
+   * - nets
+     - VSS at the south-west bump, then VDD and VSS alternating like a
+       checkerboard
+
+Each bump on a slice centre line carries about 74 mA (MKE specification, Drop
+budget at the top), and the package must rate its pillars for that.
 
 The static drop budget of 3% per rail is shared out as 1.0% inside each slice
 and 2.0% in the block's own grid, measured from the bumps. None of it is left
@@ -153,20 +303,108 @@ for your grid above the bumps.
 
    * - Figure
      - Value
-   * - power at the sustained workload, slow corner
-     - to be filled from the sign-off run
-   * - leakage, slow corner
-     - to be filled from the sign-off run
-   * - worst static drop, top
-     - to be filled from the sign-off run
-   * - worst static drop, slice
-     - to be filled from the sign-off run
+     - Run
+   * - power at the sustained workload, TT, each slice
+     - 114.3 mW
+     - slice_s4
+   * - power at the sustained workload, TT, the top's own logic and SRAMs
+     - 98.6 mW
+     - power_p1
+   * - leakage, TT, each slice and the top's own
+     - 1.36 mW and 0.91 mW
+     - slice_s4, power_p1
+   * - worst static drop inside a slice
+     - 0.61% (4.3 mV), against 1.0%
+     - slice_s4
+   * - worst static drop of the top's grid, VDD and VSS
+     - 4.15% (29.1 mV) and 2.37% (16.6 mV), against 2.0%
+     - power_p1
+   * - drop of the top's grid at the slices' pin centres
+     - 0.76% to 0.99%
+     - power_p1
+
+The top's share is not met. Its worst drop is at its own dense north corners,
+the link stages at the north end of the spine and the link's input buffers in
+the north-west pocket, and not at the slices. Run power_p1 was made on the
+previous floorplan with a 72 um spine (die 426.3 x 400.1 um, bump columns
+41.78 um apart). The grid and bump array of f10 have not been through a drop
+analysis.
+
+Scan
+----
+
+The block has one chain for each ``scan_in`` and ``scan_out`` pair, numbered as
+in MKE interface, Scan. Chain 18 is clocked by ``clk_apb`` and every other chain
+by ``clk_core``. The longest chain needs 7,658 shift cycles, 76.6 us at
+100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - Run
+   * - ``4s`` to ``4s + 2`` of slice ``s``
+     - ``clk_core``
+     - 4,389
+     - slice_s4
+   * - ``4s + 3`` of slice ``s``
+     - ``clk_core``
+     - 4,386
+     - slice_s4
+   * - 16
+     - ``clk_core``
+     - 7,658
+     - f10
+   * - 17
+     - ``clk_core``
+     - 7,657
+     - f10
+   * - 18
+     - ``clk_apb``
+     - 75, and 76 in revision B
+     - f10, revision B
+
+The lengths of f10 are those of its scan stitching, 85,602 flops in all.
+The shift simulation passed every chain of the previous routed top (top_s2,
+with 7,287 flops in chains 16 and 17) and of revision B, and has not been run
+on f10.
+
+Revisions
+---------
+
+Two metal-only revisions are delivered beside the base. They change no layer
+through M1, add no cell and move no pin, and each keeps the abstract and the
+pin windows of the base it is made on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Change seen at the ports
+   * - A
+     - slice
+     - Duplicate keys in a map are last-wins. No register or port changes.
+   * - B
+     - top
+     - CONTROL at 0x018, bit 0 EMPTY_AS_NULL, reports an empty map as a null
+       map (MKE interface, APB and Evaluation). An APB reset clears it, and
+       with the bit at 0 the output equals the base's.
+
+The core clock reads EMPTY_AS_NULL without a synchronizer. Software must
+therefore write it only while the block is idle, before the first batch or
+between batches with no row in flight. The ID register reads
+the same in every revision, and software can tell revision B apart because an
+access to 0x018 gives ``apb_pslverr`` in the base and revision A. The bit's flop
+joins the APB chain, which grows by one flop.
 
 Views delivered
 ---------------
 
-Two revisions are delivered, the base and the metal-only respin, which share
-every layer through M1. For each revision you receive the following views.
+``make handoff`` writes the base views of the routed top, and then each
+revision's folder.
 
 .. list-table::
    :header-rows: 1
@@ -178,26 +416,67 @@ every layer through M1. For each revision you receive the following views.
    * - LEF
      - the block's abstract, with pins and blockages
    * - Liberty
-     - timing models at the slow and fast corners
+     - timing models at SS, TT and FF, written from the routed block with its
+       extracted parasitics and built tree, without driving cells at the inputs
    * - netlist
      - the routed netlist, scan chains stitched
    * - SPEF
      - extracted parasitics of the routed block
    * - SDC
-     - constraints for ``func`` and ``shift``
-   * - bumps
-     - the bump array used for the drop analysis
-   * - ECO scripts and XOR report
-     - respin only, the change on the routed database and the layout XOR
-       against the base
+     - the constraints of ``func`` as the layout was timed
+   * - revision A
+     - the revised slice's database, DEF, GDS, netlist, SPEF, SDC for ``func``
+       and ``shift``, abstract and Liberty at SS, TT and FF, the top's GDS with
+       that slice, the RTL patch, the ECO scripts and the layout XOR of both
+       levels against the base
+   * - revision B
+     - the revised top's database, DEF, GDS, netlist, SPEF, SDC for ``func`` and
+       ``shift``, the RTL patch, the ECO scripts and the layout XOR against the
+       base
 
-The slice's own abstract and timing model are delivered as well, for flat
-timing across the hierarchy. SRAM timing rests on typical-only macro models
-derated by 10%, so every figure that involves a macro is an estimate.
+The bump array is not among the views. The layout flow writes it beside the
+routed top as the supply points of the drop analysis, and the table in Power
+gives it. The base slice's abstract and Liberty, which you need for flat timing
+across the hierarchy, are written by the slice's flow and are not yet copied
+by ``make handoff``.
 
-Scan
-----
+Estimates and open items
+------------------------
 
-The block has one chain for each ``scan_in`` and ``scan_out`` pair, numbered as
-in MKE interface, Scan. The APB chain is clocked by ``clk_apb`` and every other
-chain by ``clk_core``. Chain lengths are to be filled from the sign-off run.
+The SRAMs have typical-only timing views, which sign-off derates by 10% at
+both corners. Every timing figure of a path through an SRAM, at either level,
+is therefore an estimate, and so is the SRAMs' share of the power figures
+(61.7 mW of each slice's 114.3 mW in slice_s4 and 33.7 mW of the top's 98.6 mW
+in power_p1). The drop analysis draws each macro at the specification's fixed
+figure of 2 mW or 1 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - setup at SS
+     - -16.8 ps on 4 endpoints (``ingress_tdata[164]``, ``egress_tready``)
+     - f10
+   * - slew at SS
+     - 8 pins over 320 ps, up to 500.6 ps, none a crossing receiver
+     - f10
+   * - static drop of the top's grid
+     - 4.15% VDD and 2.37% VSS against 2.0%
+     - power_p1
+   * - global route at the west channel's mouth
+     - 46 tracks of overflow in the flow's last route, cleared by detailed
+       routing
+     - f10
+   * - revisions
+     - made on the earlier layouts (slice_s3 and top_s2) and to be made again
+       on the closed base
+     - 
+   * - views
+     - not yet written from f10, the last hand-off was made from top_s2 (die
+       426.276 x 395.820 um)
+     - 
+
+Only the timing group of the sign-off command was run on f10. DRC, LVS,
+antennas, gate simulation and the drop of its grid were not.
