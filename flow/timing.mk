@@ -8,7 +8,8 @@ TIMING_TARGETS ?= $(TIMING_SCRIPTS)/targets.tcl
 TIMING_THREADS ?= 2
 
 # Libraries of each corner
-# SS serves setup and FF hold. The SRAMs have one typical view for both.
+# SS serves setup and FF hold, and TT is timed for both. The SRAMs have one
+# typical view for every corner.
 TIMING_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 TIMING_VT = RVT LVT SLVT
 TIMING_CELL_LIBS = AO_VT_CORNER_nldm_211120.lib.gz INVBUF_VT_CORNER_nldm_220122.lib.gz \
@@ -17,6 +18,7 @@ timing_libs = $(foreach vt,$(TIMING_VT),$(foreach lib,$(TIMING_CELL_LIBS), \
     $(TIMING_LIB_DIR)/asap7sc7p5t_$(subst CORNER,$(1),$(subst VT,$(vt),$(lib))))) \
   $(foreach sram,$(sort $(SLICE_SRAMS) $(TOP_SRAMS)),$(TIMING_LIB_DIR)/$(sram).lib)
 TIMING_LIBS_ss = $(strip $(call timing_libs,SS))
+TIMING_LIBS_tt = $(strip $(call timing_libs,TT))
 TIMING_LIBS_ff = $(strip $(call timing_libs,FF))
 
 # Routed slice
@@ -79,13 +81,15 @@ ifneq ($(TIMING_TOP_STAGE),6_final)
 	@grep '^timing:' $(TIMING_BUILD)/top_$(TIMING_TOP_STAGE).log
 endif
 
-# Flat timing in both modes at both corners
+# Flat timing in both modes at every corner
 flat-timing: timing-top-stage
 	@start=$$(date +%s); status=0; sessions=; \
-	for mode in func shift; do for corner in ss ff; do \
+	for mode in func shift; do for corner in ss tt ff; do \
 	  out=$(TIMING_BUILD)/flat/$$mode-$$corner; sessions="$$sessions $$out"; \
 	  if [ $$corner = ss ]; then \
 	    $(call flat_session,$$mode,ss,flat,$$out) || status=1; \
+	  elif [ $$corner = tt ]; then \
+	    $(call flat_session,$$mode,tt,flat,$$out) || status=1; \
 	  else \
 	    $(call flat_session,$$mode,ff,flat,$$out) || status=1; \
 	  fi; \
