@@ -135,3 +135,42 @@ is within 3 to 10 ps of the top's at SS and 11 to 20 ps early at FF. The
 three setup figures at SS that miss are the top's input paths of the routed
 top (``ingress_tvalid`` into the batch loader), and each has a row in the
 pending list.
+
+Top of 12 um channels, every corner
+-----------------------------------
+
+The flat run was repeated on the routed top of 12 um channels (f10) with the
+slice of the SLVT clock tree (slice_s4), now at TT as well as SS and FF
+(``make flat-timing TOP_BUILD=build/mke_top_f10 SLICE_BUILD=build/mke_slice_s4``,
+run flat_f10). All 90 judged figures pass, with no pending row used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func, SS
+     - +5.5
+     - +22.5
+   * - func, TT
+     - +88.4
+     - +15.1
+   * - func, FF
+     - +116.6
+     - +8.2
+   * - shift, SS
+     - +7,441.8
+     - +22.5
+   * - shift, TT
+     - +7,544.1
+     - +15.1
+   * - shift, FF
+     - +7,605.4
+     - +8.2
+
+Across a slice boundary the worst setup slack is +6.2 ps at SS and the worst
+hold slack +38.2 ps at FF. The slices' mean clock arrival is within 3.3 ps of
+the top's at SS and 12.9 ps at FF. This timer reads the flow's extraction:
+the sign-off command's own extraction of the same layout misses setup by
+16.8 ps on four top input paths, which stay pending under the command's item.
