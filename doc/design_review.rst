@@ -275,3 +275,103 @@ same way, against that top's figures.
        second link stage. The plan's wording was corrected.
      - ``test=core_reset`` and ``test=link`` (every credit counted across a
        core reset alone), both pass
+
+Review of the respin revisions and the routed top's floorplan
+-------------------------------------------------------------
+
+The two revisions, as made on the first routed base (slice_s3 and top_s2),
+and the floorplan of the top of 12 um channels (run f10) were reviewed by
+reading and hand calculation, with no run. None of the findings is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - With EMPTY_AS_NULL at 1 and traffic running, an APB reset alone clears
+       the bit at a ``clk_apb`` edge unrelated to ``clk_core``, so a header
+       in the header stage can leave with the empty flag and the null mask
+       from different settings, against the interface's promise that an APB
+       reset alone does not disturb the core. Three of revision B's runs
+       failed this way, and the option was dropped from them.
+     - high
+     - State that an APB reset clears the bit and that headers in flight at
+       that moment are undefined unless the block is idle, clear the bit in
+       the reference model at an APB reset, and give all twelve runs the
+       option again.
+     - open: ``test=apb_reset``, ``test=reset_length`` and ``test=link`` with
+       ``+empty_as_null=1`` on revision B
+   * - V2
+     - STATUS reads 0 while headers still wait behind a full egress queue, so
+       software that writes CONTROL when STATUS is 0 splits a batch between
+       the two conventions.
+     - medium
+     - Define idle as every batch sent having left the egress, the rule that
+       already holds for programs, and say that STATUS at 0 is not enough.
+     - open: a bench case that writes CONTROL when STATUS reads 0 with
+       ``egress_tready`` held low
+   * - V3
+     - Revision B with its three repeater buffers has no equivalence proof
+       and no finished sign-off run; its record implies both.
+     - medium
+     - Prove it again and sign it off, and correct the record.
+     - open: ``make rev-b-equiv`` and the whole sign-off of revision B's top
+   * - V4
+     - Revision A's second whole slice run ended with five checks that could
+       not run (drc, sdc, exceptions, constrained, clocks).
+     - medium
+     - Rerun them and record the result.
+     - open: the whole sign-off of revision A's slice
+   * - V5
+     - Both revisions were made on slice_s3 and top_s2, not on the slice with
+       the SLVT tree and the top of 12 um channels that the integration notes
+       describe. Revision B's repeater count and spare choice follow from the
+       base, with one gate of margin (29 of 30), and a touched net such as
+       ``net16272`` would lose its M1 landing, which only the XOR shows.
+     - medium
+     - Make both revisions again on the final bases, and stop the stage before
+       routing if a touched net owns M1 wiring in the base.
+     - open: ``make eco`` on the final bases with the spare count, XOR,
+       equivalence and sign-off
+   * - V6
+     - The revisions' top configurations lack the base's slice report and the
+       slices' drawn power, so their levels and drop checks read other inputs
+       than the base's.
+     - low
+     - Carry both settings into the revision configurations.
+     - open: ``--only levels,ir`` on both revision tops
+   * - V7
+     - The control bit's maximum delay has no ``-to``, so it also replaces
+       the clocked checks of the flop's own APB-domain paths.
+     - low
+     - Bound only the paths into ``clk_core``, with the pipeline latency from
+       the first beat to the header stage as the reason.
+     - open: the exceptions and slack checks of revision B
+   * - V8
+     - The records and revision B's bench patch disagree on which runs carry
+       the option.
+     - low
+     - Make the records match the patch, after V1.
+     - open: revision B's bench group
+   * - V9
+     - Revision A's control proof, the base netlist against the patched RTL,
+       ended undecided, which does not show that the proof rejects a layout
+       without the change.
+     - low
+     - Get a decisive difference from a netlist with one capture gate
+       rewired the wrong way.
+     - open: ``make rev-a-equiv`` on that netlist
+
+Checked and found sound: revision A's function with duplicate keys of
+different null flags, markers and partial last passes; revision B's decode,
+partial ``pstrb`` writes, read-back and reset through the data input; the
+gate count (29 gates, 1 flop on an APB clock leaf, APB chain from 75 to 76
+flops); that neither stage can add, move or resize a cell; the floorplan's
+track counts (west channel 81%, south margin 71% for the ingress half and
+80.5% for egress, north margin 22.41 um against 20.0 um of tracks); and the
+egress budget, whose hand figure agrees with the -14.2 ps listed as pending.
