@@ -63,12 +63,12 @@ chain "check_slice::make -k slice-check slice-check-routed" \
       "equiv_slice::make slice-equiv" \
       "scan_slice::make slice-scan-sim" \
       "selftest_scan::make scan-sim-selftest" \
-      "selftest_layout::make checks-selftest" \
       "early_slice::signoff run signoff/mke_slice.toml --early build/mke_slice/placed.def --out $out/mke_slice.early"
 
 # Build the top to GDS, with its hand-off views
 single flow_top make top
 chain "check_top::make -k top-check top-check-routed" \
+      "selftest_layout::make checks-selftest" \
       "equiv_top::make top-equiv" \
       "early_top::signoff run signoff/mke_top.toml --early build/mke_top/placed.def --out $out/mke_top.early"
 chain "scan_top::make top-scan-sim" \
