@@ -133,10 +133,14 @@ when this record was written::
    PASS  ir           2 of 2 items passed, 3424 s
    PASS  coverage     3 of 3 items passed, 3469 s
 
-Lock, design, size, structure, placement, grid, parasitics and corners passed
-as well. Gate simulation, mutants, DRC and the remaining checks were still
-running, so the run has no verdict here, and it was made without
-``--record``, so ``runs/signoff.csv`` has no row for the revision yet.
+Lock, design, size, structure, placement, grid, parasitics, corners and gate
+simulation (24 of 24) passed as well. DRC (window 61) and the audit session
+of shift mode at SS, which serves the sdc, exceptions, constrained and clocks
+checks, ended with no output while the machine was out of memory, and the run
+then stopped before mutants and the verdict. Those checks count as failed. A
+run of them alone (``--only drc,sdc,exceptions,constrained,clocks``) was
+started and had not ended when this record was written, and no run was made
+with ``--record``, so ``runs/signoff.csv`` has no row for the revision yet.
 
 Not run
 -------

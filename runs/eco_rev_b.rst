@@ -217,3 +217,28 @@ revision besides the base's own open items:
 The same run passed lock, design, size, structure, placement, grid,
 crossings (with ``static/spare_flop_0`` listed with its reason), lvs, equiv,
 parasitics and corners before it was stopped for the fix.
+
+After the fix the revision's stage was made again, with 29 spare gates and 70
+rerouted nets::
+
+   eco: control bit repeated by 3 buffers over 314 um
+   xor: 21 frozen layers, 0 differences, 259 s, report build/eco/rev_b/xor_mke_top.txt
+   equiv: mke_top exit 0 after 92 s
+   scan: chain 18 PASS length 76
+   frozen_except: 66 nets changed their M1 objects, 1 of them beside the 70 rerouted nets: _018112_
+
+Two whole runs of the revised top were ended by the machine running out of
+memory, the second after these checks had passed::
+
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  grid         7 of 7 items passed, 101 s
+   PASS  design       14 of 14 items passed, 118 s
+   PASS  frozen       6 of 6 items passed, 147 s
+   PASS  crossings    9 of 9 items passed, 759 s
+   PASS  lvs          7 of 7 items passed, 898 s
+
+Slack, electrical, the bench with ``+empty_as_null=1``, gate simulation,
+mutants, DRC and drop have not been judged on the revised layout, so revision
+B is not signed off. The base top's setup, slew and drop misses are listed
+for it in ``signoff/pending``, since the revision reroutes none of those paths.
