@@ -5,9 +5,10 @@ Revision B adds CONTROL at 0x018 with bit 0 EMPTY_AS_NULL, read and write with
 read-back and reset value 0. With the bit set, the merger's header stage ORs a
 header's empty flag into its null-map flag and clears the empty flag, so the
 stage's own expansion nulls every active column and passes none
-(``eco/rev_b/rtl.patch``). The bench runs every one of its twelve runs with
-``+empty_as_null=1`` (``eco/rev_b/designs.patch``), which writes the bit
-before the first batch and flips it between rounds where a test has rounds.
+(``eco/rev_b/rtl.patch``). The bench runs nine of its twelve runs with
+``+empty_as_null=1`` (``eco/rev_b/designs.patch``, see Bench), which writes
+the bit before the first batch and flips it between rounds where a test has
+rounds.
 ``make rev-b`` makes the change as a stage on the top's routed database
 (``flow/eco/rev_b.tcl`` through ``flow/eco/stage.tcl``), on the base slice.
 

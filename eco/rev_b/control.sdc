@@ -3,5 +3,5 @@
 # block is idle, before the first batch, so the core clock reads it no sooner
 # than one APB period after a write. Its paths into the merger are bound to
 # that period in place of the core period that bounds the synchronized
-# crossings.
-set_max_delay 4000 -ignore_clock_latency -from [get_pins spare_flop_0/CLK]
+# crossings. Its own paths in the APB domain keep their clocked checks.
+set_max_delay 4000 -ignore_clock_latency -from [get_pins spare_flop_0/CLK] -to [get_clocks clk_core]
