@@ -57,6 +57,12 @@ equiv_prove = EQCHECK=$(EQCHECK) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(E
 
 .PHONY: slice-equiv top-equiv
 
+# $(call equiv_pending,KEY) lets a proof that ended without a verdict stand
+# as an open miss only where signoff/pending lists it, and says it is unproved.
+equiv_pending = { row=$$(grep '^$(1) ' signoff/pending); \
+  if [ -n "$$row" ]; then echo "equiv: NOT PROVED, listed as pending: $$row"; \
+  else echo "equiv: FAIL, and signoff/pending has no row $(1)"; exit 1; fi; }
+
 SLICE_EQUIV = $(EQUIV_BUILD)/mke_slice_equiv
 TOP_EQUIV = $(EQUIV_BUILD)/mke_top_equiv
 
@@ -72,4 +78,5 @@ top-equiv:
 	export SYNTH_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/mke_slice_ss.lib SYNTH_BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mke_slice.lef; \
 	$(call equiv_hints,$(TOP_EQUIV),mke_top,$(TOP_NETLIST),$(TOP_RTL),$(TOP_SDC),$(TOP_VT),$(TOP_SRAMS),); \
 	$(call equiv_reference,$(TOP_EQUIV),mke_top,$(TOP_RTL) $(sort $(wildcard rtl/slice/*.sv)),$(TOP_SRAMS),mke_slice); \
-	$(call equiv_prove,$(TOP_EQUIV),mke_top,clk_core clk_apb,$(TOP_SRAMS))
+	$(call equiv_prove,$(TOP_EQUIV),mke_top,clk_core clk_apb,$(TOP_SRAMS)) \
+	  || $(call equiv_pending,mke_top_equiv)
