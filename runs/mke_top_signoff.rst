@@ -144,3 +144,68 @@ rows were added after this run started, so its verdict reads FAIL.
      - Points on every strap of the rail under each pad, M6 straps in the
        margins' pockets, and a bump pitch from the drop target.
 
+
+Top of 12 um channels
+---------------------
+
+Run top_s3 is the whole sign-off of the routed top of 12 um channels
+(layout run f10, which the committed flow rebuilds at six threads) with the
+slice of the SLVT tree (``-D build=build/mke_top_f10 -D slice=build/mke_slice_s4
+-D slice_report=build/mke_slice_s4_signoff/report.json``). It took 52 minutes
+and was made without ``--record``.
+
+::
+
+   OPEN  electrical   7 of 13 items passed, 268 s
+   OPEN  slack        41 of 42 items passed, 272 s
+   OPEN  ir           0 of 2 items passed, 2444 s
+           fail drop/VDD: 4.5294 % (at most 2), 31.7 mV at rebuffer3590 (0.594, 397.17)
+           fail drop/VSS: 3.7913 % (at most 2), 26.5 mV at rebuffer14318 (230.634, 397.98)
+   PASS  drc          3 of 3 items passed, 3088 s
+   FAIL  record       17 of 23 items passed, 0 s
+           fail die_area_um2: 1.6373e+05, recorded as 1.6873e+05 (within 3.37e+03)
+   SIGNOFF FAIL mke_top (not signed off): 25 passed; failed: record; open: rtl, ir, slack, electrical
+
+The record check fails because the figures moved from those of top_s2 that
+``runs/signoff.csv`` holds (die area, cell area) and this run was not made
+with ``--record``. Every other miss is on the pending list: setup -16.8 ps
+at SS on 4 endpoints, slew at 8 pins up to 500.6 ps (no crossing receiver),
+the RTL comparison's naming fault, and static drop 4.53% on VDD and 3.79% on
+VSS. The drop is worse than the 4.15% and 2.37% that power_p1 read on the
+72 um spine: on the 56 um spine the worst cells are again repair buffers at
+the north edge (y = 397 um), beside the link's pin windows and the spine's
+north end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_s2
+     - top_s3
+   * - setup slack at SS (ps, endpoints)
+     - -40.9, 317
+     - -16.8, 4
+   * - hold slack (ps)
+     - +6.8
+     - +8.0
+   * - slew pins over 320 ps
+     - 32 (crossing receivers)
+     - 8 (none a receiver)
+   * - static drop VDD / VSS
+     - 5.22% / 5.74%
+     - 4.53% / 3.79%
+   * - clock mean arrival / skew (ps)
+     - 437 / 18.0
+     - 336.9 / 22.2
+   * - die area (um2)
+     - 168,729
+     - 163,731
+   * - coverage lines / branches
+     - 99.4% / 98.7%
+     - 99.4% / 98.6%
+   * - mutants all / control
+     - 96.7% / 100%
+     - 96.7% / 100%
+   * - power in the workload (mW)
+     - 556.8
+     - 557.2

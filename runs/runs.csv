@@ -71,3 +71,4 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,f11,2f58359,cts,-38.9,-368.0,,,,,,egress clock gate set beside its receiver; enable -213.5 ps after the tree; rejected
 2026-12-23,mke_top,f12,2f58359,route,-1.3,,12.4,,0,,,port registers followed through up to eight buffers; sign-off setup -23.8 ps at 3 endpoints; 62 slew pins; rejected
 2026-12-23,mke_top,f13,2f58359,place,-18.9,-39.1,,,,,,the committed flow at 5b61af1 to placement; same placement as f10; floorplan utilization 57.8% and placed 65.1%; channels 11.88 um
+2026-12-23,mke_top,top_s3,ca22dd8,signoff,-16.8,-33.7,8.0,46,0,11258.4,67757,whole sign-off of f10 (12 um channels) with slice_s4: SIGNOFF FAIL on record only (figures moved from top_s2 and the run was not recorded); open slack -16.8 ps on 4 endpoints, slew 8 pins, drop 4.53% VDD 3.79% VSS, rtl (tool); 25 checks pass with drc, lvs, equiv, gatesim, mutants and levels
