@@ -16,7 +16,7 @@ gds = "$eco/mke_top/results/asap7/mke_top/base/6_final.gds"
 # Metal-only change: every cell, pin and the outline as in the base, and M1
 # untouched
 [frozen]
-start = "$base/results/asap7/mke_top/base/6_final.def"
+start = "$base/results/asap7/mke_top/closed/6_final.def"
 keep = ["placement", "base_layers", "pins", "outline"]
 layers = ["M1"]
 
@@ -98,6 +98,14 @@ lef = "$eco/mke_slice/views/mke_slice.lef"
 gds = "$eco/mke_slice/results/asap7/mke_slice/base/6_final.gds"
 lib = { slow = "$eco/mke_slice/views/mke_slice_ss.lib", typical = "$eco/mke_slice/views/mke_slice_tt.lib", fast = "$eco/mke_slice/views/mke_slice_ff.lib" }
 report = "$slice_report"
+
+# Drop analysis at each slice's own power
+# Revision A's slice has no power figure of its own yet, so the top's analysis
+# takes the 114.2 mW that the base slice draws under the sustained workload in
+# its sign-off run (slice_s3), the base on which the revision was made. The
+# revision moves one input of each column's capture cell and adds no cell.
+[power]
+macro_mw.mke_slice = 114.2
 
 # Scan chains stitched by location after global placement
 [[inserted]]

@@ -2,11 +2,12 @@ include = ["signoff/mke_top.limits.toml", "$eco/mke_top/bumps.toml", "$eco/mke_t
 design = "$eco/designs/mke_top.json"
 
 # Build folders: the revision's own, the base it starts from and the base
-# slice
+# slice, with the report of the slice's sign-off run
 [vars]
 eco = "build/eco/rev_b"
 base = "build/mke_top"
 slice = "build/mke_slice"
+slice_report = "build/signoff/mke_slice/report.json"
 
 [files]
 synth = "$eco/synth/mke_top.v"
@@ -17,7 +18,7 @@ gds = "$eco/mke_top/results/asap7/mke_top/base/6_final.gds"
 # untouched but for the VIA12 cuts of the rerouted nets, which the revision's
 # stage lists in frozen_except.toml
 [frozen]
-start = "$base/results/asap7/mke_top/base/6_final.def"
+start = "$base/results/asap7/mke_top/closed/6_final.def"
 keep = ["placement", "base_layers", "pins", "outline"]
 layers = ["M1"]
 
@@ -97,6 +98,13 @@ name = "mke_slice"
 lef = "$slice/views/mke_slice.lef"
 gds = "$slice/results/asap7/mke_slice/base/6_final.gds"
 lib = { slow = "$slice/views/mke_slice_ss.lib", typical = "$slice/views/mke_slice_tt.lib", fast = "$slice/views/mke_slice_ff.lib" }
+report = "$slice_report"
+
+# Drop analysis at each slice's own power
+# The base slice draws 114.2 mW under the sustained workload in its sign-off
+# run (slice_s3), as in the base top's configuration.
+[power]
+macro_mw.mke_slice = 114.2
 
 # Scan chains stitched by location after global placement
 [[inserted]]
