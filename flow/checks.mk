@@ -17,12 +17,12 @@ SLICE_CONGESTION = $(SLICE_REPORTS)/congestion_post_recover_power.rpt
 SLICE_DRC_REPORT = $(SLICE_REPORTS)/5_route_drc.rpt
 SLICE_SPEF = $(SLICE_RESULTS)/6_final.spef
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/mke_top/base
-TOP_FLOORPLAN_DB = $(TOP_RESULTS)/2_floorplan.odb
+TOP_FLOORPLAN_DB = $(TOP_BASE_RESULTS)/2_floorplan.odb
 TOP_PLACED_DEF ?= $(TOP_BUILD)/placed.def
-TOP_GRT_DB = $(TOP_RESULTS)/5_1_grt.odb
+TOP_GRT_DB = $(TOP_BASE_RESULTS)/5_1_grt.odb
 TOP_ROUTED_DB = $(TOP_RESULTS)/6_final.odb
 TOP_CONGESTION = $(TOP_REPORTS)/congestion_post_recover_power.rpt
-TOP_DRC_REPORT = $(TOP_REPORTS)/5_route_drc.rpt
+TOP_DRC_REPORT = $(TOP_CLOSE_REPORTS)/close_route_drc.rpt
 TOP_SPEF = $(TOP_RESULTS)/6_final.spef
 
 # Make variable prefix of a level

@@ -8,7 +8,7 @@ ECO_THREADS ?= 4
 ECO_SLICE_BASE ?= $(SLICE_BUILD)
 ECO_TOP_BASE ?= $(TOP_BUILD)
 ECO_SLICE_BASE_RESULTS = $(ECO_SLICE_BASE)/results/asap7/mke_slice/base
-ECO_TOP_BASE_RESULTS = $(ECO_TOP_BASE)/results/asap7/mke_top/base
+ECO_TOP_BASE_RESULTS = $(ECO_TOP_BASE)/results/asap7/mke_top/closed
 ECO_SCRIPTS = flow/eco/stage.tcl flow/eco/netlist.tcl flow/eco/frozen_except.py
 ECO_SOURCES = rtl tb designs
 

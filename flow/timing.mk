@@ -35,11 +35,11 @@ ifeq ($(TIMING_TOP_STAGE),6_final)
 TIMING_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TIMING_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 else
-TIMING_TOP_DB ?= $(TOP_RESULTS)/$(TIMING_TOP_STAGE).odb
+TIMING_TOP_DB ?= $(TOP_BASE_RESULTS)/$(TIMING_TOP_STAGE).odb
 TIMING_TOP_NETLIST ?= $(TIMING_BUILD)/top_$(TIMING_TOP_STAGE).v
 TIMING_TOP_SPEF ?= $(TIMING_BUILD)/top_$(TIMING_TOP_STAGE).spef
 endif
-TIMING_TOP_ROUTE_DB ?= $(TOP_RESULTS)/5_1_grt.odb
+TIMING_TOP_ROUTE_DB ?= $(TOP_BASE_RESULTS)/5_1_grt.odb
 
 # Settings that every session shares
 TIMING_PENDING ?= $(abspath signoff/pending)

@@ -5,8 +5,12 @@ TOP_BUILD = build/mke_top
 TOP_SYNTH = $(TOP_BUILD)/synth
 TOP_NETLIST = $(TOP_SYNTH)/mke_top.v
 TOP_SDC = constraints/mke_top.sdc
-TOP_RESULTS = $(TOP_BUILD)/results/asap7/mke_top/base
+TOP_BASE_RESULTS = $(TOP_BUILD)/results/asap7/mke_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/mke_top/base
+# The finished top is the closing stage's flow variant (flow/close/)
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/mke_top/closed
+TOP_CLOSE_REPORTS = $(TOP_BUILD)/reports/asap7/mke_top/closed
+TOP_CLOSE_LOGS = $(TOP_BUILD)/logs/asap7/mke_top/closed
 TOP_STAMPS = $(TOP_BUILD)/stamps
 
 # Slice views
@@ -39,12 +43,13 @@ TOP_SRAMS = fakeram7_64x256 fakeram7_128x64 fakeram_256x128
 TOP_FLOW_FILES = $(TOP_CONFIG) tools/flow.mk $(wildcard flow/mke_top/*.tcl)
 TOP_FLOORPLAN_FILES = $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(TOP_SLICE_FILES) \
   flow/scan_swap.tcl flow/route_layers.tcl
-TOP_PLACE_FILES = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) flow/scan_stitch.tcl \
+TOP_PLACE_FILES = $(TOP_BASE_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) flow/scan_stitch.tcl \
   flow/report_stage.tcl
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-bumps top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-close top-picture \
+  top-bumps top-early
 
-top: top-final top-picture top-bumps
+top: top-close top-picture top-bumps
 
 top-synth: THREADS = $(TOP_THREADS)
 top-synth: $(TOP_SLICE_TARGET)
@@ -56,11 +61,11 @@ top-synth: $(TOP_SLICE_TARGET)
 	    $(call synthesize,mke_top,$(TOP_NETLIST),$(TOP_RTL),$(TOP_SDC),$(TOP_VT),$(TOP_SRAMS),)"
 
 top-floorplan: top-synth
-	@$(RUN_STAGE) $(TOP_STAMPS)/floorplan.hash $(TOP_RESULTS)/2_floorplan.odb \
+	@$(RUN_STAGE) $(TOP_STAMPS)/floorplan.hash $(TOP_BASE_RESULTS)/2_floorplan.odb \
 	  '$(TOP_FLOORPLAN_FILES)' '$(SPINE_WIDTH) $(TOP_NORTH_SECTION)' \
-	  sh -c "mkdir -p $(TOP_RESULTS) && \
-	    cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
-	    cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && \
+	  sh -c "mkdir -p $(TOP_BASE_RESULTS) && \
+	    cp $(TOP_NETLIST) $(TOP_BASE_RESULTS)/1_2_yosys.v && \
+	    cp $(TOP_SDC) $(TOP_BASE_RESULTS)/1_2_yosys.sdc && \
 	    $(TOP_ORFS) do-1_synth do-floorplan"
 
 top-place: top-floorplan
@@ -74,15 +79,15 @@ top-place: top-floorplan
 	      MKE_STAGE_DB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=3_check"
 
 # Clock tree, routing and GDS
-TOP_CTS_FILES = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_FLOW_FILES) \
+TOP_CTS_FILES = $(TOP_BASE_RESULTS)/3_place.odb $(TOP_BASE_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_FLOW_FILES) \
   flow/cts_pre.tcl flow/cts_post.tcl
-TOP_ROUTE_FILES = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) tools/route_repair.tcl \
+TOP_ROUTE_FILES = $(TOP_BASE_RESULTS)/4_cts.odb $(TOP_BASE_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) tools/route_repair.tcl \
   tools/link_layers.tcl
-TOP_FINAL_FILES = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW_FILES) \
+TOP_FINAL_FILES = $(TOP_BASE_RESULTS)/5_route.odb $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_FLOW_FILES) \
   $(SLICE_RESULTS)/6_final.gds
 
 top-cts: top-place
-	@$(RUN_STAGE) $(TOP_STAMPS)/cts.hash $(TOP_RESULTS)/4_cts.odb \
+	@$(RUN_STAGE) $(TOP_STAMPS)/cts.hash $(TOP_BASE_RESULTS)/4_cts.odb \
 	  '$(TOP_CTS_FILES)' '' $(TOP_ORFS) do-cts
 
 # Global route alone, to judge a floorplan
@@ -90,15 +95,51 @@ top-grt: top-cts
 	$(TOP_ORFS) do-grt
 
 top-route: top-cts
-	@$(RUN_STAGE) $(TOP_STAMPS)/route.hash $(TOP_RESULTS)/5_route.odb \
+	@$(RUN_STAGE) $(TOP_STAMPS)/route.hash $(TOP_BASE_RESULTS)/5_route.odb \
 	  '$(TOP_ROUTE_FILES)' '' $(TOP_ORFS) do-route
 
 top-final: top-route
-	@$(RUN_STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_final.gds \
+	@$(RUN_STAGE) $(TOP_STAMPS)/final.hash $(TOP_BASE_RESULTS)/6_final.gds \
 	  '$(TOP_FINAL_FILES)' '' \
-	  sh -c "rm -f $(TOP_RESULTS)/6_*.gds && $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds"
+	  sh -c "rm -f $(TOP_BASE_RESULTS)/6_*.gds && $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds"
 
-top-picture: top-final
+# Closing repair of the routed top
+# The routed top's DEF is extracted in OpenROAD with the vias' resistance,
+# and the last slew and setup misses are repaired on those parasitics with
+# the slow corner alone loaded; only the nets of new and changed cells are
+# routed again (flow/close/stage.tcl). The final report and the GDS of the
+# flow variant 'closed' follow, with the vias' resistance in its extraction.
+TOP_CLOSE_ORFS = $(TOP_ORFS) FLOW_VARIANT=closed
+TOP_CLOSE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_SLICE_VIEWS)/mke_slice.lef $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+TOP_CLOSE_SLEW_MARGIN ?= 5
+TOP_CLOSE_SETUP_MARGIN ?= 5
+TOP_CLOSE_FILES = $(TOP_BASE_RESULTS)/6_final.odb $(TOP_BASE_RESULTS)/6_final.def \
+  $(TOP_BASE_RESULTS)/6_final.sdc $(TOP_SDC) $(TOP_CONFIG) flow/close/extract.tcl flow/close/stage.tcl \
+  flow/close/final_report.tcl flow/cut_resistance.tcl flow/mke_top/final_layers.tcl $(TOP_SLICE_FILES) \
+  $(SLICE_RESULTS)/6_final.gds
+
+top-close: top-final
+	@$(RUN_STAGE) $(TOP_STAMPS)/close.hash $(TOP_RESULTS)/6_final.gds \
+	  '$(TOP_CLOSE_FILES)' '$(TOP_CLOSE_SLEW_MARGIN) $(TOP_CLOSE_SETUP_MARGIN)' \
+	  sh -c "rm -rf $(TOP_RESULTS) $(TOP_CLOSE_REPORTS) $(TOP_CLOSE_LOGS) && \
+	    mkdir -p $(TOP_RESULTS) $(TOP_CLOSE_REPORTS) $(TOP_CLOSE_LOGS) && \
+	    cp $(TOP_BASE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_close_start.odb && \
+	    cp $(TOP_BASE_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_close_start.sdc && \
+	    PLATFORM_DIR=$(PLATFORM_DIR) MKE_CLOSE_LEFS='$(TOP_CLOSE_LEFS)' \
+	      MKE_CLOSE_DEF=$(TOP_BASE_RESULTS)/6_final.def MKE_CLOSE_SPEF=$(TOP_RESULTS)/6_close_start.spef \
+	      MKE_CLOSE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	      $(OPENROAD) -no_splash -exit -threads $(TOP_THREADS) flow/close/extract.tcl \
+	      > $(TOP_CLOSE_LOGS)/6_close_extract.log 2>&1 && \
+	    $(TOP_CLOSE_ORFS) CORNER=WC CORNERS= run RUN_SCRIPT=$(abspath flow/close/stage.tcl) \
+	      MKE_CLOSE_SPEF=$(abspath $(TOP_RESULTS))/6_close_start.spef \
+	      MKE_CLOSE_SLEW_MARGIN=$(TOP_CLOSE_SLEW_MARGIN) MKE_CLOSE_SETUP_MARGIN=$(TOP_CLOSE_SETUP_MARGIN) \
+	      RUN_LOG_NAME_STEM=6_close && \
+	    $(TOP_CLOSE_ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/close/final_report.tcl) do-6_report do-gds && \
+	    cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc"
+
+top-picture: top-close
 	@$(RUN_STAGE) $(TOP_STAMPS)/picture.hash $(TOP_BUILD)/routed.png \
 	  '$(TOP_RESULTS)/6_final.def flow/picture.tcl' '' \
 	  env QT_QPA_PLATFORM=offscreen MKE_PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
@@ -123,7 +164,7 @@ HANDOFF = build/handoff
 
 .PHONY: top-views handoff
 
-top-views: top-final
+top-views: top-close
 	@$(RUN_STAGE) $(TOP_STAMPS)/views.hash $(TOP_BUILD)/views/mke_top_ff.lib \
 	  '$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS_SDC) $(TOP_SDC) flow/write_views.tcl' '' \
 	  sh -c "for corner in WC:ss TC:tt BC:ff; do \

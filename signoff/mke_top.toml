@@ -9,8 +9,8 @@ slice_report = "build/signoff/mke_slice/report.json"
 
 [files]
 synth = "$build/synth/mke_top.v"
-def = "$build/results/asap7/mke_top/base/6_final.def"
-gds = "$build/results/asap7/mke_top/base/6_final.gds"
+def = "$build/results/asap7/mke_top/closed/6_final.def"
+gds = "$build/results/asap7/mke_top/closed/6_final.gds"
 
 # Functional mode first, then scan shift
 [[mode]]

@@ -16,7 +16,7 @@ gds = "$eco/mke_top/results/asap7/mke_top/base/6_final.gds"
 # Metal-only change: every cell, pin and the outline as in the base, and M1
 # untouched
 [frozen]
-start = "$base/results/asap7/mke_top/base/6_final.def"
+start = "$base/results/asap7/mke_top/closed/6_final.def"
 keep = ["placement", "base_layers", "pins", "outline"]
 layers = ["M1"]
 

@@ -18,7 +18,7 @@ gds = "$eco/mke_top/results/asap7/mke_top/base/6_final.gds"
 # untouched but for the VIA12 cuts of the rerouted nets, which the revision's
 # stage lists in frozen_except.toml
 [frozen]
-start = "$base/results/asap7/mke_top/base/6_final.def"
+start = "$base/results/asap7/mke_top/closed/6_final.def"
 keep = ["placement", "base_layers", "pins", "outline"]
 layers = ["M1"]
 

@@ -1,0 +1,162 @@
+# Closing repair of the routed top
+# Runs in the top's flow settings with the slow corner alone, on a copy of
+# the routed database and the parasitics that flow/close/extract.tcl wrote
+# from its DEF. The port budgets count from the tree's mean arrival at the
+# corner loaded, so one corner is loaded, as in each of the sign-off
+# command's sessions. A general repair on the routed top added 160 buffers
+# and left the router with a thousand violations in the middle of the spine
+# (runs/), so the repair here is narrow: late paths get faster flavors of
+# their cells, and each pin over the slew limit gets one repeater.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_close_start.odb 6_close_start.sdc
+set_thread_count $::env(NUM_CORES)
+set start [clock seconds]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Constraints with the built tree on the extracted wires
+read_spef $::env(MKE_CLOSE_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(MKE_SDC)
+set_propagated_clock [all_clocks]
+
+proc close_report {when} {
+  puts "close: $when"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_check_types -max_slew -max_capacitance -violators
+}
+close_report "before the repair"
+
+# Name the fastest flavor of a cell
+# The kit draws a cell alike in each threshold flavor, so a swap keeps the
+# wires and the extracted parasitics stay exact.
+proc fast_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  expr {$twin eq "NULL" ? "" : $twin}
+}
+
+# Swap the cells of late paths to their fastest flavor
+set margin $::env(MKE_CLOSE_SETUP_MARGIN)
+set swapped {}
+for {set round 1} {$round <= 8} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+  set count 0
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[$inst isDoNotTouch] || [dict exists $swapped [$inst getName]]} continue
+      set twin [fast_twin [$inst getMaster]]
+      if {$twin eq "" || [$twin isBlock]} continue
+      dict set swapped [$inst getName] [[$inst getMaster] getName]
+      $inst swapMaster $twin
+      incr count
+    }
+  }
+  puts "close: round $round, [llength $ends] ends under $margin ps, $count cells swapped"
+  if {$count == 0} break
+}
+
+# Record where every cell stands
+array set placed {}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# Find the pins over the slew limit
+with_output_to_variable slew_report { report_check_types -max_slew -violators -digits 1 }
+set late_pins {}
+foreach line [split $slew_report \n] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    lappend late_pins $name
+  }
+}
+puts "close: [llength $late_pins] pins over the slew limit"
+
+# Place of a cell pin in microns
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# Put a repeater halfway between each such pin and its driver
+remove_fillers
+global_route -start_incremental
+set repeater $::env(MKE_CLOSE_REPEATER)
+foreach name $late_pins {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq "" || [$driver is_top_level_port]} {
+    puts "close: no driver for $name, left as it is"
+    continue
+  }
+  lassign [pin_xy $driver] x0 y0
+  lassign [pin_xy $pin] x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set buffer [insert_buffer -buffer_cell $repeater -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name close_slew -net_name close_slew]
+  puts [format "close: repeater %s for %s at (%.2f, %.2f)" [get_full_name $buffer] $name $x $y]
+}
+
+# Legalize only the new cells
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Route the nets of the new cells again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+puts "close: [dict size $swapped] cells swapped to a faster flavor, [llength $changed] cells new, [dict size $touched] nets routed again"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/close_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/close_route_drc.rpt -verbose 1
+
+# Lay the fillers again and join the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+puts "close: done in [expr {[clock seconds] - $start}] s"
+
+# Save the stage as the fill stage of the variant
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
