@@ -2,7 +2,9 @@
 # repair_routed_timing is the router's own command: it repairs on extracted
 # parasitics, routes the changes and keeps only the rounds that gain.
 # Port budgets count from the built tree's mean arrival, so the constraints
-# are read again before the extracted layout is repaired.
+# are read again before the extracted layout is repaired, and the vias get
+# the resistance that the kit's LEF leaves out.
+source [file join [file dirname [info script]] .. flow cut_resistance.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(MKE_SDC)
 set_propagated_clock [all_clocks]

@@ -26,7 +26,7 @@ $(SCAN_CELLS): tests/scan/cell_models.py
 
 # Top netlist from the placed layout, for runs before the top is routed
 # (make top-scan-sim TOP_SCAN_NETLIST=build/scan/mke_top_placed.v)
-$(TOP_SCAN_PLACED): $(TOP_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
+$(TOP_SCAN_PLACED): $(TOP_BASE_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	@SCAN_DB=$< SCAN_NETLIST=$@ $(LAYPNR) -exit -no_splash -threads $(SCAN_THREADS) \
 	  tests/scan/write_netlist.tcl > $(SCAN_BUILD)/mke_top_placed.log 2>&1 \
