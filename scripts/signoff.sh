@@ -1,72 +1,118 @@
 #!/usr/bin/env bash
-# Sign-off of both levels
+# Sign-off of both levels and both revisions
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/signoff_logs
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.status
+steps=()
+pids=()
+started=$(date +%s)
 
-# Run one step with its log
+# Run one step with its log, and keep its exit status
 step() {
   local name=$1
   shift
-  echo "signoff: running $name"
+  echo "signoff: running $name ($(( $(date +%s) - started )) s)"
+  local begin=$(date +%s)
   "$@" > "$out/$name.log" 2>&1
   local status=$?
-  tail -n 6 "$out/$name.log"
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "signoff: PASS $name"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "signoff: FAIL $name (exit $status, log $out/$name.log)"
-  fi
+  echo "$status $(( $(date +%s) - begin ))" > "$out/$name.status"
+  echo "signoff: $name ended with $status after $(( $(date +%s) - begin )) s"
+  return "$status"
+}
+
+# Run a list of steps one after another in the background
+# Each argument is a step name and its command, separated by '::'.
+chain() {
+  local entry
+  for entry in "$@"; do
+    steps+=("${entry%%::*}")
+  done
+  (
+    for entry in "$@"; do
+      # shellcheck disable=SC2086
+      step "${entry%%::*}" ${entry#*::}
+    done
+  ) &
+  pids+=($!)
+}
+
+# Run one step in the foreground
+single() {
+  local name=$1
+  shift
+  steps+=("$name")
+  step "$name" "$@"
 }
 
 # Build both levels to GDS and the hand-off views
-step flow_slice make slice
-step flow_top make top
-step handoff make handoff
+single flow_slice make slice
+single flow_top make top
+single handoff make handoff
 
-# Run the sign-off command on each level, the slice first
-step signoff_slice signoff run signoff/mke_slice.toml --record
-step signoff_top signoff run signoff/mke_top.toml --record
+# Run the project's own checks beside the sign-off command
+chain "check_slice::make -k slice-check slice-check-routed" \
+      "check_top::make -k top-check top-check-routed" \
+      "equiv_slice::make slice-equiv" \
+      "equiv_top::make top-equiv" \
+      "scan_slice::make slice-scan-sim" \
+      "scan_top::make top-scan-sim" \
+      "reset::make reset-sim" \
+      "flat_timing::make flat-timing" \
+      "timing_targets::make timing-targets" \
+      "selftest_layout::make checks-selftest" \
+      "selftest_scan::make scan-sim-selftest" \
+      "selftest_reset::make reset-sim-selftest" \
+      "selftest_timing::make timing-selftest"
 
-# Build the metal-only revisions on the routed levels and sign off each at
-# the levels it changes, revision A's slice before the top that holds it
-step eco make eco
-step signoff_slice_rev_a signoff run signoff/mke_slice_rev_a.toml --record
-step signoff_top_rev_a signoff run signoff/mke_top_rev_a.toml --record
-step signoff_top_rev_b signoff run signoff/mke_top_rev_b.toml --record
+# Sign off the slice, whose run the top's level check reads
+single signoff_slice signoff run signoff/mke_slice.toml --record
 
-# Run the project's own checks of the routed levels
-step check_slice make -k slice-check slice-check-routed
-step check_top make -k top-check top-check-routed
-step equiv_slice make slice-equiv
-step equiv_top make top-equiv
-step scan_slice make slice-scan-sim
-step scan_top make top-scan-sim
-step reset make reset-sim
-step flat_timing make flat-timing
-step timing_targets make timing-targets
-step equiv_rev_a make rev-a-equiv
-step equiv_rev_b make rev-b-equiv
-step scan_rev_b make rev-b-scan-sim
+# Sign off the base top beside the revisions, which are built on the routed
+# levels: revision A's slice before the top that holds it
+chain "signoff_top::signoff run signoff/mke_top.toml --record"
+chain "eco::make eco" \
+      "signoff_slice_rev_a::signoff run signoff/mke_slice_rev_a.toml --record" \
+      "equiv_rev_a::make rev-a-equiv" \
+      "equiv_rev_b::make rev-b-equiv" \
+      "scan_rev_b::make rev-b-scan-sim" \
+      "selftest_xor::make eco-xor-selftest" \
+      "selftest_spares::make eco-spares-selftest"
+wait "${pids[@]}"
+pids=()
+chain "signoff_top_rev_a::signoff run signoff/mke_top_rev_a.toml --record"
+chain "signoff_top_rev_b::signoff run signoff/mke_top_rev_b.toml --record"
+wait "${pids[@]}"
 
-# See the own checks fail on planted faults
-step selftest_layout make checks-selftest
-step selftest_scan make scan-sim-selftest
-step selftest_reset make reset-sim-selftest
-step selftest_timing make timing-selftest
-step selftest_xor make eco-xor-selftest
-step selftest_spares make eco-spares-selftest
+# Collect every step in the order it was started
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+  echo "signoff: -- $name"
+  tail -n 6 "$out/$name.log" 2>/dev/null
+  if [ ! -f "$out/$name.status" ]; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: FAIL $name (no exit status, log $out/$name.log)"
+    continue
+  fi
+  read -r status seconds < "$out/$name.status"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff: PASS $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: FAIL $name (exit $status after $seconds s, log $out/$name.log)"
+  fi
+done
 
 if [ "$failed" -gt 0 ]; then
   echo "signoff: failed: ${failures[*]}"
 fi
+echo "signoff: took $(( $(date +%s) - started )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
