@@ -28,7 +28,8 @@ equiv_netlist = test -f $(4) || { echo "equiv: no layout $(4), run the flow firs
 # $(call equiv_hints,FOLDER,TOP,FLOW NETLIST,RTL,SDC,VT,SRAMS,DONT TOUCH)
 # reruns the flow's synthesis with its stages written to FOLDER/in/stages,
 # which guide the proof. Without them one placed slice ended with no answer
-# after 570 s, where the same netlist took 11 s with them.
+# after 570 s, where the same netlist took 11 s with them, and the routed top
+# of run f10 found none in 900 s, where it takes some 10 s with them.
 equiv_hints = echo "equiv: writing the synthesis stages"; \
   mkdir -p $(1)/synth; \
   DESIGN_NAME=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUTPUT=$(1)/synth/$(2).v \

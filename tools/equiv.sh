@@ -36,6 +36,27 @@ if [ "$open_points" -gt 0 ]; then
   echo "equiv: the reference leaves $open_points values open (in/ref.findings), and the netlist must agree for every value they take"
 fi
 
+# Declare the black boxes in the synthesis stages
+# Synthesis keeps each box as an instance of its timing view, and eqcheck
+# leaves the whole ladder out when a stage instantiates a module that it
+# cannot find, so each stage gets the reference's box declarations.
+if [ -f in/stages/ladder.txt ] && grep -q '^module ' in/ref.v.boxes; then
+  box_bytes=$(wc -c < in/ref.v.boxes)
+  for stage in $(awk '$1 == "stage" {print $3}' in/stages/ladder.txt); do
+    case $stage in
+      *.gz)
+        zcat "in/stages/$stage" | tail -c "$box_bytes" | cmp -s - in/ref.v.boxes \
+          || gzip -c in/ref.v.boxes >> "in/stages/$stage"
+        ;;
+      *)
+        tail -c "$box_bytes" "in/stages/$stage" | cmp -s - in/ref.v.boxes \
+          || cat in/ref.v.boxes >> "in/stages/$stage"
+        ;;
+    esac
+  done
+  echo "equiv: declared the black boxes of in/ref.v.boxes in the synthesis stages"
+fi
+
 # Write the job
 clock_count=$(wc -w <<< "$clocks")
 {
@@ -71,5 +92,11 @@ status=0
 "$eqcheck" --config job.yaml > eqcheck.out 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
 grep -E 'Verdict|diagnosis' eqcheck.out | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /equiv: /' | head -12
+
+# Say when the hints went unused
+# A proof can still pass without them, but it searches unguided and slowly.
+if [ -d in/stages ] && grep -q 'ladder left out' eqcheck.out; then
+  echo "equiv: note: the synthesis stages were left out of the search, see eqcheck.out"
+fi
 echo "equiv: $top exit $status after $seconds s"
 exit $status
