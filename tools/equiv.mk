@@ -7,7 +7,7 @@
 
 EQCHECK ?= $(shell command -v eqcheck)
 EQUIV_THREADS ?= 4
-EQUIV_WALL_S ?= 900
+EQUIV_WALL_S ?= 600
 EQUIV_BUILD = build/checks
 EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \

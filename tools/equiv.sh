@@ -10,7 +10,7 @@ top=$2
 clocks=$3
 libraries=$4
 threads=${EQUIV_THREADS:-4}
-wall=${EQUIV_WALL_S:-900}
+wall=${EQUIV_WALL_S:-600}
 eqcheck=${EQCHECK:-eqcheck}
 
 # eqcheck refuses paths through a symbolic link, so work in the real folder
