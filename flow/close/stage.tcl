@@ -3,9 +3,9 @@
 # the routed database and the parasitics that flow/close/extract.tcl wrote
 # from its DEF. The port budgets count from the tree's mean arrival at the
 # corner loaded, so one corner is loaded, as in each of the sign-off
-# command's sessions. A general repair on the routed top added 160 buffers
-# and left the router with a thousand violations in the middle of the spine
-# (runs/), so the repair here is narrow: late paths get faster flavors of
+# command's sessions. A general repair on the routed top changed 149 cells
+# and left the router with over a thousand violations in the middle of the
+# spine (runs/), so the repair here is narrow: late paths get faster flavors of
 # their cells, and each pin over the slew limit gets one repeater.
 
 source $::env(SCRIPTS_DIR)/load.tcl
