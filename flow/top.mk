@@ -113,8 +113,8 @@ TOP_CLOSE_ORFS = $(TOP_ORFS) FLOW_VARIANT=closed
 TOP_CLOSE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(TOP_SLICE_VIEWS)/mke_slice.lef $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
-TOP_CLOSE_SLEW_MARGIN ?= 5
-TOP_CLOSE_SETUP_MARGIN ?= 5
+TOP_CLOSE_SETUP_MARGIN ?= 3
+TOP_CLOSE_REPEATER ?= BUFx6f_ASAP7_75t_SL
 TOP_CLOSE_FILES = $(TOP_BASE_RESULTS)/6_final.odb $(TOP_BASE_RESULTS)/6_final.def \
   $(TOP_BASE_RESULTS)/6_final.sdc $(TOP_SDC) $(TOP_CONFIG) flow/close/extract.tcl flow/close/stage.tcl \
   flow/close/final_report.tcl flow/cut_resistance.tcl flow/mke_top/final_layers.tcl $(TOP_SLICE_FILES) \
@@ -122,7 +122,7 @@ TOP_CLOSE_FILES = $(TOP_BASE_RESULTS)/6_final.odb $(TOP_BASE_RESULTS)/6_final.de
 
 top-close: top-final
 	@$(RUN_STAGE) $(TOP_STAMPS)/close.hash $(TOP_RESULTS)/6_final.gds \
-	  '$(TOP_CLOSE_FILES)' '$(TOP_CLOSE_SLEW_MARGIN) $(TOP_CLOSE_SETUP_MARGIN)' \
+	  '$(TOP_CLOSE_FILES)' '$(TOP_CLOSE_SETUP_MARGIN) $(TOP_CLOSE_REPEATER)' \
 	  sh -c "rm -rf $(TOP_RESULTS) $(TOP_CLOSE_REPORTS) $(TOP_CLOSE_LOGS) && \
 	    mkdir -p $(TOP_RESULTS) $(TOP_CLOSE_REPORTS) $(TOP_CLOSE_LOGS) && \
 	    cp $(TOP_BASE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_close_start.odb && \
@@ -134,7 +134,7 @@ top-close: top-final
 	      > $(TOP_CLOSE_LOGS)/6_close_extract.log 2>&1 && \
 	    $(TOP_CLOSE_ORFS) CORNER=WC CORNERS= run RUN_SCRIPT=$(abspath flow/close/stage.tcl) \
 	      MKE_CLOSE_SPEF=$(abspath $(TOP_RESULTS))/6_close_start.spef \
-	      MKE_CLOSE_SLEW_MARGIN=$(TOP_CLOSE_SLEW_MARGIN) MKE_CLOSE_SETUP_MARGIN=$(TOP_CLOSE_SETUP_MARGIN) \
+	      MKE_CLOSE_SETUP_MARGIN=$(TOP_CLOSE_SETUP_MARGIN) MKE_CLOSE_REPEATER=$(TOP_CLOSE_REPEATER) \
 	      RUN_LOG_NAME_STEM=6_close && \
 	    $(TOP_CLOSE_ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/close/final_report.tcl) do-6_report do-gds && \
 	    cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc"
