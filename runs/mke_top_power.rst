@@ -112,21 +112,42 @@ the 0.12 um M5 straps, whose vias to M6 have two cuts (5.9 ohm):
 
    M5,245.6340,393.1200,M6,245.6340,393.3160,1.257e-03
 
-Runs power_p2, power_p3 and power_p7 moved that worst place but did not lower
-it. Aligning M8 over each slice in a grid of its own left gaps at the slice
+Runs power_p2, power_p3, power_p7 and f14 moved that worst place but did not
+lower it. Aligning M8 over each slice in a grid of its own left gaps at the slice
 edges that the north-west pocket paid for. Denser M7 and M5 and M6 moved to
 the die edges lowered the VDD corner to 26.1 mV, but the VSS corner, where
 repair buffers had landed in that run, rose to 44.4 mV. Each run places the
 top anew, so the corners follow where the large buffers land.
 
+A fifth grid was tried on the top of 12 um channels and the 56 um spine
+(run f14, ``signoff run signoff/mke_top.toml --only power,ir`` on its routed
+layout before the closing repair). It widened the M5 straps from 0.12 to
+0.216 um, the next width that the kit allows, so that each M5 to M6 crossing
+takes twice the cuts and the straps carry the north edge's current with half
+the resistance:
+
+::
+
+   fail drop/VDD: 9.0621 % (at most 2), 63.4 mV at receiver15272 (177.714, 398.79)
+   fail drop/VSS: 6.9823 % (at most 2), 48.9 mV at u_link.forward_data[0][531]$_DFF_P_ (177.903, 399.06)
+
+The wider straps took M5 tracks from the spine's west edge, so the placement
+and routing changed with them: the worst place moved to the spine's
+north-west corner, beside the link stage registers, and the routed layout
+had 13 ends under 3 ps of setup slack and 32 pins over the slew limit at the
+west channel's mouth, against 4 and 8 on layout f10. The grid of top_s3 is
+kept.
+
 Not met, and why
 ----------------
 
 The top's share is not met: 4.15% (VDD) and 2.37% (VSS) in power_p1 against
-2.0%. The row ``mke_top:ir:drop/*`` stays in the pending list with this
-figure. The next fix is in the lower grid of the dense corners: wider M5
-straps with more cuts to M6, or more M2 to M5 stacks, where the link stages
-and the north-west pocket stand, or a spread of those cells.
+2.0%, and 4.53% and 3.79% on the committed top of 12 um channels (top_s3). The
+row ``mke_top:ir:drop/*`` stays in the pending list. Wider M5 straps across
+the whole grid (f14) cost the spine's routing more than they gained. What is
+left to try is denser M5 and M6 only where the link stages and the north-west
+pocket stand, which the grid script cannot yet draw in one region alone, or a
+spread of those cells along the spine.
 
 Notes
 -----
