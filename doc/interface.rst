@@ -68,7 +68,9 @@ rises, ``ingress_tready`` and ``egress_tvalid`` are low. After a core reset:
 From the cycle in which ``rst_apb_n`` falls until two ``clk_apb`` edges after it
 rises, ``apb_pready`` and ``irq`` are low. An APB reset clears the APB registers
 and loses errors that are still on their way from the core clock. It does not
-disturb the core: batches, programs and the link carry on.
+disturb the core: batches, programs and the link carry on. In revision B it
+also clears CONTROL, so with EMPTY_AS_NULL at 1 the headers in flight at that
+moment are undefined unless the block is idle (see APB).
 
 The first transfer may be offered in the first cycle after the ready output rises.
 
@@ -527,9 +529,22 @@ ERROR bits:
      - NO_PROGRAM
      - a batch names a half that holds no program
 
-The core clock reads CONTROL without a synchronizer, so software writes it
-while the block is idle, before the first batch and between batches with no
-row in flight. The APB reset clears it.
+The core clock reads CONTROL without a synchronizer, so software writes it only
+while the block is idle, before the first batch or once every batch sent has
+left the egress, up to the ``egress_tlast`` of its last packet. STATUS at 0 is
+not enough. A slice's bit falls once the slice has passed every row to the
+merger, and with ``egress_tready`` low the records of whole batches can still
+wait in the merger after STATUS reads 0.
+
+The APB reset clears CONTROL at the first ``clk_apb`` edge after ``rst_apb_n``
+falls. When CONTROL changes while the block is not idle, by a write or by an
+APB reset with EMPTY_AS_NULL at 1, every header that has not left the egress is
+undefined in its pass mask, null mask and ``empty`` flag. Such a header may
+follow either setting, or take these fields from different settings. Its found
+mask and pass number, and every value word, are as Evaluation gives them, and
+every batch whose first beat is transferred after the change follows the new
+setting. After an APB reset alone, software writes CONTROL again once
+the block is idle.
 
 STATUS and the ERROR bits come from the core clock through synchronizers, so
 they follow events by up to nine ``clk_apb`` cycles plus eight ``clk_core``

@@ -605,7 +605,9 @@ An APB reset alone
 An APB reset clears the APB registers and ``irq`` and holds ``apb_pready`` low.
 The core side sees the synchronized APB reset and drops its request and its
 collected errors, so errors that arise during the reset, or are still on their
-way, are lost. Batches, programs and the link carry on.
+way, are lost. Batches, programs and the link carry on. In revision B the reset
+also clears CONTROL, which changes EMPTY_AS_NULL under the headers in flight
+when the bit was 1 (see Respin).
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1064,3 +1066,20 @@ reset pin, and the APB reset clears it through its data input as it clears
 every other APB register. The core clock reads the bit without a synchronizer,
 because it is quasi-static: software changes it only while the block is idle,
 and writes it before the first batch.
+
+Idle means that every batch sent has left the egress. STATUS at 0 does not
+show it, because a slice's busy bit falls once the slice has passed its rows
+to the merger, and with ``egress_tready`` low the reorder ring and the egress
+queue can still hold the records of whole batches. The header stage reads the
+bit as each header passes, so a change at any other time splits the waiting
+headers: those already in the egress queue keep the old setting and those
+still in the ring take the new one. A change at a ``clk_apb`` edge close to a
+``clk_core`` edge can also leave one header with its pass mask, null mask and
+empty flag from different settings. The interface therefore leaves these three
+fields undefined in every header that has not left the egress at the change.
+
+An APB reset alone is such a change when the bit is 1, since it clears the
+flop at the first ``clk_apb`` edge after ``rst_apb_n`` falls, whatever the core
+is doing. The reset stays, because the bit needs a known value after power-up
+and the APB reset is the only reset of its domain. The interface states the
+outcome, and software writes CONTROL again once the block is idle.
