@@ -1107,6 +1107,46 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // STATUS while records wait on the egress
+
+  // With egress_tready held low, the records of a batch of 16 empty maps fit the merger's
+  // egress queue, so the slice goes idle and STATUS reads 0 while the records still wait.
+  task automatic status_behind_egress(input bit half);
+    mke_batch batch;
+    logic [31:0] data;
+    int reads;
+
+    note("STATUS with the records of a batch held on the egress");
+    @(negedge clk_core);
+    egress_sink = SINK_HOLD;
+    egress_tready = 1'b0;
+    batch = empty_batch(half, 0);
+    for (int r = 0; r < 16; r++)
+      add_entry(batch, 0, 0, KIND_EMPTY_MAP, 1'b1, 1'b0, random.next());
+    void'(push_batch(batch));
+    wait_sent();
+    while (egress_tvalid !== 1'b1)
+      @(posedge clk_core);
+
+    // Read STATUS until every slice is idle
+    reads = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      reads++;
+    end while (data[3:0] != 4'h0 && reads < 100);
+    if (data[3:0] != 4'h0)
+      fail($sformatf("STATUS %h after %0d reads with egress_tready held low", data, reads));
+    else if (egress_idle() || egress_tvalid !== 1'b1)
+      fail($sformatf("STATUS %h with no record waiting on the egress", data));
+    else
+      note($sformatf("STATUS %h after %0d reads, with the records of batch %0d still due", data, reads,
+                     egress_batch));
+
+    egress_sink = SINK_RANDOM;
+    drain("records held on the egress");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Corner cases of keys, rows, ranges and heap addresses
 
   task automatic test_corners();
@@ -1360,6 +1400,11 @@
       end
     end
     drain("values one bit from the bounds");
+
+    // STATUS at 0 with records still due
+    prog = slotted_program(COLUMNS);
+    push_program(prog, 0);
+    status_behind_egress(0);
     check_status_idle("corners");
     check_errors("corners");
   endtask
