@@ -281,7 +281,10 @@ Review of the respin revisions and the routed top's floorplan
 
 The two revisions, as made on the first routed base (slice_s3 and top_s2),
 and the floorplan of the top of 12 um channels (run f10) were reviewed by
-reading and hand calculation, with no run. None of the findings is fixed yet.
+reading and hand calculation, with no run. V1, V2 and V8 are closed by changes
+to the documents and to revision B's bench. V6 and V9 have their fix in place
+but not yet their run, which needs the revisions' layouts on the final bases
+(V5). V3, V4, V5 and V7 are open.
 
 .. list-table::
    :header-rows: 1
@@ -300,21 +303,29 @@ reading and hand calculation, with no run. None of the findings is fixed yet.
        reset alone does not disturb the core. Three of revision B's runs
        failed this way, and the option was dropped from them.
      - high
-     - State that an APB reset clears the bit and that headers in flight at
-       that moment are undefined unless the block is idle, clear the bit in
-       the reference model at an APB reset, and give all twelve runs the
-       option again.
-     - open: ``test=apb_reset``, ``test=reset_length`` and ``test=link`` with
-       ``+empty_as_null=1`` on revision B
+     - The interface and the specification state that an APB reset clears
+       the bit, and that the pass mask, null mask and empty flag of every
+       header that has not left the egress are then undefined unless the
+       block is idle. Revision B's bench clears the bit in its model at an
+       APB reset, leaves those three fields unchecked in the batches still
+       due, reads CONTROL back as 0 and writes it again once the block is
+       idle. All twelve runs carry the option again.
+     - ``test=apb_reset``, ``test=reset_length`` and ``test=link`` with
+       ``+empty_as_null=1`` pass on revision B's RTL (run revbench_b2) and
+       fail on the base RTL at the first write of 0x018 (run revbench_base_b)
    * - V2
      - STATUS reads 0 while headers still wait behind a full egress queue, so
        software that writes CONTROL when STATUS is 0 splits a batch between
        the two conventions.
      - medium
-     - Define idle as every batch sent having left the egress, the rule that
-       already holds for programs, and say that STATUS at 0 is not enough.
-     - open: a bench case that writes CONTROL when STATUS reads 0 with
-       ``egress_tready`` held low
+     - Idle is defined as every batch sent having left the egress, and both
+       documents say that STATUS at 0 is not enough and what a change at
+       another time does to the headers still due.
+     - ``test=corners`` ends with a batch of 16 empty maps held on the egress
+       until STATUS reads 0 with its records due (base bench); revision B's
+       bench then writes CONTROL and checks the records with those headers
+       open (run revbench_b2: STATUS 0x30 with 16 records due, all of which
+       left under the old setting)
    * - V3
      - Revision B with its three repeater buffers has no equivalence proof
        and no finished sign-off run; its record implies both.
@@ -343,8 +354,12 @@ reading and hand calculation, with no run. None of the findings is fixed yet.
        slices' drawn power, so their levels and drop checks read other inputs
        than the base's.
      - low
-     - Carry both settings into the revision configurations.
-     - open: ``--only levels,ir`` on both revision tops
+     - Both revision tops name the slice's report (revision A's own slice
+       run, the base slice's for revision B) and give the slice 114.2 mW, the
+       base's figure, since revision A's slice has none of its own yet.
+       ``signoff validate`` passes on both.
+     - open: ``--only levels,ir`` on both revision tops, once their layouts
+       are made on the final bases (V5)
    * - V7
      - The control bit's maximum delay has no ``-to``, so it also replaces
        the clocked checks of the flop's own APB-domain paths.
@@ -356,16 +371,20 @@ reading and hand calculation, with no run. None of the findings is fixed yet.
      - The records and revision B's bench patch disagree on which runs carry
        the option.
      - low
-     - Make the records match the patch, after V1.
-     - open: revision B's bench group
+     - The records now say that all twelve runs carry ``+empty_as_null=1``,
+       as the patch gives them.
+     - revision B's bench group, 16 of 16 (run revbench_b2)
    * - V9
      - Revision A's control proof, the base netlist against the patched RTL,
        ended undecided, which does not show that the proof rejects a layout
        without the change.
      - low
-     - Get a decisive difference from a netlist with one capture gate
-       rewired the wrong way.
-     - open: ``make rev-a-equiv`` on that netlist
+     - ``make rev-a-equiv-selftest`` runs the same proof on a copy of the
+       revision's netlist in which column 0's capture cell takes the
+       inverted found net again, and passes only on a difference (exit 1).
+     - open: the self-test has not been run. It needs revision A's layout
+       and takes the proof's budget, and the rewiring alone was checked on
+       the netlist of the first base's revision.
 
 Checked and found sound: revision A's function with duplicate keys of
 different null flags, markers and partial last passes; revision B's decode,

@@ -77,8 +77,15 @@ equal to the patched RTL::
    equiv: mke_slice exit 0 after 33 s
 
 As a control, the base slice's netlist against the same patched RTL ended
-without a proof (exit 2 after 762 s), so the check does not pass a layout that
-lacks the change.
+without a proof (exit 2 after 762 s). That shows only that the check does not
+pass the base, not that it rejects it. ``make rev-a-equiv-selftest`` therefore
+runs the same proof on a copy of the revision's netlist in which column 0's
+capture cell takes the inverted found net on input B again, through the
+inverter that the revision left without a load, and passes only on a
+difference (exit 1). The rewiring was checked on the netlist of the layout
+above (one pin of ``_086112_`` moved to ``_026968_``). The proof itself has
+not been run on it, so the self-test is still to be seen failing the rewired
+netlist, on the revision made on the final base.
 
 Sign-off
 --------

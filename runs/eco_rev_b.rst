@@ -5,10 +5,11 @@ Revision B adds CONTROL at 0x018 with bit 0 EMPTY_AS_NULL, read and write with
 read-back and reset value 0. With the bit set, the merger's header stage ORs a
 header's empty flag into its null-map flag and clears the empty flag, so the
 stage's own expansion nulls every active column and passes none
-(``eco/rev_b/rtl.patch``). The bench runs nine of its twelve runs with
-``+empty_as_null=1`` (``eco/rev_b/designs.patch``, see Bench), which writes
-the bit before the first batch and flips it between rounds where a test has
-rounds.
+(``eco/rev_b/rtl.patch``). The bench runs all twelve of its runs with
+``+empty_as_null=1`` (``eco/rev_b/designs.patch``), which writes the bit before
+the first batch and flips it between rounds where a test has rounds, and the
+revision's bench patch (``eco/rev_b/tb.patch``) clears the bit in the model at
+an APB reset (see Bench).
 ``make rev-b`` makes the change as a stage on the top's routed database
 (``flow/eco/rev_b.tcl`` through ``flow/eco/stage.tcl``), on the base slice.
 
@@ -156,9 +157,63 @@ patched RTL::
 
 Each of them resets the APB domain in mid-run. The reset clears CONTROL, as the
 specification and the interface say, so the next empty row keeps its empty
-flag, while the bench's model keeps EMPTY_AS_NULL through the reset. The option
-therefore goes into the other nine runs, and these three run with the bit
-clear. The model's reset of the bit is left open for the bench.
+flag, while the bench's model kept EMPTY_AS_NULL through the reset. The option
+was then dropped from these three runs.
+
+A header that is in flight when the bit changes may follow either setting, and
+a change at a ``clk_apb`` edge can even split one header between them, so the
+interface now leaves the pass mask, null mask and empty flag of every header
+still due at such a change undefined unless the block is idle. The revision's
+bench patch follows it:
+
+* At an APB reset with the bit at 1 the model clears the bit. The batches
+  whose first beat was taken and whose records have not all left are marked
+  open, and in their headers the checker leaves those three fields out and
+  compares every other bit and word. It also counts the open headers by the
+  setting they follow.
+* ``test=apb_reset`` reads CONTROL as 0 after the reset. Every APB reset in
+  ``test=apb_reset``, ``test=reset_length`` and ``test=link`` is followed, once
+  the block is idle, by a read of CONTROL as 0 and a write of the run's setting,
+  so the later parts of each run have the bit at 1 again.
+* At the end of ``test=corners`` a batch of 16 empty maps is held on the
+  egress until STATUS reads 0 with its records still due, the part of the case
+  that the base bench has. The bench then changes CONTROL with the batch open,
+  lets the records go and sets the bit again.
+
+With all twelve runs carrying the option, revision B's bench group passes on
+the revision's RTL (run revbench_b2, ``signoff run
+signoff/mke_top_rev_b.toml -D eco=build/eco_src_probe/rev_b --only bench``,
+with the sources copied from the tree of this record's commit and patched as
+``make rev-b-source`` does, but without the layout)::
+
+   PASS  bench        16 of 16 items passed, 467 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``test=apb_reset``
+     - without the option
+     - passes, 12 batches open at the reset, 606 open headers left under the old setting and 27 under the new
+   * - ``test=reset_length``
+     - without the option
+     - passes, 2 batches open at the APB reset alone, all 18 open headers under the old setting
+   * - ``test=link``
+     - without the option
+     - passes
+   * - ``test=corners``, CONTROL written with STATUS at 0
+     - no such case
+     - passes, STATUS 0x30 with the 16 records of batch 105 due, all of them left under the old setting
+
+On the base RTL the same bench fails the three runs at the first write of
+0x018, which has no register there (run revbench_base_b)::
+
+   BENCH FAIL test=apb_reset cycle 88: pslverr on a write of mapped address 018
+   BENCH FAIL test=apb_reset cycle 105: pslverr on a read of mapped address 018
+   BENCH FAIL test=reset_length cycle 88: pslverr on a write of mapped address 018
+   BENCH FAIL test=link cycle 88: pslverr on a write of mapped address 018
 
 Scan shift
 ----------
