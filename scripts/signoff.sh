@@ -76,6 +76,7 @@ chain "signoff_top::signoff run signoff/mke_top.toml --record"
 chain "eco::make eco" \
       "signoff_slice_rev_a::signoff run signoff/mke_slice_rev_a.toml --record" \
       "equiv_rev_a::make rev-a-equiv" \
+      "selftest_equiv_rev_a::make rev-a-equiv-selftest" \
       "equiv_rev_b::make rev-b-equiv" \
       "scan_rev_b::make rev-b-scan-sim" \
       "selftest_xor::make eco-xor-selftest" \
