@@ -347,8 +347,11 @@ but not yet their run, which needs the revisions' layouts on the final bases
      - medium
      - Make both revisions again on the final bases, and stop the stage before
        routing if a touched net owns M1 wiring in the base.
-     - open: ``make eco`` on the final bases with the spare count, XOR,
-       equivalence and sign-off
+     - in part: both revisions are made again on the final bases (slice of
+       run slice_s5, closed top of run top_s4), revision B with 29 spare
+       gates and one spare flop as before, and every XOR through M1 is empty.
+       Open: their equivalence proofs and whole sign-off on these bases, and
+       the stop before routing for a net that owns M1 wiring
    * - V6
      - The revisions' top configurations lack the base's slice report and the
        slices' drawn power, so their levels and drop checks read other inputs
@@ -382,9 +385,10 @@ but not yet their run, which needs the revisions' layouts on the final bases
      - ``make rev-a-equiv-selftest`` runs the same proof on a copy of the
        revision's netlist in which column 0's capture cell takes the
        inverted found net again, and passes only on a difference (exit 1).
-     - open: the self-test has not been run. It needs revision A's layout
-       and takes the proof's budget, and the rewiring alone was checked on
-       the netlist of the first base's revision.
+     - open: the self-test ran once on revision A as made on the final base,
+       at two threads, and the proof ended without a verdict after 535 s
+       (exit 2), so the target fails and the proof is still not seen to
+       reject the rewired layout.
 
 Checked and found sound: revision A's function with duplicate keys of
 different null flags, markers and partial last passes; revision B's decode,

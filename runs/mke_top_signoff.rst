@@ -209,3 +209,67 @@ north end.
    * - power in the workload (mW)
      - 556.8
      - 557.2
+
+
+Closed top
+----------
+
+Run top_s4 is the whole sign-off of the top that the committed flow builds
+(commit a031458), after the closing repair of its routed layout (run record
+Closing repair of the routed top), with the slice of run slice_s5. The
+routed layout before the repair equals layout f10. It was made with
+``signoff run signoff/mke_top.toml --record`` in a clean clone, alone, after
+the first attempt inside ``make signoff`` was killed by the machine for
+memory beside revision A's slice run. It took 47 minutes.
+
+::
+
+   PASS  electrical   13 of 13 items passed, 410 s
+   PASS  slack        42 of 42 items passed, 419 s
+   OPEN  ir           0 of 2 items passed, 1397 s
+           fail drop/VDD: 4.5291 % (at most 2), 31.7 mV at rebuffer3590 (0.594, 397.17)
+           fail drop/VSS: 3.7913 % (at most 2), 26.5 mV at rebuffer14318 (230.634, 397.98)
+   OPEN  rtl          5 of 6 items passed, 1811 s
+   PASS  drc          3 of 3 items passed, 2772 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mke_top (not signed off): 26 passed; open: rtl, ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Both open items are on the pending list: the static drop, unchanged by the
+repair, and the RTL comparison's naming fault, which version 1.6d of the
+command repeats. The lock check reads N/A in a clone outside the project's
+usual place, where the locked limits of the specification are not beside it;
+the copy in ``signoff/`` is the one compared in the project's own checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_s3
+     - top_s4
+   * - setup slack at SS (ps, endpoints)
+     - -16.8, 4
+     - +8.4, 0
+   * - hold slack (ps)
+     - +8.0
+     - +8.0
+   * - worst slew (ps)
+     - 500.6, 8 pins over 320
+     - 316.2
+   * - static drop VDD / VSS
+     - 4.53% / 3.79%
+     - 4.53% / 3.79%
+   * - clock mean arrival / skew / ports (ps)
+     - 336.9 / 22.2 / 10.6
+     - 336.6 / 32.1 / 18.4
+   * - cell area (um2)
+     - 11,258
+     - 11,260
+   * - coverage lines / branches
+     - 99.4% / 98.6%
+     - 99.4% / 98.6%
+   * - mutants all / control
+     - 96.7% / 100%
+     - 96.7% / 100%
+   * - power in the workload (mW)
+     - 557.2
+     - 557.2

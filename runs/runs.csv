@@ -72,3 +72,6 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,f12,2f58359,route,-1.3,,12.4,,0,,,port registers followed through up to eight buffers; sign-off setup -23.8 ps at 3 endpoints; 62 slew pins; rejected
 2026-12-23,mke_top,f13,2f58359,place,-18.9,-39.1,,,,,,the committed flow at 5b61af1 to placement; same placement as f10; floorplan utilization 57.8% and placed 65.1%; channels 11.88 um
 2026-12-23,mke_top,top_s3,ca22dd8,signoff,-16.8,-33.7,8.0,46,0,11258.4,67757,whole sign-off of f10 (12 um channels) with slice_s4: SIGNOFF FAIL on record only (figures moved from top_s2 and the run was not recorded); open slack -16.8 ps on 4 endpoints, slew 8 pins, drop 4.53% VDD 3.79% VSS, rtl (tool); 25 checks pass with drc, lvs, equiv, gatesim, mutants and levels
+2026-12-23,mke_top,f14,2f58359,route,-32.1,-92.6,,,0,,,M5 straps 0.216 um for the static drop: drop 9.06% VDD 6.98% VSS; 32 slew pins at the west channel's mouth; the closing repair left 1994 router markers; rejected
+2026-12-23,mke_slice,slice_s5,a031458,signoff,49.0,0,13.1,,0,12477,,whole sign-off in make signoff on the committed flow (layout of slice_s4): SIGNOFF PASS, 27 checks pass, recorded
+2026-12-23,mke_top,top_s4,a031458,signoff,8.4,0,8.0,46,0,,,whole sign-off of the committed flow's closed top (layout f10 after the closing repair) with slice_s5: SIGNOFF OPEN, 26 checks pass with slack, electrical, drc, lvs, equiv and levels; open ir 4.53% VDD 3.79% VSS and rtl (tool); recorded

@@ -7,18 +7,18 @@ mke_slice,bench_ingress_beats_per_cycle,1
 mke_slice,bench_link_credits,626
 mke_slice,bench_link_transfers,797
 mke_slice,bench_short_runs_entries_per_cycle,0.201
-mke_slice,cell_area_um2,12519.9
+mke_slice,cell_area_um2,12476.8
 mke_slice,core_area_um2,30112.3
 mke_slice,die_area_um2,30866.6
 mke_slice,excepted_endpoints,0
 mke_slice,exceptions,2
-mke_slice,hold_slack_ns,0.008524
+mke_slice,hold_slack_ns,0.013118
 mke_slice,period_ns,0.714
-mke_slice,power_mw,114.186
-mke_slice,setup_slack_ns,0.056881
+mke_slice,power_mw,114.262
+mke_slice,setup_slack_ns,0.049028
 mke_slice,synth_cells,61922
 mke_slice,timed_endpoints,73336
-mke_slice,wire_length_um,673850
+mke_slice,wire_length_um,686638
 mke_top,bench_cycles,8850
 mke_top,bench_egress_words_per_cycle,2.251
 mke_top,bench_entries_per_cycle,0.946
@@ -27,16 +27,16 @@ mke_top,bench_ingress_beats_per_cycle,1
 mke_top,bench_link_credits,626
 mke_top,bench_link_transfers,797
 mke_top,bench_short_runs_entries_per_cycle,0.201
-mke_top,cell_area_um2,10925
-mke_top,core_area_um2,168729
-mke_top,die_area_um2,168729
+mke_top,cell_area_um2,11259.6
+mke_top,core_area_um2,163731
+mke_top,die_area_um2,163731
 mke_top,excepted_endpoints,2752
 mke_top,exceptions,12
-mke_top,hold_slack_ns,0.006753
+mke_top,hold_slack_ns,0.008026
 mke_top,max_delays_ns,14.714
 mke_top,period_ns,0.714
-mke_top,power_mw,556.82
-mke_top,setup_slack_ns,-0.040935
-mke_top,synth_cells,46678
-mke_top,timed_endpoints,69706
-mke_top,wire_length_um,1.2236e+06
+mke_top,power_mw,557.218
+mke_top,setup_slack_ns,0.00836
+mke_top,synth_cells,46670
+mke_top,timed_endpoints,72672
+mke_top,wire_length_um,1.2834e+06

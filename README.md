@@ -10,13 +10,12 @@ four copies of one hardened slice (`mke_slice`) and 46 SRAM macros.
 
 ![Routed top: four slices around the spine, 12 um channels](runs/mke_top_routed.png)
 
-Both levels are routed to GDS. The slice is signed off (SIGNOFF PASS, run
-slice_s4, with the SLVT clock tree). The top, rebuilt with 12 um channels, a
-south margin and registered port inputs (layout run f10, whole sign-off run
-top_s3, SIGNOFF FAIL), is not signed off: setup at SS, slew at 8 pins and static drop stay
-open, each with a row in `signoff/pending`. Release 1.0 is not declared, since
-the metal-only revisions A and B were made and checked on the first routed
-bases (slice_s3 and top_s2) and still have to be made again on these.
+Both levels are routed to GDS and the top goes through a closing repair on
+its routed layout. The slice is signed off (SIGNOFF PASS, run slice_s5). The
+top (run top_s4, on the layout that the committed flow builds) passes every
+check of timing, slew, DRC, LVS and function, and stays open on two items
+in `signoff/pending`: the static drop, and the sign-off command's RTL
+comparison, which is a fault of the command. Release 1.0 is not declared.
 
 ## RTL freeze
 
@@ -31,37 +30,38 @@ freeze). The slice's RTL is unchanged since the freeze.
 ## Targets and results
 
 Each figure names its run (see `runs/runs.csv` and the run records in `runs/`).
-The figures are from the layouts that the committed flow rebuilds: the slice of
-run slice_s4 at four threads and the top of run f10 at six. Timing is on
+The figures are from the layouts that the committed flow rebuilds: the slice at
+four threads and the top at six, signed off in runs slice_s5 and top_s4 (the
+top's layout equals layout f10 after the closing repair). Timing is on
 extracted parasitics with 5% derate, setup at SS and hold at FF. Every figure
 that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Core clock 714 ps, setup | slack at least 0 | +49.0 ps | -16.8 ps at SS on 4 endpoints (pending) | slice_s4, top_s3 |
-| Hold, every corner and mode | slack at least 0 | +13.1 ps | +8.0 ps | slice_s4, top_s3 |
-| Flat timing, func SS / TT / FF | slack at least 0 | | setup +5.5 / +88.4 / +116.6 ps, hold +22.5 / +15.1 / +8.2 ps | flat_f10 |
-| Flat timing, shift SS / TT / FF | slack at least 0 | | setup +7,441.8 ps and more, hold +8.2 ps and more | flat_f10 |
-| Clock skew / insertion at SS | ports within 30 ps of the mean | 14.8 ps / 172.4 ps, ports within 7.0 ps | 22.2 ps / 336.9 ps, ports within 10.6 ps | slice_s4, f10 |
-| Die area | slice 31,200 um2, top 164,500 um2 | 30,867 um2 (175.608 x 175.770 um) | 163,731 um2 (410.292 x 399.060 um) | slice_s4, f10 |
+| Core clock 714 ps, setup | slack at least 0 | +49.0 ps | +8.4 ps | slice_s5, top_s4 |
+| Hold, every corner and mode | slack at least 0 | +13.1 ps | +8.0 ps | slice_s5, top_s4 |
+| Flat timing, func SS / TT / FF | slack at least 0 | | setup +5.4 / +93.2 / +117.6 ps, hold +22.5 / +15.1 / +8.2 ps | flat timing in make signoff (top_s4 layout) |
+| Flat timing, shift SS / TT / FF | slack at least 0 | | setup +7,445.2 ps and more, hold +8.2 ps and more | flat timing in make signoff (top_s4 layout) |
+| Clock skew / insertion at SS | ports within 30 ps of the mean | 14.8 ps / 172.4 ps, ports within 7.0 ps | 32.1 ps / 336.6 ps, ports within 18.4 ps | slice_s5, top_s4 |
+| Die area | slice 31,200 um2, top 164,500 um2 | 30,867 um2 (175.608 x 175.770 um) | 163,731 um2 (410.292 x 399.060 um) | slice_s5, top_s4 |
 | Channels between slices | at most 12 um | | 11.88 um west and east | layout check, f10 |
 | Starting utilization | slice 58%, top 62% | 57.9% | 57.8% with a 56 um spine (pending) | layout checks, f13 |
 | SLVT share | at most 28% | 4.5% | 12.3% | layout checks, routed |
 | Spare cells | at least 2%, groups at most 25 um apart | 2.36%, every cell within 14.6 um of a group | 2.55%, every cell within 16.4 um | layout checks, routed |
 | Signal wire on M1 (review L4) | none | none | none; 1 via landing beyond its pin (pending) | layout checks, routed |
 | Link stages | two each way | | 2 and 2 | timing targets |
-| Link slack (review B1) | 380 ps budget | | +38.2 ps in, +42.6 ps out | timing targets on f10 |
-| Port registers and egress slack (review O3) | at least 0 | | ports within 9.7 ps of the mean; egress +6.5 ps in, +34.6 ps out; sign-off reads -14.2 ps on `egress_tready` (pending) | timing targets on f10, top_s3 |
+| Link slack (review B1) | 380 ps budget | | +39.3 ps in, +42.4 ps out | timing targets in make signoff |
+| Port registers and egress slack (review O3) | at least 0 | | ports within 18.7 ps of the mean; egress +29.4 ps in, +34.4 ps out; sign-off +8.4 ps on `egress_tready` | timing targets in make signoff, top_s4 |
 | Channel and margin overflow (reviews B3, R3) | none | | margins none; west channel's mouth 46 tracks in the flow's last global route, 13 in a fresh one (pending) | layout checks on f10 |
-| Slew at crossing receivers (review R4) | 320 ps | | none of 1,064 over; 8 other pins up to 500.6 ps (pending) | top_s3 |
+| Slew, crossing receivers and every other pin (review R4) | 320 ps | | at most 316.2 ps | top_s4 |
 | Lookup latency | 5 cycles | 5 | | timing targets |
-| Static IR drop | slice 1.0%, top 2.0% | 0.61% | 4.53% VDD, 3.79% VSS (pending) | slice_s4, top_s3 |
-| DRC, LVS, router markers | none | pass, pass, 0 | pass, pass, 0 | slice_s4, top_s3 |
+| Static IR drop | slice 1.0%, top 2.0% | 0.61% | 4.53% VDD, 3.79% VSS (pending) | slice_s5, top_s4 |
+| DRC, LVS, router markers | none | pass, pass, 0 | pass, pass, 0 | slice_s5, top_s4 |
 | Throughput | 0.9 entries per slice per cycle | 0.946 (`test=workload`) | | bench |
 | Ingress, four interleaved batches | one beat a cycle | 1.000 beats a cycle | | bench |
 | Egress, one-entry rows | the egress's 4 words a cycle | 2.25 words a cycle, open | | bench |
-| Coverage | 90% of lines and branches | 98.6% / 97.0% | 99.4% / 98.6% | slice_s4, top_s3 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% / 95% | 96.7% / 100% | slice_s4, top_s3 |
+| Coverage | 90% of lines and branches | 98.6% / 97.0% | 99.4% / 98.6% | slice_s5, top_s4 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% / 95% | 96.7% / 100% | slice_s5, top_s4 |
 | Scan shift through every chain | all pass | 4 chains | 19 chains | scan simulation in CI |
 | Four-state reset | no control output unknown | | pass | reset simulation |
 
@@ -71,52 +71,54 @@ Closed: the specification with the registered port structure, the testbench
 with the second review's runs (R1, R2, R5), both levels to GDS, the slice's
 whole sign-off with a 40% shorter clock tree and every cell within reach of a
 spare group, the top's floorplan with 12 um channels inside the die area
-goal, slew at every crossing receiver, flat timing at SS, TT and FF in both
-modes, the equivalence of both routed netlists with the RTL, the scan shift
-and reset simulations, and the review runs L4, B1, O3 (own timer), R4 and R3
-in the margins.
+goal, the top's setup and slew at sign-off through the closing repair (run
+record Closing repair of the routed top), flat timing at SS, TT and FF in
+both modes, the equivalence of both routed netlists with the RTL (the top's
+proof now ends with a verdict in seconds), the scan shift and reset
+simulations, the review runs L4, B1, O3, R4 and R3 in the margins, and both
+revisions made again on the final bases with clean XORs (review V5, in part).
 
 Open, by class:
 
-- Timing: the sign-off command reads -16.8 ps at SS on four top input
-  paths (`ingress_tdata[164]` into a port register left 160 um up the spine,
-  and `egress_tready` into the egress clock gate, -14.2 ps), while the
-  project's flat timing on the flow's extraction passes with +5.5 ps.
-- Electrical: 8 pins over the 320 ps slew limit, up to 500.6 ps, on two-pin
-  nets that detour round the west channel's mouth; no crossing receiver.
 - Power: the top's static drop is 4.53% on VDD and 3.79% on VSS against its
-  2.0% share (top_s3; 4.15% and 2.37% in power_p1 on the 72 um spine),
-  limited by the top's own dense north edge, which draws through thin rails
-  and two-cut M5 vias. Three further grids moved the worst place without
-  lowering it.
-- Sign-off record: top_s3 was not made with `--record`, so its record check
-  fails against the figures of top_s2 in `runs/signoff.csv`.
-- Equivalence: the project's proof of the routed top (`make top-equiv`) ended
-  without a verdict in its 900 s budget on the new top and is listed as
-  pending; the sign-off command's own equivalence check of the same layout
-  passes (top_s3).
-- Global route: 46 tracks of overflow at the west channel's mouth and 1 in
-  the east channel in the flow's last global route; the global route accepts
-  the overflow in the middle of the spine, and detailed routing ends clean.
-- Floorplan: 57.8% starting utilization against 62%; all egress leaves at
-  the south-east corner through the south margin and the east channel
-  carries no port, a departure from the plan reviewed in Design review.
-- Layout: one signal via of the top lands on M1 beyond its cell's pin
-  (`net16272`), cause not found.
+  2.0% share (top_s4), limited by the top's own dense north edge, which draws
+  through thin rails and two-cut M5 vias. Five grids were tried (run record
+  Top power grid and bumps); the last, with wider M5 straps, cost the spine's
+  routing more than it gained.
 - Sign-off command: its RTL comparison pairs the top's four
   `request_half_flop` registers with the RTL's in reverse slice order, so
   they and the four `u_program_store.waiting_half` registers read as
-  different. The item stands in `signoff/pending` as a fault of the command,
-  and the equivalence proof of the routed top (`make top-equiv`) stands in for
-  it as the smallest own check.
+  different. Version 1.6d gives the same result. The item stands in
+  `signoff/pending` with a reason that begins with 'tool:', and the
+  equivalence proof of the routed top (`make top-equiv`) stands in for it as
+  the smallest own check.
+- Global route: 46 tracks of overflow at the west channel's mouth in the
+  flow's last global route; the global route accepts the overflow in the
+  middle of the spine, and detailed routing ends clean.
+- Floorplan: 57.8% starting utilization against 62%; all egress leaves at
+  the south-east corner through the south margin and the east channel
+  carries no port, a departure from the plan reviewed in Design review.
+- Layout: one signal via of the top lands on M1 beyond its cell's pin, cause
+  not found.
 - Function: the merger sustains 2.25 words a cycle for one-entry rows against
   the egress's four (MKE specification, Merger). Three mutants survive, and
-  the run record Mutant survivors of the whole sign-off argues for each that no port or register
-  value that the interface allows to differ can show it.
-- Respin: revisions A and B were made, proved and XOR-checked on slice_s3 and
-  top_s2, not on the layouts above, and their review findings V1 to V9 are
-  open (Design review).
-- `make signoff` has not been run from a clean checkout on this commit.
+  the run record Mutant survivors of the whole sign-off argues for each that
+  no port or register value that the interface allows to differ can show it.
+- Respin: revisions A and B are made on the final bases (29 spare gates and
+  one spare flop for B, none for A, every XOR through M1 empty), but their
+  whole sign-off runs were stopped for want of memory beside the base top's
+  and did not give a verdict. Revision A's equivalence self-test ended without
+  a verdict in its 600 s budget, so it is not yet seen to reject the rewired
+  layout (review V9). Findings V3, V4 and V6 wait for those runs (Design
+  review).
+- `make signoff` ran on commit a031458 in a clean clone sharing the build
+  folder, whose slice and top stages were already up to date with that
+  commit. The slice was signed off there and every own check and self-test
+  of the base passed; the top's sign-off was killed by the machine for
+  memory and was run again alone, and the run was stopped before the
+  revisions' sign-off for the same reason. The later commits change the bench
+  (`test=corners`), revision B's bench, documents and this README; the bench
+  change was run by the CI's function checks, not by a whole sign-off.
 
 ## Using the repository
 
