@@ -350,8 +350,11 @@ but not yet their run, which needs the revisions' layouts on the final bases
      - in part: both revisions are made again on the final bases (slice of
        run slice_s5, closed top of run top_s4), revision B with 29 spare
        gates and one spare flop as before, and every XOR through M1 is empty.
-       Open: their equivalence proofs and whole sign-off on these bases, and
-       the stop before routing for a net that owns M1 wiring
+       Both proofs end EQUIVALENT on these bases (about 15 s each). Open:
+       revision B's scan shift fails on chain 16 (22 and 25 mismatches in
+       the walking-one and random patterns, the base's chain 16 passes), the
+       whole sign-off of both revisions, and the stop before routing for a
+       net that owns M1 wiring
    * - V6
      - The revisions' top configurations lack the base's slice report and the
        slices' drawn power, so their levels and drop checks read other inputs

@@ -298,3 +298,15 @@ Slack, electrical, the bench with ``+empty_as_null=1``, gate simulation,
 mutants, DRC and drop have not been judged on the revised layout, so revision
 B is not signed off. The base top's setup, slew and drop misses are listed
 for it in ``signoff/pending``, since the revision reroutes none of those paths.
+
+Remade on the final base
+------------------------
+
+The revision was made again on the closed top of run top_s4 with the same
+stage: 188 pin edits, 69 nets rerouted in 33 s, 29 spare gates and one spare
+flop, and the XOR through M1 found no difference on the 21 frozen layers.
+``make rev-b-equiv`` ends EQUIVALENT in 15 s. ``make rev-b-scan-sim`` fails:
+chain 16 flushes and keeps its length of 7,658, but the walking-one and
+random patterns come out with 22 and 25 mismatches, where the base top's
+chain 16 passes all four patterns. The cause is not found yet, and the
+revision's whole sign-off was not run.

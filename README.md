@@ -105,9 +105,12 @@ Open, by class:
   the run record Mutant survivors of the whole sign-off argues for each that
   no port or register value that the interface allows to differ can show it.
 - Respin: revisions A and B are made on the final bases (29 spare gates and
-  one spare flop for B, none for A, every XOR through M1 empty), but their
-  whole sign-off runs were stopped for want of memory beside the base top's
-  and did not give a verdict. Revision A's equivalence self-test ended without
+  one spare flop for B, none for A, every XOR through M1 empty), and both
+  prove equivalent to their RTL, but revision B's scan shift now fails on
+  chain 16 (22 and 25 mismatches in the walking-one and random patterns,
+  cause not found yet; the base's chain 16 passes), and their whole
+  sign-off runs were stopped for want of memory beside the base top's and
+  did not give a verdict. Revision A's equivalence self-test ended without
   a verdict in its 600 s budget, so it is not yet seen to reject the rewired
   layout (review V9). Findings V3, V4 and V6 wait for those runs (Design
   review).
