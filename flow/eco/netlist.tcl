@@ -422,10 +422,54 @@ proc eco_move_loads {from to} {
     if {[$iterm getInst] eq $driver} {
       continue
     }
+    # A hold buffer on the scan path stays on it: the next flop's scan
+    # input must read the flop's own state, not the changed function.
+    set scan [eco_scan_path [$iterm getInst]]
+    if {$scan eq "scan"} {
+      puts "eco: [[$iterm getInst] getName] leads only to scan inputs and stays on [eco_name $from]"
+      continue
+    }
+    if {$scan eq "mixed"} {
+      error "eco: [[$iterm getInst] getName] on [eco_name $from] drives both scan inputs and logic"
+    }
     eco_connect $iterm $to
     incr moved
   }
   return $moved
+}
+
+# Tell whether a load cell leads only to scan inputs (scan), to scan inputs
+# and logic (mixed) or to logic alone (logic), following buffers and
+# inverters of one input.
+proc eco_scan_path {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV|HB)} $master]} {
+    return logic
+  }
+  set kinds {}
+  foreach out [$inst getITerms] {
+    if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$out getNet] getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[[$load getMTerm] getName] eq "SI"} {
+        lappend kinds scan
+      } else {
+        lappend kinds [eco_scan_path [$load getInst]]
+      }
+    }
+  }
+  set kinds [lsort -unique $kinds]
+  if {$kinds eq "scan"} {
+    return scan
+  }
+  if {"scan" in $kinds || "mixed" in $kinds} {
+    return mixed
+  }
+  return logic
 }
 
 # Write the list of edits and touched nets
