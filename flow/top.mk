@@ -158,8 +158,11 @@ top-early: top-place
 
 # Hand-off views of the routed top
 # Each corner's Liberty is written in a session of its own, with that corner
-# alone loaded, from the constraints without driving cells.
+# alone loaded, from the constraints without driving cells. The three
+# sessions run side by side at two threads each, and the stage fails if any
+# of them fails.
 TOP_VIEWS_SDC = constraints/mke_top.views.sdc
+TOP_VIEWS_THREADS ?= 2
 HANDOFF = build/handoff
 
 .PHONY: top-views handoff
@@ -167,11 +170,14 @@ HANDOFF = build/handoff
 top-views: top-close
 	@$(RUN_STAGE) $(TOP_STAMPS)/views.hash $(TOP_BUILD)/views/mke_top_ff.lib \
 	  '$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS_SDC) $(TOP_SDC) flow/write_views.tcl' '' \
-	  sh -c "for corner in WC:ss TC:tt BC:ff; do \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/write_views.tcl) CORNER=\$${corner%%:*} CORNERS= \
+	  sh -c "rm -f $(abspath $(TOP_BUILD))/views/mke_top_*.lib; pids=''; for corner in WC:ss TC:tt BC:ff; do \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_VIEWS_THREADS) run RUN_SCRIPT=$(abspath flow/write_views.tcl) CORNER=\$${corner%%:*} CORNERS= \
 	      MKE_VIEW_NAME=\$${corner##*:} MKE_VIEWS_SDC=$(abspath $(TOP_VIEWS_SDC)) \
 	      MKE_VIEWS_DIR=$(abspath $(TOP_BUILD))/views MKE_STAGE_DB=6_final.odb \
-	      MKE_STAGE_SPEF=6_final.spef RUN_LOG_NAME_STEM=views_\$${corner##*:} || exit 1; done"
+	      MKE_STAGE_SPEF=6_final.spef RUN_LOG_NAME_STEM=views_\$${corner##*:} & pids=\"\$$pids \$$!\"; done; \
+	    failed=0; for pid in \$$pids; do wait \$$pid || failed=1; done; \
+	    for corner in ss tt ff; do test -s $(abspath $(TOP_BUILD))/views/mke_top_\$$corner.lib || failed=1; done; \
+	    exit \$$failed"
 
 handoff: top-views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)

@@ -47,8 +47,13 @@ single() {
   step "$name" "$@"
 }
 
-# Build both levels to GDS and the hand-off views
+# Build the slice, and sign it off while the top is built: the top's level
+# check reads the slice's run
 single flow_slice make slice
+chain "signoff_slice::signoff run signoff/mke_slice.toml --record"
+slice_signoff=$!
+
+# Build the top to GDS and the hand-off views of the base and both revisions
 single flow_top make top
 single handoff make handoff
 
@@ -66,25 +71,21 @@ chain "check_slice::make -k slice-check slice-check-routed" \
       "selftest_scan::make scan-sim-selftest" \
       "selftest_reset::make reset-sim-selftest" \
       "selftest_timing::make timing-selftest"
+wait "$slice_signoff"
 
-# Sign off the slice, whose run the top's level check reads
-single signoff_slice signoff run signoff/mke_slice.toml --record
-
-# Sign off the base top beside the revisions, which are built on the routed
-# levels: revision A's slice before the top that holds it
-chain "signoff_top::signoff run signoff/mke_top.toml --record"
-chain "eco::make eco" \
-      "signoff_slice_rev_a::signoff run signoff/mke_slice_rev_a.toml --record" \
+# Sign off the base top and then revision B's top, which holds the base
+# slice; beside them revision A's slice, its checks and then revision A's
+# top, which reads that slice's run. At most two top runs share the memory.
+chain "signoff_top::signoff run signoff/mke_top.toml --record" \
+      "signoff_top_rev_b::signoff run signoff/mke_top_rev_b.toml --record"
+chain "signoff_slice_rev_a::signoff run signoff/mke_slice_rev_a.toml --record" \
       "equiv_rev_a::make rev-a-equiv" \
       "selftest_equiv_rev_a::make rev-a-equiv-selftest" \
       "equiv_rev_b::make rev-b-equiv" \
       "scan_rev_b::make rev-b-scan-sim" \
       "selftest_xor::make eco-xor-selftest" \
-      "selftest_spares::make eco-spares-selftest"
-wait "${pids[@]}"
-pids=()
-chain "signoff_top_rev_a::signoff run signoff/mke_top_rev_a.toml --record"
-chain "signoff_top_rev_b::signoff run signoff/mke_top_rev_b.toml --record"
+      "selftest_spares::make eco-spares-selftest" \
+      "signoff_top_rev_a::signoff run signoff/mke_top_rev_a.toml --record"
 wait "${pids[@]}"
 
 # Collect every step in the order it was started
