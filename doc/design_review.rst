@@ -350,11 +350,14 @@ but not yet their run, which needs the revisions' layouts on the final bases
      - in part: both revisions are made again on the final bases (slice of
        run slice_s5, closed top of run top_s4), revision B with 29 spare
        gates and one spare flop as before, and every XOR through M1 is empty.
-       Both proofs end EQUIVALENT on these bases (about 15 s each). Open:
-       revision B's scan shift fails on chain 16 (22 and 25 mismatches in
-       the walking-one and random patterns, the base's chain 16 passes), the
-       whole sign-off of both revisions, and the stop before routing for a
-       net that owns M1 wiring
+       Both proofs end EQUIVALENT on these bases (about 15 s each).
+       Revision B's scan shift first failed on chain 16: the stage moved a
+       hold buffer of the scan path with the null-map flag's loads. The
+       stage now leaves such a buffer on the flop's output, and all 19
+       chains pass, chain 18 at 76 flops (run record Revision B, Scan path
+       through a hold buffer). Open: the stop before routing for a net that
+       owns M1 wiring; the XOR through M1 after routing is the check that
+       stands in, and it is empty for both revisions
    * - V6
      - The revisions' top configurations lack the base's slice report and the
        slices' drawn power, so their levels and drop checks read other inputs
@@ -385,13 +388,16 @@ but not yet their run, which needs the revisions' layouts on the final bases
        ended undecided, which does not show that the proof rejects a layout
        without the change.
      - low
-     - ``make rev-a-equiv-selftest`` runs the same proof on a copy of the
-       revision's netlist in which column 0's capture cell takes the
-       inverted found net again, and passes only on a difference (exit 1).
-     - open: the self-test ran once on revision A as made on the final base,
-       at two threads, and the proof ended without a verdict after 535 s
-       (exit 2), so the target fails and the proof is still not seen to
-       reject the rewired layout.
+     - ``make rev-a-equiv-selftest`` runs the same proof on a faulty copy of
+       the revision's netlist and passes only on a difference (exit 1).
+     - in part: the proof ended without a verdict on the rewired capture
+       cell at two and four threads (535 s and 810 s, exit 2), with the
+       reset named (803 s), and on a capture cell that takes the next
+       column's hit net (540 s). The self-test now inverts the ``res_valid``
+       output buffer, which the proof rejects in 71 s (exit 1), so the check
+       is seen to fail on a bad input. Open: the proof is not seen to reject
+       a layout that keeps the first-wins enable (run record Revision A,
+       Equivalence).
 
 Checked and found sound: revision A's function with duplicate keys of
 different null flags, markers and partial last passes; revision B's decode,

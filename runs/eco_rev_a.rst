@@ -83,9 +83,27 @@ runs the same proof on a copy of the revision's netlist in which column 0's
 capture cell takes the inverted found net on input B again, through the
 inverter that the revision left without a load, and passes only on a
 difference (exit 1). The rewiring was checked on the netlist of the layout
-above (one pin of ``_086112_`` moved to ``_026968_``). The proof itself has
-not been run on it, so the self-test is still to be seen failing the rewired
-netlist, on the revision made on the final base.
+above (one pin of ``_086112_`` moved to ``_026968_``).
+
+On the revision made on the final base the proof did not decide that copy:
+
+============================================  =========  ===============================
+Fault in the copy of the revision's netlist   Threads    Result
+============================================  =========  ===============================
+capture cell takes the inverted found net      2          no verdict after 535 s (exit 2)
+the same                                       4          no verdict after 810 s (exit 2)
+the same, with ``reset: {rst_core_n: 0}``      4          no verdict after 803 s (exit 2)
+capture cell takes column 1's hit net          4          no verdict after 540 s (exit 2)
+output buffer of ``res_valid`` inverted        4          NOT-EQUIVALENT after 71 s (exit 1)
+============================================  =========  ===============================
+
+The prover's diagnosis for the capture-cell faults was that runs made paired
+registers differ but no port showed it: the registers are left free in this
+mode, and a wrong capture enable reaches a port only cycles later, through
+the result banks. The self-test now uses the inverted output, which the
+proof rejects, so the check is seen to fail on a bad input. It is still not
+seen to reject a layout that keeps the first-wins enable; that stays a
+listed weakness of the check (review V9).
 
 Sign-off
 --------

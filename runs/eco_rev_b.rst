@@ -308,5 +308,34 @@ flop, and the XOR through M1 found no difference on the 21 frozen layers.
 ``make rev-b-equiv`` ends EQUIVALENT in 15 s. ``make rev-b-scan-sim`` fails:
 chain 16 flushes and keeps its length of 7,658, but the walking-one and
 random patterns come out with 22 and 25 mismatches, where the base top's
-chain 16 passes all four patterns. The cause is not found yet, and the
-revision's whole sign-off was not run.
+chain 16 passes all four patterns. The revision's whole sign-off was not run.
+
+Scan path through a hold buffer
+-------------------------------
+
+The stage's edit list showed the cause: in lane 1 the null-map flag's loads
+that the stage moves to the new AND gate included ``hold19616/A``, a hold
+buffer whose only load is the scan input of the next flop of chain 16. The
+stage already left scan inputs on the flop's own output, but not a buffer in
+front of one, so in shift that flop read the changed flag, which is the flag
+ANDed with other flops of the chain. That explains mismatches only where
+the patterns mix ones and zeros: the all-ones and all-zeros patterns passed.
+
+The stage now follows each load that is a buffer or an inverter to the pins
+it reaches: a load that reaches only scan inputs stays on the flop's output,
+and one that reaches both scan inputs and logic stops the stage with an
+error. Made again on the base built in this run's build folder (the same
+closed top as top_s4)::
+
+   eco: hold19616 leads only to scan inputs and stays on _008906_
+   eco: lane 1: empty flag into u_merger.u_header_stage.out_words\[161\]$_DFF_P_, 1 null-map loads moved
+   eco: 186 pin edits, 69 nets touched, 29 spare gates and 1 spare flops used
+   21 frozen layers, 0 differences
+   XOR PASS
+   scan: chain 16 PASS length 7658
+   scan: chain 18 PASS length 76
+   scan: PASS, 19 chains, 85603 flops
+   equiv: mke_top exit 0 after 22 s
+
+Chain 18, the APB clock's chain, holds the spare flop and is one flop longer
+than the base's (75).

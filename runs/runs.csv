@@ -75,3 +75,5 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,f14,2f58359,route,-32.1,-92.6,,,0,,,M5 straps 0.216 um for the static drop: drop 9.06% VDD 6.98% VSS; 32 slew pins at the west channel's mouth; the closing repair left 1994 router markers; rejected
 2026-12-23,mke_slice,slice_s5,a031458,signoff,49.0,0,13.1,,0,12477,,whole sign-off in make signoff on the committed flow (layout of slice_s4): SIGNOFF PASS, 27 checks pass, recorded
 2026-12-23,mke_top,top_s4,a031458,signoff,8.4,0,8.0,46,0,,,whole sign-off of the committed flow's closed top (layout f10 after the closing repair) with slice_s5: SIGNOFF OPEN, 26 checks pass with slack, electrical, drc, lvs, equiv and levels; open ir 4.53% VDD 3.79% VSS and rtl (tool); recorded
+2026-12-23,mke_slice,slice_s6,f4fcdfa,signoff,49.0,0,13.1,,0,12477,,whole sign-off of the slice rebuilt at four threads from an empty build folder: SIGNOFF PASS, 29 checks pass, the figures of slice_s5; 50 minutes and 8.8 GB; not recorded
+2026-12-23,mke_top,rev_b_2,ba6db1b,eco,,,,,0,,,revision B made again with hold buffers of the scan path left on the flop's output: 186 pin edits, 29 spare gates and 1 spare flop, XOR through M1 empty, equivalent in 22 s, all 19 chains shift (chain 18 at 76 flops)
