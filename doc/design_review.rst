@@ -282,9 +282,9 @@ Review of the respin revisions and the routed top's floorplan
 The two revisions, as made on the first routed base (slice_s3 and top_s2),
 and the floorplan of the top of 12 um channels (run f10) were reviewed by
 reading and hand calculation, with no run. V1, V2 and V8 are closed by changes
-to the documents and to revision B's bench. V6 and V9 have their fix in place
-but not yet their run, which needs the revisions' layouts on the final bases
-(V5). V3, V4, V5 and V7 are open.
+to the documents and to revision B's bench. V4 is closed by revision A's
+whole slice run on the final base. V3, V5 and V9 are closed in part, and V6
+and V7 are open; each row says what was run.
 
 .. list-table::
    :header-rows: 1
@@ -331,13 +331,18 @@ but not yet their run, which needs the revisions' layouts on the final bases
        and no finished sign-off run; its record implies both.
      - medium
      - Prove it again and sign it off, and correct the record.
-     - open: ``make rev-b-equiv`` and the whole sign-off of revision B's top
+     - in part: ``make rev-b-equiv`` ends EQUIVALENT in 22 s on the revision
+       made on the final base. Its whole sign-off (top_rev_b_2) fails setup
+       by 378 ps at SS and slew at five spare-gate inputs, so revision B is
+       not signed off (run record Revision B)
    * - V4
      - Revision A's second whole slice run ended with five checks that could
        not run (drc, sdc, exceptions, constrained, clocks).
      - medium
      - Rerun them and record the result.
-     - open: the whole sign-off of revision A's slice
+     - the whole sign-off of revision A's slice on the final base: SIGNOFF
+       PASS, 29 checks, drc, sdc, exceptions, constrained and clocks among
+       them (run record Revision A, slice_rev_a_2)
    * - V5
      - Both revisions were made on slice_s3 and top_s2, not on the slice with
        the SLVT tree and the top of 12 um channels that the integration notes
@@ -367,15 +372,19 @@ but not yet their run, which needs the revisions' layouts on the final bases
        run, the base slice's for revision B) and give the slice 114.2 mW, the
        base's figure, since revision A's slice has none of its own yet.
        ``signoff validate`` passes on both.
-     - open: ``--only levels,ir`` on both revision tops, once their layouts
-       are made on the final bases (V5)
+     - open: the whole runs of both revision tops (top_rev_a_2 and
+       top_rev_b_2) did not reach the levels and drop checks before this
+       record; revision A's slice run (slice_rev_a_2) gives 114.26 mW, the
+       base's figure
    * - V7
      - The control bit's maximum delay has no ``-to``, so it also replaces
        the clocked checks of the flop's own APB-domain paths.
      - low
      - Bound only the paths into ``clk_core``, with the pipeline latency from
        the first beat to the header stage as the reason.
-     - open: the exceptions and slack checks of revision B
+     - open: the slack check of revision B's run (top_rev_b_2) fails on the
+       header stage's paths; its exceptions check had not run when the
+       record was made
    * - V8
      - The records and revision B's bench patch disagree on which runs carry
        the option.

@@ -167,11 +167,53 @@ run of them alone (``--only drc,sdc,exceptions,constrained,clocks``) was
 started and had not ended when this record was written, and no run was made
 with ``--record``, so ``runs/signoff.csv`` has no row for the revision yet.
 
-Not run
--------
+Whole sign-off on the final base (slice_rev_a_2)
+------------------------------------------------
 
-The top with revision A's slice (``signoff/mke_top_rev_a.toml``) has not been
-signed off. Its GDS and XOR are made, but two whole runs of revision B's top
-were ended by the machine running out of memory, and the time left went to
-revision B. The configuration needs the slice run's report, and the base top's
-setup, slew and drop misses are listed for it in ``signoff/pending``.
+The revision made on the final base was signed off whole with its own bench
+(``+dup_policy=last`` in all twelve runs), recorded::
+
+   PASS  frozen       6 of 6 items passed, 882 s
+           note: layer/M1: frozen.except allows 20 changes
+   PASS  lvs          7 of 7 items passed, 1021 s
+   PASS  rtl          6 of 6 items passed, 1421 s
+   PASS  bench        15 of 15 items passed, 2087 s
+   PASS  coverage     3 of 3 items passed, 2127 s
+   PASS  drc          3 of 3 items passed, 2406 s
+   PASS  mutants      2 of 2 items passed, 2535 s
+   PASS  gatesim      24 of 24 items passed, 2928 s
+   PASS  exceptions   3 of 3 items passed, 3223 s
+   PASS  sdc          20 of 20 items passed, 3227 s
+   PASS  ir           2 of 2 items passed, 3404 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS mke_slice_rev_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup slack +49.0 ps, hold +13.1 ps and 114.26 mW are the base slice's
+figures. It ran beside the base top's sign-off, which the machine killed for memory.
+
+Top with revision A's slice
+---------------------------
+
+The top of revision A is the base top's layout, copied unchanged, with
+revision A's slice abstract, views and GDS. Its configuration first had a
+``[frozen]`` table with the base top's DEF as start, which the sign-off
+command refuses (``frozen.start is the final layout itself``), since the
+two are the same file content. The table and its three cell goals were
+taken out: the slice's configuration freezes the change, and the XOR of
+the top's GDS against the base top's (21 layers through M1, no difference)
+holds the top.
+
+The whole run of the configuration (top_rev_a_2, with ``-j 6``) went on
+beside revision B's top run. A memory guard, which stops this run when the
+machine's free memory falls under 3 GB so that the other can finish, ended
+it after about 3,190 s, with these checks passed and none failed::
+
+   PASS  placement, size, structure, grid, design, crossings (8 of 8), equiv,
+         parasitics, electrical (13 of 13), slack (42 of 42), corners,
+         lvs (7 of 7), coverage, bench (16 of 16), power (4 of 4)
+
+DRC, routing, RTL comparison, gate simulation, mutants, drop and the
+exception checks were not reached, so revision A's top has no verdict. The
+base top's drop (4.53% VDD, 3.79% VSS in top_s4) and RTL comparison fault
+are listed for it in ``signoff/pending``.
+

@@ -339,3 +339,35 @@ closed top as top_s4)::
 
 Chain 18, the APB clock's chain, holds the spare flop and is one flop longer
 than the base's (75).
+
+Whole sign-off on the final base (top_rev_b_2)
+----------------------------------------------
+
+The configuration was run whole with ``-j 7`` on the revision made again
+above. The run had not ended when this record was written; by then::
+
+   PASS  lock, placement, size, structure, design, grid, crossings (9 of 9),
+         frozen (6 of 6), lvs (7 of 7), parasitics, corners, rtl (6 of 6),
+         equiv (6 of 6)
+   FAIL  electrical   11 of 13 items passed, 3104 s
+           fail slew/func/SS: 5 pins over; worst spare_0_8_1062/B 0.4226 ns (at most 0.32),
+           spare_0_2_281/B 0.4152 ns (at most 0.32)
+   FAIL  slack        40 of 42 items passed, 3109 s
+           fail setup/func/SS: -0.37827 ns (at least 0), u_merger.p_count[2]$_DFF_P_/QN to
+           u_merger.u_header_stage.out_words[77]$_DFF_P_/D; 96 of 35442 endpoints miss, by 26.03 ns in all
+           fail setup/func/TT: -0.070413 ns (at least 0), same path; 49 of 35442 endpoints miss
+
+Revision B is not signed off: it misses setup by 378 ps at SS and slew at
+five spare-gate inputs. The worst path shows the cause. The header flag that
+the stage finds is taken late in the header stage's critical path (0.82 ns
+after the clock edge at SS), and goes through two RVT x1 spare gates, the
+NAND3 ``spare_0_1_164`` (182 ps into 20 fF, 326 ps of slew) and the AND2
+``spare_0_8_1073`` (107 ps), which stand apart from each other and from the
+lane's logic, before the null-map flag reaches the output word's mux. The
+base path has no margin for them. A fix needs the flag change off that
+path, for example applied one register stage later where the flags have
+slack, or made with spare gates of stronger drive beside the lanes; neither
+was tried. The five slew misses are the spare gates'
+inputs on the same long nets.
+
+The base top's RTL comparison fault did not show in this run (rtl 6 of 6).

@@ -273,3 +273,22 @@ the copy in ``signoff/`` is the one compared in the project's own checkout.
    * - power in the workload (mW)
      - 557.2
      - 557.2
+
+Rebuilt from an empty build folder (2026-12-23)
+-----------------------------------------------
+
+The committed flow rebuilt the slice, the top and its closing repair from an
+empty build folder. The slice's whole sign-off (slice_s6, not recorded) gave
+SIGNOFF PASS with slice_s5's figures. A whole run of the top, beside revision
+A's slice run, was killed by the machine for memory after 12 checks had
+passed (slack 42 of 42, electrical, equiv, crossings, corners); the top's
+verdict stays that of top_s4. The RTL comparison was run alone on the closed
+top with ``--only rtl`` (sign-off command 1.6d) and gave the same fault::
+
+   OPEN  rtl          5 of 6 items passed, 915 s
+           fail registers: 8 of 15397 registers' next states differ from the RTL:
+           request_half_flop[0], request_half_flop[1], request_half_flop[2],
+           request_half_flop[3], u_program_store.waiting_half[0] and 3 more
+
+The row ``mke_top:rtl:registers`` stays in ``signoff/pending``, and the
+routed top's equivalence proof stands in for it.

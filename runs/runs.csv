@@ -77,3 +77,7 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,top_s4,a031458,signoff,8.4,0,8.0,46,0,,,whole sign-off of the committed flow's closed top (layout f10 after the closing repair) with slice_s5: SIGNOFF OPEN, 26 checks pass with slack, electrical, drc, lvs, equiv and levels; open ir 4.53% VDD 3.79% VSS and rtl (tool); recorded
 2026-12-23,mke_slice,slice_s6,f4fcdfa,signoff,49.0,0,13.1,,0,12477,,whole sign-off of the slice rebuilt at four threads from an empty build folder: SIGNOFF PASS, 29 checks pass, the figures of slice_s5; 50 minutes and 8.8 GB; not recorded
 2026-12-23,mke_top,rev_b_2,ba6db1b,eco,,,,,0,,,revision B made again with hold buffers of the scan path left on the flop's output: 186 pin edits, 29 spare gates and 1 spare flop, XOR through M1 empty, equivalent in 22 s, all 19 chains shift (chain 18 at 76 flops)
+2026-12-23,mke_slice,slice_rev_a_2,7341798,signoff,49.0,0,13.1,,0,12477,,whole sign-off of revision A on the final base slice with its bench (+dup_policy=last): SIGNOFF PASS, 29 checks pass, recorded; the base top's run beside it was killed for memory
+2026-12-23,mke_top,top_rtl_3,7341798,signoff,,,,,,,,--only rtl on the closed top rebuilt from an empty build folder: OPEN on the same 8 registers (tool row kept); a whole run beside revision A's slice run was killed for memory after 12 checks passed
+2026-12-23,mke_top,top_rev_a_2,6fa4e82,signoff,,,,,,,,whole run of revision A's top (the base top's layout with revision A's slice) without a [frozen] table: 16 checks passed with slack 42 of 42 and electrical; stopped for memory before drc rtl gatesim mutants ir; no verdict
+2026-12-23,mke_top,top_rev_b_2,6fa4e82,signoff,-378.3,-26030,,,,,,whole run of revision B's top on the final base: setup -378.3 ps at SS on 96 endpoints (p_count to the header stage's output words through two x1 spare gates); slew 422.6 ps at 5 spare-gate inputs; lvs equiv rtl frozen crossings pass; run not ended when recorded

@@ -19,6 +19,26 @@ mke_slice,setup_slack_ns,0.049028
 mke_slice,synth_cells,61922
 mke_slice,timed_endpoints,73336
 mke_slice,wire_length_um,686638
+mke_slice_rev_a,bench_cycles,8850
+mke_slice_rev_a,bench_egress_words_per_cycle,2.251
+mke_slice_rev_a,bench_entries_per_cycle,0.946
+mke_slice_rev_a,bench_entries_per_cycle_steady,0.998
+mke_slice_rev_a,bench_ingress_beats_per_cycle,1
+mke_slice_rev_a,bench_link_credits,626
+mke_slice_rev_a,bench_link_transfers,797
+mke_slice_rev_a,bench_short_runs_entries_per_cycle,0.201
+mke_slice_rev_a,cell_area_um2,12476.8
+mke_slice_rev_a,core_area_um2,30112.3
+mke_slice_rev_a,die_area_um2,30866.6
+mke_slice_rev_a,excepted_endpoints,0
+mke_slice_rev_a,exceptions,2
+mke_slice_rev_a,hold_slack_ns,0.013118
+mke_slice_rev_a,period_ns,0.714
+mke_slice_rev_a,power_mw,114.262
+mke_slice_rev_a,setup_slack_ns,0.049028
+mke_slice_rev_a,synth_cells,61179
+mke_slice_rev_a,timed_endpoints,73336
+mke_slice_rev_a,wire_length_um,686634
 mke_top,bench_cycles,8850
 mke_top,bench_egress_words_per_cycle,2.251
 mke_top,bench_entries_per_cycle,0.946

@@ -11,11 +11,24 @@ four copies of one hardened slice (`mke_slice`) and 46 SRAM macros.
 ![Routed top: four slices around the spine, 12 um channels](runs/mke_top_routed.png)
 
 Both levels are routed to GDS and the top goes through a closing repair on
-its routed layout. The slice is signed off (SIGNOFF PASS, run slice_s5). The
-top (run top_s4, on the layout that the committed flow builds) passes every
-check of timing, slew, DRC, LVS and function, and stays open on two items
-in `signoff/pending`: the static drop, and the sign-off command's RTL
-comparison, which is a fault of the command. Release 1.0 is not declared.
+its routed layout. The slice is signed off (SIGNOFF PASS, runs slice_s5 and
+slice_s6). The top (run top_s4, on the layout that the committed flow
+builds) passes every check of timing, slew, DRC, LVS and function, and stays
+open on two items in `signoff/pending`: the static drop, and the sign-off
+command's RTL comparison, which is a fault of the command. Of the metal-only
+revisions, revision A's slice is signed off (slice_rev_a_2); the verdicts of
+both revisions' tops are in the table Revisions below: revision B's top fails
+setup and slew. Release 1.0 is not
+declared: no `make signoff` has run whole on one commit (see What is closed
+and open).
+
+## Revisions
+
+| Configuration | Change | Spares used | XOR through M1 | Proof | Verdict | Run |
+|---|---|---|---|---|---|---|
+| `mke_slice_rev_a` | duplicate keys last-wins | none | empty (19 layers) | equivalent | SIGNOFF PASS | slice_rev_a_2 |
+| `mke_top_rev_a` | the base top with revision A's slice | none | empty (21 layers) | the slice's | no verdict: 16 checks passed, slack and electrical among them, before the run was stopped for memory | top_rev_a_2 |
+| `mke_top_rev_b` | CONTROL bit 0 at 0x018, empty map as null | 29 gates, 1 flop | empty (21 layers) | equivalent | fails: setup -378 ps at SS on 96 endpoints and slew 422.6 ps at 5 spare-gate inputs (run not ended) | top_rev_b_2 |
 
 ## RTL freeze
 
@@ -75,8 +88,10 @@ goal, the top's setup and slew at sign-off through the closing repair (run
 record Closing repair of the routed top), flat timing at SS, TT and FF in
 both modes, the equivalence of both routed netlists with the RTL (the top's
 proof now ends with a verdict in seconds), the scan shift and reset
-simulations, the review runs L4, B1, O3, R4 and R3 in the margins, and both
-revisions made again on the final bases with clean XORs (review V5, in part).
+simulations, the review runs L4, B1, O3, R4 and R3 in the margins, both
+revisions made again on the final bases with clean XORs and equivalence
+proofs, revision B's scan shift on all 19 chains, and revision A's slice
+signed off (slice_rev_a_2).
 
 Open, by class:
 
@@ -105,23 +120,29 @@ Open, by class:
   the run record Mutant survivors of the whole sign-off argues for each that
   no port or register value that the interface allows to differ can show it.
 - Respin: revisions A and B are made on the final bases (29 spare gates and
-  one spare flop for B, none for A, every XOR through M1 empty), and both
-  prove equivalent to their RTL, but revision B's scan shift now fails on
-  chain 16 (22 and 25 mismatches in the walking-one and random patterns,
-  cause not found yet; the base's chain 16 passes), and their whole
-  sign-off runs were stopped for want of memory beside the base top's and
-  did not give a verdict. Revision A's equivalence self-test ended without
-  a verdict in its 600 s budget, so it is not yet seen to reject the rewired
-  layout (review V9). Findings V3, V4 and V6 wait for those runs (Design
-  review).
-- `make signoff` ran on commit a031458 in a clean clone sharing the build
-  folder, whose slice and top stages were already up to date with that
-  commit. The slice was signed off there and every own check and self-test
-  of the base passed; the top's sign-off was killed by the machine for
-  memory and was run again alone, and the run was stopped before the
-  revisions' sign-off for the same reason. The later commits change the bench
-  (`test=corners`), revision B's bench, documents and this README; the bench
-  change was run by the CI's function checks, not by a whole sign-off.
+  one spare flop for B, none for A, every XOR through M1 empty), both prove
+  equivalent to their RTL, and revision B's scan shift passes on all 19
+  chains with the spare flop in the APB chain (75 to 76 flops) since the
+  stage keeps hold buffers of the scan path on the flop's own output (run
+  record Revision B, Scan path through a hold buffer). Revision A's
+  equivalence self-test now rejects an inverted output; the proof gave no
+  verdict on faults at the capture cell itself, so it is not seen to reject
+  a layout that keeps the first-wins enable (review V9, run record Revision
+  A). Revision A's slice is signed off (slice_rev_a_2). Revision B's top
+  fails setup by 378 ps at SS and slew at five spare-gate inputs: its edit
+  puts two x1 spare gates on the header stage's critical path (run record
+  Revision B, Whole sign-off on the final base); the fix is not made.
+  Revision A's top passed 16 checks before its run was stopped for memory
+  and has no verdict.
+- `make signoff` has not run whole at the current commit. On this machine
+  the build folder started empty this session and the committed flow
+  rebuilt both levels and both revisions from it, with the same figures as
+  before (slice_s6 equals slice_s5). A `make signoff` from a clean clone
+  with an empty build folder was started at commit 7341798 and stopped
+  during the top's flow to free the machine for the sign-off runs; two
+  sign-off runs side by side (the top's and revision A's slice) ran the
+  machine out of memory, and the top's run was killed. The base top's
+  verdict is therefore that of run top_s4, made on the same layout.
 
 ## Using the repository
 
