@@ -356,6 +356,15 @@ above. The run had not ended when this record was written; by then::
            fail setup/func/SS: -0.37827 ns (at least 0), u_merger.p_count[2]$_DFF_P_/QN to
            u_merger.u_header_stage.out_words[77]$_DFF_P_/D; 96 of 35442 endpoints miss, by 26.03 ns in all
            fail setup/func/TT: -0.070413 ns (at least 0), same path; 49 of 35442 endpoints miss
+   PASS  coverage, bench (16 of 16, with +empty_as_null=1), macros, power,
+         routing, gatesim (24 of 24)
+   OPEN  ir           0 of 2 items passed, 4422 s
+           fail drop/VDD: 4.529 % (at most 2); fail drop/VSS: 3.7916 % (at most 2),
+           both on the pending rows, the base top's figures
+
+DRC, mutants and the exception, constraint and clock checks had not ended
+when the session's time ran out, so the run has no verdict line; with the
+slack and electrical failures it cannot pass.
 
 Revision B is not signed off: it misses setup by 378 ps at SS and slew at
 five spare-gate inputs. The worst path shows the cause. The header flag that

@@ -80,4 +80,4 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_slice,slice_rev_a_2,7341798,signoff,49.0,0,13.1,,0,12477,,whole sign-off of revision A on the final base slice with its bench (+dup_policy=last): SIGNOFF PASS, 29 checks pass, recorded; the base top's run beside it was killed for memory
 2026-12-23,mke_top,top_rtl_3,7341798,signoff,,,,,,,,--only rtl on the closed top rebuilt from an empty build folder: OPEN on the same 8 registers (tool row kept); a whole run beside revision A's slice run was killed for memory after 12 checks passed
 2026-12-23,mke_top,top_rev_a_2,6fa4e82,signoff,,,,,,,,whole run of revision A's top (the base top's layout with revision A's slice) without a [frozen] table: 16 checks passed with slack 42 of 42 and electrical; stopped for memory before drc rtl gatesim mutants ir; no verdict
-2026-12-23,mke_top,top_rev_b_2,6fa4e82,signoff,-378.3,-26030,,,,,,whole run of revision B's top on the final base: setup -378.3 ps at SS on 96 endpoints (p_count to the header stage's output words through two x1 spare gates); slew 422.6 ps at 5 spare-gate inputs; lvs equiv rtl frozen crossings pass; run not ended when recorded
+2026-12-23,mke_top,top_rev_b_2,6fa4e82,signoff,-378.3,-26030,,,,,,whole run of revision B's top on the final base: setup -378.3 ps at SS on 96 endpoints (p_count to the header stage's output words through two x1 spare gates); slew 422.6 ps at 5 spare-gate inputs; lvs equiv rtl frozen crossings bench gatesim routing pass; drop open as the base; drc mutants and exceptions not ended
