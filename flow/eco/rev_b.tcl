@@ -246,10 +246,8 @@ set outputs [eco_registers {u_merger.u_header_stage.out_words*}]
 set header_nets [eco_fanin [lmap flop $outputs {[pin $flop D] getNet}] 3]
 puts "eco: [llength $header_nets] nets ahead of the output words"
 
-# Carry the control bit down the spine to the merger
-# The header lanes stand about 300 um from the APB block, too far for one
-# inverter to keep the slew within limits, so spare buffers repeat the bit
-# at most 100 um apart.
+# Repeat a net from one point to another by spare buffers at most 100 um
+# apart, since one gate cannot keep the slew within limits over the spine
 proc repeat_to {net from to name} {
   set dbu [$::eco_block getDbUnitsPerMicron]
   set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
@@ -263,52 +261,186 @@ proc repeat_to {net from to name} {
   puts [format "eco: control bit repeated by %d buffers over %.0f um" $stages [expr {double($distance) / $dbu}]]
   return $net
 }
-set lane_flops [lmap lane {0 1 2 3} {eco_register "u_merger.p_words\\\[$lane\\\]\\\[$empty_bit\\\]*"}]
-set lane_x 0
-set lane_y 0
-foreach flop $lane_flops {
-  lassign [eco_centre $flop] x y
-  incr lane_x $x
-  incr lane_y $y
-}
-set lane_point [list [expr {$lane_x / 4}] [expr {$lane_y / 4}]]
-set net_lane_control [repeat_to $net_control $apb_point $lane_point eco_b_control_merger]
 
-# Edit each header lane
-set lanes {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  set empty_flop [eco_register "u_merger.p_words\\\[$lane\\\]\\\[$empty_bit\\\]*"]
-  set null_flop [eco_register "u_merger.p_words\\\[$lane\\\]\\\[$null_map_bit\\\]*"]
-  set empty_state [eco_state $empty_flop]
-
-  # Find the output flop that takes the lane's empty flag unchanged
-  set empty_out ""
-  foreach flop $outputs {
-    set data [[pin $flop D] getNet]
-    if {$data ne "NULL" && [eco_value $data] == $empty_state} {
-      if {$empty_out ne ""} {
-        error "eco: lane $lane: [$empty_out getName] and [$flop getName] both take the empty flag"
+# Sort the loads of a null-map flag net of the given polarity (1 true)
+# A load that leads only to the value words' pass of the flag stays; one
+# that leads there and elsewhere is followed if it is an inverter or a
+# buffer, and is an error otherwise; every other load moves to the header
+# side. Returns the count kept and a list of {iterm polarity} to move.
+proc null_loads {net polarity pass_d pass_flop outputs} {
+  set kept 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set scan [eco_scan_path $inst]
+    if {$scan eq "mixed"} {
+      error "eco: [$inst getName] on [eco_name $net] drives both scan inputs and logic"
+    }
+    if {$scan eq "scan"} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      error "eco: the null-map flag drives the register [$inst getName] directly"
+    }
+    set outs {}
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+        lappend outs [$output getNet]
       }
-      set empty_out $flop
+    }
+    set pass 0
+    set other 0
+    foreach found [eco_cone $outs 4] {
+      foreach load [$found getITerms] {
+        if {[$load getIoType] ne "INPUT" || [[$load getMTerm] getName] ne "D" ||
+            [lsearch -exact $outputs [$load getInst]] < 0} {
+          continue
+        }
+        if {[$load getInst] eq $pass_flop} {
+          set pass 1
+        } else {
+          set other 1
+        }
+      }
+    }
+    if {$pass && !$other} {
+      incr kept
+    } elseif {!$pass} {
+      lappend loads [list $iterm $polarity]
+    } elseif {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] && [llength $outs] == 1} {
+      set flip [string match INV* [[$inst getMaster] getName]]
+      lassign [null_loads [lindex $outs 0] [expr {$flip ? !$polarity : $polarity}] $pass_d $pass_flop $outputs] \
+        more more_loads
+      incr kept $more
+      lappend loads {*}$more_loads
+    } else {
+      error "eco: [$inst getName] on [eco_name $net] leads to the value words' pass and to other output words"
     }
   }
-  if {$empty_out eq ""} {
-    error "eco: lane $lane: no output flop takes the empty flag"
-  }
-  set net_empty [[pin $empty_out D] getNet]
-  set point [eco_centre $empty_out]
-  set net_header [eco_polarity [eco_find "header flag of lane $lane" [lindex $header_word $lane] $header_nets $point] \
-    1 $point eco_b_header$lane]
+  return [list $kept $loads]
+}
 
-  # Set the null-map flag and clear the empty flag of a header while the bit is set
-  set net_change_n [eco_gate $nand3 $point [list A $net_lane_control B $net_empty C $net_header] eco_b_empty_null_n$lane]
-  set null_n [[pin $null_flop QN] getNet]
-  set net_null_n [eco_gate $and2 [eco_centre $null_flop] [list A $null_n B $net_change_n] eco_b_null_map_n$lane]
-  set moved [eco_move_loads $null_n $net_null_n]
-  set net_empty_out [eco_gate $and2 $point [list A $net_empty B $net_change_n] eco_b_empty$lane]
-  eco_connect [pin $empty_out D] $net_empty_out
-  lappend lanes [list $empty_flop $null_flop $empty_out $net_null_n]
-  puts "eco: lane $lane: empty flag into [$empty_out getName], $moved null-map loads moved"
+# Find each header lane's flags and the output flops that take them: the
+# empty flag unchanged, and the null-map flag in value words, where a header
+# carries bit 0 of the pass number
+set pass0 [eco_register_state {u_merger.p_pass\[0\]*}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set empty_flop($lane) [eco_register "u_merger.p_words\\\[$lane\\\]\\\[$empty_bit\\\]*"]
+  set null_flop($lane) [eco_register "u_merger.p_words\\\[$lane\\\]\\\[$null_map_bit\\\]*"]
+  set header [lindex $header_word $lane]
+  set targets [list empty_out [eco_state $empty_flop($lane)] \
+    null_out [expr {(([eco_state $null_flop($lane)] & ~$header) | ($pass0 & $header)) & $eco_mask}]]
+  foreach {kind target} $targets {
+    set ${kind}($lane) ""
+    foreach flop $outputs {
+      set data [[pin $flop D] getNet]
+      if {$data eq "NULL" || [eco_value $data] != $target} {
+        continue
+      }
+      if {[set ${kind}($lane)] ne ""} {
+        error "eco: lane $lane: [[set ${kind}($lane)] getName] and [$flop getName] both match $kind"
+      }
+      set ${kind}($lane) $flop
+    }
+    if {[set ${kind}($lane)] eq ""} {
+      error "eco: lane $lane: no output flop matches $kind"
+    }
+  }
+}
+
+# Carry the control bit down the spine to the merger
+# The header lanes' empty flags and output flops stand about 400 um from the
+# APB block, and their null-map flags about 100 um short of them. Spare
+# buffers repeat the bit at most 100 um apart, and an inverter beside the
+# empty flags gives the inverted bit that their OR2 gates take.
+proc centroid {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [eco_centre $inst] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+set out_point [centroid [lmap lane {0 1 2 3} {set empty_flop($lane)}]]
+set net_out_control [repeat_to $net_control $apb_point $out_point eco_b_control_merger]
+set net_out_control_n [eco_gate $inverter $out_point [list A $net_out_control] eco_b_control_n_merger]
+
+# Edit each header lane
+# The header stage reads the null-map flag only in a header word, so its
+# header-side loads take the flag ORed with the bit and the empty flag.
+# Both come from registers early in the cycle: an OR2 beside the empty flag
+# gives NOT(bit AND empty), and beside the null-map flag an AND2 gives the
+# inverted flag and a NAND2 the true one. Only the value words' pass of the
+# same bit keeps the flag as it is. The header flag arrives late, so it
+# meets the bit in one gate just ahead of the empty flag's output flop.
+set aoi22 AOI22x1_ASAP7_75t_R
+set or2 OR2x2_ASAP7_75t_R
+set lanes {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set header [lindex $header_word $lane]
+  set point [eco_centre $empty_out($lane)]
+  set empty_point [eco_centre $empty_flop($lane)]
+  set null_point [eco_centre $null_flop($lane)]
+  set net_header [eco_polarity [eco_find "header flag of lane $lane" $header $header_nets $point] \
+    1 $point eco_b_header$lane]
+  set empty_nets [eco_cone [list [[pin $empty_flop($lane) QN] getNet]] 2]
+  set empty_state [eco_state $empty_flop($lane)]
+  set net_empty_n [eco_polarity [eco_find "empty flag of lane $lane" $empty_state $empty_nets $empty_point 0] \
+    0 $empty_point eco_b_empty_flag_n$lane]
+
+  # Sort the null-map flag's loads and give each side the flag it reads
+  set null_n [[pin $null_flop($lane) QN] getNet]
+  lassign [null_loads $null_n 0 [[pin $null_out($lane) D] getNet] $null_out($lane) $outputs] kept loads
+  set sides [lsort -unique [lmap entry $loads {lindex $entry 1}]]
+  if {!$kept || ![llength $loads]} {
+    error "eco: lane $lane: $kept null-map loads on the value words' pass, [llength $loads] on the header's"
+  }
+  set net_keep [eco_gate $or2 $empty_point [list A $net_out_control_n B $net_empty_n] eco_b_empty_null_n$lane]
+  set new_null {}
+  if {1 in $sides} {
+    dict set new_null 1 [eco_gate $nand2 $null_point [list A $null_n B $net_keep] eco_b_null_map$lane]
+  }
+  if {0 in $sides} {
+    dict set new_null 0 [eco_gate $and2 $null_point [list A $null_n B $net_keep] eco_b_null_map_n$lane]
+  }
+  foreach entry $loads {
+    lassign $entry iterm side
+    eco_connect $iterm [dict get $new_null $side]
+  }
+
+  # Clear the empty flag of a header while the bit is set
+  # Where an inverter of the flag's inverted net feeds the output flop alone,
+  # an AO21 takes that inverter's input, so that the flag's net keeps the
+  # loads it had; otherwise an AOI22 feeds the output flop.
+  set data [[pin $empty_out($lane) D] getNet]
+  set driver [eco_driver $data]
+  set feed ""
+  if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]] &&
+      [llength [$data getITerms]] == 2} {
+    set feed [pin [$driver getInst] A]
+  }
+  if {$feed ne ""} {
+    set net_flag_n [$feed getNet]
+    set feed_point [eco_centre [$driver getInst]]
+    set net_clear_n [eco_gate $ao21 $feed_point \
+      [list A1 $net_out_control A2 $net_header B $net_flag_n] eco_b_empty_n$lane]
+    eco_connect $feed $net_clear_n
+    set how "through [[$driver getInst] getName]"
+  } else {
+    set net_empty_out_n [eco_polarity [eco_find "empty flag of lane $lane" $empty_state $empty_nets $point 0] \
+      0 $point eco_b_empty_out_n$lane]
+    set net_empty_out [eco_gate $aoi22 $point \
+      [list A1 $net_out_control A2 $net_header B1 $net_empty_out_n B2 $net_empty_out_n] eco_b_empty$lane]
+    eco_connect [pin $empty_out($lane) D] $net_empty_out
+    set how "by an AOI22"
+  }
+  lappend lanes [list $empty_flop($lane) $null_flop($lane) $empty_out($lane) $new_null $null_out($lane)]
+  puts "eco: lane $lane: empty flag into [$empty_out($lane) getName] $how, [llength $loads] null-map loads moved ([join $sides {, }]), $kept kept on the pass into [$null_out($lane) getName]"
 }
 
 # Check the edits against the patched RTL
@@ -350,14 +482,19 @@ set checks [list \
 set header_word [header_flags]
 set lane 0
 foreach entry $lanes {
-  lassign $entry empty_flop null_flop empty_out net_null_n
-  set empty [eco_state $empty_flop]
-  set null_map [eco_state $null_flop]
+  lassign $entry lane_empty_flop lane_null_flop lane_empty_out new_null lane_null_out
+  set empty [eco_state $lane_empty_flop]
+  set null_map [eco_state $lane_null_flop]
   set header [lindex $header_word $lane]
-  lappend checks "empty flag of lane $lane" [[pin $empty_out D] getNet] \
+  lappend checks "empty flag of lane $lane" [[pin $lane_empty_out D] getNet] \
     [expr {$empty & ~($bit_state & $header) & $mask}]
-  lappend checks "null-map flag of lane $lane" $net_null_n \
-    [expr {~($null_map | ($bit_state & $empty & $header)) & $mask}]
+  dict for {side net} $new_null {
+    set flag [expr {($null_map | ($bit_state & $empty)) & $mask}]
+    lappend checks "null-map flag of lane $lane ([expr {$side ? {true} : {inverted}}])" $net \
+      [expr {$side ? $flag : ~$flag & $mask}]
+  }
+  lappend checks "null-map pass of lane $lane" [[pin $lane_null_out D] getNet] \
+    [expr {(($null_map & ~$header) | ([eco_register_state {u_merger.p_pass\[0\]*}] & $header)) & $mask}]
   incr lane
 }
 set failed 0
