@@ -47,11 +47,15 @@ single() {
   step "$name" "$@"
 }
 
-# Build the slice, and sign it off while the top is built: the top's level
-# check reads the slice's run
+# Build the slice, then make revision A's slice and sign off both slices
+# while the top is built: the top's level check reads the slice's run, and
+# revision A's top reads revision A's slice run. Revision A's slice comes
+# first, so that it is made before the hand-off asks for it.
 single flow_slice make slice
-chain "signoff_slice::signoff run signoff/mke_slice.toml --record"
-slice_signoff=$!
+chain "rev_a_slice::make rev-a-synth rev-a-slice rev-a-views rev-a-xor" \
+      "signoff_slice::signoff run signoff/mke_slice.toml --record" \
+      "signoff_slice_rev_a::signoff run signoff/mke_slice_rev_a.toml --record"
+slice_chain=$!
 
 # Build the top to GDS and the hand-off views of the base and both revisions
 single flow_top make top
@@ -70,21 +74,20 @@ chain "check_slice::make -k slice-check slice-check-routed" \
       "selftest_layout::make checks-selftest" \
       "selftest_scan::make scan-sim-selftest" \
       "selftest_reset::make reset-sim-selftest" \
-      "selftest_timing::make timing-selftest"
-wait "$slice_signoff"
-
-# Sign off the base top and then revision B's top, which holds the base
-# slice; beside them revision A's slice, its checks and then revision A's
-# top, which reads that slice's run. At most two top runs share the memory.
-chain "signoff_top::signoff run signoff/mke_top.toml --record" \
-      "signoff_top_rev_b::signoff run signoff/mke_top_rev_b.toml --record"
-chain "signoff_slice_rev_a::signoff run signoff/mke_slice_rev_a.toml --record" \
+      "selftest_timing::make timing-selftest" \
       "equiv_rev_a::make rev-a-equiv" \
       "selftest_equiv_rev_a::make rev-a-equiv-selftest" \
       "equiv_rev_b::make rev-b-equiv" \
       "scan_rev_b::make rev-b-scan-sim" \
       "selftest_xor::make eco-xor-selftest" \
-      "selftest_spares::make eco-spares-selftest" \
+      "selftest_spares::make eco-spares-selftest"
+wait "$slice_chain"
+
+# Sign off the three tops one after another, since a top run takes about
+# 28 GB at its peak: the base, revision B's top on the base slice, and
+# revision A's top on revision A's slice
+chain "signoff_top::signoff run signoff/mke_top.toml --record" \
+      "signoff_top_rev_b::signoff run signoff/mke_top_rev_b.toml --record" \
       "signoff_top_rev_a::signoff run signoff/mke_top_rev_a.toml --record"
 wait "${pids[@]}"
 
