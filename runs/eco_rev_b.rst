@@ -49,11 +49,16 @@ word equals the target's or its complement. Registers are found by name.
        into ``pslverr``
      - ``apb_psel``, the inverted ``apb_penable``, ``apb_pwrite``
    * - Header lanes, each of four
-     - NAND3 (bit, empty, header), AND2 into the null-map loads, AND2 into the
+     - OR2 beside the empty flag (inverted bit, inverted empty flag); AND2
+       or NAND2 beside the null-map flag into its header-side loads; AO21
+       (bit, header, inverted empty flag) into the inverter that feeds the
        empty flag's output flop
-     - the lane's header flag, just ahead of the output words
+     - the lane's header flag, just ahead of the output words; the empty
+       flag's inverted output; the output flops of the empty flag and of
+       the null-map flag's value-word pass
    * - Spine
-     - three BUFx2 repeating the bit from the APB block to the merger
+     - three BUFx2 repeating the bit from the APB block to the header lanes,
+       one INVx2 beside the empty flags for the inverted bit
      -
 
 The upper address bits 11:5 have no zero test of their own in the netlist, so
@@ -75,7 +80,8 @@ checks passed.
      - 0, 0, 0
    * - Spare gates (limit 30)
      -
-     - 29 (14 in the APB block, 3 in each header lane, 3 repeaters)
+     - 30 (14 in the APB block, 3 in each header lane, 3 repeaters and one
+       inverter)
    * - Spare flops (limit 1)
      -
      - 1
@@ -380,3 +386,95 @@ was tried. The five slew misses are the spare gates'
 inputs on the same long nets.
 
 The base top's RTL comparison fault did not show in this run (rtl 6 of 6).
+
+The Edits table above describes the header lanes as they are made since the
+next section. Where the table and the earlier sections differ, the earlier
+sections describe the stage as it was then.
+
+Header lanes off the header flag's path
+---------------------------------------
+
+The RTL reads a lane's null-map flag only inside a header, so the flag can
+be ORed with the bit and the empty flag for every word, provided the one
+load that passes the same bit of a value word keeps the flag as it is. The
+stage now sorts the null-map flag's loads by the output flops they reach:
+a load that reaches only the pass of that bit stays, an inverter or buffer
+that reaches both is followed to its own loads, and any other load that
+reaches both stops the stage. The header-side loads take the new flag from
+registers early in the cycle, and the late header flag meets the bit in one
+gate ahead of the empty flag's output flop. Three layouts were judged with
+the sign-off command's slack and electrical checks alone
+(``--only slack,electrical``, 3 min each) before the fourth was run whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Header lanes
+     - Setup at SS
+     - Slew over 320 ps
+   * - top_rev_b_2
+     - NAND3 (bit, empty, header) into AND2 gates on the null-map loads
+     - -378.3 ps, 96 endpoints
+     - 5 pins, 422.6 ps
+   * - rev_b_te1
+     - NAND2 (bit, empty) and AND2 beside the null-map flag, the empty flag
+       taken from a true copy beside the output flops
+     - -381.8 ps, 88 endpoints
+     - 12 pins, 1,054 ps
+   * - rev_b_te2
+     - as rev_b_te1 with the inverted empty flag (OR2 and AND2, or OAI22),
+       AOI22 into the empty flag's output flop
+     - +8.4 ps
+     - 6 pins, 391.0 ps
+   * - rev_b_te3
+     - as rev_b_te2, with an AO21 into the inverter that feeds the empty
+       flag's output flop in place of the AOI22
+     - +8.4 ps
+     - 4 pins, 357.5 ps
+   * - rev_b_te4
+     - OR2 beside the empty flag, AND2 or NAND2 beside the null-map flag,
+       AO21 as rev_b_te3
+     - +8.4 ps
+     - none
+
+rev_b_te1 showed why the empty flag must be taken where it is made. The
+true copy that the stage found is driven by an INVxp33 beside the output
+flops, about 100 um from the null-map flag, and the new wire gave it 0.98 ns
+of slew and 459 ps of delay::
+
+   u_merger.p_words[3][33]$_DFF_P_/QN    0.4867
+   _064589_/Y (INVxp33_ASAP7_75t_R)      0.9459   slew 0.9797
+   spare_0_8_1068/Y (NAND2x1)            1.1301
+   ...
+   slack (VIOLATED)                     -0.3818
+
+The layout explains the rest. A lane's empty flag register stands beside
+the output flops (``p_words[2][33]`` at 177.6, 27.0 um) and its null-map
+flag register about 100 um north (``p_words[2][34]`` at 188.2, 126.6 um).
+In rev_b_te2 and rev_b_te3 the gate beside the null-map flag read the empty
+flag register's own QN, an SDFHx1 output that also drives a scan input, and
+the 100 um wire put that pin over the limit. In rev_b_te4 the OR2 stands
+beside the empty flag register and drives the 100 um itself (OR2x2), and
+the register's QN keeps its short local loads. The bit runs down the spine
+to the empty flags, where one inverter gives the inverted bit to the four
+OR2 gates::
+
+   eco: control bit repeated by 3 buffers over 394 um
+   eco: lane 1: empty flag into u_merger.u_header_stage.out_words\[161\]$_DFF_P_ through _064728_,
+        1 null-map loads moved (1), 2 kept on the pass into u_merger.u_header_stage.out_words\[162\]$_DFF_P_
+   eco: 185 pin edits, 73 nets touched, 30 spare gates and 1 spare flops used
+   xor: 21 frozen layers, 0 differences, 290 s
+   equiv: mke_top exit 0 after 8 s
+   scan: PASS, 19 chains, 85603 flops
+
+rev_b_te4 with the command's slack and electrical checks::
+
+   PASS  electrical   13 of 13 items passed, 184 s
+   PASS  slack        42 of 42 items passed, 186 s
+   figures: period_ns=0.714 setup_slack_ns=0.008373 hold_slack_ns=0.008027
+
+The setup figure is the base top's own worst path (+8.4 ps in top_s4). The
+revision now takes all 30 spare gates that the limit allows, so a later
+change to it has no gate in hand.
+

@@ -81,3 +81,8 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,top_rtl_3,7341798,signoff,,,,,,,,--only rtl on the closed top rebuilt from an empty build folder: OPEN on the same 8 registers (tool row kept); a whole run beside revision A's slice run was killed for memory after 12 checks passed
 2026-12-23,mke_top,top_rev_a_2,6fa4e82,signoff,,,,,,,,whole run of revision A's top (the base top's layout with revision A's slice) without a [frozen] table: 16 checks passed with slack 42 of 42 and electrical; stopped for memory before drc rtl gatesim mutants ir; no verdict
 2026-12-23,mke_top,top_rev_b_2,6fa4e82,signoff,-378.3,-26030,,,,,,whole run of revision B's top on the final base: setup -378.3 ps at SS on 96 endpoints (p_count to the header stage's output words through two x1 spare gates); slew 422.6 ps at 5 spare-gate inputs; lvs equiv rtl frozen crossings bench gatesim routing pass; drop open as the base; drc mutants and exceptions not ended
+2026-12-24,mke_top,top_rtl_4,c2cfdc7,signoff,,,,,,,,--only rtl on the closed top rebuilt on a new machine: OPEN on the same 8 registers (request_half_flop and u_program_store.waiting_half); tool row kept
+2026-12-24,mke_top,rev_b_te1,c2cfdc7,signoff,-381.8,-21430,8.0,,,,,revision B with the null-map flag set from the bit and a far true copy of the empty flag (stage variant before 14606d1): --only slack and electrical: setup -381.8 ps on 88 endpoints through an INVxp33 at 0.98 ns slew; 12 pins over the slew limit
+2026-12-24,mke_top,rev_b_te2,c2cfdc7,signoff,8.4,0,8.0,,,,,revision B with the inverted empty flag at the null-map flag and an AOI22 at the output flop (stage variant before 14606d1): --only slack and electrical: slack passes; 6 pins over the slew limit on one empty flag register's QN (391.0 ps)
+2026-12-24,mke_top,rev_b_te3,c2cfdc7,signoff,8.4,0,8.0,,,,,as rev_b_te2 with an AO21 into the empty flag's output inverter (stage variant before 14606d1): slack passes; 4 pins over the slew limit (357.5 ps)
+2026-12-24,mke_top,rev_b_te4,14606d1,signoff,8.4,0,8.0,,,,,revision B with OR2 gates beside the empty flags and AND2 or NAND2 beside the null-map flags: --only slack and electrical both pass; 30 spare gates and 1 flop; XOR empty on 21 layers; equivalent; scan 19 chains pass
