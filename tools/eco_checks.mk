@@ -54,20 +54,58 @@ rev-a-equiv-selftest:
 REV_B_CONTROL_REGISTER = u_apb_regs.empty_as_null
 REV_B_SPARES = $(REV_B_TOP)/reports/asap7/mke_top/base/eco_spares.tsv
 
-rev-b-equiv:
-	@$(call equiv_netlist,$(REV_B_EQUIV),$(REV_B_TOP_ORFS),mke_top,$(REV_B_TOP_RESULTS)/6_final.def); \
+# $(call rev_b_equiv_netlist,FOLDER) writes the revision's netlist for the
+# proof into FOLDER, with the control flop renamed
+rev_b_equiv_netlist = $(call equiv_netlist,$(1),$(REV_B_TOP_ORFS),mke_top,$(REV_B_TOP_RESULTS)/6_final.def); \
 	flop=$$(awk -F'\t' '$$1 == "flop" {print $$2}' $(REV_B_SPARES)); \
 	register=$$(grep -o '\\$(REV_B_CONTROL_REGISTER)[^ ]*' $(REV_B)/synth/mke_top.v | head -1); \
 	test -n "$$flop" && test -n "$$register" \
 	  || { echo "equiv: no spare flop in $(REV_B_SPARES) or no $(REV_B_CONTROL_REGISTER) in the synthesized RTL"; exit 1; }; \
 	replacement=$$(printf '%s' "$$register" | sed 's/[\\&/]/\\&/g'); \
-	sed -i "s/^\( *SDFH[^ ]*\) $$flop (/\1 $$replacement  (/" $(REV_B_EQUIV)/in/mke_top.v; \
-	grep -qF "$$register " $(REV_B_EQUIV)/in/mke_top.v || { echo "equiv: $$flop not renamed"; exit 1; }; \
-	echo "equiv: the netlist's $$flop is named $$register, the register it holds"; \
-	export SYNTH_BLOCK_LIBS=$(ECO_SLICE_BASE)/views/mke_slice_ss.lib SYNTH_BLOCK_LEFS=$(ECO_SLICE_BASE)/views/mke_slice.lef; \
-	$(call equiv_hints,$(REV_B_EQUIV),mke_top,$(REV_B)/synth/mke_top.v,$(REV_B_TOP_RTL),$(TOP_SDC),$(TOP_VT),$(TOP_SRAMS),); \
-	$(call equiv_reference,$(REV_B_EQUIV),mke_top,$(REV_B_TOP_RTL) $(REV_B_SLICE_RTL),$(TOP_SRAMS),mke_slice); \
-	$(call equiv_prove,$(REV_B_EQUIV),mke_top,clk_core clk_apb,$(TOP_SRAMS))
+	sed -i "s/^\( *SDFH[^ ]*\) $$flop (/\1 $$replacement  (/" $(1)/in/mke_top.v; \
+	grep -qF "$$register " $(1)/in/mke_top.v || { echo "equiv: $$flop not renamed"; exit 1; }; \
+	echo "equiv: the netlist's $$flop is named $$register, the register it holds"
+
+# $(call rev_b_equiv_run,FOLDER) proves the netlist in FOLDER
+rev_b_equiv_run = export SYNTH_BLOCK_LIBS=$(ECO_SLICE_BASE)/views/mke_slice_ss.lib SYNTH_BLOCK_LEFS=$(ECO_SLICE_BASE)/views/mke_slice.lef; \
+	$(call equiv_hints,$(1),mke_top,$(REV_B)/synth/mke_top.v,$(REV_B_TOP_RTL),$(TOP_SDC),$(TOP_VT),$(TOP_SRAMS),); \
+	$(call equiv_reference,$(1),mke_top,$(REV_B_TOP_RTL) $(REV_B_SLICE_RTL),$(TOP_SRAMS),mke_slice); \
+	$(call equiv_prove,$(1),mke_top,clk_core clk_apb,$(TOP_SRAMS))
+
+rev-b-equiv:
+	@$(call rev_b_equiv_netlist,$(REV_B_EQUIV)); \
+	$(call rev_b_equiv_run,$(REV_B_EQUIV))
+
+# Self-test of the proof above: in a copy of the revision's netlist the
+# header-side load that the stage moved to lane 0's new null-map flag goes
+# back to the flop's own output, as a layout without that part of the change
+# would have it, and the proof must find the difference (exit 1).
+REV_B_EQUIV_SELFTEST ?= $(EQUIV_BUILD)/rev_b_mke_top_equiv_selftest
+REV_B_SELFTEST_NET ?= eco_b_null_map_n0
+REV_B_EDITS = $(REV_B_TOP)/reports/asap7/mke_top/base/eco_edits.tsv
+
+.PHONY: rev-b-equiv-selftest
+
+# Put the first moved load of REV_B_SELFTEST_NET back on the net it left
+define rev_b_selftest_rewire
+my ($inst, $port, $old) = @ENV{qw(INST PORT OLD)};
+s/(\n\s*\S+\s+\Q$inst\E\s*\((?:(?!\);).)*?\.\Q$port\E\()\Q$ENV{NET}\E\)/$1$old)/s
+  or die "equiv: no pin $inst\/$port on $ENV{NET}\n";
+print STDERR "equiv: $inst\/$port goes back from $ENV{NET} to $old\n";
+endef
+
+rev-b-equiv-selftest: export REV_B_SELFTEST_REWIRE = $(value rev_b_selftest_rewire)
+rev-b-equiv-selftest:
+	@$(call rev_b_equiv_netlist,$(REV_B_EQUIV_SELFTEST)); \
+	pin=$$(awk -F'\t' '$$1 == "connect" && $$3 == "$(REV_B_SELFTEST_NET)" && $$2 !~ /^spare_/ {print $$2; exit}' $(REV_B_EDITS)); \
+	old=$$(awk -F'\t' -v pin="$$pin" '$$1 == "disconnect" && $$2 == pin {print $$3; exit}' $(REV_B_EDITS)); \
+	test -n "$$pin" && test -n "$$old" || { echo "equiv: no moved load of $(REV_B_SELFTEST_NET) in $(REV_B_EDITS)"; exit 1; }; \
+	INST=$${pin%/*} PORT=$${pin##*/} OLD=$$old NET=$(REV_B_SELFTEST_NET) \
+	  perl -0777 -i -pe "$$REV_B_SELFTEST_REWIRE" $(REV_B_EQUIV_SELFTEST)/in/mke_top.v || exit 1; \
+	status=0; \
+	( $(call rev_b_equiv_run,$(REV_B_EQUIV_SELFTEST)) ) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv: self-test PASS, the proof rejects the load left on the old flag (exit 1)"; \
+	else echo "equiv: self-test FAIL, exit $$status where a difference (exit 1) was expected"; exit 1; fi
 
 # Revision B's control flop joins the APB clock's chain, so that chain grows
 # by one flop.
