@@ -78,6 +78,7 @@ chain "check_slice::make -k slice-check slice-check-routed" \
       "equiv_rev_a::make rev-a-equiv" \
       "selftest_equiv_rev_a::make rev-a-equiv-selftest" \
       "equiv_rev_b::make rev-b-equiv" \
+      "selftest_equiv_rev_b::make rev-b-equiv-selftest" \
       "scan_rev_b::make rev-b-scan-sim" \
       "selftest_xor::make eco-xor-selftest" \
       "selftest_spares::make eco-spares-selftest"

@@ -1,8 +1,4 @@
 # Revision B: EMPTY_AS_NULL
-# A spare scan flop beside the APB registers holds CONTROL bit 0 at 0x018.
-# Spare gates decode its write, read it back and map 0x018, and in the
-# merger's header stage they OR the empty flag of every header lane into its
-# null-map flag and clear the empty flag while the bit is set.
 
 set dbu [$eco_block getDbUnitsPerMicron]
 set nand2 NAND2x1_ASAP7_75t_R
@@ -68,18 +64,14 @@ for {set index 0} {$index < $eco_width} {incr index} {
   set reset [expr {$reset | ($reset_bit << $index)}]
 }
 
+# Take the spare flop that the revision's constraints name
+set control [eco_register spare_flop_0]
+set data [[pin $control D] getNet]
+if {$data eq "NULL" || ![string match spare_flop_low [eco_name $data]]} {
+  error "eco: spare_flop_0 is not free"
+}
+
 # Find the APB nets near the spare flop
-set control ""
-foreach flop [lsort [eco_registers spare_flop_*]] {
-  set data [[pin $flop D] getNet]
-  if {$data ne "NULL" && [string match spare_flop_low [eco_name $data]]} {
-    set control $flop
-    break
-  }
-}
-if {$control eq ""} {
-  error "eco: no free spare flop"
-}
 lappend eco_spare_flops [$control getName]
 set apb_point [eco_centre $control]
 puts "eco: control flop [$control getName] at [format {%.1f %.1f} {*}[lmap v $apb_point {expr {double($v) / $dbu}}]] um"
@@ -265,8 +257,9 @@ proc repeat_to {net from to name} {
 # Sort the loads of a null-map flag net of the given polarity (1 true)
 # A load that leads only to the value words' pass of the flag stays; one
 # that leads there and elsewhere is followed if it is an inverter or a
-# buffer, and is an error otherwise; every other load moves to the header
-# side. Returns the count kept and a list of {iterm polarity} to move.
+# buffer, and is an error otherwise; a load that leads to no output word is
+# an error, and every other load moves to the header side. Returns the count
+# kept and a list of {iterm polarity} to move.
 proc null_loads {net polarity pass_d pass_flop outputs} {
   set kept 0
   set loads {}
@@ -293,7 +286,7 @@ proc null_loads {net polarity pass_d pass_flop outputs} {
     }
     set pass 0
     set other 0
-    foreach found [eco_cone $outs 4] {
+    foreach found [eco_cone $outs 8] {
       foreach load [$found getITerms] {
         if {[$load getIoType] ne "INPUT" || [[$load getMTerm] getName] ne "D" ||
             [lsearch -exact $outputs [$load getInst]] < 0} {
@@ -306,7 +299,9 @@ proc null_loads {net polarity pass_d pass_flop outputs} {
         }
       }
     }
-    if {$pass && !$other} {
+    if {!$pass && !$other} {
+      error "eco: [$inst getName] on [eco_name $net] reaches no output word within 8 cells"
+    } elseif {$pass && !$other} {
       incr kept
     } elseif {!$pass} {
       lappend loads [list $iterm $polarity]
@@ -352,8 +347,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # Carry the control bit down the spine to the merger
-# The header lanes' empty flags and output flops stand about 400 um from the
-# APB block, and their null-map flags about 100 um short of them. Spare
+# The header lanes' empty flags and output flops stand at the spine's far
+# end from the APB block, and their null-map flags short of them. Spare
 # buffers repeat the bit at most 100 um apart, and an inverter beside the
 # empty flags gives the inverted bit that their OR2 gates take.
 proc centroid {insts} {
@@ -380,7 +375,6 @@ set net_out_control_n [eco_gate $inverter $out_point [list A $net_out_control] e
 # meets the bit in one gate just ahead of the empty flag's output flop.
 set aoi22 AOI22x1_ASAP7_75t_R
 set or2 OR2x2_ASAP7_75t_R
-set lanes {}
 for {set lane 0} {$lane < 4} {incr lane} {
   set header [lindex $header_word $lane]
   set point [eco_centre $empty_out($lane)]
@@ -439,74 +433,153 @@ for {set lane 0} {$lane < 4} {incr lane} {
     eco_connect [pin $empty_out($lane) D] $net_empty_out
     set how "by an AOI22"
   }
-  lappend lanes [list $empty_flop($lane) $null_flop($lane) $empty_out($lane) $new_null $null_out($lane)]
+  set lane_null($lane) $new_null
   puts "eco: lane $lane: empty flag into [$empty_out($lane) getName] $how, [llength $loads] null-map loads moved ([join $sides {, }]), $kept kept on the pass into [$null_out($lane) getName]"
 }
 
-# Check the edits against the patched RTL
-# Fresh patterns, drawn so that accesses to 0x018 and headers come often,
-# must give every edited pin the value that the revision defines.
-array unset eco_values
-array unset eco_states
-foreach name {apb_psel apb_penable apb_pwrite apb_pstrb[0]} {
-  set source($name) [eco_port $name 0.8]
+# Keep to the revision's spare budget
+if {[llength $eco_spares] > 30 || [llength $eco_spare_flops] > 1} {
+  error "eco: [llength $eco_spares] spare gates and [llength $eco_spare_flops] spare flops, over 30 and 1"
 }
-foreach name {apb_pwdata[0] scan_mode rst_apb_n} {
-  set source($name) [eco_port $name]
-}
-for {set bit 2} {$bit < 12} {incr bit} {
-  set source(apb_paddr[$bit]) [eco_port apb_paddr\[$bit\] [expr {$bit >= 5 ? 0.03 : 0.7}]]
-}
-foreach inst [eco_registers {u_merger.u_header_stage.remaining\[*}] {
-  regexp {remaining\[([0-9]+)\]} [eco_name $inst] -> bit
-  eco_set_state $inst [expr {$bit >= 2 ? 0.1 : 0.5}]
-}
-set mask $eco_mask
-set upper 0
-for {set bit 5} {$bit < 12} {incr bit} {
-  set upper [expr {$upper | $source(apb_paddr[$bit])}]
-}
-set word6 [expr {~$upper & $source(apb_paddr[4]) & $source(apb_paddr[3]) & ~$source(apb_paddr[2]) & $mask}]
-set test $source(scan_mode)
-set reset [expr {(($test & $source(rst_apb_n)) | (~$test & [eco_state $stage])) & $mask}]
-set setup [expr {$source(apb_psel) & ~$source(apb_penable) & $mask}]
-set write [expr {$source(apb_psel) & $source(apb_penable) & $source(apb_pwrite) & $source(apb_pstrb[0]) & $word6}]
-set bit_state [eco_state $control]
-set checks [list \
-  "control next state" [[pin $control D] getNet] \
-    [expr {$reset & (($write & $source(apb_pwdata[0])) | (~$write & $bit_state)) & $mask}] \
-  "read data bit 0" [[pin $read_data D] getNet] \
-    [expr {[eco_value $old_read] | ($reset & $setup & $word6 & ~$source(apb_pwrite) & $bit_state & $mask)}] \
-  "error response" [[pin $error_flop D] getNet] \
-    [expr {[eco_value $old_error] & ~($setup & $word6) & $mask}]]
-set header_word [header_flags]
-set lane 0
-foreach entry $lanes {
-  lassign $entry lane_empty_flop lane_null_flop lane_empty_out new_null lane_null_out
-  set empty [eco_state $lane_empty_flop]
-  set null_map [eco_state $lane_null_flop]
-  set header [lindex $header_word $lane]
-  lappend checks "empty flag of lane $lane" [[pin $lane_empty_out D] getNet] \
-    [expr {$empty & ~($bit_state & $header) & $mask}]
-  dict for {side net} $new_null {
-    set flag [expr {($null_map | ($bit_state & $empty)) & $mask}]
-    lappend checks "null-map flag of lane $lane ([expr {$side ? {true} : {inverted}}])" $net \
-      [expr {$side ? $flag : ~$flag & $mask}]
+
+# Find the output flops of each lane's pass and null fields
+# A lane's output word sits at its empty flag's index less the flag's bit.
+for {set lane 0} {$lane < 4} {incr lane} {
+  regexp {out_words\[([0-9]+)\]} [eco_name $empty_out($lane)] -> index
+  set base [expr {$index - $empty_bit}]
+  for {set column 0} {$column < $columns} {incr column} {
+    foreach {field offset} [list pass $columns null [expr {2 * $columns}]] {
+      set bit [expr {$offset + $column}]
+      set field_out($lane,$field,$column) [eco_register "u_merger.u_header_stage.out_words\\\[[expr {$base + $bit}]\\\]*"]
+      set field_in($lane,$field,$column) [eco_register "u_merger.p_words\\\[$lane\\\]\\\[$bit\\\]*"]
+    }
   }
-  lappend checks "null-map pass of lane $lane" [[pin $lane_null_out D] getNet] \
-    [expr {(($null_map & ~$header) | ([eco_register_state {u_merger.p_pass\[0\]*}] & $header)) & $mask}]
-  incr lane
 }
+
+# Check the edits against the patched RTL
+# Two sets of fresh patterns, one biased toward writes of 0x018 and one
+# toward reads of it, both with headers often, must give every edited pin
+# and every output bit of the pass and null fields the value that the
+# revision defines. Each check must also see its revision-only term true on
+# a few patterns, or it proves nothing.
+proc check_patterns {write_bias} {
+  array unset ::eco_values
+  array unset ::eco_states
+  foreach name {apb_psel apb_penable apb_pwrite apb_pstrb[0]} {
+    set bias [expr {$write_bias ? 0.8 : ($name eq "apb_psel" ? 0.9 : 0.1)}]
+    set ::source($name) [eco_port $name $bias]
+  }
+  set ::source(apb_pwdata[0]) [eco_port apb_pwdata\[0\]]
+  set ::source(scan_mode) [eco_port scan_mode 0.2]
+  set ::source(rst_apb_n) [eco_port rst_apb_n 0.9]
+  for {set bit 2} {$bit < 12} {incr bit} {
+    set bias [expr {$bit >= 5 ? 0.03 : ($bit == 2 ? 0.1 : 0.9)}]
+    set ::source(apb_paddr[$bit]) [eco_port apb_paddr\[$bit\] $bias]
+  }
+  eco_set_state $::stage 0.9
+  eco_set_state $::control 0.8
+  foreach inst [eco_registers {u_merger.u_header_stage.remaining\[*}] {
+    regexp {remaining\[([0-9]+)\]} [eco_name $inst] -> bit
+    eco_set_state $inst [expr {$bit >= 2 ? 0.1 : 0.5}]
+  }
+  foreach inst [eco_registers {u_merger.p_active\[*}] {
+    eco_set_state $inst 0.8
+  }
+  for {set lane 0} {$lane < 4} {incr lane} {
+    eco_set_state $::empty_flop($lane) 0.8
+    eco_set_state $::null_flop($lane) 0.2
+    for {set column 0} {$column < $::columns} {incr column} {
+      eco_set_state $::field_in($lane,null,$column) 0.2
+    }
+  }
+}
+proc ones {word} {
+  set count 0
+  while {$word} {
+    set word [expr {$word & ($word - 1)}]
+    incr count
+  }
+  return $count
+}
+set counts {}
 set failed 0
-foreach {label net target} $checks {
-  set value [eco_value $net]
-  if {$value != $target} {
-    puts "eco: check FAIL $label on [eco_name $net]"
+foreach write_bias {1 0} {
+  check_patterns $write_bias
+  set mask $eco_mask
+  set upper 0
+  for {set bit 5} {$bit < 12} {incr bit} {
+    set upper [expr {$upper | $source(apb_paddr[$bit])}]
+  }
+  set word6 [expr {~$upper & $source(apb_paddr[4]) & $source(apb_paddr[3]) & ~$source(apb_paddr[2]) & $mask}]
+  set test $source(scan_mode)
+  set reset [expr {(($test & $source(rst_apb_n)) | (~$test & [eco_state $stage])) & $mask}]
+  set setup [expr {$source(apb_psel) & ~$source(apb_penable) & $mask}]
+  set write [expr {$source(apb_psel) & $source(apb_penable) & $source(apb_pwrite) & $source(apb_pstrb[0]) & $word6}]
+  set read [expr {$reset & $setup & $word6 & ~$source(apb_pwrite) & $mask}]
+  set bit_state [eco_state $control]
+
+  # Each check is a label, a net, its target and the term where the
+  # revision differs from the base
+  set checks [list \
+    "control next state" [[pin $control D] getNet] \
+      [expr {$reset & (($write & $source(apb_pwdata[0])) | (~$write & $bit_state)) & $mask}] \
+      [expr {$reset & $write}] \
+    "read data bit 0" [[pin $read_data D] getNet] \
+      [expr {[eco_value $old_read] | ($read & $bit_state)}] \
+      [expr {$read & $bit_state}] \
+    "error response" [[pin $error_flop D] getNet] \
+      [expr {[eco_value $old_error] & ~($setup & $word6) & $mask}] \
+      [expr {$setup & $word6}]]
+  set header_word [header_flags]
+  set active {}
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend active [eco_register_state "u_merger.p_active\\\[$column\\\]*"]
+  }
+  set pass0 [eco_register_state {u_merger.p_pass\[0\]*}]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set empty [eco_state $empty_flop($lane)]
+    set null_map [eco_state $null_flop($lane)]
+    set header [lindex $header_word $lane]
+    set flag [expr {($null_map | ($bit_state & $empty)) & $mask}]
+    set changed [expr {$header & $bit_state & $empty & ~$null_map & $mask}]
+    lappend checks "empty flag of lane $lane" [[pin $empty_out($lane) D] getNet] \
+      [expr {$empty & ~($bit_state & $header) & $mask}] [expr {$header & $bit_state & $empty}]
+    dict for {side net} $lane_null($lane) {
+      lappend checks "null-map flag of lane $lane ([expr {$side ? {true} : {inverted}}])" $net \
+        [expr {$side ? $flag : ~$flag & $mask}] [expr {$bit_state & $empty & ~$null_map & $mask}]
+    }
+    lappend checks "null-map pass of lane $lane" [[pin $null_out($lane) D] getNet] \
+      [expr {(($null_map & ~$header) | ($pass0 & $header)) & $mask}] \
+      [expr {~$header & $bit_state & $empty & ~$null_map & $mask}]
+    for {set column 0} {$column < $columns} {incr column} {
+      set passed [eco_state $field_in($lane,pass,$column)]
+      set nulls [eco_state $field_in($lane,null,$column)]
+      set column_active [lindex $active $column]
+      lappend checks "pass field $column of lane $lane" [[pin $field_out($lane,pass,$column) D] getNet] \
+        [expr {(($header & ~$flag & $passed) | (~$header & $passed)) & $mask}] \
+        [expr {$changed & $passed}]
+      lappend checks "null field $column of lane $lane" [[pin $field_out($lane,null,$column) D] getNet] \
+        [expr {(($header & ($nulls | ($flag & $column_active))) | (~$header & $nulls)) & $mask}] \
+        [expr {$changed & $column_active & ~$nulls}]
+    }
+  }
+  foreach {label net target term} $checks {
+    set value [eco_value $net]
+    dict incr counts $label [ones $term]
+    if {$value != $target} {
+      puts "eco: check FAIL $label on [eco_name $net]"
+      incr failed
+    }
+  }
+}
+dict for {label count} $counts {
+  if {$count < 3} {
+    puts "eco: check FAIL $label: its term is true on $count patterns"
     incr failed
   } else {
-    puts "eco: check pass $label"
+    puts "eco: check pass $label, term true on $count patterns"
   }
 }
 if {$failed} {
-  error "eco: $failed edited pins differ from the revision's function"
+  error "eco: $failed checks of the edited pins failed"
 }
