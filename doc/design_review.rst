@@ -416,3 +416,78 @@ flops); that neither stage can add, move or resize a cell; the floorplan's
 track counts (west channel 81%, south margin 71% for the ingress half and
 80.5% for egress, north margin 22.41 um against 20.0 um of tracks); and the
 egress budget, whose hand figure agrees with the -14.2 ps listed as pending.
+
+Review of revision B's header lanes
+-----------------------------------
+
+Revision B's header-lane edit was made again after its first whole run on
+the final base failed setup (run record Revision B, Header lanes off the
+header flag's path). The new edit was reviewed by reading the stage, the
+patch, the header stage's RTL and the stage's edit list and placement, with
+no run, by a reader who had no part in it. The function was found equal to
+the patched RTL in every case read: value words, the header bit that
+carries bit 0 of the pass number, the lanes where an inverter of the
+null-map flag feeds both sides, reset and scan. W1 to W3 are closed by
+changes to the stage's checks and a new self-test; W4 to W6 are listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - The stage checked only the edited pins, so a header-side load left on
+       the old null-map flag would pass it, with only the equivalence proof
+       to catch it, and that proof had no self-test for revision B.
+     - medium
+     - The stage checks the output flop of every pass and null field of the
+       four lanes against the revision's function. ``make
+       rev-b-equiv-selftest`` puts one moved load back and expects the proof
+       to reject it.
+     - the stage's 103 checks; the self-test ends NOT-EQUIVALENT (exit 1)
+       after 103 s (run record Revision B, Stage checks)
+   * - W2
+     - The read-back term was true on about one pattern in a thousand, so
+       most draws never tested it.
+     - medium
+     - A second, read-biased pattern set, and every check fails unless its
+       revision-only term is true on at least 3 patterns.
+     - the stage: the least count is 9 patterns; with the OR2 gates on the
+       true bit the stage stops on 184 failed checks
+   * - W3
+     - A null-map load that reached no output word within 4 cells moved
+       without a message, and nothing in the stage held the 30-gate limit.
+     - low
+     - The sort follows 8 cells and stops on a load that reaches no output
+       word; the stage stops above 30 spare gates or one spare flop, and
+       takes the flop that the revision's constraints name.
+     - the stage (the edit list is unchanged)
+   * - W4
+     - The repeaters are planned at most 100 um apart between ideal points;
+       as placed, the last one stands about 105 um from the inverter beside
+       the empty flags, and each OR2x2 drives 85 to 115 um north to its lane's
+       null-map gate. Lane 3's OR2 and AO21 stand about 18 to 20 um from
+       their targets, since the nearest spare group had run out.
+     - low
+     - None in the stage. The sign-off command's slack and electrical
+       checks judge these nets with every other.
+     - rev_b_te4: slack 42 of 42 and electrical 13 of 13 pass
+   * - W5
+     - The revision uses all 30 spare gates that its limit allows, so a
+       later change to it has no gate in hand, and the AOI22 branch and a
+       lane that needs both polarities of the new flag were never made on
+       this base.
+     - low
+     - None: listed.
+     - open
+   * - W6
+     - The bit reaches a lane by two routes of different delay, so a change
+       of the bit under traffic can give one header both settings.
+     - low
+     - The interface already leaves such headers undefined unless the block
+       is idle (V1, V2).
+     - revision B's bench, as for V1 and V2

@@ -65,9 +65,8 @@ The upper address bits 11:5 have no zero test of their own in the netlist, so
 two NOR2 gates join the four groups that exist. In the read-back the flop's
 next state stands for the bit, since no write is under way in the setup phase
 and the next state is already cleared while the APB reset is asserted. Before
-routing, the stage checks every edited pin against the patched RTL with fresh
-patterns biased toward accesses of 0x018 and header lanes, and all eleven
-checks passed.
+routing, the stage checks its edits against the patched RTL with fresh
+patterns (see Stage checks below for the checks as they stand).
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +100,11 @@ header, so the fold takes three gates a lane, twelve in all. The decode needs
 five gates, because the upper address bits have no zero test to share, and
 the bit needs three repeaters on its way down the spine (see Sign-off).
 
-The control flop stands on the APB clock leaf ``clknet_leaf_2_clk_apb`` and
-goes into the top's APB chain ahead of ``u_apb_regs.prdata[15]``, the nearest
-scan flop on that leaf, taking its scan input and enable.
+The control flop goes into the top's APB chain ahead of the nearest scan
+flop on its own clock leaf, taking that flop's scan input and enable. On the
+first base that was ``u_apb_regs.prdata[15]`` on ``clknet_leaf_2_clk_apb``,
+and on the final base it is ``u_apb_regs.error_batch[5]`` on
+``clknet_leaf_0_clk_apb``, 0.8 um away.
 
 Layout XOR
 ----------
@@ -477,4 +478,46 @@ rev_b_te4 with the command's slack and electrical checks::
 The setup figure is the base top's own worst path (+8.4 ps in top_s4). The
 revision now takes all 30 spare gates that the limit allows, so a later
 change to it has no gate in hand.
+
+Stage checks
+------------
+
+A review of the rework found that the stage's own check looked only at the
+edited pins. A header-side load that the stage failed to move would have
+passed it, with only the equivalence proof to catch it, and the read-back
+term was true on about one pattern in a thousand. The stage now checks, on
+two sets of 256 fresh patterns (one biased toward writes of 0x018, one
+toward reads of it, both with headers, set control bits and empty flags
+often), every edited pin and the output flop of every pass and null field
+of the four header lanes, 103 checks in all. A check fails unless the term
+on which the revision differs from the base is true on at least 3 patterns;
+the least such count is now 9. The stage also stops on a null-map load that
+reaches no output word within 8 cells, on more than 30 spare gates or one
+spare flop, and on a control flop other than ``spare_flop_0``, which
+``eco/rev_b/control.sdc`` names. The edit list is unchanged, so the
+layout of rev_b_te4 stands.
+
+The check was seen to fail once: with the OR2 gates given the true bit in
+place of the inverted one, the stage stops with::
+
+   eco: check FAIL null-map flag of lane 0 (inverted) on eco_b_null_map_n0
+   eco: check FAIL pass field 0 of lane 0 on _033091_
+   ...
+   Error: stage.tcl, 25 eco: 184 checks of the edited pins failed
+
+``make rev-b-equiv-selftest`` puts the load that the stage moved to lane 0's
+new null-map flag back on the flop's own output in a copy of the netlist, as
+a layout without that part of the change would have it. The proof rejects
+it::
+
+   equiv: _064475_/B goes back from eco_b_null_map_n0 to _008700_
+   equiv: Verdict: NOT-EQUIVALENT (exit 1)
+   equiv: mke_top exit 1 after 103 s
+   equiv: self-test PASS, the proof rejects the load left on the old flag (exit 1)
+
+Not checked by the stage: the distances between the repeaters as placed
+(they are planned at most 100 um apart between ideal points, and the last
+one stands about 105 um from the inverter beside the empty flags), and the
+slew and slack of the new nets one by one; the sign-off command's slack and
+electrical checks judge them with every other net.
 
