@@ -1056,10 +1056,15 @@ existing expansion nulls every active column and passes none. Value words and
 rows that are not empty are unchanged, and with the bit at 0 the output equals
 the base's.
 
-The fold takes three spare gates a lane, the bit's write decode and its next
-state ten, and the read-back and the mapping of 0x018 four. Three spare
-buffers repeat the bit over the 300 um from the APB block to the merger, to
-keep its slew within the limit, which makes 29 gates in all.
+The fold takes three spare gates a lane: an OR2 beside the empty flag's
+register, an AND2 or NAND2 beside the null-map flag's register for the
+header-side loads, and an AO21 that joins the bit and the late header flag
+just ahead of the empty flag's output flop. The null-map flag's pass into
+value words keeps the flag as it is. The bit's write decode and next state
+take ten gates, and the read-back and the mapping of 0x018 four. Three spare
+buffers repeat the bit over the 400 um from the APB block to the header
+lanes, to keep its slew within the limit, and one inverter there gives the
+inverted bit, which makes 30 gates in all, the limit (run record Revision B).
 The bit is held in one of the spare scan flops next to the APB registers, which
 joins an existing APB clock leaf and the top's APB scan chain. The flop has no
 reset pin, and the APB reset clears it through its data input as it clears
