@@ -283,8 +283,9 @@ The two revisions, as made on the first routed base (slice_s3 and top_s2),
 and the floorplan of the top of 12 um channels (run f10) were reviewed by
 reading and hand calculation, with no run. V1, V2 and V8 are closed by changes
 to the documents and to revision B's bench. V4 is closed by revision A's
-whole slice run on the final base. V3, V5 and V9 are closed in part, and V6
-and V7 are open; each row says what was run.
+whole slice run on the final base, and V3, V6 and V7 by the revision tops'
+whole runs in the release run (release_1). V5 and V9 are closed in part;
+each row says what was run.
 
 .. list-table::
    :header-rows: 1
@@ -331,10 +332,12 @@ and V7 are open; each row says what was run.
        and no finished sign-off run; its record implies both.
      - medium
      - Prove it again and sign it off, and correct the record.
-     - in part: ``make rev-b-equiv`` ends EQUIVALENT in 22 s on the revision
-       made on the final base. Its whole sign-off (top_rev_b_2) fails setup
-       by 378 ps at SS and slew at five spare-gate inputs, so revision B is
-       not signed off (run record Revision B)
+     - ``make rev-b-equiv`` ends EQUIVALENT on the revision made on the
+       final base. Its first whole sign-off (top_rev_b_2) failed setup by
+       378 ps at SS and slew at five spare-gate inputs; with the header lanes
+       made again (W1 to W6) the whole run in ``make signoff`` (release_1)
+       ends SIGNOFF OPEN on the base top's drop alone, with slack, electrical,
+       equiv, frozen and rtl passing (run record Revision B)
    * - V4
      - Revision A's second whole slice run ended with five checks that could
        not run (drc, sdc, exceptions, constrained, clocks).
@@ -354,7 +357,8 @@ and V7 are open; each row says what was run.
        routing if a touched net owns M1 wiring in the base.
      - in part: both revisions are made again on the final bases (slice of
        run slice_s5, closed top of run top_s4), revision B with 29 spare
-       gates and one spare flop as before, and every XOR through M1 is empty.
+       gates and one spare flop as before (30 since its header lanes were
+       made again, review W5), and every XOR through M1 is empty.
        Both proofs end EQUIVALENT on these bases (about 15 s each).
        Revision B's scan shift first failed on chain 16: the stage moved a
        hold buffer of the scan path with the null-map flag's loads. The
@@ -372,19 +376,18 @@ and V7 are open; each row says what was run.
        run, the base slice's for revision B) and give the slice 114.2 mW, the
        base's figure, since revision A's slice has none of its own yet.
        ``signoff validate`` passes on both.
-     - open: the whole runs of both revision tops (top_rev_a_2 and
-       top_rev_b_2) did not reach the levels and drop checks before this
-       record; revision A's slice run (slice_rev_a_2) gives 114.26 mW, the
-       base's figure
+     - both revision tops pass the levels check in release_1, and their
+       drop checks read the base's figures (4.53% VDD, 3.79% VSS, open as
+       the base's); revision A's slice gives 114.26 mW, the base's figure
    * - V7
      - The control bit's maximum delay has no ``-to``, so it also replaces
        the clocked checks of the flop's own APB-domain paths.
      - low
      - Bound only the paths into ``clk_core``, with the pipeline latency from
        the first beat to the header stage as the reason.
-     - open: the slack check of revision B's run (top_rev_b_2) fails on the
-       header stage's paths; its exceptions check had not run when the
-       record was made
+     - the constraint bounds only the paths into ``clk_core`` (``-to``);
+       revision B's whole run in release_1 passes exceptions (3 of 3), sdc,
+       constrained, clocks and slack (42 of 42)
    * - V8
      - The records and revision B's bench patch disagree on which runs carry
        the option.

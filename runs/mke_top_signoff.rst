@@ -292,3 +292,76 @@ top with ``--only rtl`` (sign-off command 1.6d) and gave the same fault::
 
 The row ``mke_top:rtl:registers`` stays in ``signoff/pending``, and the
 routed top's equivalence proof stands in for it.
+
+Release run (release_1)
+-----------------------
+
+``make signoff`` ran whole from a clean clone at commit e41b866, with
+``build/`` a link to an empty folder under ``/var/cache``, on a machine of 15
+cores and 47 GB. It built the slice, made revision A's slice and signed off
+both slices while the top was built, then built the hand-off views of the
+base and both revisions, ran the own checks, and signed off the three tops
+one after another. It took 3 h 5 min (11,085 s), and all 28 steps ended with exit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - slice flow, top flow
+     - 177 s, 1,847 s
+     - GDS and views of both levels
+   * - hand-off (views, both revisions, XORs)
+     - 999 s
+     - every XOR through M1 empty (19 and 21 layers)
+   * - own checks (layout, equivalence, scan, reset, flat timing, targets,
+       both revisions' proofs and scan, every self-test)
+     - 20 steps, 1 s to 171 s each
+     - all pass; flat timing 90 passed, targets 57 passed
+   * - ``mke_slice``
+     - 1,767 s
+     - SIGNOFF PASS, 28 checks
+   * - ``mke_slice_rev_a``
+     - 1,869 s
+     - SIGNOFF PASS, 29 checks
+   * - ``mke_top``
+     - 2,450 s
+     - SIGNOFF OPEN, 27 checks pass; open ir and rtl
+   * - ``mke_top_rev_b``
+     - 2,483 s
+     - SIGNOFF OPEN, 29 checks pass; open ir
+   * - ``mke_top_rev_a``
+     - 2,163 s
+     - SIGNOFF OPEN, 28 checks pass; open ir
+
+The base top::
+
+   OPEN  rtl          5 of 6 items passed, 1485 s
+           fail registers: 8 of 15397 registers' next states differ from the RTL:
+           request_half_flop[0], ... [open: tool: ...]
+   OPEN  ir           0 of 2 items passed, 1512 s
+           fail drop/VDD: 4.5291 % (at most 2), 31.7 mV at rebuffer3590 (0.594, 397.17)
+           fail drop/VSS: 3.7913 % (at most 2), 26.5 mV at rebuffer14318 (230.634, 397.98)
+   figures: ... setup_slack_ns=0.00836 hold_slack_ns=0.008026 ... power_mw=557.22
+   SIGNOFF OPEN mke_top (not signed off): 27 passed; open: rtl, ir;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Revision B's top, on the stage of rev_b_te4 (run record Revision B)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  frozen       6 of 6 items passed, 316 s
+   PASS  rtl          6 of 6 items passed
+   OPEN  ir           0 of 2 items passed, 1704 s
+   figures: ... setup_slack_ns=0.008373 hold_slack_ns=0.008027 ... power_mw=557.24
+   SIGNOFF OPEN mke_top_rev_b (not signed off): 29 passed; open: ir;
+   not applicable: antenna, rebuilt, faults, record
+
+Every figure of the slice and the base top equals that of slice_s5 and
+top_s4. The RTL comparison failed on the base top and passed on both revision
+tops. Revision A's top holds the base top's netlist unchanged and reads the
+same top RTL, and revision B's differs only in the revision's registers and
+gates, so the same eight registers pass in one configuration and fail in
+another. This supports the reading that the fault is the command's; the cause
+of the difference in its result was not found.

@@ -86,3 +86,8 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-24,mke_top,rev_b_te2,c2cfdc7,signoff,8.4,0,8.0,,,,,revision B with the inverted empty flag at the null-map flag and an AOI22 at the output flop (stage variant before 14606d1): --only slack and electrical: slack passes; 6 pins over the slew limit on one empty flag register's QN (391.0 ps)
 2026-12-24,mke_top,rev_b_te3,c2cfdc7,signoff,8.4,0,8.0,,,,,as rev_b_te2 with an AO21 into the empty flag's output inverter (stage variant before 14606d1): slack passes; 4 pins over the slew limit (357.5 ps)
 2026-12-24,mke_top,rev_b_te4,14606d1,signoff,8.4,0,8.0,,,,,revision B with OR2 gates beside the empty flags and AND2 or NAND2 beside the null-map flags: --only slack and electrical both pass; 30 spare gates and 1 flop; XOR empty on 21 layers; equivalent; scan 19 chains pass
+2026-12-24,mke_slice,release_1,e41b866,signoff,49.0,0,13.1,,0,12477,,make signoff from a clean clone with an empty build folder: SIGNOFF PASS (28 checks); figures of slice_s5
+2026-12-24,mke_slice,slice_rev_a_3,e41b866,signoff,49.0,0,13.1,,0,12477,,revision A's slice in release_1: SIGNOFF PASS (29 checks)
+2026-12-24,mke_top,release_1,e41b866,signoff,8.4,0,8.0,,0,11260,,make signoff from a clean clone: SIGNOFF OPEN (27 checks pass); open ir 4.53% VDD 3.79% VSS and rtl (tool); figures of top_s4; every own check passes (28 of 28 steps, 11085 s)
+2026-12-24,mke_top,top_rev_b_3,e41b866,signoff,8.4,0,8.0,,0,11260,,revision B's top in release_1 (30 spare gates and 1 flop): SIGNOFF OPEN (29 checks pass, rtl among them); open ir as the base top
+2026-12-24,mke_top,top_rev_a_3,e41b866,signoff,8.4,0,8.0,,0,11260,,revision A's top in release_1 (the base top's layout with revision A's slice): SIGNOFF OPEN (28 checks pass, rtl among them); open ir as the base top

@@ -10,25 +10,36 @@ four copies of one hardened slice (`mke_slice`) and 46 SRAM macros.
 
 ![Routed top: four slices around the spine, 12 um channels](runs/mke_top_routed.png)
 
-Both levels are routed to GDS and the top goes through a closing repair on
-its routed layout. The slice is signed off (SIGNOFF PASS, runs slice_s5 and
-slice_s6). The top (run top_s4, on the layout that the committed flow
-builds) passes every check of timing, slew, DRC, LVS and function, and stays
-open on two items in `signoff/pending`: the static drop, and the sign-off
-command's RTL comparison, which is a fault of the command. Of the metal-only
-revisions, revision A's slice is signed off (slice_rev_a_2); the verdicts of
-both revisions' tops are in the table Revisions below: revision B's top fails
-setup and slew. Release 1.0 is not
-declared: no `make signoff` has run whole on one commit (see What is closed
-and open).
+Release 1.0 is this repository's state after the `make signoff` run
+release_1, made from a clean clone at commit e41b866 with an empty build
+folder (3 h 5 min on one machine). That run built both levels and both
+revisions, ran every own check (all passed) and signed off every
+configuration:
+
+| Configuration | Verdict | Open items |
+|---|---|---|
+| `mke_slice` | SIGNOFF PASS, 28 checks | none |
+| `mke_slice_rev_a` | SIGNOFF PASS, 29 checks | none |
+| `mke_top` | SIGNOFF OPEN, 27 checks pass | static drop 4.53% VDD, 3.79% VSS against 2.0% (power); the command's RTL comparison (tool) |
+| `mke_top_rev_b` | SIGNOFF OPEN, 29 checks pass | static drop, the base top's |
+| `mke_top_rev_a` | SIGNOFF OPEN, 28 checks pass | static drop, the base top's |
+
+Every open item stands in `signoff/pending` with its figure and cause, and
+is listed by class under What is closed and open. The top is therefore not
+signed off: its static drop misses the specification after five grids, and
+the sign-off command's RTL comparison reads eight registers of the top in
+the wrong order, a fault of the command for which the routed top's
+equivalence proof stands in. Commits after e41b866 add checks to revision
+B's stage and a self-test of its proof, and update the documents; the
+layouts and their figures are unchanged (the stage's edit list is the same).
 
 ## Revisions
 
 | Configuration | Change | Spares used | XOR through M1 | Proof | Verdict | Run |
 |---|---|---|---|---|---|---|
-| `mke_slice_rev_a` | duplicate keys last-wins | none | empty (19 layers) | equivalent | SIGNOFF PASS | slice_rev_a_2 |
-| `mke_top_rev_a` | the base top with revision A's slice | none | empty (21 layers) | the slice's | no verdict: 16 checks passed, slack and electrical among them, before the run was stopped for memory | top_rev_a_2 |
-| `mke_top_rev_b` | CONTROL bit 0 at 0x018, empty map as null | 29 gates, 1 flop | empty (21 layers) | equivalent | fails: setup -378 ps at SS on 96 endpoints and slew 422.6 ps at 5 spare-gate inputs (run not ended) | top_rev_b_2 |
+| `mke_slice_rev_a` | duplicate keys last-wins | none | empty (19 layers) | equivalent | SIGNOFF PASS | release_1 |
+| `mke_top_rev_a` | the base top with revision A's slice | none | empty (21 layers) | the slice's | SIGNOFF OPEN on the base top's drop | release_1 |
+| `mke_top_rev_b` | CONTROL bit 0 at 0x018, empty map as null | 30 gates, 1 flop | empty (21 layers) | equivalent | SIGNOFF OPEN on the base top's drop; setup +8.4 ps, slew within limits | release_1 |
 
 ## RTL freeze
 
@@ -45,7 +56,9 @@ freeze). The slice's RTL is unchanged since the freeze.
 Each figure names its run (see `runs/runs.csv` and the run records in `runs/`).
 The figures are from the layouts that the committed flow rebuilds: the slice at
 four threads and the top at six, signed off in runs slice_s5 and top_s4 (the
-top's layout equals layout f10 after the closing repair). Timing is on
+top's layout equals layout f10 after the closing repair). The release run
+release_1 rebuilt the same layouts from a clean clone and gave the same
+figures at both levels, the own checks' figures included. Timing is on
 extracted parasitics with 5% derate, setup at SS and hold at FF. Every figure
 that rests on the SRAMs' typical-only views is an estimate.
 
@@ -90,20 +103,24 @@ both modes, the equivalence of both routed netlists with the RTL (the top's
 proof now ends with a verdict in seconds), the scan shift and reset
 simulations, the review runs L4, B1, O3, R4 and R3 in the margins, both
 revisions made again on the final bases with clean XORs and equivalence
-proofs, revision B's scan shift on all 19 chains, and revision A's slice
-signed off (slice_rev_a_2).
+proofs, revision B's scan shift on all 19 chains, both slices signed off
+and all three tops at SIGNOFF OPEN with nothing open but pending rows, in
+one `make signoff` from a clean clone (release_1).
 
 Open, by class:
 
 - Power: the top's static drop is 4.53% on VDD and 3.79% on VSS against its
-  2.0% share (top_s4), limited by the top's own dense north edge, which draws
+  2.0% share (top_s4 and release_1, and the revision tops, which keep the
+  base's grid), limited by the top's own dense north edge, which draws
   through thin rails and two-cut M5 vias. Five grids were tried (run record
   Top power grid and bumps); the last, with wider M5 straps, cost the spine's
   routing more than it gained.
 - Sign-off command: its RTL comparison pairs the top's four
   `request_half_flop` registers with the RTL's in reverse slice order, so
   they and the four `u_program_store.waiting_half` registers read as
-  different. Version 1.6d gives the same result. The item stands in
+  different. Version 1.6d gives the same result, in the release run too,
+  while the same command passes every register of revision A's top, which
+  holds the same netlist and top RTL. The item stands in
   `signoff/pending` with a reason that begins with 'tool:', and the
   equivalence proof of the routed top (`make top-equiv`) stands in for it as
   the smallest own check.
@@ -119,30 +136,22 @@ Open, by class:
   the egress's four (MKE specification, Merger). Three mutants survive, and
   the run record Mutant survivors of the whole sign-off argues for each that
   no port or register value that the interface allows to differ can show it.
-- Respin: revisions A and B are made on the final bases (29 spare gates and
+- Respin: both revisions are made on the final bases (30 spare gates and
   one spare flop for B, none for A, every XOR through M1 empty), both prove
   equivalent to their RTL, and revision B's scan shift passes on all 19
-  chains with the spare flop in the APB chain (75 to 76 flops) since the
-  stage keeps hold buffers of the scan path on the flop's own output (run
-  record Revision B, Scan path through a hold buffer). Revision A's
-  equivalence self-test now rejects an inverted output; the proof gave no
+  chains with the spare flop in the APB chain (75 to 76 flops). Revision B
+  first failed setup by 378 ps, because its edit put two x1 spare gates on
+  the header flag's late path; the edit now sets the null-map flag from
+  registers early in the cycle and meets the header flag in one gate (run
+  record Revision B, Header lanes off the header flag's path). It takes all
+  30 spare gates that its limit allows (review W5). Revision A's
+  equivalence self-test rejects an inverted output, but the proof gave no
   verdict on faults at the capture cell itself, so it is not seen to reject
   a layout that keeps the first-wins enable (review V9, run record Revision
-  A). Revision A's slice is signed off (slice_rev_a_2). Revision B's top
-  fails setup by 378 ps at SS and slew at five spare-gate inputs: its edit
-  puts two x1 spare gates on the header stage's critical path (run record
-  Revision B, Whole sign-off on the final base); the fix is not made.
-  Revision A's top passed 16 checks before its run was stopped for memory
-  and has no verdict.
-- `make signoff` has not run whole at the current commit. On this machine
-  the build folder started empty this session and the committed flow
-  rebuilt both levels and both revisions from it, with the same figures as
-  before (slice_s6 equals slice_s5). A `make signoff` from a clean clone
-  with an empty build folder was started at commit 7341798 and stopped
-  during the top's flow to free the machine for the sign-off runs; two
-  sign-off runs side by side (the top's and revision A's slice) ran the
-  machine out of memory, and the top's run was killed. The base top's
-  verdict is therefore that of run top_s4, made on the same layout.
+  A). Revision B's self-test rejects a layout without its header-side edit.
+- CI: the last landed run took 116 min on the CI machine, against 41 to 43
+  min for the run before it and a goal of 30; the long pole is the top's
+  flow with its detailed route (31 min on the machine of release_1).
 
 ## Using the repository
 
