@@ -19,7 +19,7 @@ module mke_program_store
   output logic [6:0] keys [2],
 
   input  logic [SLICES-1:0] request,
-  input  logic request_half [SLICES],
+  input  logic [SLICES-1:0] request_half,
   input  logic [PASS_BITS-1:0] request_pass [SLICES],
 
   output logic [SLICES-1:0] column_valid,
@@ -39,7 +39,7 @@ module mke_program_store
   logic [MAX_KEYS-1:0] signs [2];
 
   logic [SLICES-1:0] waiting;
-  logic waiting_half [SLICES];
+  logic [SLICES-1:0] waiting_half;
   logic [6:0] waiting_base [SLICES];
   logic [1:0] next_slice;
 

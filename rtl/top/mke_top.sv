@@ -110,10 +110,10 @@ module mke_top
   logic [SLICES-1:0] load_credit;
 
   logic [SLICES-1:0] prog_request;
-  logic prog_request_half [SLICES];
+  logic [SLICES-1:0] prog_request_half;
   logic [PASS_BITS-1:0] prog_request_pass [SLICES];
   logic [SLICES-1:0] request_flop;
-  logic request_half_flop [SLICES];
+  logic [SLICES-1:0] request_half_flop;
   logic [PASS_BITS-1:0] request_pass_flop [SLICES];
   logic [SLICES-1:0] prog_valid;
   logic [4:0] prog_column;
