@@ -111,7 +111,17 @@ foreach name $late_pins {
     continue
   }
   if {[[$load getInst] isDoNotTouch] || [[$load getNet] isDoNotTouch]} {
-    puts "close: $name is held (dont_touch), left as it is"
+    # A held net keeps its wires, so its driver only changes flavor: the
+    # kit draws the flavors alike, and the fastest drives the span hardest.
+    set source [[sta::sta_to_db_pin $driver] getInst]
+    set twin [fast_twin [$source getMaster]]
+    if {$twin ne "" && ![$twin isBlock] && ![dict exists $swapped [$source getName]]} {
+      dict set swapped [$source getName] [[$source getMaster] getName]
+      $source swapMaster $twin
+      puts "close: $name is held (dont_touch), its driver [$source getName] swapped to [$twin getName]"
+    } else {
+      puts "close: $name is held (dont_touch), left as it is"
+    }
     continue
   }
   lassign [pin_xy $driver] x0 y0
