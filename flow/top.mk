@@ -23,9 +23,10 @@ ifeq ($(TOP_SLICE_VIEWS),$(SLICE_BUILD)/views)
 TOP_SLICE_TARGET = slice-views
 endif
 # Thread count
-# Placement and routing repeat exactly only at a fixed thread count, and the
-# top's floorplan runs were made at six.
-TOP_THREADS ?= 6
+# Placement and routing repeat exactly only at a fixed thread count. The
+# top's layout is made at twelve, which routes it in about a third of the
+# time that six took (runs/).
+TOP_THREADS ?= 12
 TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) \
   TOP_SYNTH_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   TOP_SLICE_GDS=$(abspath $(SLICE_RESULTS))/6_final.gds
