@@ -508,7 +508,9 @@ reviewed against release 1.0's routed top, by reading and hand calculation.
 Each row names the run that covers it; the layouts are trials built with
 ``make top MKE_LINK_BAND_ROWS=12`` (and ``MKE_LINK_BUFFERS_IN_BAND=1`` from
 band_2 on), judged by the sign-off command on the routed top (run record Top
-power grid and bumps, The north edge after release 1.0).
+power grid and bumps, The north edge after release 1.0). The committed top
+(release 1.1, layout nb1) has no band, so N1 to N3 stay open as cases of a
+layout that is not yet committed.
 
 .. list-table::
    :header-rows: 1
@@ -549,8 +551,11 @@ power grid and bumps, The north edge after release 1.0).
        receiving pin had 490 ps of slew against 320. band_5 (16 rows, a
        repeater on each span): ``link_out_credit`` to the first stage -29.7
        ps setup and +178.8 ps hold, stage to stage +245.6 and +302.5 ps, to
-       ``link_in_credit`` +148.3 and +135.9 ps. Open: the credit's input
-       setup, like the data's (N3)
+       ``link_in_credit`` +148.3 and +135.9 ps. The committed layout at
+       twelve threads, which has no band (nb1): ``link_out_credit`` to the
+       first stage +79.3 ps setup at SS and +61.8 ps hold at FF,
+       ``link_in_credit`` +106.3 ps output setup and +107.0 ps output hold.
+       Open for the band: the credit's input setup, like the data's (N3)
    * - N3
      - Stages spread over the columns give spans of about 218 um, over the
        slew limit from one driver, and repeaters would need the top rows that

@@ -283,11 +283,42 @@ the hot spots, which takes no M4 or M6 track of the margin, and the input
 wires of the link, whose setup from the port to the first stage is -111.1 ps
 when the outside driver takes the whole wire.
 
+The top's layout at twelve threads (nb1)
+----------------------------------------
+
+The committed flow now routes the top at twelve threads, with the packed
+request halves in the RTL; its closed layout (run nb1, the same layout that
+release 1.1's run rebuilds) has none of the trial changes above. Judged
+the same way, with the slice's sign-off run of the session before:
+
+- VDD 4.47% (31.3 mV) at input1051 (0.594, 397.17), the input buffer of
+  ``link_in_data[510]`` at the die's west edge in the north-west pocket. The
+  least drop within 12 um is 14.5 mV, so 16.8 mV is local: the pocket's
+  input buffers feed through about 5 um of rail to the M5 strap at
+  5.70 um, whose two-cut via to M6 at (5.70, 394.71) carries 1.37 mA.
+- VSS 3.61% (25.3 mV) at rebuffer14175 (230.634, 397.44), the output driver
+  of ``link_out_data[502]`` in the top row of the spine's north end. The
+  least drop within 12 um is 11.0 mV, 14.3 mV local: the rows above the
+  last VSS M6 strap (395.10 um) reach it only through M5, and the M5 to M6
+  via at (227.29, 395.10) carries 0.90 mA.
+
+These are the same two places, and the same kinds of cell, as in release_1.
+
+Keeping the large repair buffers that are not on link nets out of the top
+rows was not run as an attempt: in nb1's spine north end (y above 388 um,
+x from 170 to 245 um) 531 of the 3,479 placed cells are BUFx12 to BUFx24,
+and 523 of them are held port cells (262 output drivers of
+``link_out_data``, 232 receivers of input ports, 29 input buffers of the
+APB, scan, reset and credit ports); the other 8 are clock tree buffers.
+There is no repair buffer to move, so the attempt could not change the drop
+there.
+
 Not met, and why
 ----------------
 
-The committed top's share is not met: 4.53% (VDD) and 3.79% (VSS) in
-release_1, and 4.52% and 3.72% with the committed bumps (bump_a), against
+The committed top's share is not met: 4.47% (VDD) and 3.61% (VSS) on the
+layout at twelve threads (nb1), 4.53% and 3.79% in release_1, and 4.52% and
+3.72% with the committed bumps on release 1.0's layout (bump_a), against
 2.0%. The row ``mke_top:ir:drop/*`` stays in the pending list. Wider M5 straps
 across the whole grid (f14) cost the spine's routing more than they gained;
 the grid strengthened only at the two hot spots (gl1) brought both nets under
@@ -299,7 +330,8 @@ A repeater on every span made the band of 12 rows too dense to route
 2.01% on both nets and left setup and slew open.
 Padding the large repair buffers that are not on link nets out of the top
 rows was not tried as a run of its own: on the band layouts the spine's north
-end, where they stood, already reads under 5.3 mV.
+end already reads under 5.3 mV, and on nb1 only 8 of the 531 large buffers
+there are not held port cells, and those 8 are clock tree buffers.
 
 Notes
 -----
