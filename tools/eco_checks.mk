@@ -79,14 +79,18 @@ rev-b-equiv:
 # Self-test of the proof above: in a copy of the revision's netlist the
 # header-side load that the stage moved to lane 0's new null-map flag goes
 # back to the flop's own output, as a layout without that part of the change
-# would have it, and the proof must find the difference (exit 1).
+# would have it, and the proof must find the difference (exit 1). The stage
+# gives lane 0's flag in whichever polarity the base netlist's gate takes
+# (eco_b_null_map_n0 on release 1.0's top, eco_b_null_map0 on the top at
+# twelve threads), so the net is matched by a pattern.
 REV_B_EQUIV_SELFTEST ?= $(EQUIV_BUILD)/rev_b_mke_top_equiv_selftest
-REV_B_SELFTEST_NET ?= eco_b_null_map_n0
+REV_B_SELFTEST_NET ?= eco_b_null_map(_n)?0
 REV_B_EDITS = $(REV_B_TOP)/reports/asap7/mke_top/base/eco_edits.tsv
 
 .PHONY: rev-b-equiv-selftest
 
-# Put the first moved load of REV_B_SELFTEST_NET back on the net it left
+# Put the first moved load of a net that REV_B_SELFTEST_NET matches back on
+# the net it left
 define rev_b_selftest_rewire
 my ($inst, $port, $old) = @ENV{qw(INST PORT OLD)};
 s/(\n\s*\S+\s+\Q$inst\E\s*\((?:(?!\);).)*?\.\Q$port\E\()\Q$ENV{NET}\E\)/$1$old)/s
@@ -97,10 +101,12 @@ endef
 rev-b-equiv-selftest: export REV_B_SELFTEST_REWIRE = $(value rev_b_selftest_rewire)
 rev-b-equiv-selftest:
 	@$(call rev_b_equiv_netlist,$(REV_B_EQUIV_SELFTEST)); \
-	pin=$$(awk -F'\t' '$$1 == "connect" && $$3 == "$(REV_B_SELFTEST_NET)" && $$2 !~ /^spare_/ {print $$2; exit}' $(REV_B_EDITS)); \
+	moved=$$(awk -F'\t' '$$1 == "connect" && $$3 ~ /^$(REV_B_SELFTEST_NET)$$/ && $$2 !~ /^spare_/ {print $$2 " " $$3; exit}' $(REV_B_EDITS)); \
+	pin=$${moved%% *}; net=$${moved#* }; \
 	old=$$(awk -F'\t' -v pin="$$pin" '$$1 == "disconnect" && $$2 == pin {print $$3; exit}' $(REV_B_EDITS)); \
-	test -n "$$pin" && test -n "$$old" || { echo "equiv: no moved load of $(REV_B_SELFTEST_NET) in $(REV_B_EDITS)"; exit 1; }; \
-	INST=$${pin%/*} PORT=$${pin##*/} OLD=$$old NET=$(REV_B_SELFTEST_NET) \
+	test -n "$$moved" && test -n "$$pin" && test -n "$$old" || { echo "equiv: no moved load of a net matching $(REV_B_SELFTEST_NET) in $(REV_B_EDITS)"; exit 1; }; \
+	echo "equiv: self-test moves $$pin back from $$net to $$old"; \
+	INST=$${pin%/*} PORT=$${pin##*/} OLD=$$old NET=$$net \
 	  perl -0777 -i -pe "$$REV_B_SELFTEST_REWIRE" $(REV_B_EQUIV_SELFTEST)/in/mke_top.v || exit 1; \
 	status=0; \
 	( $(call rev_b_equiv_run,$(REV_B_EQUIV_SELFTEST)) ) || status=$$?; \
