@@ -69,17 +69,50 @@ Within flow_top the top's route stage (global and detailed routing with their
 repairs) took 2,202 s, the tree 105 s, the final stage 69 s and the closing
 repair 227 s.
 
-Not met: 45 minutes
--------------------
+Before release 1.1: 45 minutes not met
+--------------------------------------
 
-CI is not yet within 45 minutes: 55.6 minutes in ci_2, whose critical path
-(slice flow, top placement, top flow, top checks) is almost all of it, and
-whose top flow is 79% of it. The top's route stage at six threads is the
-largest step. The thread count is pinned because placement and routing
-repeat exactly only at a fixed count, and the committed top is the layout of
-six threads that release 1.0 signed off, so a faster count means a new
-layout and its own sign-off. A trial top at twelve threads (gl2, with the
-local grid) took 837 s for the same route stage against 2,202 s here; at that
-pace the critical path would be about 33 minutes. The count goes up with the
-top's next layout, which the drop work needs anyway (run record Top power grid
-and bumps).
+CI was not within 45 minutes at the commits above: 55.6 minutes in ci_2,
+whose critical path (slice flow, top placement, top flow, top checks) is
+almost all of it, and whose top flow is 79% of it. The top's route stage at
+six threads was the largest step. The thread count is pinned because
+placement and routing repeat exactly only at a fixed count, so a faster count
+means a new layout and its own sign-off. A trial top at twelve threads (gl2,
+with the local grid) took 837 s for the same route stage against 2,202 s.
+
+Run ci_3: commit 056da48, the top at twelve threads
+----------------------------------------------------
+
+The top is now laid out at twelve threads (release 1.1's layout, run nb1).
+The clone ran beside the release run's sign-off of revision A's slice for
+most of its time (a load of 11 to 15 on 15 cores, 10 to 20 GB in use). All
+15 steps passed in 2,575 s (42.9 min):
+
+::
+
+   ci:   function_mke_slice   PASS    945 s
+   ci:   reset                PASS      1 s
+   ci:   flow_slice           PASS    358 s
+   ci:   bumps                PASS      2 s
+   ci:   function_mke_top     PASS   1266 s
+   ci:   check_slice          PASS     55 s
+   ci:   equiv_slice          PASS     70 s
+   ci:   scan_slice           PASS     17 s
+   ci:   early_slice          PASS    323 s
+   ci:   place_top            PASS    283 s
+   ci:   early_top            PASS    314 s
+   ci:   flow_top             PASS   1857 s
+   ci:   check_top            PASS     43 s
+   ci:   equiv_top            PASS     32 s
+   ci:   scan_top             PASS     25 s
+   ci: took 2575 s
+
+Within flow_top the route stage took 1,413 s (1,182 s alone in nb1), the
+tree 147 s, the final stage 75 s and the closing stage 203 s. The closed DEF
+equals nb1's and the release run's byte for byte. The critical path is
+still the slice flow, the top's placement, its flow and its checks (2,566 s
+of the 2,575).
+
+This is within 45 minutes, but not within the specification's aim of
+30: the top's route stage alone is 23 minutes at twelve threads, and the
+function checks of the top (21 minutes, mostly mutants) run beside it.

@@ -113,3 +113,4 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-24,mke_top,band_6,5bcc193+packed,route,-156.8,,,,11301,,,band_5 with MKE_BAND_GRID=1 (the M6 pair above the band let into the margin) at 12 threads: global route 41 tracks of overflow but detailed routing left 11301 violations on M6 and M4 in the margin over the west column; --only power ir on that base layout 1.72% VDD (12.1 mV at input426 in the south-west pocket) and 1.47% VSS (10.3 mV at load_slew22798 in the band); slack setup -156.8 ps hold passing; slew 98 pins
 2026-12-24,mke_top,nb1,f82ae88,close,,,,,,,,the committed flow at twelve threads with the packed request halves (commits 89e6603 to f82ae88): route stage 1182 s (2202 s at six threads in ci_2); the closing stage read -7.1 ps on one end (u_loader.port_data[176]) and swapped one cell to SLVT; no pin over the slew limit
 2026-12-24,mke_top,nb1,f82ae88,signoff,5.9,0,9.6,,,,,--only slack electrical PASS (setup +5.9 ps egress_tready to the egress beat gate; hold +9.6 ps at FF); --only rtl PASS 6 of 6 (every register paired); --only power ir: 4.47% VDD (31.3 mV at input1051 0.594 397.17) and 3.61% VSS (25.3 mV at rebuffer14175 230.634 397.44) open; recorded
+2026-12-24,all,ci_3,056da48,ci,,,,,,,,make ci from a clean clone (HOME empty) with the top at twelve threads beside the release run's sign-off of revision A's slice: all 15 steps pass in 2575 s (42.9 min); flow_top 1857 s of which the route stage 1413 s; closed DEF equal to nb1's
