@@ -112,3 +112,10 @@ Notes
   misses widely.
 - The close-out figures above are those of trial 4 on layout f10. The figures
   of the committed flow's top are those of its whole sign-off run.
+- A pin over the slew limit whose cell or net is held (``dont_touch``), such
+  as a port crossing's receiver, gets no repeater: its driver is swapped to
+  the fastest flavor instead, which keeps the held net's wires. A trial at
+  twelve threads (gl2) had stopped on such a pin (``receiver15343/A``,
+  324.7 ps). On release 1.1's layout (nb1) the stage read -7.1 ps on one end
+  before the repair, swapped one cell, and found no pin over the limit, so
+  the swap of a held driver was not exercised there.

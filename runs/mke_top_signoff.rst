@@ -439,4 +439,78 @@ The top was not laid out again, and gate simulation and the whole sign-off
 were not run on the packed RTL. Revision A's top was not compared with it,
 since its top RTL is the base top's. The change is to go in with the top's
 next layout, and the three rows of this fault are removed from
-``signoff/pending`` with it.
+``signoff/pending`` with it. It went in with release 1.1's layout at twelve threads (commit
+89e6603), and the rows were removed (commit f82ae88) after the comparison
+passed on that layout (nb1, ``--only rtl``, 6 of 6 items, 296 s); see Release
+run (release_1_1).
+
+Release run (release_1_1)
+-------------------------
+
+``make signoff`` ran whole from a clean clone at commit f82ae88 (the packed
+request halves, the top at twelve threads, the closing stage's flavor swap
+for held pins, and ``signoff/pending`` without the three ``tool:`` rows),
+with ``build/`` a link to an empty folder under ``/var/cache``, on a
+machine of 15 cores and 47 GB. For most of its first hour a session's own
+sign-off runs of nb1 and, later, the clean-clone CI run ci_3 shared the
+machine. It took @REL_TIME@ (@REL_S@ s). The top's closed DEF equals that
+of nb1 byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - slice flow, top flow
+     - 289 s, 2,104 s
+     - GDS and views of both levels; the top's route stage 1,560 s
+   * - hand-off (views, both revisions, XORs)
+     - 1,240 s
+     - every XOR through M1 empty (19 and 21 layers); revision B takes 30
+       spare gates and 1 spare flop, revision A none
+   * - own checks (layout, equivalence, scan, reset, flat timing, targets,
+       both revisions' proofs and scan, every self-test)
+     - 20 steps, 0 s to 241 s each
+     - 19 pass; revision B's equivalence self-test stopped (exit 2), see
+       below; flat timing 90 passed, targets 57 passed
+   * - ``mke_slice``
+     - 2,781 s
+     - SIGNOFF PASS, 27 checks pass
+   * - ``mke_top``
+     - 3,309 s
+     - SIGNOFF OPEN, 27 checks pass; open ir (4.47% VDD, 3.61% VSS)
+   * - ``mke_slice_rev_a``
+     - 2,509 s
+     - SIGNOFF PASS, 28 checks pass
+   * - ``mke_top_rev_b``
+     - @REVB_S@
+     - @REVB@
+   * - ``mke_top_rev_a``
+     - @REVA_S@
+     - @REVA@
+
+The base top::
+
+   PASS  rtl          6 of 6 items passed, 1014 s
+   OPEN  ir           0 of 2 items passed, 1928 s
+           fail drop/VDD: 4.4657 % (at most 2), 31.3 mV at input1051 (0.594, 397.17)
+           fail drop/VSS: 3.6133 % (at most 2), 25.3 mV at rebuffer14175 (230.634, 397.44)
+   SIGNOFF OPEN mke_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup is +5.9 ps (``egress_tready`` into the egress beat gate's enable),
+hold +9.6 ps at FF, the worst slew 306.9 ps at ``receiver15064/A``, clock
+skew 18.7 ps with the port registers within 8.3 ps of the mean at SS. With
+the packed request halves the RTL comparison proves all 15,397 registers of
+the base top, and of both revision tops (see the table), so the three rows
+of that fault are gone from ``signoff/pending``.
+
+Revision B's equivalence self-test found no moved load of
+``eco_b_null_map_n0`` in the stage's edit list and stopped (exit 2) before
+its proof. On this base the stage gives lane 0's null-map flag in the other
+polarity, ``eco_b_null_map0``, as the base netlist's gate asks. The
+self-test now matches either name (commit 056da48). Run on a copy of this
+run's revision B build (run st_1, 186 s), it moved ``_064305_/B`` back from
+``eco_b_null_map0`` to ``_032911_``, and the proof found the difference
+(NOT-EQUIVALENT, exit 1), so the self-test passed. The mended step was not
+run again inside a whole ``make signoff``.
