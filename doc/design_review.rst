@@ -339,8 +339,10 @@ each row says what was run.
        ends SIGNOFF OPEN on the base top's drop alone, with slack, electrical,
        equiv and frozen passing. Its rtl check passed only through a
        ``[[retimed]]`` entry for the registers of the base top's RTL
-       comparison fault, which has since been removed, so the revision
-       carries that fault too (run record Revision B)
+       comparison fault, which has since been removed. Made again on
+       release 1.1's base with the packed request halves (release_1_1), it
+       ends SIGNOFF OPEN on the drop alone, with rtl passing on all 15,398
+       registers without the entry, setup +5.6 ps (run record Revision B)
    * - V4
      - Revision A's second whole slice run ended with five checks that could
        not run (drc, sdc, exceptions, constrained, clocks).

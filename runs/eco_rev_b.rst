@@ -525,3 +525,32 @@ one stands about 105 um from the inverter beside the empty flags), and the
 slew and slack of the new nets one by one; the sign-off command's slack and
 electrical checks judge them with every other net.
 
+
+On release 1.1's base (release_1_1)
+-----------------------------------
+
+The release run made the revision again, with the same stage and edit
+script, on release 1.1's base top (layout nb1, at twelve threads, with the
+packed request halves). It took all 30 spare gates and the spare flop
+again, and its XOR against the base through M1 is empty on 21 layers (432
+s). ``make rev-b-equiv`` ends EQUIVALENT, and the scan shift passes on all
+19 chains.
+
+On this base the stage gives lane 0's null-map flag as ``eco_b_null_map0``
+(it gave ``eco_b_null_map_n0`` on release 1.0's base), since the polarity
+follows the base netlist's gate. The self-test above named the net and so
+stopped before its proof (exit 2). It now matches either name (commit
+056da48); on a copy of the release run's revision B (run st_1)::
+
+   equiv: self-test moves _064305_/B back from eco_b_null_map0 to _032911_
+   equiv: Verdict: NOT-EQUIVALENT (exit 1)
+   equiv: mke_top exit 1 after 172 s
+   equiv: self-test PASS, the proof rejects the load left on the old flag (exit 1)
+
+The whole sign-off (``signoff run signoff/mke_top_rev_b.toml``, 3,505 s in
+the release run) ends SIGNOFF OPEN, 28 checks passing, on the base top's
+static drop alone: 4.47% on VDD and 3.61% on VSS at the same two link cells
+as the base. Setup is +5.6 ps (``egress_tready`` into the egress beat gate),
+hold +9.6 ps, the worst slew 306.9 ps, and frozen finds no change to the
+placement, the base layers or the pins. Without any ``[[retimed]]`` entry
+the RTL comparison proves all 15,398 registers.

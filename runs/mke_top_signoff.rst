@@ -484,8 +484,8 @@ of nb1 byte for byte.
      - 2,509 s
      - SIGNOFF PASS, 28 checks pass
    * - ``mke_top_rev_b``
-     - @REVB_S@
-     - @REVB@
+     - 3,505 s
+     - SIGNOFF OPEN, 28 checks pass (rtl passes, setup +5.6 ps)
    * - ``mke_top_rev_a``
      - @REVA_S@
      - @REVA@
