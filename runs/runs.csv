@@ -30,7 +30,7 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-22,mke_top,place_19,9d46fd9,place,-24.9,-1179.0,3.7,,,9810.4,60023,place_18 with a 52 um spine; floorplan utilization 65.2% and placed 73.0%; edge cells in the south-east margin; overflow tracks spine 69037; rejected
 2026-12-22,mke_top,place_20,9d46fd9,place,-43.8,-522.6,3.5,,,9814.3,60121,place_18 with a 54 um spine; floorplan utilization 61.6% and placed 69.0%; overflow tracks west channel 2801 and spine 77789; rejected
 2026-12-23,mke_slice,route_05,41b03bb,route,13.3,0.0,,,0,,,first slice through fill and GDS; views from the routed database with the built tree (max_clock_tree_path 275 to 294 ps at SS)
-2026-12-23,mke_slice,slice_s1,1a58987,signoff,,,,,0,,76972,first whole sign-off: FAIL on equiv and rtl (scan not declared), gatesim (bench judged the APB reset window before a clock edge), ir 1.108% against 1.0%, record
+2026-12-23,mke_slice,slice_s1,1a58987,signoff,,,,,0,,76972,"first whole sign-off: FAIL on equiv and rtl (scan not declared), gatesim (bench judged the APB reset window before a clock edge), ir 1.108% against 1.0%, record"
 2026-12-23,mke_slice,slice_s2,b1f56ed,signoff,56.9,0.0,8.5,,0,12519.9,77542,signal pins on M2 and M4; M5 straps every 3.24 um; spares moved beside macros; SIGNOFF PASS; ir 0.61%; skew 19.9 ps at 286.5 ps insertion
 2026-12-23,mke_top,route_t1,de23f28+edits,grt,,,,17544,,,,64 um spine with the program store beside the north slices' pins; global route stopped at 51832 tracks after repair (GRT-0232)
 2026-12-23,mke_top,grt_vb,de23f28+edits,grt,,,,2552,,,,program store SRAMs clear of the slices' pin zones; 64 um spine
@@ -41,13 +41,13 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,route_t13,d524727+edits,route,-4.1,-6.9,,,0,,,spares every 16 um; link nets at ports and registers held to M4 to M6; link runs up to 174.4 um on M2
 2026-12-23,mke_top,route_t14,d524727+edits,route,-44.7,,,,0,,,link nets through buffers and repeaters held to M4 to M6; spine nets gave way; rejected
 2026-12-23,mke_top,route_t15,d2f8381,route,-11.6,-11.6,17.9,,0,,,link nets held to M4 to M7; B1 and O3 targets pass; routed check -21.6 ps on ingress_tvalid (pending)
-2026-12-23,mke_top,top_s1,d2f8381,signoff,-29.4,,,,0,,,first whole top sign-off: unread inputs not listed, slew at 57 channel receivers up to 376 ps, scan_out[18] without a buffer, setup -29.4 ps on ingress_tvalid
+2026-12-23,mke_top,top_s1,d2f8381,signoff,-29.4,,,,0,,,"first whole top sign-off: unread inputs not listed, slew at 57 channel receivers up to 376 ps, scan_out[18] without a buffer, setup -29.4 ps on ingress_tvalid"
 2026-12-23,mke_slice,slice_s3,f49c645,signoff,56.9,0.0,8.5,,0,12519.9,77542,same layout after the loader assertion waits for a reset (netlist unchanged); SIGNOFF PASS
 2026-12-23,mke_top,grt_r2,799ed8a+edits,route,0.0,0.0,,3353,0,,,every port's channel crossing held to M4 to M7 as well; 31 pins at or over limits in repair; rejected
 2026-12-23,mke_top,route_r5a,799ed8a+edits,route,-32.9,,,,0,,,M8 and M9 straps 2 um every 10.8 um with every crossing held to M4 to M7; 126 slew pins in sign-off; rejected
 2026-12-23,mke_top,route_r5b,799ed8a+edits,route,-40.9,,,,0,,,same grid with the link alone held (5 threads); 32 slew pins; static drop 5.22% VDD and 5.74% VSS in sign-off
 2026-12-23,mke_top,route_final,548852a,route,-5.3,,7.1,,0,,,signed-off top at 8 threads; routed check -9.8 ps; flat SS setup -17.6 ps on egress_tready; west channel mouth 33 tracks over in the last global route
-2026-12-23,mke_top,top_s2,548852a,signoff,-40.9,-9059.0,6.8,,0,10925.0,68194,SIGNOFF FAIL on slack (317 endpoints, egress_tready and ingress_tvalid), electrical (32 receivers up to 354.5 ps of slew) and ir (5.22% VDD, 5.74% VSS); 26 checks pass, drc, lvs, gatesim and levels among them
+2026-12-23,mke_top,top_s2,548852a,signoff,-40.9,-9059.0,6.8,,0,10925.0,68194,"SIGNOFF FAIL on slack (317 endpoints, egress_tready and ingress_tvalid), electrical (32 receivers up to 354.5 ps of slew) and ir (5.22% VDD, 5.74% VSS); 26 checks pass, drc, lvs, gatesim and levels among them"
 2026-12-23,mke_slice,cts_t1,6975ff5,cts,,,,,,,,tree trials on the slice_s3 placement with placement parasitics: RVT x4 to x12 315.1 ps mean arrival at SS (derated) and SLVT x4 to x12 218.3 ps; set_wire_rc -clock on M5 changes nothing
 2026-12-23,mke_slice,cts_t2,6975ff5,cts,,,,,,,,SLVT x8 to x24 196.4 ps with 12.7 ps spread; an x24 root or a 50 ps slew aim or an 80 um buffer distance or a 0.8 load ratio no better
 2026-12-23,mke_slice,cts_t3,6975ff5,cts,,,,,,,,SLVT x8 to x24 with a 60 um cluster span 193.5 ps with 10.6 ps spread (chosen); a 15 ps skew limit costs 25 ps of insertion
@@ -71,16 +71,16 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-23,mke_top,f11,2f58359,cts,-38.9,-368.0,,,,,,egress clock gate set beside its receiver; enable -213.5 ps after the tree; rejected
 2026-12-23,mke_top,f12,2f58359,route,-1.3,,12.4,,0,,,port registers followed through up to eight buffers; sign-off setup -23.8 ps at 3 endpoints; 62 slew pins; rejected
 2026-12-23,mke_top,f13,2f58359,place,-18.9,-39.1,,,,,,the committed flow at 5b61af1 to placement; same placement as f10; floorplan utilization 57.8% and placed 65.1%; channels 11.88 um
-2026-12-23,mke_top,top_s3,ca22dd8,signoff,-16.8,-33.7,8.0,46,0,11258.4,67757,whole sign-off of f10 (12 um channels) with slice_s4: SIGNOFF FAIL on record only (figures moved from top_s2 and the run was not recorded); open slack -16.8 ps on 4 endpoints, slew 8 pins, drop 4.53% VDD 3.79% VSS, rtl (tool); 25 checks pass with drc, lvs, equiv, gatesim, mutants and levels
+2026-12-23,mke_top,top_s3,ca22dd8,signoff,-16.8,-33.7,8.0,46,0,11258.4,67757,"whole sign-off of f10 (12 um channels) with slice_s4: SIGNOFF FAIL on record only (figures moved from top_s2 and the run was not recorded); open slack -16.8 ps on 4 endpoints, slew 8 pins, drop 4.53% VDD 3.79% VSS, rtl (tool); 25 checks pass with drc, lvs, equiv, gatesim, mutants and levels"
 2026-12-23,mke_top,f14,2f58359,route,-32.1,-92.6,,,0,,,M5 straps 0.216 um for the static drop: drop 9.06% VDD 6.98% VSS; 32 slew pins at the west channel's mouth; the closing repair left 1994 router markers; rejected
-2026-12-23,mke_slice,slice_s5,a031458,signoff,49.0,0,13.1,,0,12477,,whole sign-off in make signoff on the committed flow (layout of slice_s4): SIGNOFF PASS, 27 checks pass, recorded
-2026-12-23,mke_top,top_s4,a031458,signoff,8.4,0,8.0,46,0,,,whole sign-off of the committed flow's closed top (layout f10 after the closing repair) with slice_s5: SIGNOFF OPEN, 26 checks pass with slack, electrical, drc, lvs, equiv and levels; open ir 4.53% VDD 3.79% VSS and rtl (tool); recorded
-2026-12-23,mke_slice,slice_s6,f4fcdfa,signoff,49.0,0,13.1,,0,12477,,whole sign-off of the slice rebuilt at four threads from an empty build folder: SIGNOFF PASS, 29 checks pass, the figures of slice_s5; 50 minutes and 8.8 GB; not recorded
-2026-12-23,mke_top,rev_b_2,ba6db1b,eco,,,,,0,,,revision B made again with hold buffers of the scan path left on the flop's output: 186 pin edits, 29 spare gates and 1 spare flop, XOR through M1 empty, equivalent in 22 s, all 19 chains shift (chain 18 at 76 flops)
-2026-12-23,mke_slice,slice_rev_a_2,7341798,signoff,49.0,0,13.1,,0,12477,,whole sign-off of revision A on the final base slice with its bench (+dup_policy=last): SIGNOFF PASS, 29 checks pass, recorded; the base top's run beside it was killed for memory
+2026-12-23,mke_slice,slice_s5,a031458,signoff,49.0,0,13.1,,0,12477,,"whole sign-off in make signoff on the committed flow (layout of slice_s4): SIGNOFF PASS, 27 checks pass, recorded"
+2026-12-23,mke_top,top_s4,a031458,signoff,8.4,0,8.0,46,0,,,"whole sign-off of the committed flow's closed top (layout f10 after the closing repair) with slice_s5: SIGNOFF OPEN, 26 checks pass with slack, electrical, drc, lvs, equiv and levels; open ir 4.53% VDD 3.79% VSS and rtl (tool); recorded"
+2026-12-23,mke_slice,slice_s6,f4fcdfa,signoff,49.0,0,13.1,,0,12477,,"whole sign-off of the slice rebuilt at four threads from an empty build folder: SIGNOFF PASS, 29 checks pass, the figures of slice_s5; 50 minutes and 8.8 GB; not recorded"
+2026-12-23,mke_top,rev_b_2,ba6db1b,eco,,,,,0,,,"revision B made again with hold buffers of the scan path left on the flop's output: 186 pin edits, 29 spare gates and 1 spare flop, XOR through M1 empty, equivalent in 22 s, all 19 chains shift (chain 18 at 76 flops)"
+2026-12-23,mke_slice,slice_rev_a_2,7341798,signoff,49.0,0,13.1,,0,12477,,"whole sign-off of revision A on the final base slice with its bench (+dup_policy=last): SIGNOFF PASS, 29 checks pass, recorded; the base top's run beside it was killed for memory"
 2026-12-23,mke_top,top_rtl_3,7341798,signoff,,,,,,,,--only rtl on the closed top rebuilt from an empty build folder: OPEN on the same 8 registers (tool row kept); a whole run beside revision A's slice run was killed for memory after 12 checks passed
 2026-12-23,mke_top,top_rev_a_2,6fa4e82,signoff,,,,,,,,whole run of revision A's top (the base top's layout with revision A's slice) without a [frozen] table: 16 checks passed with slack 42 of 42 and electrical; stopped for memory before drc rtl gatesim mutants ir; no verdict
-2026-12-23,mke_top,top_rev_b_2,6fa4e82,signoff,-378.3,-26030,,,,,,whole run of revision B's top on the final base: setup -378.3 ps at SS on 96 endpoints (p_count to the header stage's output words through two x1 spare gates); slew 422.6 ps at 5 spare-gate inputs; lvs equiv rtl frozen crossings bench gatesim routing pass; drop open as the base; drc mutants and exceptions not ended; rtl passed only through the [[retimed]] entry for request_half_flop and waiting_half, since removed
+2026-12-23,mke_top,top_rev_b_2,6fa4e82,signoff,-378.3,-26030,,,,,,"whole run of revision B's top on the final base: setup -378.3 ps at SS on 96 endpoints (p_count to the header stage's output words through two x1 spare gates); slew 422.6 ps at 5 spare-gate inputs; lvs equiv rtl frozen crossings bench gatesim routing pass; drop open as the base; drc mutants and exceptions not ended; rtl passed only through the [[retimed]] entry for request_half_flop and waiting_half, since removed"
 2026-12-24,mke_top,top_rtl_4,c2cfdc7,signoff,,,,,,,,--only rtl on the closed top rebuilt on a new machine: OPEN on the same 8 registers (request_half_flop and u_program_store.waiting_half); tool row kept
 2026-12-24,mke_top,rev_b_te1,c2cfdc7,signoff,-381.8,-21430,8.0,,,,,revision B with the null-map flag set from the bit and a far true copy of the empty flag (stage variant before 14606d1): --only slack and electrical: setup -381.8 ps on 88 endpoints through an INVxp33 at 0.98 ns slew; 12 pins over the slew limit
 2026-12-24,mke_top,rev_b_te2,c2cfdc7,signoff,8.4,0,8.0,,,,,revision B with the inverted empty flag at the null-map flag and an AOI22 at the output flop (stage variant before 14606d1): --only slack and electrical: slack passes; 6 pins over the slew limit on one empty flag register's QN (391.0 ps)
@@ -88,9 +88,9 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-24,mke_top,rev_b_te4,14606d1,signoff,8.4,0,8.0,,,,,revision B with OR2 gates beside the empty flags and AND2 or NAND2 beside the null-map flags: --only slack and electrical both pass; 30 spare gates and 1 flop; XOR empty on 21 layers; equivalent; scan 19 chains pass
 2026-12-24,mke_slice,release_1,e41b866,signoff,49.0,0,13.1,,0,12477,,make signoff from a clean clone with an empty build folder: SIGNOFF PASS (28 checks); figures of slice_s5
 2026-12-24,mke_slice,slice_rev_a_3,e41b866,signoff,49.0,0,13.1,,0,12477,,revision A's slice in release_1: SIGNOFF PASS (29 checks)
-2026-12-24,mke_top,release_1,e41b866,signoff,8.4,0,8.0,,0,11260,,make signoff from a clean clone: SIGNOFF OPEN (27 checks pass); open ir 4.53% VDD 3.79% VSS and rtl (tool); figures of top_s4; every own check passes (28 of 28 steps, 11085 s)
-2026-12-24,mke_top,top_rev_b_3,e41b866,signoff,8.4,0,8.0,,0,11260,,revision B's top in release_1 (30 spare gates and 1 flop): SIGNOFF OPEN (29 checks pass, rtl among them only through the [[retimed]] entry for request_half_flop and waiting_half, since removed); open ir as the base top
-2026-12-24,mke_top,top_rev_a_3,e41b866,signoff,8.4,0,8.0,,0,11260,,revision A's top in release_1 (the base top's layout with revision A's slice): SIGNOFF OPEN (28 checks pass, rtl among them only through the [[retimed]] entry for request_half_flop and waiting_half, since removed); open ir as the base top
+2026-12-24,mke_top,release_1,e41b866,signoff,8.4,0,8.0,,0,11260,,"make signoff from a clean clone: SIGNOFF OPEN (27 checks pass); open ir 4.53% VDD 3.79% VSS and rtl (tool); figures of top_s4; every own check passes (28 of 28 steps, 11085 s)"
+2026-12-24,mke_top,top_rev_b_3,e41b866,signoff,8.4,0,8.0,,0,11260,,"revision B's top in release_1 (30 spare gates and 1 flop): SIGNOFF OPEN (29 checks pass, rtl among them only through the [[retimed]] entry for request_half_flop and waiting_half, since removed); open ir as the base top"
+2026-12-24,mke_top,top_rev_a_3,e41b866,signoff,8.4,0,8.0,,0,11260,,"revision A's top in release_1 (the base top's layout with revision A's slice): SIGNOFF OPEN (28 checks pass, rtl among them only through the [[retimed]] entry for request_half_flop and waiting_half, since removed); open ir as the base top"
 2026-12-24,mke_top,top_rev_a_rtl_1,e41b866,signoff,,,,,,,,--only rtl on revision A's top of release_1 without the [[retimed]] entry: FAIL on the base top's 8 registers (request_half_flop and u_program_store.waiting_half) before the pending row was added
 2026-12-24,mke_top,top_rev_b_rtl_1,e41b866,signoff,,,,,,,,--only rtl on revision B's top of release_1 without the [[retimed]] entry: FAIL on the same 8 of 15398 registers before the pending row was added
 2026-12-24,mke_top,top_rev_a_rtl_2,e41b866,signoff,,,,,,,,--only rtl on revision A's top of release_1 with the new pending row: OPEN on the same 8 registers
@@ -107,10 +107,15 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-24,mke_top,band_2,bc1b488,route,-74.7,,-37.9,,,,,band with the link's input buffers beside their first stages at 6 threads: --only power ir 1.73% VDD (12.1 mV at rebuffer11911 in the south-west pocket) and 1.62% VSS (11.3 mV at clkbuf_7_0__f_clk_core in the band) PASS; --only slack electrical on the base routed layout FAIL: setup -74.7 ps (loader to slice 3) hold -37.9 ps (175 first stages) slew 546 pins (515 span pins up to 634 ps); the closing stage stopped on RSZ-3017 at a held span net
 2026-12-24,mke_top,band_3,921c6fb+packed,route,,,,,45362,,,band_2 with a BUFx8 repeater halfway along each of the 546 spans and the input buffers' nets free for hold repair at 12 threads: global route left 1156 tracks of overflow and detailed routing 45362 violations (17849 end-of-line keep-out; 10686 shorts) in the band over the west column and at the west channel's mouth; not judged further
 2026-12-24,mke_top,band_4,921c6fb+packed,route,-109.4,-3937.2,,,1306,,,band_3 with 18 band rows at 7 threads: global route left 950 tracks of overflow and setup -109.4 ps (egress_tvalid); detailed routing still had 1306 violations after 35 minutes at its 11th iteration and was stopped as not converging
-2026-12-24,mke_top,band_5,921c6fb+packed,route,-358.6,,0.0582,,0,,,band_3 with 16 band rows at 7 threads: base routed layout clean; --only power ir 2.01% VDD (14.1 mV at rebuffer3505 in the band) and 2.01% VSS (14.1 mV at load_slew22401 in the band); --only slack electrical: hold passes (link first stages +58.2 ps), setup -358.6 ps (program store to slice 0 at the west channel's mouth, 429 ends), link input to first stage -111.1 ps, slew 148 pins (26 span pins and 12 repeater inputs); the closing stage (with held and driver pins left to sign-off) left 2507 shorts after its ECO route
+2026-12-24,mke_top,band_5,921c6fb+packed,route,-358.6,,0.0582,,0,,,"band_3 with 16 band rows at 7 threads: base routed layout clean; --only power ir 2.01% VDD (14.1 mV at rebuffer3505 in the band) and 2.01% VSS (14.1 mV at load_slew22401 in the band); --only slack electrical: hold passes (link first stages +58.2 ps), setup -358.6 ps (program store to slice 0 at the west channel's mouth, 429 ends), link input to first stage -111.1 ps, slew 148 pins (26 span pins and 12 repeater inputs); the closing stage (with held and driver pins left to sign-off) left 2507 shorts after its ECO route"
 2026-12-24,all,ci_2,eee7259,ci,,,,,,,,make ci from a clean clone (HOME empty) with a lighter load (one trial's closing stage and two sign-off runs for its first 45 minutes): all 15 steps pass in 3336 s; flow_top 2622 s of which the route stage 2202 s at six threads; misses the 45-minute aim
 2026-12-24,mke_top,close_check_1,52b780a,close,,,,,,,,the closing stage run again with its two new skips (held pins and drivers' pins) on ci_2's build: the closed top's DEF is identical (sha256 c0a5a6caa03258a0...); the committed layout does not change
 2026-12-24,mke_top,band_6,5bcc193+packed,route,-156.8,,,,11301,,,band_5 with MKE_BAND_GRID=1 (the M6 pair above the band let into the margin) at 12 threads: global route 41 tracks of overflow but detailed routing left 11301 violations on M6 and M4 in the margin over the west column; --only power ir on that base layout 1.72% VDD (12.1 mV at input426 in the south-west pocket) and 1.47% VSS (10.3 mV at load_slew22798 in the band); slack setup -156.8 ps hold passing; slew 98 pins
 2026-12-24,mke_top,nb1,f82ae88,close,,,,,,,,the committed flow at twelve threads with the packed request halves (commits 89e6603 to f82ae88): route stage 1182 s (2202 s at six threads in ci_2); the closing stage read -7.1 ps on one end (u_loader.port_data[176]) and swapped one cell to SLVT; no pin over the slew limit
 2026-12-24,mke_top,nb1,f82ae88,signoff,5.9,0,9.6,,,,,--only slack electrical PASS (setup +5.9 ps egress_tready to the egress beat gate; hold +9.6 ps at FF); --only rtl PASS 6 of 6 (every register paired); --only power ir: 4.47% VDD (31.3 mV at input1051 0.594 397.17) and 3.61% VSS (25.3 mV at rebuffer14175 230.634 397.44) open; recorded
 2026-12-24,all,ci_3,056da48,ci,,,,,,,,make ci from a clean clone (HOME empty) with the top at twelve threads beside the release run's sign-off of revision A's slice: all 15 steps pass in 2575 s (42.9 min); flow_top 1857 s of which the route stage 1413 s; closed DEF equal to nb1's
+2026-12-24,mke_slice,release_1_1,f82ae88,signoff,49.0,0,13.1,,0,,,make signoff from a clean clone with an empty build folder: SIGNOFF PASS (27 checks pass); figures of slice_s5 and release_1
+2026-12-24,mke_top,release_1_1,f82ae88,signoff,5.9,0,9.6,,0,11258,67525,make signoff from a clean clone: SIGNOFF OPEN (27 checks pass); open ir 4.47% VDD 3.61% VSS; rtl passes 15397 of 15397 registers with the packed request halves; closed DEF equal to nb1's
+2026-12-24,mke_slice_rev_a,release_1_1,f82ae88,signoff,,,,,0,,,make signoff from a clean clone: SIGNOFF PASS (28 checks pass); no spare used; XOR through M1 empty on 19 layers
+2026-12-24,mke_top_rev_b,release_1_1,f82ae88,signoff,5.6,0,9.6,,0,,,make signoff from a clean clone: SIGNOFF OPEN (28 checks pass); open ir 4.47% VDD 3.61% VSS (the base's); rtl passes 15398 of 15398 registers; 30 spare gates and 1 spare flop; XOR through M1 empty on 21 layers
+2026-12-24,mke_top_rev_b,st_1,056da48,equiv,,,,,,,,revision B's equivalence self-test with lane 0's null-map flag matched in either polarity on a copy of release_1_1's revision B: _064305_/B moved back to _032911_; proof NOT-EQUIVALENT (exit 1); self-test PASS (release_1_1's own step had stopped with exit 2 on the old net name)
