@@ -30,8 +30,8 @@ them, ran the own checks and signed off every configuration:
 
 The sign-off command's RTL comparison now passes all three tops, since the
 top declares its request halves as packed vectors; no `tool:` row is left.
-Of the run's @STEPS@ steps, @PASSED@ ended with exit 0. Revision B's equivalence self-test
-stopped before its proof: it looked for lane 0's null-map flag by the name
+Of the run's @STEPS@ steps, @PASSED@ ended with exit 0. Revision B's
+equivalence self-test stopped before its proof: it looked for lane 0's null-map flag by the name
 that release 1.0's top gave it (`eco_b_null_map_n0`), and on the new base
 the revision's stage gives that flag in the other polarity
 (`eco_b_null_map0`). The self-test now takes either name (commit 056da48).
@@ -60,8 +60,8 @@ check passes at both levels and on both revisions.
   side by side and prints each step's time. A clean clone passed all 15
   steps in 2,575 s (42.9 min) at 056da48 with the top at twelve threads,
   beside another sign-off run (ci_3; 55.6 min at six threads in ci_2), see
-  record Continuous integration time. The hand-off views, flat timing, the timing targets,
-  the self-tests and the revisions run in `make signoff`.
+  record Continuous integration time. The hand-off views, flat timing, the
+  timing targets, the self-tests and the revisions run in `make signoff`.
 - Exceptions: the revision tops' configurations no longer list
   `request_half_flop` and `waiting_half` under `[[retimed]]`. With the
   packed declarations the command's comparison pairs every register of all
