@@ -217,3 +217,16 @@ exception checks were not reached, so revision A's top has no verdict. The
 base top's drop (4.53% VDD, 3.79% VSS in top_s4) and RTL comparison fault
 are listed for it in ``signoff/pending``.
 
+
+On release 1.1's base (release_1_1)
+-----------------------------------
+
+The release run made revision A again on the slice, which is unchanged since
+release 1.0, and placed it in release 1.1's base top (layout nb1). The
+slice's stage used no spare, and its XOR through M1 is empty on 19 layers;
+the top's XOR against the base top is empty on 21 layers. ``make
+rev-a-equiv`` ends EQUIVALENT, and its self-test passes. Revision A's slice
+signs off (SIGNOFF PASS, 28 checks pass, 2,509 s). Revision A's top ends
+SIGNOFF OPEN, 27 checks passing, on the base top's static drop alone (4.47%
+VDD and 3.61% VSS at the same two link cells), with setup +5.9 ps, hold
++9.6 ps and the RTL comparison proving all 15,397 registers (3,431 s).

@@ -453,7 +453,7 @@ for held pins, and ``signoff/pending`` without the three ``tool:`` rows),
 with ``build/`` a link to an empty folder under ``/var/cache``, on a
 machine of 15 cores and 47 GB. For most of its first hour a session's own
 sign-off runs of nb1 and, later, the clean-clone CI run ci_3 shared the
-machine. It took @REL_TIME@ (@REL_S@ s). The top's closed DEF equals that
+machine. It took 4 h 24 min (15,825 s). The top's closed DEF equals that
 of nb1 byte for byte.
 
 .. list-table::
@@ -487,8 +487,8 @@ of nb1 byte for byte.
      - 3,505 s
      - SIGNOFF OPEN, 28 checks pass (rtl passes, setup +5.6 ps)
    * - ``mke_top_rev_a``
-     - @REVA_S@
-     - @REVA@
+     - 3,431 s
+     - SIGNOFF OPEN, 27 checks pass (rtl passes, setup +5.9 ps)
 
 The base top::
 

@@ -119,3 +119,4 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-24,mke_slice_rev_a,release_1_1,f82ae88,signoff,,,,,0,,,make signoff from a clean clone: SIGNOFF PASS (28 checks pass); no spare used; XOR through M1 empty on 19 layers
 2026-12-24,mke_top_rev_b,release_1_1,f82ae88,signoff,5.6,0,9.6,,0,,,make signoff from a clean clone: SIGNOFF OPEN (28 checks pass); open ir 4.47% VDD 3.61% VSS (the base's); rtl passes 15398 of 15398 registers; 30 spare gates and 1 spare flop; XOR through M1 empty on 21 layers
 2026-12-24,mke_top_rev_b,st_1,056da48,equiv,,,,,,,,revision B's equivalence self-test with lane 0's null-map flag matched in either polarity on a copy of release_1_1's revision B: _064305_/B moved back to _032911_; proof NOT-EQUIVALENT (exit 1); self-test PASS (release_1_1's own step had stopped with exit 2 on the old net name)
+2026-12-24,mke_top_rev_a,release_1_1,f82ae88,signoff,5.9,0,9.6,,0,,,make signoff from a clean clone: SIGNOFF OPEN (27 checks pass); open ir 4.47% VDD 3.61% VSS (the base's); rtl passes 15397 of 15397 registers; XOR through M1 empty on 21 layers

@@ -47,19 +47,19 @@ mke_top,bench_ingress_beats_per_cycle,1
 mke_top,bench_link_credits,626
 mke_top,bench_link_transfers,797
 mke_top,bench_short_runs_entries_per_cycle,0.201
-mke_top,cell_area_um2,11259.6
+mke_top,cell_area_um2,11257.6
 mke_top,core_area_um2,163731
 mke_top,die_area_um2,163731
 mke_top,excepted_endpoints,2752
 mke_top,exceptions,12
-mke_top,hold_slack_ns,0.008026
+mke_top,hold_slack_ns,0.009561
 mke_top,max_delays_ns,14.714
 mke_top,period_ns,0.714
-mke_top,power_mw,557.218
-mke_top,setup_slack_ns,0.00836
-mke_top,synth_cells,46670
+mke_top,power_mw,557.114
+mke_top,setup_slack_ns,0.00591
+mke_top,synth_cells,46690
 mke_top,timed_endpoints,72672
-mke_top,wire_length_um,1.2834e+06
+mke_top,wire_length_um,1.2813e+06
 mke_top_rev_a,bench_cycles,8850
 mke_top_rev_a,bench_egress_words_per_cycle,2.251
 mke_top_rev_a,bench_entries_per_cycle,0.946
@@ -68,19 +68,19 @@ mke_top_rev_a,bench_ingress_beats_per_cycle,1
 mke_top_rev_a,bench_link_credits,626
 mke_top_rev_a,bench_link_transfers,797
 mke_top_rev_a,bench_short_runs_entries_per_cycle,0.201
-mke_top_rev_a,cell_area_um2,11259.6
+mke_top_rev_a,cell_area_um2,11257.6
 mke_top_rev_a,core_area_um2,163731
 mke_top_rev_a,die_area_um2,163731
 mke_top_rev_a,excepted_endpoints,2752
 mke_top_rev_a,exceptions,12
-mke_top_rev_a,hold_slack_ns,0.008026
+mke_top_rev_a,hold_slack_ns,0.009561
 mke_top_rev_a,max_delays_ns,14.714
 mke_top_rev_a,period_ns,0.714
-mke_top_rev_a,power_mw,557.237
-mke_top_rev_a,setup_slack_ns,0.00836
-mke_top_rev_a,synth_cells,46670
+mke_top_rev_a,power_mw,557.133
+mke_top_rev_a,setup_slack_ns,0.00591
+mke_top_rev_a,synth_cells,46690
 mke_top_rev_a,timed_endpoints,72672
-mke_top_rev_a,wire_length_um,1.2834e+06
+mke_top_rev_a,wire_length_um,1.2813e+06
 mke_top_rev_b,bench_cycles,8884
 mke_top_rev_b,bench_egress_words_per_cycle,2.251
 mke_top_rev_b,bench_entries_per_cycle,0.946
@@ -89,16 +89,16 @@ mke_top_rev_b,bench_ingress_beats_per_cycle,1
 mke_top_rev_b,bench_link_credits,638
 mke_top_rev_b,bench_link_transfers,817
 mke_top_rev_b,bench_short_runs_entries_per_cycle,0.201
-mke_top_rev_b,cell_area_um2,11259.6
+mke_top_rev_b,cell_area_um2,11257.6
 mke_top_rev_b,core_area_um2,163731
 mke_top_rev_b,die_area_um2,163731
 mke_top_rev_b,excepted_endpoints,3308
 mke_top_rev_b,exceptions,13
-mke_top_rev_b,hold_slack_ns,0.008027
+mke_top_rev_b,hold_slack_ns,0.009561
 mke_top_rev_b,max_delays_ns,14.714
 mke_top_rev_b,period_ns,0.714
-mke_top_rev_b,power_mw,557.242
-mke_top_rev_b,setup_slack_ns,0.008373
-mke_top_rev_b,synth_cells,46849
+mke_top_rev_b,power_mw,557.131
+mke_top_rev_b,setup_slack_ns,0.005601
+mke_top_rev_b,synth_cells,46327
 mke_top_rev_b,timed_endpoints,72676
-mke_top_rev_b,wire_length_um,1.28474e+06
+mke_top_rev_b,wire_length_um,1.28207e+06

@@ -16,7 +16,7 @@ full picture of the routed top, with every layer and the supply grid, is
 
 Release 1.1 is this repository's state after the `make signoff` run
 release_1_1, made from a clean clone at commit f82ae88 with an empty build
-folder (@REL_TIME@ on one machine of 15 cores). That run built both levels,
+folder (4 h 24 min on one machine of 15 cores). That run built both levels,
 the top on its new layout at twelve threads, made both revisions again on
 them, ran the own checks and signed off every configuration:
 
@@ -26,11 +26,11 @@ them, ran the own checks and signed off every configuration:
 | `mke_slice_rev_a` | SIGNOFF PASS, 28 checks pass | none |
 | `mke_top` | SIGNOFF OPEN, 27 checks pass | static drop 4.47% VDD, 3.61% VSS against the top's 2.0% share (power) |
 | `mke_top_rev_b` | SIGNOFF OPEN, 28 checks pass (rtl passes, setup +5.6 ps) | static drop, the base top's (power) |
-| `mke_top_rev_a` | @REVA@ | static drop, the base top's (power) |
+| `mke_top_rev_a` | SIGNOFF OPEN, 27 checks pass (rtl passes, setup +5.9 ps) | static drop, the base top's (power) |
 
 The sign-off command's RTL comparison now passes all three tops, since the
 top declares its request halves as packed vectors; no `tool:` row is left.
-Of the run's @STEPS@ steps, @PASSED@ ended with exit 0. Revision B's
+Of the run's 29 steps, 28 ended with exit 0. Revision B's
 equivalence self-test stopped before its proof: it looked for lane 0's null-map flag by the name
 that release 1.0's top gave it (`eco_b_null_map_n0`), and on the new base
 the revision's stage gives that flag in the other polarity
@@ -107,7 +107,7 @@ scripts, in run release_1_1.
 | Configuration | Change | Spares used | XOR through M1 | Proof | Verdict | Run |
 |---|---|---|---|---|---|---|
 | `mke_slice_rev_a` | duplicate keys last-wins | none | empty (19 layers) | equivalent | SIGNOFF PASS, 28 checks pass | release_1_1 |
-| `mke_top_rev_a` | the base top with revision A's slice | none | empty (21 layers) | the slice's | @REVA@ | release_1_1 |
+| `mke_top_rev_a` | the base top with revision A's slice | none | empty (21 layers) | the slice's | SIGNOFF OPEN, 27 checks pass (rtl passes, setup +5.9 ps) | release_1_1 |
 | `mke_top_rev_b` | CONTROL bit 0 at 0x018, empty map as null | 30 gates, 1 flop | empty (21 layers) | equivalent (self-test run st_1) | SIGNOFF OPEN, 28 checks pass (rtl passes, setup +5.6 ps) | release_1_1 |
 
 ## RTL freeze
