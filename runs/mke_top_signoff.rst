@@ -451,7 +451,7 @@ Release run (release_1_1)
 request halves, the top at twelve threads, the closing stage's flavor swap
 for held pins, and ``signoff/pending`` without the three ``tool:`` rows),
 with ``build/`` a link to an empty folder under ``/var/cache``, on a
-machine of 15 cores and 47 GB. For most of its first hour a session's own
+machine of 15 cores and 47 GB. For most of its first hour the
 sign-off runs of nb1 and, later, the clean-clone CI run ci_3 shared the
 machine. It took 4 h 24 min (15,825 s). The top's closed DEF equals that
 of nb1 byte for byte.
