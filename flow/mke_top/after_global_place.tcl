@@ -2,6 +2,16 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 
+# Copies of the M5 straps over the band's rows (MKE_GRID_LOCAL=band)
+# Drawn with the power grid, the copies took routing room from the band's
+# rows that global placement counts, and it moved about 400 of the merger's
+# cells into the west channel's mouth, whose routing then did not converge
+# (runs band_7 and band_8). Drawn now, they leave the spreading as it was.
+if {"band" in $::env(MKE_GRID_LOCAL) && [llength [plan_band [ord::get_db_block]]]} {
+    set ::grid_local_kinds band
+    source [file join [file dirname [info script]] grid_local.tcl]
+}
+
 # Set the link's stages down in the band before the chains follow them
 if {[llength [plan_band [ord::get_db_block]]]} {
     source [file join [file dirname [info script]] link_band.tcl]
@@ -37,3 +47,4 @@ source [file join [file dirname [info script]] spares.tcl]
 # Port buffers, receivers and drivers
 # The pockets stay closed to every other cell.
 source [file join [file dirname [info script]] port_paths.tcl]
+

@@ -105,10 +105,13 @@ export MKE_LINK_BUFFERS_IN_BAND ?=
 export MKE_LINK_DRIVER = INVx11_ASAP7_75t_R
 export MKE_LINK_REPEATER = BUFx8_ASAP7_75t_R
 export MKE_BAND_GRID ?=
+export MKE_BAND_MARGIN ?=
 
-# Local grid strengthening at the north edge (trial, off by default)
-# With MKE_GRID_LOCAL set, grid_local.tcl doubles the M5 straps in the
-# spine's north end and the north-west pocket.
+# Local grid strengthening (trial, off by default)
+# With MKE_GRID_LOCAL=edge (or 1), grid_local.tcl doubles the M5 straps in
+# the spine's north end and the north-west pocket; with MKE_GRID_LOCAL=band,
+# over the link band's rows, drawn once the cells are spread.
+# MKE_BAND_MARGIN sets the north margin's height with the band (plan.tcl).
 export MKE_GRID_LOCAL ?=
 export MKE_GRID_LOCAL_DEPTH ?=
 

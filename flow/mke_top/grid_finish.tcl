@@ -12,6 +12,10 @@ foreach obstruction [$block getObstructions] {
 puts "grid_finish.tcl: removed $removed steering obstructions"
 
 # Local strengthening at the north edge (trial, off by default)
-if {[info exists ::env(MKE_GRID_LOCAL)] && $::env(MKE_GRID_LOCAL) ne ""} {
+# The band's copies wait for the cells to be spread (after_global_place.tcl).
+set ::grid_local_kinds [lmap kind [string map {1 edge} $::env(MKE_GRID_LOCAL)] {
+    expr {$kind eq "band" ? [continue] : $kind}
+}]
+if {[llength $::grid_local_kinds]} {
     source [file join [file dirname [info script]] grid_local.tcl]
 }

@@ -9,9 +9,12 @@
 # twice as many straps and each strap carries half the current. Elsewhere the
 # grid is unchanged, and the copies use M5 tracks only inside the windows.
 #
-# Windows, in microns from the die's north edge: the spine's full width down
-# to MKE_GRID_LOCAL_DEPTH, and the north-west pocket down to the north-west
-# slice's halo. Straps closer than 1.5 um to the die edge are not drawn, since
+# Windows, in microns from the die's north edge (MKE_GRID_LOCAL=edge, or 1):
+# the spine's full width down to MKE_GRID_LOCAL_DEPTH, and the north-west
+# pocket down to the north-west slice's halo. With MKE_GRID_LOCAL=band, the
+# link band's rows over both columns instead. The caller names the windows'
+# kinds in ::grid_local_kinds: grid_finish.tcl the edge's, after the power
+# grid, and after_global_place.tcl the band's, once the cells are spread. Straps closer than 1.5 um to the die edge are not drawn, since
 # the port pins stand there, and a copy stops 0.1 um short of any pin on its
 # layer (the north edge's M5 pins). The windows' M7 straps get a copy a quarter
 # pitch to the side in the same way, with their vias to M6 and M8, so that
@@ -31,9 +34,27 @@ if {[info exists ::env(MKE_GRID_LOCAL_DEPTH)] && $::env(MKE_GRID_LOCAL_DEPTH) ne
 set regions [plan_regions $block]
 lassign [dict get $regions spine] spine_x0 - spine_x1 -
 lassign [dict get $regions north_west] - north_west_y0 - -
-set windows [list \
-    [list spine $spine_x0 [expr {$die_height - $depth}] $spine_x1 $die_height] \
-    [list pocket 0 [expr {$north_west_y0 + $::plan(halo)}] $::plan(pocket) $die_height]]
+set windows {}
+set kinds $::grid_local_kinds
+if {"edge" in $kinds} {
+    lappend windows [list spine $spine_x0 [expr {$die_height - $depth}] $spine_x1 $die_height] \
+        [list pocket 0 [expr {$north_west_y0 + $::plan(halo)}] $::plan(pocket) $die_height]
+}
+
+# The link band's rows, when the band is laid out (MKE_GRID_LOCAL=band)
+# The band's rows meet M6 only along their south edge, and their current ran
+# up to 4 um down M5 to it (run band_5). Copies of the M5 straps over the
+# band's rows halve the rail length to a strap and double the vias to M6
+# there, and take no M4 or M6 track from the margin above the band.
+if {"band" in $kinds} {
+    foreach band [plan_band $block] {
+        lassign $band name x0 y0 x1 y1
+        lappend windows [list band_$name $x0 $y0 $x1 $y1]
+    }
+}
+if {![llength $windows]} {
+    error "grid_local.tcl: no window for $kinds"
+}
 
 # Copies per layer: the shifts from each strap, and the lowest and highest
 # layer of the vias moved with it

@@ -22,14 +22,32 @@ set ::plan(align_window) 1.08
 # Link band along the north margin's south edge (trial, off by default)
 # With MKE_LINK_BAND_ROWS set, the link's stage registers and drivers stand in
 # these rows over both columns instead of the spine's north end, whose
-# current they crowd into a few rails. The margin is then 1.08 um taller, for
-# the M4 and M6 tracks that the band's grid takes.
+# current they crowd into a few rails.
+#
+# The margin's track count with the band: every x across the margin is
+# crossed by one horizontal wire per link bit, 546 in all (a port wire, a
+# span or an output wire), on M4 (0.048 um pitch, 20.8 tracks per um) and M6
+# (0.064 um, 15.6 per um), 36.5 tracks per um together. In the 16-row band's
+# routed layout (run band_5) the 17.55 um above the band held 365 M4 and
+# 274 M6 tracks, 639 in all, less 38 M6 tracks under the spine's supply
+# straps; the whole margin, band included, held 856. The link needs 546 at
+# every x, 85% of the tracks above the band. Yet only 300 to 460 wires used
+# them: the router kept most spans at their pins' height, in the band's own
+# rows and beside the spine's top rows, and 336 of the 544 spans came out
+# longer than their half perimeter (flow/mke_top/margin_tracks.py and
+# runs/). The margin's height is not what binds, so it keeps the band's
+# 1.08 um (23.22 um). MKE_BAND_MARGIN sets another height: the area goal
+# leaves room for two more rows (23.76 um, 19 tracks).
 set ::plan(band_rows) 0
 if {[info exists ::env(MKE_LINK_BAND_ROWS)] && $::env(MKE_LINK_BAND_ROWS) ne ""} {
     set ::plan(band_rows) $::env(MKE_LINK_BAND_ROWS)
 }
+set ::plan(band_margin) 23.22
+if {[info exists ::env(MKE_BAND_MARGIN)] && $::env(MKE_BAND_MARGIN) ne ""} {
+    set ::plan(band_margin) $::env(MKE_BAND_MARGIN)
+}
 if {$::plan(band_rows) > 0} {
-    set ::plan(north_margin) 23.22
+    set ::plan(north_margin) $::plan(band_margin)
 }
 
 # Let the north row come down by up to 1 um from the 12 um channel
