@@ -65,6 +65,64 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$count == 0} break
 }
 
+# Drivers of the scan enable's nets
+# The constraints hold scan_en low in this session, so the nets behind it
+# carry no transition here and no repair of the flow sees their slew, while
+# sign-off's electrical check reads them in both modes: 73 pins of one net,
+# 40 scan enables on a BUFx2, read 358 ps against 320 (run band_9). With the
+# case lifted for this check alone, each such net whose slowest pin comes
+# within a tenth of the limit gets its driver's fastest flavor.
+# The limit is the cells' 320 ps, which sign-off reads as well.
+set slew_limit 320.0
+set scan_port [get_ports $::env(MKE_SCAN_ENABLE)]
+unset_case_analysis $scan_port
+set scan_nets {}
+set queue [list [[[ord::get_db_block] findBTerm $::env(MKE_SCAN_ENABLE)] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $scan_nets [$net getName]]} continue
+  dict set scan_nets [$net getName] $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} {
+      lappend queue $out
+    }
+  }
+}
+set scan_swapped 0
+dict for {name net} $scan_nets {
+  set worst 0.0
+  set limit ""
+  foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || $worst < 0.9 * $slew_limit} continue
+  set twin [fast_twin [$driver getMaster]]
+  if {$twin eq "" || [dict exists $swapped [$driver getName]]} {
+    puts [format "close: scan enable net %s reads %.1f ps at its slowest pin, driver %s left as it is" $name $worst [$driver getName]]
+    continue
+  }
+  dict set swapped [$driver getName] [[$driver getMaster] getName]
+  $driver swapMaster $twin
+  incr scan_swapped
+  puts [format "close: scan enable net %s reads %.1f ps at its slowest pin, driver %s swapped to %s" $name $worst [$driver getName] [$twin getName]]
+}
+set_case_analysis 0 $scan_port
+puts "close: [dict size $scan_nets] scan enable nets checked, $scan_swapped drivers swapped"
+
 # Record where every cell stands
 array set placed {}
 foreach inst [$block getInsts] {
