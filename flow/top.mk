@@ -83,6 +83,7 @@ top-place: top-floorplan
 TOP_CTS_FILES = $(TOP_BASE_RESULTS)/3_place.odb $(TOP_BASE_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_FLOW_FILES) \
   flow/cts_pre.tcl flow/cts_post.tcl
 TOP_ROUTE_FILES = $(TOP_BASE_RESULTS)/4_cts.odb $(TOP_BASE_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) tools/route_repair.tcl \
+  flow/route_eco.tcl \
   tools/link_layers.tcl
 TOP_FINAL_FILES = $(TOP_BASE_RESULTS)/5_route.odb $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_FLOW_FILES) \
   $(SLICE_RESULTS)/6_final.gds
