@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] plan.tcl]
 # rows that global placement counts, and it moved about 400 of the merger's
 # cells into the west channel's mouth, whose routing then did not converge
 # (runs band_7 and band_8). Drawn now, they leave the spreading as it was.
-if {"band" in $::env(MKE_GRID_LOCAL) && [llength [plan_band [ord::get_db_block]]]} {
+if {[info exists ::env(MKE_GRID_LOCAL)] && "band" in $::env(MKE_GRID_LOCAL) &&
+    [llength [plan_band [ord::get_db_block]]]} {
     set ::grid_local_kinds band
     source [file join [file dirname [info script]] grid_local.tcl]
 }

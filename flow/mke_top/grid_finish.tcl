@@ -13,7 +13,8 @@ puts "grid_finish.tcl: removed $removed steering obstructions"
 
 # Local strengthening at the north edge (trial, off by default)
 # The band's copies wait for the cells to be spread (after_global_place.tcl).
-set ::grid_local_kinds [lmap kind [string map {1 edge} $::env(MKE_GRID_LOCAL)] {
+set kinds [expr {[info exists ::env(MKE_GRID_LOCAL)] ? $::env(MKE_GRID_LOCAL) : ""}]
+set ::grid_local_kinds [lmap kind [string map {1 edge} $kinds] {
     expr {$kind eq "band" ? [continue] : $kind}
 }]
 if {[llength $::grid_local_kinds]} {
