@@ -510,9 +510,10 @@ reviewed against release 1.0's routed top, by reading and hand calculation.
 Each row names the run that covers it; the layouts are trials built with
 ``make top MKE_LINK_BAND_ROWS=12`` (and ``MKE_LINK_BUFFERS_IN_BAND=1`` from
 band_2 on), judged by the sign-off command on the routed top (run record Top
-power grid and bumps, The north edge after release 1.0). The committed top
-(release 1.1, layout nb1) has no band, so N1 to N3 stay open as cases of a
-layout that is not yet committed.
+power grid and bumps, The north edge after release 1.0, and run record Top
+link band for band_7 on, built in 16 rows with ``MKE_GRID_LOCAL=band``).
+The committed top (layout nb1) has no band, so N1 to N3 stay open as cases
+of a layout that is not yet committed.
 
 .. list-table::
    :header-rows: 1
@@ -537,8 +538,11 @@ layout that is not yet committed.
        band_5, with a repeater on each span: 2.01% in the band, fed by M6
        only along its south edge; band_6, with the M6 pair above the band in
        the margin: 1.47% VSS in the band, but the pair took the link's
-       margin tracks and 11,301 routing violations were left. Open: M5 alone
-       inside the band is the next run
+       margin tracks and 11,301 routing violations were left; band_9, with
+       copies of the M5 and M7 straps over the band's rows and no M6 in the
+       margin: 1.30% VSS in the band, 1.72% VDD at the south-west pocket,
+       both within the share, on a layout routed clean. Open until a band
+       layout passes every other check
    * - N2
      - With both directions' first stages over the west column, the credit,
        which enters at the east edge, would cross the die three times and
@@ -557,7 +561,10 @@ layout that is not yet committed.
        twelve threads, which has no band (nb1): ``link_out_credit`` to the
        first stage +79.3 ps setup at SS and +61.8 ps hold at FF,
        ``link_in_credit`` +106.3 ps output setup and +107.0 ps output hold.
-       Open for the band: the credit's input setup, like the data's (N3)
+       band_9 (the band's clock nets on M4 to M7): sign-off's setup check
+       at SS found 2 of 35,440 endpoints short, neither on the link, and
+       hold passed at +6.8 ps; ``link_out_credit`` to the first stage read
+       +51.1 ps in the flow's own timing. Open with the band (N1)
    * - N3
      - Stages spread over the columns give spans of about 218 um, over the
        slew limit from one driver, and repeaters would need the top rows that
@@ -574,4 +581,6 @@ layout that is not yet committed.
        band_5 (base routed layout): stage-to-stage setup +45.2 ps, hold of
        the first stages +58.2 ps (passes), span slew over the limit on 26
        second-stage pins and 12 repeater inputs (against 515), input setup
-       -111.1 ps; open
+       -111.1 ps; band_9: no span pin over the slew limit at sign-off (its 73
+       pins were scan enables), though 347 of the 546 spans still run over
+       a fifth longer than their half perimeter; open with the band (N1)

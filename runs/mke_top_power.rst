@@ -316,6 +316,11 @@ there.
 Not met, and why
 ----------------
 
+The band runs after release 1.1 (band_7 to band_12) are in the run record
+Top link band: with copies of the M5 and M7 straps over the band's rows,
+band_9 read 1.72% (VDD) and 1.30% (VSS), within the share on both nets, on
+a layout that is not closed.
+
 The committed top's share is not met: 4.47% (VDD) and 3.61% (VSS) on the
 layout at twelve threads (nb1), 4.53% and 3.79% in release_1, and 4.52% and
 3.72% with the committed bumps on release 1.0's layout (bump_a), against

@@ -120,3 +120,9 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-24,mke_top_rev_b,release_1_1,f82ae88,signoff,5.6,0,9.6,,0,,,make signoff from a clean clone: SIGNOFF OPEN (28 checks pass); open ir 4.47% VDD 3.61% VSS (the base's); rtl passes 15398 of 15398 registers; 30 spare gates and 1 spare flop; XOR through M1 empty on 21 layers
 2026-12-24,mke_top_rev_b,st_1,056da48,equiv,,,,,,,,revision B's equivalence self-test with lane 0's null-map flag matched in either polarity on a copy of release_1_1's revision B: _064305_/B moved back to _032911_; proof NOT-EQUIVALENT (exit 1); self-test PASS (release_1_1's own step had stopped with exit 2 on the old net name)
 2026-12-24,mke_top_rev_a,release_1_1,f82ae88,signoff,5.9,0,9.6,,0,,,make signoff from a clean clone: SIGNOFF OPEN (27 checks pass); open ir 4.47% VDD 3.61% VSS (the base's); rtl passes 15397 of 15397 registers; XOR through M1 empty on 21 layers
+2026-12-25,mke_top,band_7,4e11178+trial,route,-87.7,-579.6,,,720,,,"band trial at 12 threads with the north margin at 23.76 um (from the track count), M5 and M7 strap copies over the band's rows drawn with the power grid, the link registers' clock nets on M4 to M7 and length bounds on the link's nets: placement wns -87.7 ps (egress_tvalid); about 400 merger cells moved into the west channel's mouth in global placement; global route overflow at the mouth 2789 and 3468 tracks after repair (2556 and 2903 without the bounds and clock layers on the same placement); detailed routing stalled at 720 violations at its 12th iteration and was stopped"
+2026-12-25,mke_top,band_8,4e11178+trial,place,-57.6,-614.9,,,,,,"band_7 with the margin back at 23.22 um, the bounds on the link's own wires only and the core gate's last stage set between its ports' drivers: the merger moved as in band_7 (1041 cells from y 200 to 220 um against 864 in band_5); global route overflow at the mouth 5566 and 5593 tracks; stopped at the start of detailed routing"
+2026-12-25,mke_top,band_9,4e11178+trial,route,-130.3,,6.8,,2040,,,"band_8 with the strap copies drawn after global placement: spreading as in band_5; detailed routing converged in 7 iterations with no signal-net violation but 2040 Rect Only violations on M3 at the strap copies' vias (VDD and VSS); --only power ir 1.722% VDD (12.1 mV at input471 0.594 8.37) and 1.299% VSS (9.09 mV at _050566_ 142.371 382.32), both within the share; --only slack electrical: setup -130.3 ps egress_tvalid from the core gate stage moved alone, -20.2 ps scan_in[12] to slice 3 (2 ends), hold +6.8 ps, slew 73 scan enable pins at 358 ps; link first stages 30 ps late at FF against 75 in band_5"
+2026-12-25,mke_top,band_10,4e11178+trial,route,-112.5,-278.6,,,838,,,"band_9 without the core gate move and with the closing stage's scan enable drivers: placement wns -112.5 ps; detailed routing stalled at 838 shorts on M7 over slice 0's east edge between two pairs of nets of the spine's west edge corridor and was stopped at its 12th iteration"
+2026-12-25,mke_top,band_11,4e11178+trial,route,19.9,0,,,414,,,"band_10 with the core gate stage and the cells of its paths to both ports' drivers set along the lines to those drivers: placement wns +19.9 ps; global route overflow at the mouth 46 and 139 tracks after repair; detailed routing stalled at 414 violations from its 10th iteration (341 shorts between net4862 and net6636 on one M7 track over slice 0's east edge) and was stopped at its 16th"
+2026-12-25,mke_top,band_12,4e11178+trial,route,-126.8,-6388.8,10.2,,2040,,,"band_11 with detailed routing ended at its 16th iteration and the violations' nets routed again (flow/route_eco.tcl): the M7 pair cleared, 2040 Rect Only violations left at the strap copies' vias (VDD and VSS); the routed repair hook read setup -126.8 ps (-283.8 ps at slice 3's load_data before its first round), hold +10.2 ps, 231 pins at or over a limit; stopped in the routed repair's rerouting to leave the machine to the release run"

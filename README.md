@@ -45,6 +45,46 @@ the north-west pocket, an output driver in the spine's top row), which draw
 through 0.018 um rails and two-cut M5 to M6 vias beside them. Every other
 check passes at both levels and on both revisions.
 
+## Since release 1.1
+
+- Link band (trial, off by default): six more band runs, each on a cause
+  read from the run before (run record Top link band). The track count of
+  the north margin is in the plan (`flow/mke_top/plan.tcl`, read by
+  `flow/mke_top/margin_tracks.py`): 639 M4 and M6 tracks above the band for
+  the link's 546 wires, of which the router used 300 to 460, so the
+  margin's height was not what detoured the spans. What changed in the band
+  runs: the band's rows got copies of the M5 and M7 straps (drawn once the
+  cells are spread, since drawn with the grid they moved the merger into
+  the west channel's mouth), the link registers' clock nets run on M4 to
+  M7 (the first stages had come 75 ps late from M2), the link's own long
+  wires have length bounds, and the core gate's last stage and its paths
+  stand between the two ports that it times.
+
+  | Run | VDD | VSS | Setup (ps) | Hold (ps) | Slew pins | Router violations |
+  |---|---|---|---|---|---|---|
+  | band_5 (before) | 2.01% | 2.01% | -358.6 | +58.2 | 148 | 0 |
+  | band_9 | 1.72% | 1.30% | -130.3 | +6.8 | 73 | 2,040 Rect Only at the strap copies' vias, none on a signal net |
+  | band_12 | not run | not run | -126.8 (flow, routed) | +10.2 (flow, routed) | 231 at or over a limit (flow) | the strap copies' 2,040; none on a signal net |
+  | nb1 (committed, no band) | 4.47% | 3.61% | +5.9 | +9.6 | 0 | 0 |
+
+  band_9 meets the top's 2.0% share on both nets with hold passing, on a
+  layout whose misses were a core gate path moved without its gates (-130.3
+  ps), 73 scan enable pins over the slew limit, -20.2 ps on one scan input
+  and 2,040 Rect Only violations on M3 at the via stacks that the strap
+  copies duplicate. band_10 to band_12 did not finish clean routing: detailed routing
+  stalled on one or two pairs of nets on one M7 track over slice 0's east
+  edge beside the west channel's mouth; band_12 cleared them by routing those
+  nets again, and then read -126.8 ps after routing on a class not yet read.
+  No band layout passes every check but the drop, so the committed top
+  stays nb1, and the band stays a trial, off by default (`make top
+  MKE_LINK_BAND_ROWS=16 MKE_LINK_BUFFERS_IN_BAND=1 MKE_GRID_LOCAL=band`).
+- Closing stage: it now also checks the scan enable's nets, which the
+  flow's constraints hold at 0 so that no repair sees their slew, and swaps
+  each driver within a tenth of the limit to its fastest flavor (73 pins at
+  358 ps in band_9; nothing to swap on nb1).
+- Route stage: the nets of any violation left by detailed routing are
+  routed again (`flow/route_eco.tcl`); nothing changes on a clean route.
+
 ## Since release 1.0
 
 - Top layout: the top is now placed and routed at twelve threads, with the
