@@ -116,3 +116,11 @@ of the 2,575).
 This is within 45 minutes, but not within the specification's aim of
 30: the top's route stage alone is 23 minutes at twelve threads, and the
 function checks of the top (21 minutes, mostly mutants) run beside it.
+
+CI on the landing of 4e11178
+----------------------------
+
+The repository's own CI, which runs ``.ci/run`` on a clean checkout when a
+change lands, passed on commit 4e11178 in 2,138 s (35.6 min), as its
+landing record gives it. Its step times are not on record here. This is
+within 45 minutes, but not within the specification's aim of 30.

@@ -257,9 +257,10 @@ Open, by class:
   that keeps the first-wins enable (review V9, run record Revision A).
   Revision B's self-test rejects a layout without its header-side edit
   (st_1 on release 1.1's revision B).
-- CI: 42.9 minutes from a clean clone (ci_3), within 45 but not within the
-  specification's aim of 30; the top's route stage at twelve threads is 23
-  minutes of it.
+- CI: 42.9 minutes from a clean clone beside another run (ci_3) and 35.6
+  minutes in the CI run on the landing of 4e11178, within 45 but not within
+  the specification's aim of 30; the top's route stage at twelve threads is
+  about 20 minutes of it.
 
 ## Using the repository
 
