@@ -260,7 +260,7 @@ Open, by class:
 - CI: 42.9 minutes from a clean clone beside another run (ci_3) and 35.6
   minutes in the CI run on the landing of 4e11178, within 45 but not within
   the specification's aim of 30; the top's route stage at twelve threads is
-  about 20 minutes of it.
+  20 to 24 minutes of it (nb1, ci_3).
 
 ## Using the repository
 
