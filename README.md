@@ -231,10 +231,13 @@ Open, by class:
   and two-cut M5 to M6 vias. Five grids over the whole die and, since
   release 1.0, attempts of three kinds at the north edge itself (bumps, a
   local grid, the link band) were tried (run record Top power grid and
-  bumps). The link band with its input buffers beside their first stages
-  (band_2) meets the share, 1.73% and 1.62%, on a layout that does not yet
-  close hold and slew; it is not committed as the top's layout. Design
-  review N1 to N3 stay open with it.
+  bumps). The link band meets the share: 1.72% and 1.30% with copies of
+  the M5 and M7 straps over its rows (band_9), on a layout that still
+  misses setup on two classes, slew on scan enable nets (which the closing
+  stage now checks) and the Rect Only rule at the copies' vias, and whose
+  routing beside the west channel's mouth did not converge on the runs
+  after it (run record Top link band). It is not committed as the top's
+  layout. Design review N1 to N3 stay open with it.
 - Global route: 13 tracks of overflow at the west channel's mouth in the
   flow's last global route and 1 at the east channel's mouth in a fresh
   one; the global route accepts the overflow in the middle of the spine,
