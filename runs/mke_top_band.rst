@@ -303,8 +303,18 @@ routed repair hook read setup -126.8 ps (-283.8 ps at slice 3's
 ``load_data`` from the loader before its first round, a class that no
 earlier band run had), hold +10.2 ps and 231 pins at or over a limit; its
 rounds were routing again with about 96,000 violations in a pass when the
-run was stopped to leave the machine to the release run. That class's
-cause was not read.
+run was stopped to leave the machine to the release run. Its route stage
+was then run again to the same point without the routed repair (the same
+ECO at the same thread count; 2,251 s), and that routed layout was timed in
+a session of its own at the slow corner alone, on OpenROAD's extraction
+with the kit's rules and the vias' resistance, as the closing stage
+extracts: worst setup -31.6 ps (TNS -330.1 ps), all at the link's first
+stages at the west end (``link_in_data[2]`` through eight hold buffers
+into its first stage), no pin over the slew or capacitance limit, and the
+two nets routed again 463 and 349 um long. That session's clock arrivals
+(215 ps mean at SS) are not sign-off's, and the routed repair's -283.8 ps
+at slice 3's ``load_data`` did not show in it; neither reading was taken to
+sign-off, so the class after routing is not settled.
 
 Where the band stands
 ---------------------

@@ -74,7 +74,9 @@ check passes at both levels and on both revisions.
   copies duplicate. band_10 to band_12 did not finish clean routing: detailed routing
   stalled on one or two pairs of nets on one M7 track over slice 0's east
   edge beside the west channel's mouth; band_12 cleared them by routing those
-  nets again, and then read -126.8 ps after routing on a class not yet read.
+  nets again; after routing, the routed repair read -126.8 ps and a session
+  of the project's own -31.6 ps at the link's first stages, and neither
+  was taken to sign-off.
   No band layout passes every check but the drop, so the committed top
   stays nb1, and the band stays a trial, off by default (`make top
   MKE_LINK_BAND_ROWS=16 MKE_LINK_BUFFERS_IN_BAND=1 MKE_GRID_LOCAL=band`).
