@@ -310,7 +310,8 @@ a session of its own at the slow corner alone, on OpenROAD's extraction
 with the kit's rules and the vias' resistance, as the closing stage
 extracts: worst setup -31.6 ps (TNS -330.1 ps), all at the link's first
 stages at the west end (``link_in_data[2]`` through eight hold buffers
-into its first stage), no pin over the slew or capacitance limit, and the
+into its first stage), no pin over the slew or capacitance limit with
+scan_en held low as in the flow, and the
 two nets routed again 463 and 349 um long. That session's clock arrivals
 (215 ps mean at SS) are not sign-off's, and the routed repair's -283.8 ps
 at slice 3's ``load_data`` did not show in it; neither reading was taken to
