@@ -209,13 +209,12 @@ the detailed router's at the end of the flow's route.
      - band_11 with detailed routing ended at its 16th iteration
        (``DETAILED_ROUTE_END_ITERATION=16``) and the nets of the violations
        left routed again (``flow/route_eco.tcl``) (12)
-     - no figure
-     - no figure
-     - -126.8 (flow, routed, before the routed repair)
-     - +10.2 (flow, routed)
-     - 231 pins at or over a limit (flow, routed)
+     - not run
+     - not run
+     - -143.7 (7 ends, loader to slice 3)
+     - +8.8
+     - 4 (the closing stage's repeaters on one detoured net)
      - the M7 pair cleared; 2,040 Rect Only at the strap copies' vias
-       (stopped in the routed repair)
 
 Cause and fix
 -------------
@@ -317,6 +316,24 @@ two nets routed again 463 and 349 um long. That session's clock arrivals
 at slice 3's ``load_data`` did not show in it; neither reading was taken to
 sign-off, so the class after routing is not settled.
 
+band_12 was then finished as a layout of its own (band_12f): the same
+route, without the routed repair, through the final report and the closing
+stage (1,643 cells swapped to SLVT, 35 repeaters, one scan enable driver
+swapped), and judged with ``--only slack,electrical``. Setup missed by
+-143.7 ps on 7 of 35,440 endpoints, all from the loader to slice 3's
+``load_data``; hold passed at +8.8 ps; the output budgets passed, so the
+core gate's paths met (egress_tvalid had missed by 130.3 ps in band_9); no
+scan enable pin was over the slew limit, and the 4 slow pins were the
+closing stage's own repeaters on the same path. Its cause is one detoured
+net: ``net17397`` runs 472.7 um for a 42.8 um half perimeter along slice 0's
+east edge (x 175.6 to 177.9 um, y 202 to 243 um), beside the west channel's
+mouth, and its BUFx3 driver sees 72.8 fF and 604 ps of slew. The drop was
+not run on it: the release run's top sign-offs held the machine's memory,
+and two top runs side by side had run out of it before. band_12 holds
+6,498 hold buffers against nb1's 3,751, and 366 of them stand in that
+corridor (x 175 to 190 um, y 190 to 280 um) against nb1's 130; whether
+they are what crowds it was not tried.
+
 Where the band stands
 ---------------------
 
@@ -336,7 +353,9 @@ design review N1 to N3 stay open. Open, with what each run showed:
   there.
 - Timing after routing: band_9 missed only on its own core gate move, one
   scan input (-20.2 ps) and the scan enable nets that the closing stage now
-  checks; band_12 read -126.8 ps after routing on a class not read.
+  checks; band_12, with the core gate fixed, missed only on 7 endpoints
+  behind one net detoured at slice 0's east edge (-143.7 ps), and passed
+  hold and the output budgets.
 - Every band run since band_7 was built at twelve threads, the committed
   count.
 

@@ -64,7 +64,7 @@ check passes at both levels and on both revisions.
   |---|---|---|---|---|---|---|
   | band_5 (before) | 2.01% | 2.01% | -358.6 | +58.2 | 148 | 0 |
   | band_9 | 1.72% | 1.30% | -130.3 | +6.8 | 73 | 2,040 Rect Only at the strap copies' vias, none on a signal net |
-  | band_12 | not run | not run | -126.8 (flow, routed) | +10.2 (flow, routed) | 231 at or over a limit (flow) | the strap copies' 2,040; none on a signal net |
+  | band_12 | not run | not run | -143.7 (7 ends) | +8.8 | 4 | the strap copies' 2,040; none on a signal net |
   | nb1 (committed, no band) | 4.47% | 3.61% | +5.9 | +9.6 | 0 | 0 |
 
   band_9 meets the top's 2.0% share on both nets with hold passing, on a
@@ -74,9 +74,10 @@ check passes at both levels and on both revisions.
   copies duplicate. band_10 to band_12 did not finish clean routing: detailed routing
   stalled on one or two pairs of nets on one M7 track over slice 0's east
   edge beside the west channel's mouth; band_12 cleared them by routing those
-  nets again; after routing, the routed repair read -126.8 ps and a session
-  of the project's own -31.6 ps at the link's first stages, and neither
-  was taken to sign-off.
+  nets again, and after the closing stage it missed setup only on 7
+  endpoints from the loader to slice 3 behind one net detoured there
+  (-143.7 ps), with hold, the output budgets and every scan enable net
+  passing; its drop was not run.
   No band layout passes every check but the drop, so the committed top
   stays nb1, and the band stays a trial, off by default (`make top
   MKE_LINK_BAND_ROWS=16 MKE_LINK_BUFFERS_IN_BAND=1 MKE_GRID_LOCAL=band`).
