@@ -564,7 +564,9 @@ of a layout that is not yet committed.
        band_9 (the band's clock nets on M4 to M7): sign-off's setup check
        at SS found 2 of 35,440 endpoints short, neither on the link, and
        hold passed at +6.8 ps; ``link_out_credit`` to the first stage read
-       +51.1 ps in the flow's own timing. Open with the band (N1)
+       +51.1 ps in the flow's own timing. band_12f: setup at SS misses
+       only 7 endpoints, from the loader to slice 3, the output budgets
+       pass, hold +8.8 ps. Open with the band (N1)
    * - N3
      - Stages spread over the columns give spans of about 218 um, over the
        slew limit from one driver, and repeaters would need the top rows that
