@@ -226,19 +226,21 @@ tree's own estimate had them 20 ps late. The router had taken the band's
 clock along the rows on M2: the net feeding the west band's leaves ran 115
 of its 163 um there. Hold repair then paid for the late capture on the
 link's inputs with up to seven buffers (about 300 ps at SS), and the inputs
-missed setup (-15 to -33 ps in the flow's final report). The 429 ends at
-the west channel's mouth came from 44 nets that the global route sent up to
-seven times their half perimeter around the mouth, one of them from y 144
-down to the south margin and back up to y 193. band_7 kept the link
+missed setup (-15 to -33 ps in the flow's final report). The worst of the
+429 ends at the west channel's mouth (-349.0 ps in the flow's final report)
+ran through two nets that the global route had sent about seven times their
+half perimeter around the mouth, one of them from y 144 down to the south
+margin and back up to y 193; 44 nets there were detoured so, and none in
+nb1. band_7 kept the link
 registers' clock nets on M4 to M7 and gave the band M5 and M7 strap copies
 over its rows (the band's own drop was 2.01% with its rows fed by one M6
 strap pair at their south edge).
 
 band_7. Global placement moved about 400 of the merger's cells into the
 spine's middle (against nb1, the spine's west half held 50 to 100 um2 more
-cell area in every 20 um from y 160 to 260 um), and the global route's overflow at the west
-channel's mouth after repair was 2,789 and 3,468 tracks (horizontal and
-vertical), against 67 and 55 in band_5. Detailed routing stalled at about
+cell area in every 20 um from y 160 to 260 um), and the global route's
+overflow at the west channel's mouth after repair was 2,789 and 3,468
+tracks (horizontal and vertical), against 67 and 55 in band_5. Detailed routing stalled at about
 700 violations, almost all at the mouth, and was stopped. Routing band_7's
 placement again without the length bounds and the clock layers gave 2,556
 and 2,903 tracks, so the placement was the cause, not the routing settings.
@@ -251,8 +253,8 @@ room from the band's rows that routability-driven placement counts. The
 run was stopped at the start of detailed routing.
 
 band_9. Drawn after global placement, the copies left the spreading as in
-band_5 (862 merger cells from y 200 to 220 um, 864 in band_5), the mouth's overflow was
-924 and 724 tracks, and detailed routing converged in seven iterations
+band_5 (862 merger cells from y 200 to 220 um, 864 in band_5), the
+mouth's overflow was 924 and 724 tracks, and detailed routing converged in seven iterations
 with no violation on a signal net. Its report still lists 2,040 Rect Only
 violations on M3, all on VDD and VSS at the via stacks of the strap copies
 in the band's rows (x 19 to 392 um, y 378.25 to 382.57 um): a copied stack's
@@ -260,7 +262,8 @@ M3 shapes do not merge into rectangles. The local grid at the north edge
 (gl1) had 2,244 of the same kind. The copies are drawn by
 ``flow/mke_top/grid_local.tcl``, which copies the straps' existing via
 stacks; drawing them as a grid of their own, whose vias the grid generator
-makes, is the fix this points to, and it was not run. The drop meets the share on both nets: 1.72% (12.1 mV) at
+makes, is the fix this points to, and it was not run. The drop meets the
+share on both nets: 1.72% (12.1 mV) at
 input471 (0.594, 8.37) at the south-west pocket's die edge, and 1.30%
 (9.1 mV) at _050566_ (142.371, 382.32) in the band. With the clock nets on
 M4 to M7 the first stages came 30 ps late at FF (255 against 225 ps), and
