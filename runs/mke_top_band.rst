@@ -10,7 +10,8 @@ band run below was built from the committed flow with its trial settings,
 
 ::
 
-   make top MKE_LINK_BAND_ROWS=16 MKE_LINK_BUFFERS_IN_BAND=1 MKE_GRID_LOCAL=band
+   make top MKE_LINK_BAND_ROWS=16 MKE_LINK_BUFFERS_IN_BAND=1
+MKE_GRID_LOCAL=band
 
 at twelve threads (the committed count) unless the table says otherwise.
 band_11 and band_12 are the committed flow with these settings (band_12
@@ -240,7 +241,8 @@ band_7. Global placement moved about 400 of the merger's cells into the
 spine's middle (against nb1, the spine's west half held 50 to 100 um2 more
 cell area in every 20 um from y 160 to 260 um), and the global route's
 overflow at the west channel's mouth after repair was 2,789 and 3,468
-tracks (horizontal and vertical), against 67 and 55 in band_5. Detailed routing stalled at about
+tracks (horizontal and vertical), against 67 and 55 in band_5. Detailed
+routing stalled at about
 700 violations, almost all at the mouth, and was stopped. Routing band_7's
 placement again without the length bounds and the clock layers gave 2,556
 and 2,903 tracks, so the placement was the cause, not the routing settings.
@@ -254,7 +256,8 @@ run was stopped at the start of detailed routing.
 
 band_9. Drawn after global placement, the copies left the spreading as in
 band_5 (862 merger cells from y 200 to 220 um, 864 in band_5), the
-mouth's overflow was 924 and 724 tracks, and detailed routing converged in seven iterations
+mouth's overflow was 924 and 724 tracks, and detailed routing converged in
+seven iterations
 with no violation on a signal net. Its report still lists 2,040 Rect Only
 violations on M3, all on VDD and VSS at the via stacks of the strap copies
 in the band's rows (x 19 to 392 um, y 378.25 to 382.57 um): a copied stack's
