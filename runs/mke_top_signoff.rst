@@ -514,3 +514,55 @@ run's revision B build (run st_1, 186 s), it moved ``_064305_/B`` back from
 ``eco_b_null_map0`` to ``_032911_``, and the proof found the difference
 (NOT-EQUIVALENT, exit 1), so the self-test passed. The mended step was not
 run again inside a whole ``make signoff``.
+
+Release run (release_1_2)
+-------------------------
+
+``make signoff`` ran whole from a clean clone at commit 4e11178 (release
+1.1's flow with revision B's mended equivalence self-test), with ``build/``
+a link to an empty folder under ``/var/cache``, on the same machine of 15
+cores and 47 GB. The band runs band_9 to band_12 of the run record Top link
+band and their sign-off checks shared the machine for most of it. It took
+4 h 57 min (17,816 s). The top's closed DEF equals that of nb1 and release_1_1 byte for
+byte (SHA-256 6d737c7397fc8f43...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - slice flow, top flow
+     - 342 s, 2,223 s
+     - GDS and views of both levels
+   * - hand-off (views, both revisions, XORs)
+     - 1,585 s
+     - every XOR through M1 empty (19 and 21 layers); revision B takes 30
+       spare gates and 1 spare flop, revision A none
+   * - own checks (layout, equivalence, scan, reset, flat timing, targets,
+       both revisions' proofs and scan, every self-test)
+     - 20 steps, 0 s to 287 s each
+     - all 20 pass; flat timing 90 passed, targets 57 passed; revision B's
+       equivalence self-test passed (287 s: the proof rejected the
+       rewired netlist, exit 1, as it must)
+   * - ``mke_slice``
+     - 2,664 s
+     - SIGNOFF PASS, 27 checks pass
+   * - ``mke_top``
+     - 4,710 s
+     - SIGNOFF OPEN, 27 checks pass; open ir (4.47% VDD, 3.61% VSS)
+   * - ``mke_slice_rev_a``
+     - 2,366 s
+     - SIGNOFF PASS, 28 checks pass
+   * - ``mke_top_rev_b``
+     - 3,887 s
+     - SIGNOFF OPEN, 28 checks pass (rtl passes, setup +5.6 ps)
+   * - ``mke_top_rev_a``
+     - 3,847 s
+     - SIGNOFF OPEN, 27 checks pass (rtl passes, setup +5.9 ps)
+
+Every figure of the base top equals release_1_1's: setup +5.9 ps, hold
++9.6 ps, the drop 4.4657% on VDD at input1051 and 3.6133% on VSS at
+rebuffer14175, flat timing at SS setup +22.7 ps and hold +21.0 ps, the link
++40.4 ps in and +42.8 ps out. All 29 steps ended with exit 0, and ``runs/signoff.csv`` as the run
+recorded it equals the committed one.

@@ -129,3 +129,8 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-25,mke_top,band_12r,4e11178+trial,route,-31.6,-330.1,,,2040,,,"band_12's route stage again to the same point without the routed repair (POST_DETAIL_ROUTE_TCL=flow/route_eco.tcl, DETAILED_ROUTE_END_ITERATION=16, 12 threads, 2251 s): the ECO left the 2040 Rect Only violations of the strap copies; timed in a session of the project's own at SS alone on OpenROAD's extraction with the vias' resistance: worst setup -31.6 ps at the link's first stages (link_in_data[2] through eight hold buffers), no pin over the slew or capacitance limit with scan_en held low; not taken to sign-off"
 2026-12-25,mke_top,band_12f,4e11178+trial,signoff,-143.7,,8.8,,2040,,,"band_12r's route finished through the final report and the closing stage (1643 cells to SLVT, 35 repeaters, 1 scan enable driver swapped): --only slack electrical FAIL: setup -143.7 ps on 7 of 35440 endpoints (loader to slice 3 load_data, net17397 routed 472.7 um for a 42.8 um half perimeter at slice 0's east edge), hold +8.8 ps, output budgets pass, slew 4 pins (646 ps at close_slew34051/A on that net); drop not run"
 2026-12-25,mke_top,dt,3a9bfc3,close,0.0,,,,0,,,"the committed flow at 3a9bfc3 without band settings through the closing stage at four threads, to run the new default paths (grid finish, post-placement hook, route ECO, scan enable check): no error; detailed routing left no violation (route_eco.tcl: none); the scan enable check swapped none of 675 nets; final report wns 0.00 ps; at four threads the layout is not nb1's and was not compared with it"
+2026-12-25,mke_slice,release_1_2,4e11178,signoff,49.0,0,13.1,,0,,,make signoff from a clean clone (4 h 57 min; all 29 steps exit 0): SIGNOFF PASS (27 checks pass)
+2026-12-25,mke_slice_rev_a,release_1_2,4e11178,signoff,,,,,0,,,make signoff from a clean clone: SIGNOFF PASS (28 checks pass); XOR through M1 empty on 19 layers
+2026-12-25,mke_top,release_1_2,4e11178,signoff,5.9,0,9.6,,0,,,make signoff from a clean clone: SIGNOFF OPEN (27 checks pass); open ir 4.47% VDD 3.61% VSS; closed DEF equal to nb1's byte for byte; revision B's mended equivalence self-test passed inside the run
+2026-12-25,mke_top_rev_b,release_1_2,4e11178,signoff,5.6,0,9.6,,0,,,make signoff from a clean clone: SIGNOFF OPEN (28 checks pass); open ir (the base's); 30 spare gates and 1 spare flop; XOR through M1 empty on 21 layers
+2026-12-25,mke_top_rev_a,release_1_2,4e11178,signoff,5.9,0,9.6,,0,,,make signoff from a clean clone: SIGNOFF OPEN (27 checks pass); open ir (the base's); XOR through M1 empty on 21 layers

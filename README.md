@@ -14,30 +14,42 @@ The overview is drawn by `make top-overview` from the routed top's DEF. The
 full picture of the routed top, with every layer and the supply grid, is
 `runs/mke_top_routed.png`, and the slice's is `runs/mke_slice_routed.png`.
 
-Release 1.1 is this repository's state after the `make signoff` run
-release_1_1, made from a clean clone at commit f82ae88 with an empty build
-folder (4 h 24 min on one machine of 15 cores). That run built both levels,
-the top on its new layout at twelve threads, made both revisions again on
-them, ran the own checks and signed off every configuration:
+Release 1.2 is this repository's state after the `make signoff` run
+release_1_2, made from a clean clone at commit 4e11178 with an empty build
+folder (4 h 57 min, 17,816 s, on one machine of 15 cores, beside the band runs of the
+run record Top link band). It is declared not signed off: the top's static
+drop still misses its share. No layout with the link band passes every
+check but the drop yet (run record Top link band, Where the band stands),
+so the top keeps release 1.1's layout (nb1), which the run rebuilt byte for
+byte (the closed DEF's SHA-256 begins 6d737c7397fc8f43, as in nb1 and
+release_1_1). It made both revisions again on it, ran every own check and
+signed off every configuration; all 29 of its steps ended with exit 0,
+revision B's mended equivalence self-test among them (the proof rejected
+the rewired netlist, exit 1, as it must):
 
 | Configuration | Verdict | Open items |
 |---|---|---|
 | `mke_slice` | SIGNOFF PASS, 27 checks pass | none |
 | `mke_slice_rev_a` | SIGNOFF PASS, 28 checks pass | none |
-| `mke_top` | SIGNOFF OPEN, 27 checks pass | static drop 4.47% VDD, 3.61% VSS against the top's 2.0% share (power) |
-| `mke_top_rev_b` | SIGNOFF OPEN, 28 checks pass (rtl passes, setup +5.6 ps) | static drop, the base top's (power) |
-| `mke_top_rev_a` | SIGNOFF OPEN, 27 checks pass (rtl passes, setup +5.9 ps) | static drop, the base top's (power) |
+| `mke_top` | SIGNOFF OPEN, 27 checks pass (setup +5.9 ps, hold +9.6 ps) | static drop 4.47% VDD, 3.61% VSS against the top's 2.0% share (power) |
+| `mke_top_rev_b` | SIGNOFF OPEN, 28 checks pass (rtl passes, setup +5.6 ps; 30 spare gates and 1 spare flop; XOR through M1 empty on 21 layers) | static drop, the base top's (power) |
+| `mke_top_rev_a` | SIGNOFF OPEN, 27 checks pass (rtl passes, setup +5.9 ps; XOR through M1 empty on 19 and 21 layers) | static drop, the base top's (power) |
 
-The sign-off command's RTL comparison now passes all three tops, since the
-top declares its request halves as packed vectors; no `tool:` row is left.
-Of the run's 29 steps, 28 ended with exit 0. Revision B's
-equivalence self-test stopped before its proof: it looked for lane 0's null-map flag by the name
-that release 1.0's top gave it (`eco_b_null_map_n0`), and on the new base
-the revision's stage gives that flag in the other polarity
-(`eco_b_null_map0`). The self-test now takes either name (commit 056da48).
-Run on a copy of release_1_1's revision B (run st_1), it moved
-`_064305_/B` back to its old net and the proof rejected that netlist, as it
-must. The step was not run again inside a whole `make signoff`.
+The commits after 4e11178 add the band's trial scripts, a check of the
+scan enable's nets in the closing stage and a second route of the nets of
+any violation that detailed routing leaves. They are written to leave the
+committed layout as it is: no band setting is on by default, the closing
+stage's new check swaps nothing on nb1's nets, and the second route acts
+only on a report with violations. The flow at the last commit of code
+(3a9bfc3) was run through the closing stage at four threads (run dt): it
+ran without error, routed clean and swapped no scan enable driver, but at
+four threads its layout is not nb1's, and the committed twelve-thread
+layout was not rebuilt at that commit.
+
+Release 1.1 (run release_1_1 at commit f82ae88) had the same layouts and
+verdicts; in it, revision B's equivalence self-test had stopped on an old
+net name, which commit 056da48 mended and release_1_2 ran inside the whole
+`make signoff`.
 
 The top is not signed off: its static drop misses its share. The worst
 cells are the link's own port cells at the north edge (an input buffer in
@@ -174,7 +186,7 @@ freeze.
 Each figure names its run (see `runs/runs.csv` and the run records in `runs/`).
 The figures are from the layouts that the committed flow rebuilds: the slice at
 four threads and the top at twelve, both rebuilt from a clean clone and
-signed off in release_1_1. The slice's figures equal those of slice_s5 and
+signed off in release_1_1 and again, with the same figures, in release_1_2. The slice's figures equal those of slice_s5 and
 release_1; the top's layout is the one of run nb1, whose own layout checks
 give the layout figures. Timing is on extracted parasitics with 5% derate,
 setup at SS and hold at FF. Every figure that rests on the SRAMs'
@@ -223,8 +235,8 @@ O3, R4 and R3 in the margins, both revisions made again on release 1.1's
 bases with clean XORs and equivalence proofs, revision B's scan shift on all
 19 chains, both slices signed off and all three tops at SIGNOFF OPEN with
 nothing open but the static drop, in one `make signoff` from a clean clone
-(release_1_1, with revision B's self-test mended after it and run on its
-build, st_1).
+with every step of the run ending with exit 0, revision B's mended
+self-test among them (release_1_2).
 
 Open, by class:
 
