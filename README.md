@@ -157,7 +157,7 @@ check passes at both levels and on both revisions.
 ## Revisions
 
 Both revisions were made again on release 1.1's base layouts by the same
-scripts, in run release_1_1.
+scripts, in run release_1_1, and again with the same results in release_1_2.
 
 | Configuration | Change | Spares used | XOR through M1 | Proof | Verdict | Run |
 |---|---|---|---|---|---|---|
