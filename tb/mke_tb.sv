@@ -730,6 +730,7 @@ module mke_tb;
   int apb_state;
   int apb_waits;
   bit apb_complete;
+  bit apb_direct;
 
   // Drive the bus on the falling edge. The master resets with the block and starts its
   // first access one edge after the release, so that the access phase meets the third edge.
@@ -764,19 +765,22 @@ module mke_tb;
       default: ;
     endcase
 
-    apb_psel = apb_state != 0;
-    apb_penable = apb_state == 2;
-    apb_pprot = 3'(bus_random.range(0, 7));
-    if (apb_state != 0) begin
-      apb_pwrite = apb_current.write;
-      apb_paddr = apb_current.address;
-      apb_pwdata = apb_current.data;
-      apb_pstrb = apb_current.write ? apb_current.strobe : 4'h0;
-    end else begin
-      apb_pwrite = bus_random.chance(50);
-      apb_paddr = 12'(bus_random.range(0, 4095));
-      apb_pwdata = bus_random.word32();
-      apb_pstrb = 4'(bus_random.range(0, 15));
+    // A test that drives the bus itself leaves it alone
+    if (!apb_direct) begin
+      apb_psel = apb_state != 0;
+      apb_penable = apb_state == 2;
+      apb_pprot = 3'(bus_random.range(0, 7));
+      if (apb_state != 0) begin
+        apb_pwrite = apb_current.write;
+        apb_paddr = apb_current.address;
+        apb_pwdata = apb_current.data;
+        apb_pstrb = apb_current.write ? apb_current.strobe : 4'h0;
+      end else begin
+        apb_pwrite = bus_random.chance(50);
+        apb_paddr = 12'(bus_random.range(0, 4095));
+        apb_pwdata = bus_random.word32();
+        apb_pstrb = 4'(bus_random.range(0, 15));
+      end
     end
   end
 
@@ -1008,11 +1012,62 @@ module mke_tb;
     release_core_reset();
   endtask
 
+  // Clear the bench's records of what an APB reset clears
+  function automatic void apb_reset_records();
+    error_expected = '0;
+    error_batch_expected = '0;
+  endfunction
+
   task automatic assert_apb_reset();
     @(negedge clk_apb);
     rst_apb_n <= 1'b0;
-    error_expected = '0;
-    error_batch_expected = '0;
+    apb_reset_records();
+  endtask
+
+  // Drive one transfer directly and hold it through an APB reset that falls
+  // in its setup phase (phase 0) or in its access phase (phase 1) and stays
+  // low for eight cycles. apb_pready must rise at the second edge after the
+  // release, so the transfer ends at the third.
+  task automatic apb_held(input int phase, input bit write, input logic [11:0] address,
+                          input logic [31:0] data, output logic [31:0] read_data, output bit error);
+    int edges;
+    while (apb_state != 0 || apb_queue.size() > 0 || apb_current != null)
+      @(posedge clk_apb);
+    @(negedge clk_apb);
+    apb_direct = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    apb_pstrb = write ? 4'hF : 4'h0;
+    if (phase == 0) begin
+      #1.0;
+      rst_apb_n <= 1'b0;
+    end
+    @(negedge clk_apb);
+    apb_penable = 1'b1;
+    if (phase != 0) begin
+      #1.0;
+      rst_apb_n <= 1'b0;
+    end
+    apb_reset_records();
+    repeat (8)
+      @(negedge clk_apb);
+    rst_apb_n <= 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk_apb);
+      edges++;
+    end while (apb_pready !== 1'b1 && edges < 20);
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if (edges != 3)
+      fail($sformatf("transfer held through an APB reset ended at edge %0d after the release", edges));
+    @(negedge clk_apb);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_direct = 1'b0;
   endtask
 
   // Return once the master has seen the release, so that later accesses are not dropped

@@ -710,6 +710,34 @@
     drain("apb_reset");
     check_errors("after an oversize batch", 5'h00);
     check_status_idle("apb_reset");
+    held_through_reset();
+  endtask
+
+  // Transfers that the requester holds through an APB reset, which falls in
+  // their setup phase or in their access phase: each completes after the
+  // reset, a read with its register's value and error flag, a write taking
+  // effect
+  task automatic held_through_reset();
+    logic [31:0] data;
+    bit error;
+    for (int phase = 0; phase < 2; phase++) begin
+      apb_held(phase, 1'b0, REG_ID, '0, data, error);
+      if (data !== ID_VALUE || error)
+        fail($sformatf("ID read held through an APB reset from phase %0d: %h, pslverr %b", phase, data, error));
+      apb_held(phase, 1'b0, REG_CONFIG, '0, data, error);
+      if (data !== config_value() || error)
+        fail($sformatf("CONFIG read held through an APB reset from phase %0d: %h, pslverr %b", phase, data,
+                       error));
+      apb_held(phase, 1'b0, 12'h040, '0, data, error);
+      if (!error)
+        fail($sformatf("unmapped read held through an APB reset from phase %0d: no pslverr", phase));
+      apb_held(phase, 1'b1, REG_IRQ_ENABLE, 32'h15 + phase, data, error);
+      if (error)
+        fail($sformatf("IRQ_ENABLE write held through an APB reset from phase %0d: pslverr", phase));
+      check_register(REG_IRQ_ENABLE, 32'h15 + phase, "IRQ_ENABLE after a write held through an APB reset");
+      apb_write(REG_IRQ_ENABLE, 32'h0);
+    end
+    note("transfers held through APB resets completed");
   endtask
 
   // ---------------------------------------------------------------------------

@@ -111,7 +111,7 @@
          batch_done[egress_batch] = cycle;
          egress_batch++;
          egress_pass = 0;
-@@ -870,6 +935,14 @@
+@@ -874,6 +939,14 @@
      note($sformatf("CONTROL bit 0 set to %0d: %s", value, empty_map_name()));
    endtask
  
@@ -126,7 +126,7 @@
    // Let a core event reach the APB registers
    task automatic apb_settle();
      repeat (6)
-@@ -982,6 +1055,11 @@
+@@ -986,6 +1059,11 @@
      egress_batch = 0;
      egress_pass = 0;
      egress_word = 0;
@@ -138,18 +138,18 @@
      push_loaded[0] = 1'b0;
      push_loaded[1] = 1'b0;
      model_loaded[0] = 1'b0;
-@@ -1013,6 +1091,10 @@
-     rst_apb_n <= 1'b0;
+@@ -1016,6 +1094,10 @@
+   function automatic void apb_reset_records();
      error_expected = '0;
      error_batch_expected = '0;
 +    if (mke_model_pkg::empty_as_null) begin
 +      open_setting("APB reset with EMPTY_AS_NULL set");
 +      mke_model_pkg::empty_as_null = 1'b0;
 +    end
-   endtask
+   endfunction
  
-   // Return once the master has seen the release, so that later accesses are not dropped
-@@ -1093,6 +1175,7 @@
+   task automatic assert_apb_reset();
+@@ -1148,6 +1230,7 @@
      egress_batch = 0;
      egress_pass = 0;
      egress_word = 0;
@@ -159,7 +159,7 @@
      ingress_transfer = 1'b0;
 --- a/tb/mke_tb_tests.svh
 +++ b/tb/mke_tb_tests.svh
-@@ -700,6 +700,8 @@
+@@ -704,6 +704,8 @@
      apb_read(REG_ERROR_BATCH, data);
      if (data !== 32'h0)
        fail($sformatf("ERROR_BATCH %h after the APB reset", data));
@@ -168,7 +168,7 @@
  
      // The core carried on with its programs and numbering
      batch = simple_batch(prog[1], 1, 8, 1);
-@@ -709,6 +711,11 @@
+@@ -713,6 +715,11 @@
        void'(push_batch(simple_batch(prog[b % 2], b % 2, 100, 16)));
      drain("apb_reset");
      check_errors("after an oversize batch", 5'h00);
@@ -178,9 +178,22 @@
 +      short_check("with CONTROL set again");
 +    end
      check_status_idle("apb_reset");
+     held_through_reset();
    endtask
- 
-@@ -778,6 +785,7 @@
+@@ -740,6 +747,12 @@
+         fail($sformatf("IRQ_ENABLE write held through an APB reset from phase %0d: pslverr", phase));
+       check_register(REG_IRQ_ENABLE, 32'h15 + phase, "IRQ_ENABLE after a write held through an APB reset");
+       apb_write(REG_IRQ_ENABLE, 32'h0);
++      if (control_mapped) begin
++        apb_held(phase, 1'b0, REG_CONTROL, '0, data, error);
++        if (data !== 32'h0 || error)
++          fail($sformatf("CONTROL read held through an APB reset from phase %0d: %h, pslverr %b", phase, data,
++                         error));
++      end
+     end
+     note("transfers held through APB resets completed");
+   endtask
+@@ -810,6 +823,7 @@
        check_register(REG_ERROR_BATCH, 32'h0, "ERROR_BATCH after both resets");
        check_status_idle("after both resets");
        short_check("after both resets");
@@ -188,7 +201,7 @@
      end
  
      // Core reset alone
-@@ -796,6 +804,10 @@
+@@ -828,6 +842,10 @@
      apb_reset(8);
      check_errors("after the APB reset");
      drain("records across the APB reset");
@@ -199,7 +212,7 @@
  
      // Core reset in each cycle of an error report crossing to APB
      for (int k = 0; k < 10; k++) begin
-@@ -830,6 +842,7 @@
+@@ -862,6 +880,7 @@
        read_error_outcome(where, number, outcome);
        note($sformatf("%s: ERROR %h", where, outcome));
        short_check(where);
@@ -207,7 +220,7 @@
      end
  
      // APB reset in each cycle of a register write
-@@ -850,6 +863,7 @@
+@@ -882,6 +901,7 @@
        apb_write(REG_IRQ_ENABLE, 32'h0A);
        check_register(REG_IRQ_ENABLE, 32'h0A, "IRQ_ENABLE written after the APB reset");
        apb_write(REG_IRQ_ENABLE, 32'h00);
@@ -215,7 +228,7 @@
      end
  
      // Core reset while software clears ERROR
-@@ -1142,8 +1156,18 @@
+@@ -1174,8 +1194,18 @@
        note($sformatf("STATUS %h after %0d reads, with the records of batch %0d still due", data, reads,
                       egress_batch));
  
@@ -234,7 +247,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1490,5 +1514,6 @@
+@@ -1522,5 +1552,6 @@
      scan_mode = 1'b0;
      $display("FIGURE link_transfers %0d", link_transfers);
      $display("FIGURE link_credits %0d", link_credits);

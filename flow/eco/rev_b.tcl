@@ -53,6 +53,7 @@ set source(stage) [eco_state $stage]
 # Compute the targets of the APB side
 set write_access 0
 set reset 0
+set load 0
 for {set index 0} {$index < $eco_width} {incr index} {
   set psel [eco_bit $source(apb_psel) $index]
   set penable [eco_bit $source(apb_penable) $index]
@@ -62,6 +63,7 @@ for {set index 0} {$index < $eco_width} {incr index} {
   set reset_bit [expr {$test ? [eco_bit $source(rst_apb_n) $index] : [eco_bit $source(stage) $index]}]
   set write_access [expr {$write_access | (($psel && $penable && $pwrite && $strobe) << $index)}]
   set reset [expr {$reset | ($reset_bit << $index)}]
+  set load [expr {$load | (($psel && (!$penable || !$reset_bit)) << $index)}]
 }
 
 # Take the spare flop that the revision's constraints name
@@ -87,8 +89,8 @@ puts "eco: [llength $apb_nets] nets in the APB cone"
 
 set net_write [eco_polarity [eco_find "write access of byte 0" $write_access $apb_nets $apb_point] 1 $apb_point eco_b_write_access]
 set net_reset_n [eco_polarity [eco_find "APB reset" $reset $apb_nets $apb_point 0] 0 $apb_point eco_b_reset_n]
-set net_penable_n [eco_polarity [eco_find apb_penable $source(apb_penable) $apb_nets $apb_point 0] 0 $apb_point eco_b_penable_n]
-foreach {name label} {apb_psel psel apb_paddr[2] address2 apb_paddr[3] address3 apb_paddr[4] address4 apb_pwrite pwrite apb_pwdata[0] pwdata0} {
+set net_load [eco_polarity [eco_find "read data load" $load $apb_nets $apb_point] 1 $apb_point eco_b_load]
+foreach {name label} {apb_paddr[2] address2 apb_paddr[3] address3 apb_paddr[4] address4 apb_pwrite pwrite apb_pwdata[0] pwdata0} {
   set net_$label [eco_polarity [eco_find $name $source($name) $apb_nets $apb_point] 1 $apb_point eco_b_$label]
 }
 
@@ -141,14 +143,16 @@ set net_next [eco_gate $nor2 $apb_point [list A $net_next_n B $net_reset_n] eco_
 eco_connect [pin $control D] $net_next
 
 # Map word 6, so that it answers without an error
+# The read data and the error flag load in the setup phase, and at every
+# edge while the APB reset holds a selected transfer.
 set error_flop [eco_register {u_apb_regs.pslverr*}]
 set old_error [[pin $error_flop D] getNet]
 set error_point [eco_centre $error_flop]
-set net_setup6_n [eco_gate $nand3 $error_point [list A $net_psel B $net_penable_n C $net_word6] eco_b_setup6_n]
+set net_setup6_n [eco_gate $nand2 $error_point [list A $net_load B $net_word6] eco_b_setup6_n]
 set net_error [eco_gate $and2 $error_point [list A $old_error B $net_setup6_n] eco_b_pslverr]
 eco_connect [pin $error_flop D] $net_error
 
-# Read CONTROL back in the setup phase
+# Read CONTROL back when the read data loads
 # No write is under way then, so the flop's next state is its value, and
 # it is already cleared while the APB reset is asserted.
 set read_data [eco_register {u_apb_regs.prdata\[0\]*}]

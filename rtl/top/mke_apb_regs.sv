@@ -65,13 +65,16 @@ module mke_apb_regs
   end
 
   // Register the read data in the setup phase, so the access phase sees flops
+  // While the reset holds, a selected transfer is decoded at every edge, so
+  // that one held through the reset, from either phase, completes with its
+  // register's value and error flag.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prdata <= '0;
-      pslverr <= 1'b0;
-    end else if (psel && !penable) begin
+    if (psel && (!penable || !rst_n)) begin
       prdata <= pwrite ? '0 : read_value;
       pslverr <= !mapped;
+    end else if (!rst_n) begin
+      prdata <= '0;
+      pslverr <= 1'b0;
     end
   end
 
