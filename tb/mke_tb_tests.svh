@@ -323,6 +323,10 @@
     figure = real'(ingress_beats) / real'(ingress_last - ingress_first + 1);
     $display("FIGURE ingress_beats_per_cycle %0.3f", figure);
     note($sformatf("%0d beats from cycle %0d to %0d", ingress_beats, ingress_first, ingress_last));
+    // Four batches of 256 words and 64 heap beats each go in at one beat a cycle
+    if (ingress_beats < ingress_last - ingress_first + 1)
+      fail($sformatf("interleaved ingress took %0d beats in %0d cycles, below one beat a cycle", ingress_beats,
+                     ingress_last - ingress_first + 1));
     drain("interleave");
     check_status_idle("interleave");
     check_errors("interleave");
