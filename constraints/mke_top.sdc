@@ -48,10 +48,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the SRAMs further
-# The SRAM macros have a typical Liberty view only, so their delays carry 10%.
+# The SRAM macros have a typical Liberty view only, so they take 10% on their
+# delays and on their setup checks.
 set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # Drive and load the ports
 # The hand-off timing views are written without the driving cell, because a
