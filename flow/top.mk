@@ -191,13 +191,23 @@ top-views: top-close
 	    for corner in ss tt ff; do test -s $(abspath $(TOP_BUILD))/views/mke_top_\$$corner.lib || failed=1; done; \
 	    exit \$$failed"
 
+# The base hand-off holds the top's GDS, netlist, parasitics, abstract and
+# Liberty at SS, TT and FF, its constraints of each mode, written flat with
+# scan_en held as sign-off holds it, and the slice's abstract and Liberty at
+# SS, TT and FF.
 handoff: top-views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mke_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mke_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mke_top.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/mke_top.sdc
+	for mode in func shift; do \
+	  $(TOP_CLOSE_ORFS) run RUN_SCRIPT=$(abspath flow/eco/write_sdc.tcl) MKE_SDC_MODE=$$mode \
+	    MKE_SDC_OUT=$(abspath $(HANDOFF))/mke_top_$$mode.sdc RUN_LOG_NAME_STEM=sdc_$$mode \
+	    > $(HANDOFF)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
+	  rm -f $(HANDOFF)/sdc_$$mode.log; \
+	done
 	cp $(TOP_BUILD)/views/mke_top.lef $(TOP_BUILD)/views/mke_top_ss.lib \
 	  $(TOP_BUILD)/views/mke_top_tt.lib $(TOP_BUILD)/views/mke_top_ff.lib $(HANDOFF)/
+	cp $(TOP_SLICE_FILES) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
