@@ -31,6 +31,32 @@ TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG
   TOP_SYNTH_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   TOP_SLICE_GDS=$(abspath $(SLICE_RESULTS))/6_final.gds
 
+# Layout sources
+# The top's layout is release 1.2's (run nb1): it is placed and routed from
+# the RTL and constraints that flow/mke_top/layout.patch gives back from the
+# current ones, in which mke_apb_regs clears its read data while the APB
+# reset holds and the SRAMs' setup checks carry no derate. The closing stage
+# adds the APB mend to the routed database (flow/close/apb_mend.tcl) and
+# times the top with the current constraints, and the equivalence proof and
+# the sign-off command hold the result to the current RTL, whose synthesis
+# ($(TOP_NETLIST)) is the sign-off command's synthesized netlist. With
+# TOP_LAYOUT_PATCH empty, the layout is made from the current sources and
+# the closing stage adds nothing.
+TOP_LAYOUT_PATCH ?= flow/mke_top/layout.patch
+TOP_LAYOUT_SRC = $(TOP_BUILD)/layout_src
+ifneq ($(TOP_LAYOUT_PATCH),)
+TOP_LAYOUT_RTL = $(addprefix $(TOP_LAYOUT_SRC)/,$(TOP_RTL))
+TOP_LAYOUT_SDC = $(TOP_LAYOUT_SRC)/$(TOP_SDC)
+TOP_LAYOUT_NETLIST = $(TOP_SYNTH)/layout/mke_top.v
+TOP_CLOSE_MEND = flow/close/apb_mend.tcl flow/eco/netlist.tcl
+else
+TOP_LAYOUT_RTL = $(TOP_RTL)
+TOP_LAYOUT_SDC = $(TOP_SDC)
+TOP_LAYOUT_NETLIST = $(TOP_NETLIST)
+TOP_CLOSE_MEND =
+endif
+TOP_LAYOUT_ORFS = $(TOP_ORFS) TOP_SYNTH_NETLIST=$(abspath $(TOP_LAYOUT_NETLIST)) SDC_FILE=$(abspath $(TOP_LAYOUT_SDC))
+
 # The spine width, as flow/mke_top/config.mk sets it
 TOP_SPINE_WIDTH = $(shell sed -n 's/^export SPINE_WIDTH ?= *//p' $(TOP_CONFIG))
 
@@ -42,7 +68,7 @@ TOP_SRAMS = fakeram7_64x256 fakeram7_128x64 fakeram_256x128
 
 # Stage inputs
 TOP_FLOW_FILES = $(TOP_CONFIG) tools/flow.mk $(wildcard flow/mke_top/*.tcl)
-TOP_FLOORPLAN_FILES = $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(TOP_SLICE_FILES) \
+TOP_FLOORPLAN_FILES = $(TOP_LAYOUT_NETLIST) $(TOP_LAYOUT_SDC) $(TOP_FLOW_FILES) $(TOP_SLICE_FILES) \
   flow/scan_swap.tcl flow/route_layers.tcl
 TOP_PLACE_FILES = $(TOP_BASE_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) flow/scan_stitch.tcl \
   flow/report_stage.tcl
@@ -60,27 +86,38 @@ top-synth: $(TOP_SLICE_TARGET)
 	  sh -c "export SYNTH_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/mke_slice_ss.lib \
 	    SYNTH_BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mke_slice.lef; \
 	    $(call synthesize,mke_top,$(TOP_NETLIST),$(TOP_RTL),$(TOP_SDC),$(TOP_VT),$(TOP_SRAMS),)"
+ifneq ($(TOP_LAYOUT_PATCH),)
+	@$(RUN_STAGE) $(TOP_STAMPS)/layout_synth.hash $(TOP_LAYOUT_NETLIST) \
+	  '$(TOP_RTL) $(TOP_SDC) $(TOP_LAYOUT_PATCH) $(SYNTH_SCRIPT_FILES) $(TOP_SLICE_FILES)' \
+	  '$(TOP_VT) $(TOP_SRAMS)' \
+	  sh -c "rm -rf $(TOP_LAYOUT_SRC) && mkdir -p $(TOP_LAYOUT_SRC) && \
+	    tar -cf - rtl constraints | tar -xf - -C $(TOP_LAYOUT_SRC) && \
+	    patch -d $(TOP_LAYOUT_SRC) -p1 --no-backup-if-mismatch -s < $(TOP_LAYOUT_PATCH) && \
+	    export SYNTH_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/mke_slice_ss.lib \
+	    SYNTH_BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mke_slice.lef; \
+	    $(call synthesize,mke_top,$(TOP_LAYOUT_NETLIST),$(TOP_LAYOUT_RTL),$(TOP_LAYOUT_SDC),$(TOP_VT),$(TOP_SRAMS),)"
+endif
 
 top-floorplan: top-synth
 	@$(RUN_STAGE) $(TOP_STAMPS)/floorplan.hash $(TOP_BASE_RESULTS)/2_floorplan.odb \
 	  '$(TOP_FLOORPLAN_FILES)' '$(SPINE_WIDTH) $(TOP_NORTH_SECTION)' \
 	  sh -c "mkdir -p $(TOP_BASE_RESULTS) && \
-	    cp $(TOP_NETLIST) $(TOP_BASE_RESULTS)/1_2_yosys.v && \
-	    cp $(TOP_SDC) $(TOP_BASE_RESULTS)/1_2_yosys.sdc && \
-	    $(TOP_ORFS) do-1_synth do-floorplan"
+	    cp $(TOP_LAYOUT_NETLIST) $(TOP_BASE_RESULTS)/1_2_yosys.v && \
+	    cp $(TOP_LAYOUT_SDC) $(TOP_BASE_RESULTS)/1_2_yosys.sdc && \
+	    $(TOP_LAYOUT_ORFS) do-1_synth do-floorplan"
 
 top-place: top-floorplan
 	@$(RUN_STAGE) $(TOP_STAMPS)/place.hash $(TOP_BUILD)/placed.def \
 	  '$(TOP_PLACE_FILES)' '' \
-	  sh -c "$(TOP_ORFS) do-place do-3_6_place_repair_timing && \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
+	  sh -c "$(TOP_LAYOUT_ORFS) do-place do-3_6_place_repair_timing && \
+	    $(TOP_LAYOUT_ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
 	      MKE_STAGE_DB=3_6_place_repair_timing.odb MKE_STAGE_DEF=$(abspath $(TOP_BUILD))/placed.def \
 	      RUN_LOG_NAME_STEM=3_report && \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/mke_top/check.tcl) \
+	    $(TOP_LAYOUT_ORFS) run RUN_SCRIPT=$(abspath flow/mke_top/check.tcl) \
 	      MKE_STAGE_DB=3_6_place_repair_timing.odb RUN_LOG_NAME_STEM=3_check"
 
 # Clock tree, routing and GDS
-TOP_CTS_FILES = $(TOP_BASE_RESULTS)/3_place.odb $(TOP_BASE_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_FLOW_FILES) \
+TOP_CTS_FILES = $(TOP_BASE_RESULTS)/3_place.odb $(TOP_BASE_RESULTS)/3_place.sdc $(TOP_LAYOUT_SDC) $(TOP_FLOW_FILES) \
   flow/cts_pre.tcl flow/cts_post.tcl
 TOP_ROUTE_FILES = $(TOP_BASE_RESULTS)/4_cts.odb $(TOP_BASE_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) tools/route_repair.tcl \
   flow/route_eco.tcl \
@@ -90,20 +127,20 @@ TOP_FINAL_FILES = $(TOP_BASE_RESULTS)/5_route.odb $(TOP_BASE_RESULTS)/5_route.sd
 
 top-cts: top-place
 	@$(RUN_STAGE) $(TOP_STAMPS)/cts.hash $(TOP_BASE_RESULTS)/4_cts.odb \
-	  '$(TOP_CTS_FILES)' '' $(TOP_ORFS) do-cts
+	  '$(TOP_CTS_FILES)' '' $(TOP_LAYOUT_ORFS) do-cts
 
 # Global route alone, to judge a floorplan
 top-grt: top-cts
-	$(TOP_ORFS) do-grt
+	$(TOP_LAYOUT_ORFS) do-grt
 
 top-route: top-cts
 	@$(RUN_STAGE) $(TOP_STAMPS)/route.hash $(TOP_BASE_RESULTS)/5_route.odb \
-	  '$(TOP_ROUTE_FILES)' '' $(TOP_ORFS) do-route
+	  '$(TOP_ROUTE_FILES)' '' $(TOP_LAYOUT_ORFS) do-route
 
 top-final: top-route
 	@$(RUN_STAGE) $(TOP_STAMPS)/final.hash $(TOP_BASE_RESULTS)/6_final.gds \
 	  '$(TOP_FINAL_FILES)' '' \
-	  sh -c "rm -f $(TOP_BASE_RESULTS)/6_*.gds && $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds"
+	  sh -c "rm -f $(TOP_BASE_RESULTS)/6_*.gds && $(TOP_LAYOUT_ORFS) do-finish && $(TOP_LAYOUT_ORFS) do-gds"
 
 # Closing repair of the routed top
 # The routed top's DEF is extracted in OpenROAD with the vias' resistance,
@@ -120,7 +157,7 @@ TOP_CLOSE_REPEATER ?= BUFx6f_ASAP7_75t_SL
 TOP_CLOSE_FILES = $(TOP_BASE_RESULTS)/6_final.odb $(TOP_BASE_RESULTS)/6_final.def \
   $(TOP_BASE_RESULTS)/6_final.sdc $(TOP_SDC) $(TOP_CONFIG) flow/close/extract.tcl flow/close/stage.tcl \
   flow/close/final_report.tcl flow/cut_resistance.tcl flow/mke_top/final_layers.tcl $(TOP_SLICE_FILES) \
-  $(SLICE_RESULTS)/6_final.gds
+  $(SLICE_RESULTS)/6_final.gds $(TOP_CLOSE_MEND)
 
 top-close: top-final
 	@$(RUN_STAGE) $(TOP_STAMPS)/close.hash $(TOP_RESULTS)/6_final.gds \
@@ -137,6 +174,7 @@ top-close: top-final
 	    $(TOP_CLOSE_ORFS) CORNER=WC CORNERS= run RUN_SCRIPT=$(abspath flow/close/stage.tcl) \
 	      MKE_CLOSE_SPEF=$(abspath $(TOP_RESULTS))/6_close_start.spef \
 	      MKE_CLOSE_SETUP_MARGIN=$(TOP_CLOSE_SETUP_MARGIN) MKE_CLOSE_REPEATER=$(TOP_CLOSE_REPEATER) \
+	      MKE_CLOSE_MEND=$(if $(TOP_CLOSE_MEND),$(abspath flow/close/apb_mend.tcl)) \
 	      RUN_LOG_NAME_STEM=6_close && \
 	    $(TOP_CLOSE_ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/close/final_report.tcl) do-6_report do-gds && \
 	    cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc"

@@ -191,6 +191,11 @@ foreach name $late_pins {
   puts [format "close: repeater %s for %s at (%.2f, %.2f)" [get_full_name $buffer] $name $x $y]
 }
 
+# Add the APB mend when the layout is made from the RTL before it
+if {[env_var_exists_and_non_empty MKE_CLOSE_MEND]} {
+  source $::env(MKE_CLOSE_MEND)
+}
+
 # Legalize only the new cells
 set locked {}
 set changed {}
@@ -217,6 +222,14 @@ foreach inst $changed {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
+  }
+}
+if {[info exists ::eco_nets]} {
+  foreach name $::eco_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
   }
 }
 puts "close: [dict size $swapped] cells swapped to a faster flavor, [llength $changed] cells new, [dict size $touched] nets routed again"

@@ -63,7 +63,7 @@ for {set index 0} {$index < $eco_width} {incr index} {
   set reset_bit [expr {$test ? [eco_bit $source(rst_apb_n) $index] : [eco_bit $source(stage) $index]}]
   set write_access [expr {$write_access | (($psel && $penable && $pwrite && $strobe) << $index)}]
   set reset [expr {$reset | ($reset_bit << $index)}]
-  set load [expr {$load | (($psel && (!$penable || !$reset_bit)) << $index)}]
+  set load [expr {$load | ((($psel && !$penable) || !$reset_bit) << $index)}]
 }
 
 # Take the spare flop that the revision's constraints name
@@ -89,7 +89,7 @@ puts "eco: [llength $apb_nets] nets in the APB cone"
 
 set net_write [eco_polarity [eco_find "write access of byte 0" $write_access $apb_nets $apb_point] 1 $apb_point eco_b_write_access]
 set net_reset_n [eco_polarity [eco_find "APB reset" $reset $apb_nets $apb_point 0] 0 $apb_point eco_b_reset_n]
-set net_load [eco_polarity [eco_find "read data load" $load $apb_nets $apb_point] 1 $apb_point eco_b_load]
+set net_load [eco_polarity [eco_find "read data load enable" $load $apb_nets $apb_point] 1 $apb_point eco_b_load]
 foreach {name label} {apb_paddr[2] address2 apb_paddr[3] address3 apb_paddr[4] address4 apb_pwrite pwrite apb_pwdata[0] pwdata0} {
   set net_$label [eco_polarity [eco_find $name $source($name) $apb_nets $apb_point] 1 $apb_point eco_b_$label]
 }
@@ -143,8 +143,10 @@ set net_next [eco_gate $nor2 $apb_point [list A $net_next_n B $net_reset_n] eco_
 eco_connect [pin $control D] $net_next
 
 # Map word 6, so that it answers without an error
-# The read data and the error flag load in the setup phase, and at every
-# edge while the APB reset holds a selected transfer.
+# The read data and the error flag load when their enable is high: in the
+# setup phase, and at every edge of the APB reset, where the base loads 0
+# unless a transfer is selected. A selected transfer held through the reset
+# is decoded there, so word 6 is decoded with the enable.
 set error_flop [eco_register {u_apb_regs.pslverr*}]
 set old_error [[pin $error_flop D] getNet]
 set error_point [eco_centre $error_flop]
@@ -518,6 +520,7 @@ foreach write_bias {1 0} {
   set test $source(scan_mode)
   set reset [expr {(($test & $source(rst_apb_n)) | (~$test & [eco_state $stage])) & $mask}]
   set setup [expr {$source(apb_psel) & ~$source(apb_penable) & $mask}]
+  set load [expr {($setup | ~$reset) & $mask}]
   set write [expr {$source(apb_psel) & $source(apb_penable) & $source(apb_pwrite) & $source(apb_pstrb[0]) & $word6}]
   set read [expr {$reset & $setup & $word6 & ~$source(apb_pwrite) & $mask}]
   set bit_state [eco_state $control]
@@ -532,8 +535,8 @@ foreach write_bias {1 0} {
       [expr {[eco_value $old_read] | ($read & $bit_state)}] \
       [expr {$read & $bit_state}] \
     "error response" [[pin $error_flop D] getNet] \
-      [expr {[eco_value $old_error] & ~($setup & $word6) & $mask}] \
-      [expr {$setup & $word6}]]
+      [expr {[eco_value $old_error] & ~($load & $word6) & $mask}] \
+      [expr {$load & $word6}]]
   set header_word [header_flags]
   set active {}
   for {set column 0} {$column < $columns} {incr column} {
