@@ -135,7 +135,11 @@ set apb_nets [eco_register_nets {u_apb_reset.stages*}]
 foreach name {apb_psel rst_apb_n scan_mode} {
   lappend apb_nets $::eco_port_nets($name)
 }
-set apb_nets [eco_cone $apb_nets 4]
+# Port nets stay between their buffer and the pin
+set apb_nets [lmap net [eco_cone $apb_nets 4] {
+  if {[llength [$net getBTerms]]} continue
+  set net
+}]
 set net_reset [eco_find "released APB reset" $released $apb_nets $point]
 set net_psel [eco_find apb_psel $source(apb_psel) $apb_nets $point]
 if {![lindex $net_psel 1]} {
@@ -143,8 +147,10 @@ if {![lindex $net_psel 1]} {
 }
 
 # Make a new cell at a point, inputs to the given nets, output to a new net
+# The cell is named after its net with _cell added: the sign-off command
+# found no parasitics on the two nets when each cell had its net's name.
 proc mend_gate {master point inputs name} {
-  set inst [odb::dbInst_create $::eco_block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $::eco_block [[ord::get_db] findMaster $master] ${name}_cell]
   $inst setLocation [lindex $point 0] [lindex $point 1]
   $inst setPlacementStatus PLACED
   foreach {pin net} $inputs {
@@ -152,7 +158,7 @@ proc mend_gate {master point inputs name} {
   }
   set output [odb::dbNet_create $::eco_block $name]
   eco_connect [$inst findITerm Y] $output
-  puts "mend: new cell $name ($master)"
+  puts "mend: new cell ${name}_cell ($master) driving $name"
   return $output
 }
 
