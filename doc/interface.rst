@@ -73,6 +73,12 @@ also clears CONTROL, so with EMPTY_AS_NULL at 1 the headers in flight at that
 moment are undefined unless the block is idle (see APB).
 
 The first transfer may be offered in the first cycle after the ready output rises.
+A transfer in flight when ``rst_apb_n`` falls is held with ``apb_pready`` low and
+completes after the reset: a read returns the register's value after the reset,
+and a write takes effect.
+
+The crossing bounds and the reset minimums hold at these two frequencies; other
+frequencies are not supported in ``func``.
 
 Ingress (west edge)
 -------------------
@@ -117,7 +123,9 @@ three beats has room for three: the beat in its port register, one that may be
 transferred in the current cycle, and the next. ``ingress_tready`` may therefore
 stay low while the buffer lacks that room, even with no beat offered. While the
 loader keeps up, ``ingress_tready`` stays high and the ingress takes one beat a
-cycle.
+cycle. A slice writes one entry-table word and one value a cycle, so the
+ingress takes one beat a cycle only with four batches interleaved (MKE,
+Targets and results); batches sent one after another load one slice at a time.
 
 Every beat of one batch or program carries the same ``tdest``. Beats
 of batches with different ``tdest`` may be interleaved in any way. A program's
@@ -175,9 +183,9 @@ An accepted batch has ``E = ceil(W / 16)`` entry beats, ``V = ceil(W / 8)`` valu
 beats and ``H`` heap beats after its header, ``1 + E + V + H`` beats in all. Their
 order repeats the pattern entry, value, value, heap, heap, heap, heap, and a kind
 whose beats are all sent is skipped from then on. For ``W`` = 20 and ``H`` = 3 the
-kinds are E V V H H H E V (two entry beats, three value beats). The header's count is the batch's length. If
-``tlast`` is not on the last beat so counted, error FRAMING is set and nothing
-else changes.
+kinds are E V V H H H E V (two entry beats, three value beats). The header's count is the batch's length. If a
+beat's ``tlast`` differs from whether it is the last beat so counted, the header
+included, error FRAMING is set and nothing else changes.
 
 * Entry beat ``i`` holds entry-table words ``16i`` to ``16i + 15``, word ``16i + j`` in
   bits ``32j + 31 : 32j``. Words at ``W`` and above are ignored.
@@ -218,8 +226,8 @@ ends a row whatever its ``row_end``. A row with a null map or an empty map shoul
 be a single marker word. A marker in a row with other words sets its flag for the
 row, and the row's entries are still compared. Key byte ``k`` of an entry is heap
 byte ``offset + k``, and heap bytes past 4095 wrap to byte 0. For an entry of at
-most 32 bytes, ``offset + length`` must not exceed ``64 H``; otherwise its result
-is not defined.
+most 32 bytes, ``offset + length`` must not exceed ``64 H``, except that with
+``H`` = 64 bytes past 4095 wrap to byte 0; otherwise its result is not defined.
 
 Program format
 ~~~~~~~~~~~~~~
@@ -228,8 +236,9 @@ A program holds ``K`` query keys, 1 to 64. It is a header beat with ``K`` in bit
 6:0 (bits 511:7 ignored), followed by ``K`` key beats, ``tlast`` on the last.
 A program with ``K`` of 0 or over 64 is rejected (error BAD_PROGRAM) and its beats
 are dropped up to and including the first beat with ``tlast``, which may be the
-header itself. The half keeps its old program. If ``tlast`` is not on key beat ``K``, error FRAMING is set and the
-count holds.
+header itself. The half keeps its old program. If a beat's ``tlast`` differs from whether it
+is key beat ``K``, the header included, error FRAMING is set and nothing else
+changes: the count holds.
 
 Key beat ``k`` (query key ``k``, column ``k mod C`` of pass ``k div C``):
 
@@ -334,7 +343,8 @@ the values of the found columns in column order. Words are packed four to a beat
 with no gap, and only a packet's last beat can be partly filled. The value of a
 found column whose value is null is sent as it was loaded. The data of words that
 ``egress_tkeep`` leaves out is not defined. ``egress_tvalid`` never depends on
-``egress_tready``: a beat is offered as soon as it is complete, and a sink may
+``egress_tready``: a beat is offered without waiting for ``egress_tready``, and
+how soon it follows its input is not specified; a sink may
 hold ``egress_tready`` low until it sees ``egress_tvalid``. Once ``egress_tvalid`` is
 high, the beat is held until ``egress_tready`` is high or a core reset begins. A
 beat held when a core reset begins is dropped, whatever ``egress_tready`` does,
@@ -446,7 +456,7 @@ APB
    * - ``apb_pready``
      - out
      - 1
-     - high in the access phase of every transfer: no wait states
+     - high in the access phase of every transfer: no wait states outside an APB reset (see Clocks and resets)
    * - ``apb_pslverr``
      - out
      - 1
@@ -477,13 +487,13 @@ return 0, and so do reserved bits of every register.
    * - 0x004
      - CONFIG
      - RO
-     - ``C``
+     - 0x0000430B
      - bits 4:0 comparator columns ``C``, bits 10:8 ``PB``, bits 15:12 slices (4)
    * - 0x008
      - STATUS
      - RO
      - 0
-     - bits 3:0 slice ``s`` holds a batch, bits 5:4 program half ``h`` loaded
+     - bits 3:0 slice ``s`` holds a batch, from its header until it has passed the batch's last word to the merger, bits 5:4 program half ``h`` loaded
    * - 0x00C
      - ERROR
      - RW1C
@@ -498,7 +508,7 @@ return 0, and so do reserved bits of every register.
      - ERROR_BATCH
      - RO
      - 0
-     - bits 15:0 the number of the batch whose rejection report reached the APB clock first while ERROR bits 0 and 4 were both 0
+     - bits 15:0 the low 16 bits of the number of the batch whose rejection report reached the APB clock first while ERROR bits 0 and 4 were both 0
    * - 0x018
      - CONTROL
      - RW
@@ -518,7 +528,7 @@ ERROR bits:
      - a batch header gives ``W`` of 0 or over 256, or ``H`` over 64
    * - 1
      - FRAMING
-     - ``tlast`` is not on the last beat that a header counts
+     - a beat's ``tlast`` differs from whether it is the last beat that its header counts, the header included
    * - 2
      - BAD_DEST
      - a beat has ``tdest`` 6 or 7
@@ -548,7 +558,10 @@ the block is idle.
 
 STATUS and the ERROR bits come from the core clock through synchronizers, so
 they follow events by up to nine ``clk_apb`` cycles plus eight ``clk_core``
-cycles. Software clears ERROR bits by writing ones; an error that arrives in the
+cycles, counted for an error from the ``clk_core`` edge at which the loader
+takes the beat that causes it, two cycles after the beat's transfer when no
+beat waits ahead of it. After an APB reset STATUS reads 0 until the core's
+flags have crossed again, within the same bound. Software clears ERROR bits by writing ones; an error that arrives in the
 same cycle as its clear stays set.
 
 Scan

@@ -181,7 +181,7 @@ time. A slice drains an entry beat at one 32-bit word a cycle (16 cycles) and a
 value beat at one 64-bit word a cycle (8 cycles), and writes a heap beat at once.
 One group of seven beats therefore takes a slice 16 cycles, and four slices
 together take up to 1.75 beats a cycle, above the ingress rate of one beat a
-cycle.
+cycle. A group without heap beats (entry, value, value) takes 0.75.
 
 Program store and column fetch
 ------------------------------
@@ -416,8 +416,8 @@ The words then pass through five register stages and the egress queue.
 Every header is rewritten in the header stage and nowhere else. The stage works
 on four lanes, and it tells headers from values by counting the found columns
 of the previous header. In a header lane the null-map flag becomes a null mask
-over the active columns and clears the pass mask, an empty map keeps its empty
-flag with zero masks, the pass number is added, and the boundary-only bits are
+over the active columns and clears the pass mask, an empty-map flag is kept,
+with the masks as the slice sent them, the pass number is added, and the boundary-only bits are
 cleared. A token word, which travels alone in lane 0, is dropped there, so a
 rejected batch ends its turn and produces no output.
 
@@ -496,7 +496,9 @@ APB registers and interrupt
 
 The APB block runs on ``clk_apb`` and holds the registers of MKE interface, APB.
 It has no wait states, and it registers the read data in the setup phase, so the
-access phase drives ``apb_prdata`` from flops. ``irq`` is a flop in the APB
+access phase drives ``apb_prdata`` from flops. While the APB reset holds, it
+registers the read data of a selected transfer at every edge, so a transfer held
+through the reset completes after it with its register's value. ``irq`` is a flop in the APB
 domain, set while an ERROR bit and its IRQ_ENABLE bit are both 1. ERROR bits and
 ERROR_BATCH are set from error events of the core domain, and STATUS is copied
 from the core domain's slice and program flags. Both come through the crossings
