@@ -8,10 +8,11 @@ on to the aggregation block. You receive it as one top-level macro
 (``mke_top``) with four copies of a hardened slice inside. Its ports, formats and
 registers are given in MKE interface, and its design in MKE specification.
 
-The figures below were measured on the top's best routed layout (run f10) and
-in the slice's sign-off (run slice_s4), unless a row names another run. Run
-f10 went through the timing group of the sign-off command only, and the top
-has not yet signed off. Its open items are listed at the end.
+The figures below were measured on the delivered top (run am1: the layout of
+release 1.2 with the APB mend) and in its sign-off and own checks, and in the
+slice's sign-off, both in run release_1_3, unless a row names another run. The
+top is not signed off: its static drop misses its share. Its open items are
+listed at the end.
 
 Clocks
 ------
@@ -30,26 +31,26 @@ hold uncertainty on both.
      - Value
      - Run
    * - ``clk_core`` mean arrival at the top's registers, SS
-     - 336.9 ps
-     - f10
+     - 347.6 ps
+     - am1
    * - ``clk_core`` mean arrival at the top's registers, TT
-     - 262.9 ps
-     - f10
+     - 271.1 ps
+     - am1
    * - ``clk_core`` mean arrival at the top's registers, FF
-     - 222.2 ps
-     - f10
-   * - ``clk_core`` skew over the top's registers, SS
-     - 22.2 ps
-     - f10
-   * - port registers from the mean arrival, worst of 1,902
-     - 10.6 ps (at most 30 ps)
-     - f10
+     - 228.8 ps
+     - am1
+   * - ``clk_core`` arrival range over the top's registers, SS
+     - 19.7 ps
+     - am1
+   * - port registers from the mean arrival, worst of 1,902, SS
+     - 8.1 ps (at most 30 ps)
+     - am1
    * - slice's own mean arrival, SS and FF
      - 172.4 ps and 116.8 ps
-     - slice_s4
+     - release_1_3
    * - ``clk_apb`` mean arrival at the APB registers, SS and FF
-     - 47.6 ps and 27.7 ps
-     - f10
+     - 64.4 ps and 38.7 ps
+     - am1
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
 Hold both scan inputs at 0 in functional operation.
@@ -61,15 +62,15 @@ Every port budget is counted from the mean clock arrival at the block's port
 registers, not from the clock pin. An input budget is the time after that edge
 by which your side must bring the signal to the pin, and an output budget is
 the time that your side needs from the pin to its own capturing edge. At SS the
-``clk_core`` edge reaches the port registers 336.9 ps after it enters the pin
-(f10). An ingress input must therefore be at its pin 636.9 ps after the edge
+``clk_core`` edge reaches the port registers 347.6 ps after it enters the pin
+(am1). An ingress input must therefore be at its pin 647.6 ps after the edge
 enters ``clk_core``. Every port register stands within 30 ps of the mean, and
 you need not add skew for the block. The hold budget of every port is 0 ps
 from the same edge. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each
 input and 5 fF on each output.
 
-The slacks below are the worst over each group in the sign-off timing of f10,
-setup at SS and hold at FF.
+The slacks below are the worst over each group in the sign-off timing of am1
+in ``func``, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -82,53 +83,53 @@ setup at SS and hold at FF.
    * - ingress inputs
      - ``clk_core``
      - 300 ps in
-     - -16.8 ps (``ingress_tdata[164]``)
-     - 12.9 ps
+     - 6.3 ps (``ingress_tdata[176]``)
+     - 20.0 ps
    * - ``ingress_tready``
      - ``clk_core``
      - 300 ps out
-     - 83.9 ps
-     - 117.5 ps
+     - 53.3 ps
+     - 147.5 ps
    * - ``egress_tready``
      - ``clk_core``
      - 330 ps in
-     - -14.2 ps
-     - 147.9 ps
+     - 5.4 ps
+     - 130.7 ps
    * - egress outputs
      - ``clk_core``
      - 330 ps out
      - 41.3 ps
-     - 86.0 ps
+     - 94.2 ps
    * - ``link_in_valid``, ``link_in_data``, ``link_out_credit``
      - ``clk_core``
      - 380 ps in
-     - 9.7 ps
-     - 23.5 ps
+     - 18.9 ps
+     - 31.2 ps
    * - ``link_out_valid``, ``link_out_data``, ``link_in_credit``
      - ``clk_core``
      - 380 ps out
-     - 41.6 ps
-     - 97.4 ps
+     - 50.6 ps
+     - 86.8 ps
    * - APB inputs
      - ``clk_apb``
      - 1.6 ns in
-     - 1,693 ps
-     - 24.0 ps
+     - 1,651 ps
+     - 25.4 ps
    * - APB outputs and ``irq``
      - ``clk_apb``
      - 1.6 ns out
-     - 1,887 ps
-     - 55.1 ps
+     - 1,678 ps
+     - 53.8 ps
    * - ``scan_in``, ``scan_out``
      - clock of the chain
      - a fifth of the period (2 ns in shift)
-     - -0.5 ps in ``func`` (``scan_in[8]``)
-     - 21.4 ps
+     - 42.1 ps in ``func`` (``scan_in[10]``)
+     - 21.7 ps
 
-The two misses are open. The port register of ``ingress_tdata[164]`` stayed
-160 um from its receiver behind a chain of buffers, and ``egress_tready`` ends
-at the enable of the egress clock gate, which is timed at the gate's own clock
-pin 137 ps ahead of the registers' mean arrival. Neither reset has a budget on your side. The block
+Every group meets its budget. The closest are ``egress_tready``, which ends at
+the enable of the egress clock gate, timed at the gate's own clock pin ahead of
+the registers' mean arrival, and the port register of ``ingress_tdata[176]``.
+Neither reset has a budget on your side. The block
 times each reset from its pin within one period of its own clock.
 
 Resets
@@ -145,7 +146,9 @@ The two resets are independent. You can assert either alone at any time, in
 mid-traffic, and in either order with the other. A core reset alone does not
 stop the link, and an APB reset alone disturbs neither the core nor the link.
 While a reset is asserted the ports behind it accept nothing, and the first
-transfer may be offered in the first cycle after the ready output rises.
+transfer may be offered in the first cycle after the ready output rises. An
+APB transfer in flight when ``rst_apb_n`` falls is held with ``apb_pready`` low
+and completes after the reset (MKE interface, Clocks and resets).
 
 In scan mode the synchronizers that reset the flops are bypassed, so the reset
 inputs reach the flops directly and the tester controls them.
@@ -194,10 +197,10 @@ so route your side of it on layers that reach those pins without detours.
 Pins
 ----
 
-The die is 410.292 x 399.060 um (f10). The slices stand flush with the west
+The die is 410.292 x 399.060 um (am1). The slices stand flush with the west
 and east edges, with a 56 um spine between the two columns. Between the slices
 of each column runs a plain channel of 12 um (11.88 um between the facing
-slice edges in f10), and above and below them run plain margins of 22.41 um
+slice edges in am1), and above and below them run plain margins of 22.41 um
 (north) and 13.23 um (south). Channels and margins carry no standard cells
 apart from the port buffers at the pin windows.
 
@@ -208,8 +211,7 @@ south margin, and the low half with the handshake, ``ingress_tlast`` and
 south-east corner through the south margin. The east channel carries no port,
 and the south edge has no pins.
 
-The windows below were read from the pins of f10's routed layout, which the
-committed flow places at the same points (f13). Offsets are pin centres, along
+The windows below were read from the pins of am1's routed layout. Offsets are pin centres, along
 the west and east edges from the south edge and along the north edge from the
 west edge. Within each window the buses run in bit order, lowest bit first.
 
@@ -272,7 +274,7 @@ apart for each net. The block's signals use every layer up to M7 and its grid
 M8 and M9, so keep your own routing off the block.
 
 The block is fed from copper-pillar flip-chip bumps with 20 um pads, which
-must stand over it as below (the array that the layout flow writes for f10).
+must stand over it as below (the array that the layout flow writes for am1).
 Each bump feeds every M9 strap of its net under its pad.
 
 .. list-table::
@@ -306,29 +308,26 @@ for your grid above the bumps.
      - Run
    * - power at the sustained workload, TT, each slice
      - 114.3 mW
-     - slice_s4
-   * - power at the sustained workload, TT, the top's own logic and SRAMs
-     - 98.6 mW
-     - power_p1
-   * - leakage, TT, each slice and the top's own
-     - 1.36 mW and 0.91 mW
-     - slice_s4, power_p1
+     - release_1_3
+   * - power at the sustained workload, TT, the whole block
+     - 557.1 mW, of it 490.5 mW in the slices and SRAMs as their views give it
+     - release_1_3
+   * - leakage, TT, each slice and the top's own cells
+     - 1.36 mW and 0.92 mW
+     - release_1_3
    * - worst static drop inside a slice
      - 0.61% (4.3 mV), against 1.0%
-     - slice_s4
+     - release_1_3
    * - worst static drop of the top's grid, VDD and VSS
-     - 4.15% (29.1 mV) and 2.37% (16.6 mV), against 2.0%
-     - power_p1
-   * - drop of the top's grid at the slices' pin centres
-     - 0.76% to 0.99%
-     - power_p1
+     - 4.47% (31.3 mV) and 3.61% (25.3 mV), against 2.0%
+     - release_1_3
 
-The top's share is not met. Its worst drop is at its own dense north corners,
-the link stages at the north end of the spine and the link's input buffers in
-the north-west pocket, and not at the slices. Run power_p1 was made on the
-previous floorplan with a 72 um spine (die 426.3 x 400.1 um, bump columns
-41.78 um apart). The grid and bump array of f10 have not been through a drop
-analysis.
+The top's share is not met. Its worst drop is at the link's own port cells at
+the north edge, not at the slices: on VDD an input buffer of the link at the
+die's west edge in the north-west pocket (``input1051``, at 0.594, 397.17 um),
+on VSS a link cell in the top row of the spine's north end (``rebuffer14175``,
+at 230.634, 397.44 um). Both draw through 0.018 um rails and two-cut M5 to M6
+vias beside them.
 
 Scan
 ----
@@ -348,28 +347,26 @@ by ``clk_core``. The longest chain needs 7,658 shift cycles, 76.6 us at
    * - ``4s`` to ``4s + 2`` of slice ``s``
      - ``clk_core``
      - 4,389
-     - slice_s4
+     - release_1_3
    * - ``4s + 3`` of slice ``s``
      - ``clk_core``
      - 4,386
-     - slice_s4
+     - release_1_3
    * - 16
      - ``clk_core``
      - 7,658
-     - f10
+     - am1
    * - 17
      - ``clk_core``
      - 7,657
-     - f10
+     - am1
    * - 18
      - ``clk_apb``
      - 75, and 76 in revision B
-     - f10, revision B
+     - am1, revision B
 
-The lengths of f10 are those of its scan stitching, 85,602 flops in all.
-The shift simulation passed every chain of the previous routed top (top_s2,
-with 7,287 flops in chains 16 and 17) and of revision B, and has not been run
-on f10.
+The shift simulation passed every chain of am1's routed netlist, 85,602 flops
+in all (release_1_3).
 
 Revisions
 ---------
@@ -423,7 +420,11 @@ revision's folder.
    * - SPEF
      - extracted parasitics of the routed block
    * - SDC
-     - the constraints of ``func`` as the layout was timed
+     - the constraints of ``func`` and of ``shift``, written flat, with
+       ``scan_en`` held as the sign-off holds it
+   * - slice views
+     - the base slice's abstract and Liberty at SS, TT and FF, for flat timing
+       across the hierarchy
    * - revision A
      - the revised slice's database, DEF, GDS, netlist, SPEF, SDC for ``func``
        and ``shift``, abstract and Liberty at SS, TT and FF, the top's GDS with
@@ -436,18 +437,15 @@ revision's folder.
 
 The bump array is not among the views. The layout flow writes it beside the
 routed top as the supply points of the drop analysis, and the table in Power
-gives it. The base slice's abstract and Liberty, which you need for flat timing
-across the hierarchy, are written by the slice's flow and are not yet copied
-by ``make handoff``.
+gives it.
 
 Estimates and open items
 ------------------------
 
-The SRAMs have typical-only timing views, which sign-off derates by 10% at
-both corners. Every timing figure of a path through an SRAM, at either level,
+The SRAMs have typical-only timing views, whose delays and setup checks
+sign-off derates by 10% at both corners. Every timing figure of a path through an SRAM, at either level,
 is therefore an estimate, and so is the SRAMs' share of the power figures
-(61.7 mW of each slice's 114.3 mW in slice_s4 and 33.7 mW of the top's 98.6 mW
-in power_p1). The drop analysis draws each macro at the specification's fixed
+(61.7 mW of each slice's 114.3 mW in release_1_3). The drop analysis draws each macro at the specification's fixed
 figure of 2 mW or 1 mW.
 
 .. list-table::
@@ -456,27 +454,16 @@ figure of 2 mW or 1 mW.
    * - Item
      - Figure
      - Run
-   * - setup at SS
-     - -16.8 ps on 4 endpoints (``ingress_tdata[164]``, ``egress_tready``)
-     - f10
-   * - slew at SS
-     - 8 pins over 320 ps, up to 500.6 ps, none a crossing receiver
-     - f10
    * - static drop of the top's grid
-     - 4.15% VDD and 2.37% VSS against 2.0%
-     - power_p1
+     - 4.47% VDD and 3.61% VSS against 2.0%
+     - release_1_3
    * - global route at the west channel's mouth
-     - 46 tracks of overflow in the flow's last route, cleared by detailed
-       routing
-     - f10
-   * - revisions
-     - made on the earlier layouts (slice_s3 and top_s2) and to be made again
-       on the closed base
-     - 
-   * - views
-     - not yet written from f10, the last hand-off was made from top_s2 (die
-       426.276 x 395.820 um)
-     - 
+     - 13 tracks of overflow in the flow's last global route and 3 in a fresh
+       one, cleared by detailed routing
+     - am1
+   * - egress rate for one-entry rows
+     - 2.25 words a cycle against the egress's four
+     - bench
 
-Only the timing group of the sign-off command was run on f10. DRC, LVS,
-antennas, gate simulation and the drop of its grid were not.
+am1 went through the whole sign-off command in release_1_3: every check but
+the static drop passes, with setup +5.4 ps at SS and hold +9.6 ps at FF.
