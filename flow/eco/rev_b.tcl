@@ -90,7 +90,7 @@ puts "eco: [llength $apb_nets] nets in the APB cone"
 set net_write [eco_polarity [eco_find "write access of byte 0" $write_access $apb_nets $apb_point] 1 $apb_point eco_b_write_access]
 set net_reset_n [eco_polarity [eco_find "APB reset" $reset $apb_nets $apb_point 0] 0 $apb_point eco_b_reset_n]
 set net_load [eco_polarity [eco_find "read data load enable" $load $apb_nets $apb_point] 1 $apb_point eco_b_load]
-foreach {name label} {apb_paddr[2] address2 apb_paddr[3] address3 apb_paddr[4] address4 apb_pwrite pwrite apb_pwdata[0] pwdata0} {
+foreach {name label} {apb_psel psel apb_paddr[2] address2 apb_paddr[3] address3 apb_paddr[4] address4 apb_pwrite pwrite apb_pwdata[0] pwdata0} {
   set net_$label [eco_polarity [eco_find $name $source($name) $apb_nets $apb_point] 1 $apb_point eco_b_$label]
 }
 
@@ -144,24 +144,24 @@ eco_connect [pin $control D] $net_next
 
 # Map word 6, so that it answers without an error
 # The read data and the error flag load when their enable is high: in the
-# setup phase, and at every edge of the APB reset, where the base loads 0
-# unless a transfer is selected. A selected transfer held through the reset
-# is decoded there, so word 6 is decoded with the enable.
+# setup phase, and at every edge of the APB reset, where the base loads its
+# decode if a transfer is selected and 0 if not. Word 6 is decoded where the
+# enable and psel are both high.
 set error_flop [eco_register {u_apb_regs.pslverr*}]
 set old_error [[pin $error_flop D] getNet]
 set error_point [eco_centre $error_flop]
-set net_setup6_n [eco_gate $nand2 $error_point [list A $net_load B $net_word6] eco_b_setup6_n]
+set net_setup6_n [eco_gate $nand3 $error_point [list A $net_load B $net_psel C $net_word6] eco_b_setup6_n]
 set net_error [eco_gate $and2 $error_point [list A $old_error B $net_setup6_n] eco_b_pslverr]
 eco_connect [pin $error_flop D] $net_error
 
-# Read CONTROL back when the read data loads
-# No write is under way then, so the flop's next state is its value, and
-# it is already cleared while the APB reset is asserted.
+# Read CONTROL back when the read data loads its decode
+# The read takes the flop's value, which the reset clears at its first edge,
+# as the RTL's read decode does.
 set read_data [eco_register {u_apb_regs.prdata\[0\]*}]
 set old_read [[pin $read_data D] getNet]
 set read_point [eco_centre $read_data]
 set net_read [eco_gate $nor2 $read_point [list A $net_setup6_n B $net_pwrite] eco_b_read]
-set net_read_data [eco_gate $ao21 $read_point [list A1 $net_read A2 $net_next B $old_read] eco_b_prdata0]
+set net_read_data [eco_gate $ao21 $read_point [list A1 $net_read A2 $net_control B $old_read] eco_b_prdata0]
 eco_connect [pin $read_data D] $net_read_data
 
 # Join the APB scan chain
@@ -520,9 +520,9 @@ foreach write_bias {1 0} {
   set test $source(scan_mode)
   set reset [expr {(($test & $source(rst_apb_n)) | (~$test & [eco_state $stage])) & $mask}]
   set setup [expr {$source(apb_psel) & ~$source(apb_penable) & $mask}]
-  set load [expr {($setup | ~$reset) & $mask}]
+  set load [expr {($setup | ~$reset) & $source(apb_psel) & $mask}]
   set write [expr {$source(apb_psel) & $source(apb_penable) & $source(apb_pwrite) & $source(apb_pstrb[0]) & $word6}]
-  set read [expr {$reset & $setup & $word6 & ~$source(apb_pwrite) & $mask}]
+  set read [expr {$load & $word6 & ~$source(apb_pwrite) & $mask}]
   set bit_state [eco_state $control]
 
   # Each check is a label, a net, its target and the term where the
