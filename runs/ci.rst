@@ -124,3 +124,11 @@ The repository's own CI, which runs ``.ci/run`` on a clean checkout when a
 change lands, passed on commit 4e11178 in 2,138 s (35.6 min), as its
 landing record gives it. Its step times are not on record here. This is
 within 45 minutes, but not within the specification's aim of 30.
+
+CI on the landing of c3dcf48
+----------------------------
+
+The repository's own CI passed on commit c3dcf48 (release 1.2's last commit)
+in 2,506 s (41.8 min), as its landing record gives it. Its step times are not
+on record here. This is within 45 minutes, but not within the
+specification's aim of 30.
