@@ -512,7 +512,7 @@ Each row names the run that covers it; the layouts are trials built with
 band_2 on), judged by the sign-off command on the routed top (run record Top
 power grid and bumps, The north edge after release 1.0, and run record Top
 link band for band_7 on, built in 16 rows with ``MKE_GRID_LOCAL=band``).
-The committed top (layout nb1) has no band, so N1 to N3 stay open as cases
+The committed top (layout nb1, and am1 with the APB mend) has no band, so N1 to N3 stay open as cases
 of a layout that is not yet committed.
 
 .. list-table::

@@ -554,3 +554,30 @@ as the base. Setup is +5.6 ps (``egress_tready`` into the egress beat gate),
 hold +9.6 ps, the worst slew 306.9 ps, and frozen finds no change to the
 placement, the base layers or the pins. Without any ``[[retimed]]`` entry
 the RTL comparison proves all 15,398 registers.
+
+On the mended base (release_1_3)
+--------------------------------
+
+Release 1.3's base loads the read data and error flag at every edge of the
+APB reset: its decode if a transfer is selected, 0 if not (run record The
+APB mend on the routed top). The revision's RTL patch applies unchanged, and
+its bench patch adds a read of CONTROL held through an APB reset from both
+phases.
+
+The first ECO on this base decoded word 6 with the base's read data load
+enable, found by what it computes, in place of psel and not penable. Its own
+check of the error response failed at once (it still expected the setup
+phase alone); with the check brought up to the enable, the ECO routed, but
+``make rev-b-equiv`` found it not equivalent to its RTL (exit 1 after
+113 s). The cause was in the read of CONTROL: with the enable alone, a reset
+with psel low would load CONTROL where the RTL clears the read data, and the
+control flop's next state, which the read took, is already 0 at the reset's
+first edge, where the RTL reads the flop's value. The committed ECO decodes
+word 6 with a NAND3 of the enable, psel and the word, in place of the first
+run's NAND2, and reads the flop's value, with the same 30 spare gates and
+1 spare flop. On it, in release_1_3:
+
+- the ECO's own checks pass, and its XOR through M1 is empty on 21 layers;
+- ``make rev-b-equiv`` proves it equivalent to its RTL (exit 0), and the
+  self-test's rewired netlist is rejected (exit 1), as it must be;
+- the scan shift passes on all 19 chains.

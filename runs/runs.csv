@@ -134,3 +134,12 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-25,mke_top,release_1_2,4e11178,signoff,5.9,0,9.6,,0,,,make signoff from a clean clone: SIGNOFF OPEN (27 checks pass); open ir 4.47% VDD 3.61% VSS; closed DEF equal to nb1's byte for byte; revision B's mended equivalence self-test passed inside the run
 2026-12-25,mke_top_rev_b,release_1_2,4e11178,signoff,5.6,0,9.6,,0,,,make signoff from a clean clone: SIGNOFF OPEN (28 checks pass); open ir (the base's); 30 spare gates and 1 spare flop; XOR through M1 empty on 21 layers
 2026-12-25,mke_top_rev_a,release_1_2,4e11178,signoff,5.9,0,9.6,,0,,,make signoff from a clean clone: SIGNOFF OPEN (27 checks pass); open ir (the base's); XOR through M1 empty on 21 layers
+2026-12-25,mke_top,ab_before,c3dcf48,bench,,,,,,,,signoff --only bench with the bench of 8a7463e (interleave heap beats set to 0) on the RTL before the APB mend: apb_reset fails 6 checks (ID and CONFIG read 0 and the unmapped read has no pslverr when held through an APB reset from either phase); interleave fails its bound at 392 beats in 490 cycles
+2026-12-25,mke_top,ab_after,c15df5c,bench,,,,,,,,signoff --only bench with the bench of 8a7463e: every test passes; interleave 904 beats in 904 cycles
+2026-12-25,mke_top,ingress_h,8a7463e+edits,bench,,,,,,,,signoff --only bench on a scratch copy whose interleave test takes its heap beats from a plusarg: H 0 0.800 (392/490) H 8 0.870 (456/524) H 24 0.942 (584/620) H 64 1.000 (904/904); the bound fails below 64
+2026-12-25,mke_top,ar1,b0c5dff,route,-61.6,-1146.4,,,,,,the whole flow on the mended RTL and derated constraints at twelve threads: final report of the route stage; synthesis changed with the constraints and every cell moved
+2026-12-25,mke_top,ar1,b0c5dff,close,-70.4,-1263.7,,,,,,before the closing repair: 44 ends under 3 ps and 34 pins over the slew limit up to 611 ps at the spine's west edge beside the west channel's mouth; the stage stopped with ODB-0368 on a held driver (input1000); layout abandoned
+2026-12-25,mke_top,am1,d360779,close,-7.1,,,,0,,,release 1.2's layout (nb1) from the RTL and constraints before the mend (layout netlist and placed DEF equal to nb1's rebuild); closing stage: -7.1 ps on one end before its repair as in nb1 and one cell swapped; the APB mend found 2 reset uses in the data cones and added 2 cells; 6 nets routed again with no violation; final report setup +19.58 ps
+2026-12-25,mke_slice,release_1_3,b0c5dff,signoff,49.0,0,13.1,,0,,,signoff run with --record on release 1.2's slice layout rebuilt on a new machine: SIGNOFF PASS (28 checks pass); drop 0.61%; 114.26 mW
+2026-12-25,mke_top,release_1_3,d360779,signoff,5.4,0,9.6,,0,,,signoff run with --record on am1: SIGNOFF OPEN (28 checks pass); open ir 4.47% VDD 3.61% VSS at the same link cells as nb1; setup at egress_tready into the egress beat gate with the SRAMs' setup checks derated
+2026-12-25,mke_top_rev_b,release_1_3,668c149,signoff,6.6,0,9.6,,0,,,signoff run with --record on revision B made again on am1: SIGNOFF OPEN (29 checks pass); open ir (the base's); 30 spare gates and 1 spare flop; XOR through M1 empty on 21 layers; equivalent to its RTL

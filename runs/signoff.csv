@@ -47,7 +47,7 @@ mke_top,bench_ingress_beats_per_cycle,1
 mke_top,bench_link_credits,626
 mke_top,bench_link_transfers,797
 mke_top,bench_short_runs_entries_per_cycle,0.201
-mke_top,cell_area_um2,11257.6
+mke_top,cell_area_um2,11257.8
 mke_top,core_area_um2,163731
 mke_top,die_area_um2,163731
 mke_top,excepted_endpoints,2752
@@ -55,11 +55,11 @@ mke_top,exceptions,12
 mke_top,hold_slack_ns,0.009561
 mke_top,max_delays_ns,14.714
 mke_top,period_ns,0.714
-mke_top,power_mw,557.114
-mke_top,setup_slack_ns,0.00591
-mke_top,synth_cells,46690
+mke_top,power_mw,557.115
+mke_top,setup_slack_ns,0.005443
+mke_top,synth_cells,46455
 mke_top,timed_endpoints,72672
-mke_top,wire_length_um,1.2813e+06
+mke_top,wire_length_um,1.28133e+06
 mke_top_rev_a,bench_cycles,8850
 mke_top_rev_a,bench_egress_words_per_cycle,2.251
 mke_top_rev_a,bench_entries_per_cycle,0.946
@@ -89,7 +89,7 @@ mke_top_rev_b,bench_ingress_beats_per_cycle,1
 mke_top_rev_b,bench_link_credits,638
 mke_top_rev_b,bench_link_transfers,817
 mke_top_rev_b,bench_short_runs_entries_per_cycle,0.201
-mke_top_rev_b,cell_area_um2,11257.6
+mke_top_rev_b,cell_area_um2,11257.8
 mke_top_rev_b,core_area_um2,163731
 mke_top_rev_b,die_area_um2,163731
 mke_top_rev_b,excepted_endpoints,3308
@@ -97,8 +97,8 @@ mke_top_rev_b,exceptions,13
 mke_top_rev_b,hold_slack_ns,0.009561
 mke_top_rev_b,max_delays_ns,14.714
 mke_top_rev_b,period_ns,0.714
-mke_top_rev_b,power_mw,557.131
-mke_top_rev_b,setup_slack_ns,0.005601
-mke_top_rev_b,synth_cells,46327
+mke_top_rev_b,power_mw,557.13
+mke_top_rev_b,setup_slack_ns,0.00655
+mke_top_rev_b,synth_cells,46703
 mke_top_rev_b,timed_endpoints,72676
-mke_top_rev_b,wire_length_um,1.28207e+06
+mke_top_rev_b,wire_length_um,1.28209e+06
