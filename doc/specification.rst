@@ -544,7 +544,9 @@ them together in the next one, keeping the batch number of the first rejected
 batch. An error that arrives while the crossing is idle reaches ERROR within
 three ``clk_apb`` cycles plus three ``clk_core`` cycles. One that arrives just
 after a request has risen waits for that handshake to finish, and reaches ERROR
-within nine ``clk_apb`` cycles plus eight ``clk_core`` cycles.
+within nine ``clk_apb`` cycles plus eight ``clk_core`` cycles. Both bounds count
+from the ``clk_core`` edge at which the loader takes the beat that causes the
+error, two cycles after the beat's transfer when no beat waits ahead of it.
 
 After a reset of either side the handshake restarts from a known state. The
 core side does not raise a request until it sees the acknowledge low, and the
