@@ -62,7 +62,9 @@ and the proofs hold the routed netlist to it and to the RTL.
   outside the cones. It added two cells (``mend_apb_x``, a NOR2 of the
   released reset and ``apb_psel``, and ``mend_apb_x_n``, its inverse), and the
   stage routed 6 nets again with no violation left.
-- The final report of the closed top reads setup +19.58 ps.
+- The final report of the closed top reads setup +19.58 ps. The closed
+  DEF's SHA-256 begins 8341b7b8acf45e7b, that of the routed DEF before the
+  closing stage 385f66efe72f286e.
 
 The sign-off figures of am1 are in the run records Top sign-off and in
 ``runs/runs.csv``.
