@@ -566,3 +566,58 @@ Every figure of the base top equals release_1_1's: setup +5.9 ps, hold
 rebuffer14175, flat timing at SS setup +22.7 ps and hold +21.0 ps, the link
 +40.4 ps in and +42.8 ps out. All 29 steps ended with exit 0, and ``runs/signoff.csv`` as the run
 recorded it equals the committed one.
+
+Release run (release_1_3)
+-------------------------
+
+release_1_3 ran the steps of ``make signoff`` one by one, in its order, on a
+new machine of 15 cores and 47 GB with ``build/`` a link to an empty folder
+under ``/var/cache``: the slice flow and its sign-off at commit b0c5dff (the
+slice's RTL and constraints are release 1.2's), the top's layout am1 and its
+sign-off at d360779 (run record The APB mend on the routed top), the
+hand-off, the revisions and every own check at 668c149. It was not one
+``make signoff`` from a clean clone. A sign-off of revision A's slice
+started beside revision B's top was killed for memory (the machine ran out
+at 47 GB) and was run again alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - slice flow, top flow (am1)
+     - about 300 s; 1,531 s (route stage 1,119 s, closing stage 152 s, and
+       123 s for the closing stage again at d360779)
+     - GDS and views of both levels; the top's layout netlist and placed
+       DEF equal nb1's
+   * - own checks (layout, equivalence, scan, reset, flat timing, targets,
+       both revisions' proofs and scan, every self-test) and the hand-off
+     - 21 steps, 0 s to 170 s each
+     - all pass; flat timing 90 passed, targets 57 passed; revision B's
+       self-test rejects the rewired netlist (exit 1), as it must
+   * - ``mke_slice``
+     - 2,570 s
+     - SIGNOFF PASS, 28 checks pass
+   * - ``mke_top``
+     - 2,648 s
+     - SIGNOFF OPEN, 28 checks pass; open ir (4.47% VDD, 3.61% VSS)
+   * - ``mke_slice_rev_a``
+     - 1,765 s
+     - SIGNOFF PASS, 29 checks pass
+   * - ``mke_top_rev_b``
+     - 3,565 s
+     - SIGNOFF OPEN, 29 checks pass; open ir, the base's (rtl passes, setup
+       +6.6 ps, hold +9.6 ps)
+   * - ``mke_top_rev_a``
+     - 2,490 s
+     - SIGNOFF OPEN, 28 checks pass; open ir, the base's (rtl passes, setup
+       +5.4 ps, hold +9.6 ps)
+
+The base top's figures: setup +5.4 ps at SS (``egress_tready`` into the
+egress beat gate; +5.9 ps in release_1_2, before the SRAMs' setup checks were
+derated), hold +9.6 ps at FF, the worst slew 306.9 ps, the drop 4.4666% on
+VDD at input1051 and 3.6133% on VSS at rebuffer14175 (as in nb1), flat
+timing at SS setup +22.3 ps and hold +20.7 ps, the link +40.1 ps in and
++42.6 ps out. One mutant of 30 survives at the top (a memory enable of a
+reorder SRAM stuck at 1), as before.

@@ -144,3 +144,4 @@ date,level,run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 2026-12-25,mke_top,release_1_3,d360779,signoff,5.4,0,9.6,,0,,,signoff run with --record on am1: SIGNOFF OPEN (28 checks pass); open ir 4.47% VDD 3.61% VSS at the same link cells as nb1; setup at egress_tready into the egress beat gate with the SRAMs' setup checks derated
 2026-12-25,mke_top_rev_b,release_1_3,668c149,signoff,6.6,0,9.6,,0,,,signoff run with --record on revision B made again on am1: SIGNOFF OPEN (29 checks pass); open ir (the base's); 30 spare gates and 1 spare flop; XOR through M1 empty on 21 layers; equivalent to its RTL
 2026-12-25,mke_slice_rev_a,release_1_3,668c149,signoff,49.0,0,13.1,,0,,,signoff run with --record on revision A's slice made again: SIGNOFF PASS (29 checks pass); XOR through M1 empty on 19 layers; equivalent to its RTL; a first run beside revision B's top was killed when the machine ran out of memory
+2026-12-25,mke_top_rev_a,release_1_3,668c149,signoff,5.4,0,9.6,,0,,,signoff run with --record on the base top am1 with revision A's slice: SIGNOFF OPEN (28 checks pass); open ir (the base's); XOR through M1 empty on 21 layers

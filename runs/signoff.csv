@@ -68,7 +68,7 @@ mke_top_rev_a,bench_ingress_beats_per_cycle,1
 mke_top_rev_a,bench_link_credits,626
 mke_top_rev_a,bench_link_transfers,797
 mke_top_rev_a,bench_short_runs_entries_per_cycle,0.201
-mke_top_rev_a,cell_area_um2,11257.6
+mke_top_rev_a,cell_area_um2,11257.8
 mke_top_rev_a,core_area_um2,163731
 mke_top_rev_a,die_area_um2,163731
 mke_top_rev_a,excepted_endpoints,2752
@@ -76,11 +76,11 @@ mke_top_rev_a,exceptions,12
 mke_top_rev_a,hold_slack_ns,0.009561
 mke_top_rev_a,max_delays_ns,14.714
 mke_top_rev_a,period_ns,0.714
-mke_top_rev_a,power_mw,557.133
-mke_top_rev_a,setup_slack_ns,0.00591
-mke_top_rev_a,synth_cells,46690
+mke_top_rev_a,power_mw,557.134
+mke_top_rev_a,setup_slack_ns,0.005443
+mke_top_rev_a,synth_cells,46455
 mke_top_rev_a,timed_endpoints,72672
-mke_top_rev_a,wire_length_um,1.2813e+06
+mke_top_rev_a,wire_length_um,1.28133e+06
 mke_top_rev_b,bench_cycles,8884
 mke_top_rev_b,bench_egress_words_per_cycle,2.251
 mke_top_rev_b,bench_entries_per_cycle,0.946
